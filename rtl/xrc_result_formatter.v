@@ -1,0 +1,204 @@
+module xrc_result_formatter #(
+    parameter NUM_LANES = 6
+) (
+    input  wire                      clk,
+    input  wire                      rst_n,
+    input  wire                      window_last,
+    input  wire [7:0]                active_window,
+    input  wire                      record_valid,
+    input  wire [2*NUM_LANES-1:0]    record_verdicts,
+    input  wire [24*NUM_LANES-1:0]   record_signatures,
+    input  wire [24*NUM_LANES-1:0]   record_xfree,
+    input  wire [8*NUM_LANES-1:0]    record_masked,
+    input  wire                      clear_dropped,
+    output reg                       res_tvalid,
+    input  wire                      res_tready,
+    output reg  [63:0]               res_tdata,
+    output reg                       res_tlast,
+    output wire [7:0]                record_window,
+    output wire [7:0]                record_sequence,
+    output wire                      record_dropped,
+    output reg  [15:0]               dropped_count
+);
+
+    localparam LANE_BITS = 56;
+    localparam HEAD_BITS = 16 + 2 * NUM_LANES;
+    localparam RECORD_BITS = HEAD_BITS + LANE_BITS * NUM_LANES;
+    localparam [2:0] LAST_BEAT = NUM_LANES[2:0];
+
+    reg  [RECORD_BITS-1:0] slot [0:7];
+    reg  [7:0]             window_held;
+    reg  [7:0]             sequence_number;
+    reg  [3:0]             write_pointer;
+    reg  [3:0]             read_pointer;
+    reg  [3:0]             held;
+    reg  [2:0]             beat;
+    reg  [63:0]            head_beat;
+    reg                    skid_valid;
+    reg                    skid_last;
+    reg  [63:0]            skid_data;
+
+    wire [LANE_BITS*NUM_LANES-1:0] incoming_lanes;
+    wire [RECORD_BITS-1:0]         incoming;
+    wire [RECORD_BITS-1:0]         head;
+    wire [13:0]                    incoming_verdicts;
+    wire [13:0]                    head_verdicts;
+    wire [63:0]                    incoming_beat;
+    wire [63:0]                    next_beat;
+    wire                           next_last;
+    wire                           take;
+    wire                           output_free;
+    wire                           full;
+    wire                           accept;
+    wire                           bypass;
+    wire                           pending;
+    wire                           record_done;
+
+    integer lane_index;
+    genvar lane;
+
+    // incoming record
+    generate
+        for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : gen_incoming
+            assign incoming_lanes[LANE_BITS*lane +: LANE_BITS] = {record_masked[8*lane +: 8], record_xfree[24*lane +: 24], record_signatures[24*lane +: 24]};
+        end
+    endgenerate
+
+    assign incoming = {incoming_lanes, record_verdicts, sequence_number, window_held};
+
+    // verdict fields of beat 0, absent lanes read 3
+    generate
+        for (lane = 0; lane < 7; lane = lane + 1) begin : gen_verdict_field
+            if (lane < NUM_LANES) begin : gen_present
+                assign incoming_verdicts[2*lane +: 2] = record_verdicts[2*lane +: 2];
+                assign head_verdicts[2*lane +: 2] = head[16+2*lane +: 2];
+            end else begin : gen_absent
+                assign incoming_verdicts[2*lane +: 2] = 2'b11;
+                assign head_verdicts[2*lane +: 2] = 2'b11;
+            end
+        end
+    endgenerate
+
+    assign incoming_beat = {32'd0, sequence_number, 2'b00, incoming_verdicts, window_held};
+
+    // window of the record in flight
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            window_held <= 8'd0;
+        else if (window_last)
+            window_held <= active_window;
+    end
+
+    assign record_window = window_held;
+    assign record_sequence = sequence_number;
+
+    // queue state
+    assign full = held[3];
+    assign accept = record_valid & ~full;
+    assign record_dropped = record_valid & full;
+    assign pending = write_pointer != read_pointer;
+    assign bypass = accept & (held == 4'd0);
+    assign record_done = res_tvalid & res_tready & res_tlast;
+
+    always @(posedge clk) begin
+        if (accept)
+            slot[write_pointer[2:0]] <= incoming;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 4'd0;
+            sequence_number <= 8'd0;
+        end else if (accept) begin
+            write_pointer <= write_pointer + 4'd1;
+            sequence_number <= sequence_number + 8'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            held <= 4'd0;
+        else if (accept & ~record_done)
+            held <= held + 4'd1;
+        else if (record_done & ~accept)
+            held <= held - 4'd1;
+    end
+
+    // beat of the oldest record
+    assign head = slot[read_pointer[2:0]];
+
+    always @(*) begin
+        head_beat = {32'd0, head[15:8], 2'b00, head_verdicts, head[7:0]};
+        for (lane_index = 0; lane_index < NUM_LANES; lane_index = lane_index + 1) begin
+            if ({29'd0, beat} == lane_index + 1)
+                head_beat = {5'd0, lane_index[2:0], head[HEAD_BITS+LANE_BITS*lane_index +: LANE_BITS]};
+        end
+    end
+
+    // output register and a one-beat skid
+    // res_tready only enables the two registers, so the port's input delay does not reach the
+    // beat multiplexer. A record that finds the queue empty goes straight to the port as beat 0,
+    // and its later beats follow from the slot it was written to.
+    assign next_beat = bypass ? incoming_beat : head_beat;
+    assign next_last = ~bypass & (beat == LAST_BEAT);
+    assign take = (bypass | pending) & ~skid_valid;
+    assign output_free = ~res_tvalid | res_tready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat <= 3'd0;
+            read_pointer <= 4'd0;
+        end else if (take) begin
+            if (bypass) begin
+                beat <= 3'd1;
+            end else if (beat == LAST_BEAT) begin
+                beat <= 3'd0;
+                read_pointer <= read_pointer + 4'd1;
+            end else begin
+                beat <= beat + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            skid_last <= 1'b0;
+            skid_data <= 64'd0;
+        end else if (skid_valid) begin
+            skid_valid <= ~output_free;
+        end else if (take & ~output_free) begin
+            skid_valid <= 1'b1;
+            skid_last <= next_last;
+            skid_data <= next_beat;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_tvalid <= 1'b0;
+            res_tlast <= 1'b0;
+            res_tdata <= 64'd0;
+        end else if (output_free) begin
+            res_tvalid <= skid_valid | take;
+            if (skid_valid) begin
+                res_tlast <= skid_last;
+                res_tdata <= skid_data;
+            end else if (take) begin
+                res_tlast <= next_last;
+                res_tdata <= next_beat;
+            end
+        end
+    end
+
+    // dropped records
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dropped_count <= 16'd0;
+        else if (clear_dropped)
+            dropped_count <= {15'd0, record_dropped};
+        else if (record_dropped & (dropped_count != 16'hffff))
+            dropped_count <= dropped_count + 16'd1;
+    end
+
+endmodule
