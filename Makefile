@@ -1,0 +1,125 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+NUM_LANES ?=
+BUILD ?= build
+
+rtl := $(sort $(wildcard rtl/*.v))
+constraints := $(sort $(wildcard constraints/*.sdc))
+stamps := $(BUILD)/stamps
+
+# layout stages in order, kept in step with the layout scripts
+# each stage runs flow/STAGE.tcl on the result of the stage before and leaves BUILD/STAGE/xrc.odb and
+# xrc.def, a stage whose script is not written yet is left out, and CI runs the flow up to placement.
+layout_order := floorplan scan_insert pdn place
+ci_order := floorplan scan_insert pdn place
+floorplan_check := scripts/check_floorplan.tcl
+
+layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).tcl),$(stage)))
+ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
+last_stage := $(lastword $(layout_stages))
+
+.PHONY: all synth sim equiv signoff early design-check floorplan-check ci FORCE $(layout_stages)
+
+all: synth
+
+# build/ is normally a link to a cache, and a fresh checkout gets a plain folder
+$(stamps):
+	mkdir -p $@
+
+# content stamps
+# $(call stamp,file,inputs,words): the file is rewritten only when the inputs' content or the words
+# change, so that a step reruns on a real change and never on a date alone
+stamp = { echo '$(3)'; md5sum $(2); } > $(1).new && \
+	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+# synthesis
+synth_inputs := $(rtl) $(constraints) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(stamps)/synth.md5: FORCE | $(stamps)
+	@$(call stamp,$@,$(synth_inputs),$(call synthesize,$(BUILD)/synth,$(NUM_LANES)))
+
+$(BUILD)/synth/xrc.v: $(stamps)/synth.md5
+	mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(NUM_LANES)) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/xrc.v
+
+# place and route
+flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check),$(wildcard flow/*.tcl))
+layout_env = XRC_BUILD_DIR=$(abspath $(BUILD)) XRC_NETLIST=$(abspath $(BUILD))/synth/xrc.v
+
+define layout_stage
+$(stamps)/$(1).md5: $(2) flow/$(1).tcl $$(flow_common) $(constraints) FORCE | $(stamps)
+	@$$(call stamp,$$@,$(2) flow/$(1).tcl $$(flow_common) $(constraints),$$(call place_and_route,flow/$(1).tcl,$(1).log))
+
+$(BUILD)/$(1)/xrc.odb: $(stamps)/$(1).md5
+	mkdir -p $(BUILD)/$(1)
+	$$(layout_env) $$(call place_and_route,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > $(BUILD)/$(1)/$(1).out 2>&1 || \
+		{ tail -30 $(BUILD)/$(1)/$(1).out; exit 1; }
+
+$(BUILD)/$(1)/xrc.def: $(BUILD)/$(1)/xrc.odb
+
+$(1): $(BUILD)/$(1)/xrc.odb
+endef
+
+previous := $(BUILD)/synth/xrc.v
+$(foreach stage,$(layout_stages),$(eval $(call layout_stage,$(stage),$(previous)))$(eval previous := $(BUILD)/$(stage)/xrc.odb))
+
+floorplan-check: $(BUILD)/$(ci_stage)/xrc.odb
+	mkdir -p $(BUILD)/checks
+	$(layout_env) $(call place_and_route,$(floorplan_check),$(BUILD)/checks/floorplan.log)
+
+# simulation
+# each run of the testbench, with the plusargs that design.json gives it and the first clock's period last
+bench_runs = $(PYTHON) -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	period = d["clocks"][0]["period_ns"]; \
+	[print(words, "+period_ns=%g" % period) for words in (b.get("plusargs") or [""])]'
+bench_files = $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; \
+	print(b["top"]); [print(name) for name in b["files"]]'
+
+sim: $(rtl)
+	mkdir -p $(BUILD)/sim
+	$(bench_files) > $(BUILD)/sim/bench.txt
+	$(bench_runs) > $(BUILD)/sim/runs.txt
+	{ printf '%s\n' $(rtl) tb/models/*.v; tail -n +2 $(BUILD)/sim/bench.txt; } > $(BUILD)/sim/files.f
+	@top=$$(head -1 $(BUILD)/sim/bench.txt); failed=0; run=0; \
+	while read -r words; do \
+		run=$$((run + 1)); \
+		if $(call simulate,$(BUILD)/sim/files.f,$$top,$$words) > $(BUILD)/sim/run$$run.log 2>&1 && \
+			grep -q '^BENCH PASS' $(BUILD)/sim/run$$run.log && ! grep -q '^BENCH FAIL' $(BUILD)/sim/run$$run.log; then \
+			echo "pass $$words"; \
+		else \
+			echo "FAIL $$words ($(BUILD)/sim/run$$run.log)"; failed=$$((failed + 1)); \
+		fi; \
+	done < $(BUILD)/sim/runs.txt; \
+	echo "sim: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+# equivalence of the synthesized netlist and the RTL
+equiv: $(BUILD)/synth/xrc.v
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	cp -r $(BUILD)/synth/xrc.v $(BUILD)/synth/stages $(BUILD)/equiv/in/
+	$(call reference,$(BUILD)/equiv/in/ref.v,$(rtl)) > $(BUILD)/equiv/reference.log 2>&1 || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
+	$(call prove,"$$(readlink -f $(BUILD)/equiv)")
+
+# sign-off
+design-check:
+	signoff run signoff/xrc.toml --only lock,design,bench --out $(BUILD)/signoff/xrc.design
+
+early: $(BUILD)/$(ci_stage)/xrc.def
+	signoff run signoff/xrc.toml --early $(BUILD)/$(ci_stage)/xrc.def --out $(BUILD)/signoff/xrc.early
+
+signoff: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
+	signoff run signoff/xrc.toml --out $(BUILD)/signoff/xrc
+
+ci:
+	@passed=0; failed=0; \
+	for goal in design-check synth equiv $(ci_stage) early floorplan-check; do \
+		if $(MAKE) --no-print-directory $$goal; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$goal failed"; \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,70 @@
+include = "signoff/xrc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/xrc.v"
+def = "build/place/xrc.def"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/xrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xrc_shift.sdc"]
+
+# SRAMs
+# the layout reads copies of the macro LEFs that give every input pin a gate area for the antenna rule
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/floorplan/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/floorplan/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views give the end of their tables, 0.04 ns, as the limit, which no kit cell meets at the slow corner, and their setup and hold are flat across the tables, so these pins are held to the design's transition limit"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first placement, so the synthesized netlist and the RTL have the scan ports without chains"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_rx_front.u_buffer.write_pointer_gray", "gen_lane[*].u_elastic_read.read_pointer_gray", "u_fail_log.u_writer.write_gray", "u_fail_log.u_reader.read_gray"]
+reason = "Gray write and read pointers of the elastic buffers and the fail log, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_rx_front.u_buffer.overflow_toggle", "u_config_sync.request_toggle", "u_config_sync.request_seen", "u_status_sync.request_toggle", "u_status_sync.request_seen"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, and the elastic buffer overflow toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_rx_reset_sync.stage2", "u_core_reset_sync.stage2", "u_hreset_sync.stage2"]
+reason = "the synchronized reset of each domain, passed as a level into every domain that shares a crossing with it and synchronized again there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lane[*].u_rx_front.u_buffer.gen_entry[*].word"]
+reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_lane_enable", "u_config_sync.held_log_enable", "u_config_sync.held_clear", "u_status_sync.held_*"]
+reason = "configuration and status words, held stable from before their request toggle is sent until it is acknowledged"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "rx_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted at any time and released through the two-flop reset synchronizer of their own domain"
