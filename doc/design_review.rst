@@ -1,0 +1,314 @@
+Vitreous-XRC design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the testbench run or check that covers it. The
+runs are those of the top-level testbench, named by their plusargs. A row
+without a run says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - X lists with one entry word per X, written one 32-bit word per cycle,
+       bring 34 words per 34-cycle frame, while six lanes with 16 X each need
+       6 x 17 = 102. The rings run dry, and lanes that cannot stop then
+       overflow.
+     - serious
+     - A record is a header and one 32-bit shift map per chain with X, at
+       most 9 words (5 beats). Ingest takes one 64-bit beat per cycle into a
+       three-beat staging buffer per lane. The worst case needs 54 words of
+       the 68 per frame.
+     - test=xdensity, with X in 16 shifts of every lane and window and an
+       all-X chain in every other window, allowing no aborted window
+   * - R2
+     - With one verdict per beat in turn, the six lanes that close a window
+       in the same cycle reach the port in cycles 23 to 28, against the
+       specification's 24.
+     - serious
+     - One record per window, with every lane's verdict in its first beat at
+       cycle 23 and the signatures after it.
+     - test=latency, with every lane closing its window in the same cycle,
+       and verdict_latency in test=workload
+   * - R3
+     - Cycles spent waiting for an X list counted as cycles without data, so
+       a design that stalls on late X lists still showed a slice rate of 1.0.
+     - moderate
+     - The lanes are never stalled. A window without its X map, mask or
+       expected word is aborted, and aborted_windows is printed and held
+       to 0 in the workload.
+     - aborted_windows in test=workload, and test=firstlist, in which the
+       first window after a core reset gets its X lists only in the cycle
+       in which it starts
+   * - R4
+     - With one marker value and 17-word frames, a skew of 5 to 12 words
+       matches two frame starts. Lane 3, lagging by 10 words and reset alone,
+       rejoins one window late, and every later verdict is checked against
+       the wrong X list.
+     - serious
+     - Markers carry a window number, and the deskew pairs equal numbers
+       (now 8 bits, see S2).
+     - test=lanelag, with lane 3 lagging by 10 words, reset alone and again
+       after two bad markers
+   * - R5
+     - hresetn alone clears the fail-log read pointer while the core keeps
+       its write pointer, so several Gray bits change at once and the full
+       test fails. rx_rst_n against the elastic read side and the
+       configuration toggle fail the same way.
+     - serious
+     - Each reset is taken into every domain that shares a crossing with it
+       and clears that side too. The specification states what each reset
+       empties.
+     - test=resets, each reset alone in mid-traffic after an odd number of
+       toggles, with an access in the first cycle after it ends
+   * - R6
+     - res_tready held low, or an X list 34 cycles late, overflowed the
+       earliest lane's buffers without notice. X lists sent far ahead for
+       lane 0 blocked lane 3's behind them, a deadlock.
+     - serious
+     - Nothing inside stalls the lanes. Late X lists or expected words abort
+       the window, a full result queue drops records into a count, and an
+       overflow sets a sticky bit and takes the lane out. The senders' order
+       and how far ahead they may be sent are stated.
+     - test=backpressure, with res_tready low for 3,000 cycles, one record
+       of lane 4 sent 50 cycles after its window starts, and lane 0's lists
+       22 windows ahead of the other lanes'
+   * - R7
+     - A one-bit slip at word 5 of frame k corrupted frames k and k+1, which
+       were reported as DUT failures before alignment was lost at frame k+2.
+     - moderate
+     - A window whose opening or closing marker is missing is aborted, never
+       failed.
+     - test=slips, checking that no slipped window reports a fail
+   * - R8
+     - A 700 um wide tile with its X-list macro and about 12,200 cells needs
+       665 to 745 um of height at 55%, so three tiles need 2.0 to 2.2 mm in a
+       die 1.92 mm tall. The utilization over the whole die, 52.5%, hid this.
+     - serious
+     - The outline is derived from the regions at 55%, with a first cut of
+       2550 x 2125 um, and set again from the cell area measured at the first
+       placement.
+     - the floorplan check in CI, reporting each region's utilization after
+       global placement
+   * - R9
+     - The macros have pins on all four faces, and the 683 um macro left
+       17 um in a 700 um column.
+     - serious
+     - The east column is at least 803 um wide, with a 60 um channel on
+       every macro face.
+     - the floorplan check of the channel on each face, and the router's pin
+       access after detailed routing
+   * - R10
+     - Counting the 5.5 ns output budget from the clock pin gave -1.19 ns at
+       the east pins. The budgets count from the mean arrival, so this does
+       not fail as computed, but the port registers must be clocked within
+       0.5 ns of the mean at every corner.
+     - moderate
+     - A core_clk tree balanced over the whole die, with the port registers
+       at their pins.
+     - the sign-off clocks check, and a report of every stream output at
+       both corners after clock tree synthesis
+
+This review also worked cases that held. Two thousand random windows of 0 to 16
+X through the MISR, X tracker and pivot rule each left at least 8 X-free rows.
+The data rates have margin (32 slices in 34 cycles per lane, the expected and
+result streams). The deskew depth covers 24 slices of skew and 2 of drift. A
+registered SRAM read leaves about 3 ns. The pivot step was estimated at about
+9.3 ns at the slow corner with scan flops, uncertainty and OCV, which fits the
+period with little to spare, so it is the first path read after placement.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lanes that align at different times overflowed one after another for
+       ever, because the release waited on every lane, and the reset of one
+       lane stopped the others.
+     - serious
+     - The release follows the active set only. Lanes join at frame starts
+       of the active set, an aligned lane that lags pauses the release, and a
+       waiting lane that fills discards its oldest frame.
+     - test=latejoin, with one lane leaving reset two frames after the
+       others, test=lanelag, and the lane reset of test=resets
+   * - S2
+     - After start-up or a core reset, the core's window counter could not be
+       matched to the X-list and expected tags.
+     - serious
+     - The marker carries an 8-bit window number, a lane locks only on
+       consecutive numbers, the window number is loaded from the marker, and
+       older records are discarded.
+     - the core reset of test=resets, and test=firstlist
+   * - S3
+     - A lane reset was asserted asynchronously inside core logic that the
+       running lanes share.
+     - serious
+     - The assertion is synchronized too and applied as a synchronous clear.
+       Slices that cross before the clear arrives are discarded.
+     - the lane reset of test=resets, in mid-traffic
+   * - S4
+     - After a core reset alone, the lanes could run on the default
+       configuration while AHB-Lite read back the programmed values.
+     - serious
+     - The configuration survives a core reset and is sent again by the hclk
+       side when it ends. The core accepts nothing until it has arrived.
+     - test=resets, in which a configuration that leaves lane 5 out must
+       survive a core reset and read back
+
+Later reading of the specification
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The framing allowed any number of skip words between frames. With no
+       skew, lane 2 sends 11 skip words before the marker that closes window
+       W, which keeps it inside the 12-word skew budget. Its closing status
+       then reaches the core about 23 cycles after the last slice of W is
+       released, after the compare in cycle 21, and the verdict has no
+       defined closing status.
+     - moderate
+     - A locked lane has at most one skip word between two frames (a sender
+       rule), and a window whose closing status has not arrived at the
+       compare is aborted.
+     - no run yet (a burst of skip words before a closing marker)
+   * - T2
+     - An expected word for window W that arrives in the cycle in which the
+       compare reads its slot reads and writes one address on the macro's two
+       ports. The read data is undefined, its tag can equal W, and a late
+       word can then give a false fail.
+     - moderate
+     - The read counts as a missing word, so the window is aborted, and the
+       write keeps its slot.
+     - no run yet (an expected word timed to its slot's read)
+   * - T3
+     - The X sequencer of a waiting lane targeted the window at its head. A
+       lane held in reset, or whose link is down, has nothing at its head, so
+       its ring is never read. With the sender 24 windows ahead, 9-word
+       records fill the ring after 28 windows, xpos_tready stays low, and
+       every lane aborts from then on. A waiting lane 4 windows behind keeps
+       29 records, up to 261 words, and fills the ring too.
+     - serious
+     - A waiting lane targets the later of its head's window and the active
+       set's next window, so records are discarded as their windows pass.
+     - no run yet (a lane held in reset for 40 windows while its X lists go
+       on). test=resets holds lane 2 in reset for 30 rx cycles only.
+   * - T4
+     - A reset clears its domain's Gray pointers at once. The receiving side
+       took pointers and reset levels through two flops each, so it could see
+       the jumped pointer one cycle before the clear. hresetn asserted while
+       the core logs a failing window can make the core see the log as full,
+       drop the record and set the fail-log overflow bit, which an hclk reset
+       keeps. A core reset can make an rx side see its buffer as full and
+       drop alignment.
+     - moderate
+     - Pointers and toggles pass three flops on the receiving side, one more
+       than the reset levels. Each reset is held low for at least 100 ns, so
+       the other side has cleared before it ends.
+     - reading of the RTL, because zero-delay simulation steps both
+       synchronizers in the same cycle
+   * - T5
+     - The hclk side sent the configuration again when a core reset ended.
+       At power-up with hresetn released after core_rst_n, it was in reset at
+       that moment, so nothing was sent and the core never accepted a beat.
+       Counting the reset values that the core loads on an hclk reset as an
+       arrival does not help, because after every core reset the core's own
+       synchronizer of hresetn starts at the asserted level and would let
+       lanes join on default values, the fault of S4.
+     - serious
+     - The hclk side sends whenever its view of the core reset goes from
+       asserted to released, and that view starts as asserted after an hclk
+       reset. Only a completed transfer sets config_valid, and an hclk reset
+       leaves it set.
+     - no run yet for hresetn released after core_rst_n. Every run starts
+       with hresetn released first, and test=resets covers an hclk reset
+       alone.
+   * - T6
+     - Only the Gray buses had a bound. The elastic entries read on core_clk
+       from rx_clk flops, the configuration and status words held under
+       their toggles, and the reset levels also cross clocks, and the
+       sign-off timing check requires every crossing to keep a bound. They
+       would be unconstrained, and a blanket false path is not allowed.
+     - moderate
+     - Every crossing, the guarded data included, is bounded by the 5 ns
+       set_max_delay with a false hold path.
+     - the sign-off constrained check, and the early run in CI
+   * - T7
+     - An active lane whose CDR stops its clock without a reset delivers no
+       more slices and never reports a loss. The release waits for it, the
+       other lanes overflow and leave, and no frame start of the active set
+       comes, so none rejoins.
+     - moderate
+     - The CDR holds rx_rst_n low while its clock is not running (an
+       integration rule), and clearing a lane's enable takes it out of the
+       active set.
+     - test=registers, which disables an active lane. The stopped clock has
+       no run.
+   * - T8
+     - Tiles of 770 x 640 um start at x = 200 um, east of the rx column, so
+       lane 0's tile covers x 200 to 350 um inside the 350 x 350 um keep-out.
+       Starting the tiles above the keep-out needs 350 + 3 x 640 = 2270 um of
+       height in a die of 2125 um.
+     - moderate
+     - Lane 0's tile is L-shaped around the keep-out and takes the strip to
+       the south edge. The tile rows are 668 um with 60 um bands, which leaves
+       9% in lane 0's tile and 10% in the others.
+     - the floorplan check in CI, with the utilization of lane 0's tile and
+       no cell in the keep-out
+   * - T9
+     - The size estimate gave about 6,000 shared cells, but the result queue
+       alone holds 8 records of up to 382 bits, about 3,100 flops, and the
+       expected slots need 768 valid flops. The shared logic is nearer
+       10,200 cells, and six lanes give about 100,000.
+     - minor
+     - The size table counts them, and the east column has 0.76 mm2 beside
+       its macros for them. The first synthesis sets NUM_LANES.
+     - the first synthesis's cell count
+   * - T10
+     - The release paused for a lagging lane until an active lane's buffer
+       was full, and a full active lane that receives a slice overflowed. A
+       leading lane receives 32 slices in 34 cycles, so a pause that ends on
+       a full buffer overflows that lane in most frames when the lagging lane
+       is beyond the budget.
+     - serious
+     - The pause ends in the cycle in which an active lane's buffer is full,
+       that cycle releases, and a slice that arrives in a cycle with a
+       release is always taken.
+     - no run yet (a lane 14 words behind, with no deskew overflow on the
+       others)
+   * - T11
+     - hresetn is released through a two-flop synchronizer, so the slave
+       stays in reset for two hclk cycles after the pin rises, while
+       AHB-Lite allows a transfer in the first cycle. That transfer would
+       complete with OKAY and no effect.
+     - moderate
+     - The AHB-Lite address and response registers take hresetn directly,
+       which AHB-Lite releases synchronously, and hold a transfer with wait
+       states until the registers behind them have left reset.
+     - the hclk reset of test=resets, which writes IRQ_ENABLE in the first
+       cycle after hresetn rises and reads it back

@@ -1,0 +1,1062 @@
+Vitreous-XRC specification
+==========================
+
+Function
+--------
+
+Vitreous-XRC is the X-tolerant scan response compactor of the tester channel
+chip. It receives the unload data of a device under test on NUM_LANES lanes
+(6 planned, 3 to 7 allowed). Each lane is a stream of 16-bit words at 50 MHz
+from a clock-and-data recovery (CDR) outside the block, and each word carries
+two shifts of eight DUT scan chains. The block aligns the words, removes the
+skew between lanes, masks the chains that carry too many unknown values (X),
+compresses each window of 32 shifts of a lane into a 24-bit X-canceling MISR,
+solves for the combinations of MISR bits that no X reaches, and compares them
+with an expected signature. One record per window carries the verdict of every
+lane on the result stream, and windows that fail are also kept in a fail log
+that is read over AHB-Lite.
+
+The X positions of each window arrive ahead of its data as X lists on a 64-bit
+AXI4-Stream, and the expected signatures on a 32-bit AXI4-Stream. Both come
+from the pattern memory controller. The block is one flat level, ``xrc``, in
+which the lanes are placed as guided regions.
+
+The block takes one slice, which is one shift of every lane (48 bits with six
+lanes), in every core cycle in which every lane holds data, and gives one
+verdict per lane every 32 slices. Nothing in the block stops the lanes. A
+window that cannot be judged is reported as aborted.
+
+Lane framing
+------------
+
+A lane carries frames. A frame is one marker word followed by 16 data words,
+which hold the 32 shifts of one window. Bit 0 of a word (``lane_data[16i]``)
+is the earliest bit on the line. In a data word, bits [7:0] hold the earlier
+shift and bits [15:8] the later one, and bit c of each byte belongs to chain c.
+Data word j of a frame therefore carries shifts 2j and 2j+1 of its window.
+
+.. list-table:: Line words
+   :header-rows: 1
+   :widths: 20 30 30
+
+   * - Word
+     - Bits [15:8]
+     - Bits [7:0]
+   * - Marker
+     - 8'hB8
+     - window number
+   * - Skip
+     - 8'h47
+     - 8'h47
+   * - Data
+     - later shift
+     - earlier shift
+
+Window numbers count up by one per frame, modulo 256, and a window has the same
+number on every lane. Skip words are removed only where a marker is expected,
+between frames. The rules that the senders keep for window numbers, skew and
+skip words are given in the integration notes.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+The aligner keeps the previous word and forms, for each offset k from 0 to 15,
+the word ``({current, previous} >> k)[15:0]``. While the lane is hunting, the
+lowest offset whose word has the marker pattern in bits [15:8] starts a
+candidate, with window number n taken from bits [7:0]. Sixteen words later, at
+the same offset, skip words are passed over and the next word must be a marker
+numbered n+1. Otherwise the candidate is dropped and hunting resumes with that
+word. A third marker, numbered n+2, locks the lane. Window n+2 follows it and is
+the first window that the lane delivers.
+
+A locked lane expects a frame boundary after every 16 data words. Skip words at
+a boundary are removed. A marker with the expected number is a good boundary
+and clears the miss count. Any other word is a missing marker. The boundary is
+then taken at that word with the predicted number, and the miss count rises by
+one. Two missing markers in a row lose alignment, and the lane hunts again. A
+marker whose number is not the expected one counts as missing, so a sender that
+skips a window number loses alignment on that lane and is locked again after
+three new markers. A window whose opening or closing marker is missing is
+aborted, never failed.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The rx front end writes one 18-bit entry ``{kind[1:0], payload[15:0]}`` into a
+16-entry elastic buffer of flops on its own rx_clk for each data word and each
+boundary. A boundary entry closes the window before it and opens the next one.
+
+.. list-table:: Elastic buffer entries
+   :header-rows: 1
+   :widths: 10 30 40
+
+   * - Kind
+     - Meaning
+     - Payload
+   * - 0
+     - data word
+     - the word
+   * - 1
+     - boundary with a good marker
+     - [7:0] window number
+   * - 2
+     - boundary with a missing marker
+     - [7:0] predicted window number
+   * - 3
+     - alignment lost
+     - 0
+
+An elastic buffer that overflows sets the lane's sticky elastic overflow bit
+and drops alignment. The entry that reports the loss is written as soon as
+there is room.
+
+Data path and pipeline
+----------------------
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Unit
+     - Module (instance)
+     - Clock
+     - Function
+   * - rx front end
+     - xrc_rx_front (gen_lane[i].u_rx_front)
+     - rx_clk[i]
+     - bit-slip search, word alignment, skip removal, elastic buffer, Gray
+       write pointer
+   * - elastic read
+     - xrc_elastic_read (gen_lane[i].u_elastic_read)
+     - core_clk
+     - synchronized write pointer, two slices per data entry, frame-start
+       flags and closing status
+   * - deskew buffer
+     - xrc_deskew_lane (gen_lane[i].u_deskew_lane)
+     - core_clk
+     - 32 slices per lane
+   * - release control
+     - xrc_deskew_control (u_deskew_control)
+     - core_clk
+     - active set, joins, lockstep release, window number
+   * - X sequencer and mask
+     - xrc_xmap_lane (gen_lane[i].u_lane.u_xmap)
+     - core_clk
+     - X-list staging and ring, X map of the next window, mask selection,
+       mask stage
+   * - MISR and X tracker
+     - xrc_misr
+     - core_clk
+     - 24-bit MISR and 16 symbolic X columns
+   * - solver
+     - xrc_solver
+     - core_clk
+     - 24 x 40 elimination, signature
+   * - compare
+     - xrc_compare
+     - core_clk
+     - expected word under the X-free mask, verdict
+   * - X-list ingest
+     - xrc_xlist_ingest (u_xlist_ingest)
+     - core_clk
+     - X-list stream routed by TDEST
+   * - expected store
+     - xrc_expected_store (u_expected_store)
+     - core_clk
+     - expected words in slots, reads for the compares
+   * - result formatter
+     - xrc_result_formatter (u_result)
+     - core_clk
+     - record queue of 8 windows, result stream
+   * - fail log
+     - xrc_fail_log (u_fail_log)
+     - core_clk, hclk
+     - 256-record ring written on core_clk and read on hclk
+   * - AHB-Lite slave
+     - xrc_ahb_slave (u_ahb)
+     - hclk
+     - registers, fail-log reads, interrupt
+   * - configuration and status
+     - xrc_config_sync, xrc_status_sync
+     - hclk, core_clk
+     - toggle handshakes with held data
+
+The elastic read turns each data entry into two slices, low byte first, one per
+core cycle. A boundary entry puts a frame-start flag on the next slice, with
+the window number and whether the opening marker was good, and gives the
+closing status of the window before it. A kind 3 entry flushes the lane. Slices
+travel from the rx column to the lane tiles on registered buses, which adds
+latency only ahead of the deskew buffer.
+
+Whenever every lane of the active set holds a slice at the head of its deskew
+buffer, one slice of each of those lanes is released in that cycle, unless a
+pause holds the release at a frame start (see Deskew and joining). The latency
+from the release of the last slice of a window to its record at the result
+port is fixed, with the result stream free.
+
+.. list-table:: Verdict latency
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - the last slice of the window leaves the deskew buffer
+   * - 1
+     - mask stage register
+   * - 2
+     - MISR and X tracker take the last slice
+   * - 3
+     - solver load
+   * - 4 to 19
+     - 16 pivot steps
+   * - 20
+     - signature
+   * - 21
+     - compare
+   * - 22
+     - verdict queue
+   * - 23
+     - res_tvalid with the first beat of the record
+
+This is one cycle inside the specification's 24. Every lane's verdict is in the
+first beat, so no lane waits behind another.
+
+Deskew and joining
+------------------
+
+Each lane has a deskew buffer of 32 slices. The lanes that are released in
+lockstep form the active set, and every lane of it carries the window number W
+of the active set, loaded from the markers. A lane outside the active set is
+waiting. Its verdict is aborted for every window released while it waits. The
+rules below are applied by the release control.
+
+- A waiting lane discards slices until a slice with a frame-start flag is at
+  its head, and holds there. If its buffer fills while it waits, it discards
+  its oldest frame (everything up to the next frame start) and keeps its
+  alignment.
+- A frame start of the active set is the cycle in which the head of every
+  active lane is the frame-start slice of window W. At that point every waiting
+  lane that is enabled (CONTROL.lane_enable), with a configuration present,
+  whose head is the frame start of W joins and is released with the others.
+- A waiting lane whose head is older than W discards up to its next frame
+  start.
+- An enabled waiting lane that is aligned and behind pauses the release at the
+  frame start. It is behind when (W minus its newest frame-start number) modulo
+  256 is between 1 and 127, or when it has no frame start yet. The pause ends
+  when that lane holds the frame start of W, which then joins, or in the cycle
+  in which an active lane's buffer is full, and that cycle releases. Disabled
+  lanes never pause the release.
+- With no active lane, the first waiting lane that holds a frame start (the
+  lowest index on a tie) starts the active set at its window W after a settle
+  time of 32 core cycles. Lanes that present the frame start of W within that
+  time join with it, and the others wait as above.
+- An active lane whose head is not the frame start of W at a frame start of the
+  active set leaves the active set and is flushed.
+- An active lane whose buffer is full when a slice arrives in a cycle without a
+  release overflows. Its sticky deskew overflow bit is set, and the lane leaves
+  the active set and is flushed. A slice that arrives in a cycle with a release
+  is always taken.
+- A lane reset, a core reset, a lost-alignment entry, or a configuration that
+  clears the lane's enable takes the lane out of the active set. The window in
+  progress is aborted for it.
+
+A lane that leaves the active set keeps its X-list ring. Its sequencer follows
+the target rule of the X-list section, so records of windows that pass while it
+waits are discarded.
+
+The skew budget is 12 words (24 slices) between the earliest and the latest
+lane, with one skip word (2 slices) of drift on top. A leading lane then holds
+at most 24 + 2 + 1 = 27 slices when the lagging lane delivers its slice, which
+leaves 5 slices in the 32-slice buffer for the latency of the release decision
+and the registered slice buses.
+
+Masking
+-------
+
+Each chain of each lane has a mask flop and an OR gate between the deskew
+output and the MISR, as in the X mask block of Wan and Hosokawa, "A Mapping
+Method of Deterministic Patterns to Reduce the Number of Flips for Pseudo
+Random Patterns", section 3.2. A masked chain reads 1 and contributes no X.
+
+.. code-block:: text
+
+   masked_data[c] = data[c] | mask[c]
+   masked_x[c]    = x[c] & ~mask[c]
+
+The mask of a window is chosen from its X map before the window starts. With
+``cnt[c]`` the number of shifts at which chain c is X, the chain with the
+largest count among the unmasked chains is masked (the lowest index on a tie)
+while the sum of ``cnt`` over the unmasked chains exceeds 16. One chain is
+masked per cycle.
+
+MISR, X tracker, solver and compare
+-----------------------------------
+
+These definitions are normative. The reference model and the testbench use
+them as written.
+
+MISR
+~~~~
+
+The MISR m[23:0] is cleared at the start of each window. For each shift, with
+masked data d[7:0]:
+
+.. code-block:: text
+
+   fb    = m[23]
+   n[0]  = fb
+   n[i]  = m[i-1] ^ (P[i] & fb)     for i = 1 to 23, P[i] = 1 for i = 17, 22, 23
+   n[3c] = n[3c] ^ d[c]             for c = 0 to 7
+   m     = n
+
+The feedback is the primitive polynomial x^24 + x^23 + x^22 + x^17 + 1, and
+chain c enters at bit 3c.
+
+X tracker
+~~~~~~~~~
+
+The tracker holds 16 columns X[k][23:0], cleared at the start of each window.
+Each shift first applies the MISR map without input to every column
+(``X[k] = A(X[k])``). The unmasked X of the shift are then taken in chain
+order and given columns count, count+1 and so on, and the X at chain c given
+column k sets ``X[k][3c] ^= 1``. Masking keeps the count at 16 or less, and a
+window whose count would still exceed 16 is aborted.
+
+Solver
+~~~~~~
+
+The solver loads 24 rows of 40 bits. Row r holds the unit vector e_r in bits
+[39:16] (bit 16+r set) and its X part in bits [15:0], bit k being X[k][r]. It
+runs 16 pivot steps, one per cycle, for every window, so its latency is fixed.
+
+.. code-block:: text
+
+   candidates = rows with bit 0 = 1 and used = 0
+   if any candidate
+       p = lowest candidate
+       used[p] = 1
+       every row r != p with bit 0 = 1: row[r] = row[r] ^ row[p]
+   every row: row[15:0] = row[15:0] >> 1
+
+The current column is always bit 0, so no column multiplexer is needed. After
+the 16 steps the rows that were never used hold no X.
+
+.. code-block:: text
+
+   s[r] = parity(row[r][39:16] & m)     signature
+   f[r] = ~used[r]                      X-free mask, at least 8 ones
+
+Compare and verdict
+~~~~~~~~~~~~~~~~~~~
+
+With rows the expected signature from the lane's expected word for window W
+(see Expected words), the difference is ``(s ^ rows) & f``, and the window
+fails when it is not zero. Only the X-free rows are compared.
+
+.. list-table:: Verdict codes
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Code
+     - Verdict
+   * - 0
+     - pass
+   * - 1
+     - fail
+   * - 2
+     - aborted
+   * - 3
+     - lane not present (index NUM_LANES or above)
+
+A lane's window is aborted, and neither passes nor fails, when any of these
+holds:
+
+- the lane was not in the active set for the whole window,
+- its opening or closing marker was missing,
+- its closing status had not arrived when the compare was made,
+- its X map and mask were not ready when the window started,
+- its X count after masking exceeded 16,
+- the expected word was missing, or its tag was not W.
+
+Memories and record formats
+---------------------------
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Instance
+     - Macro
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - X list, one per lane (gen_lane[i].u_lane.u_xmap.u_ring.u_macro)
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - staging writes, core_clk
+     - X sequencer, core_clk
+   * - expected words, lanes 0 to 2 and 3 to 5 (u_expected_store.u_sram_low,
+       u_sram_high)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - expected stream, core_clk
+     - compares, core_clk
+   * - fail log, low and high word (u_fail_log.u_sram_low, u_sram_high)
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - fail-log writer, core_clk
+     - AHB-Lite slave, hclk
+
+Every macro sits behind a wrapper (xrc_sram_256x32, xrc_sram_512x32) with
+active-high enables. Read data is valid in the cycle after the address and is
+registered there. A read and a write of the same address on the two ports in
+one cycle return undefined data. Every memory below is arranged so that this
+never happens.
+
+X-list records
+~~~~~~~~~~~~~~
+
+An X-list record describes one window of one lane. It is a header word
+followed by one 32-bit shift map for each chain in the header's chain mask, in
+ascending chain order, so it has 1 to 9 words. Bit s of a map is 1 when the
+chain is X at shift s of the window. A chain's X count is the population count
+of its map.
+
+.. list-table:: X-list header word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - window tag
+   * - [15:8]
+     - chain mask (chains with at least one X)
+   * - [31:16]
+     - 0
+
+A window with no X still needs a record, which is then a header with a zero
+chain mask. Each lane's macro holds a ring of records. Records of 9 words for
+24 windows ahead take 216 of its 256 words. The staging buffer of the
+lane takes three beats and writes one word per cycle. A record becomes visible
+to the sequencer when its last word has been written, and a ring word is free
+for writing again from the cycle after its read data has been registered. When
+the ring is full, xpos_tready is held low until there is room.
+
+The sequencer works one window ahead, on a target window T. The next window
+of the active set is the one that it will start next, and a window a is later
+than b when (a - b) modulo 256 is between 1 and 127. For an active lane, T is
+the next window of the active set. For a waiting lane, T is the later of the
+window at its head and the next window of the active set, or the next window
+of the active set when nothing is at its head. With no active set and nothing
+at its head, a lane has no target and reads no record.
+
+The record at the head of the ring, with tag t, is handled in one of three
+ways:
+
+- It is used for window T when t equals T.
+- It is kept when t is later than T. Window T then has no X map and is
+  aborted.
+- It is discarded in every other case, and the next record is read.
+
+The record is expanded into a 256-bit X map (32 shifts by 8 chains), which is
+double buffered, and the mask is selected from it. During the window the map
+gives the 8-bit X vector of each shift.
+
+Expected words
+~~~~~~~~~~~~~~
+
+An expected word holds the expected signature s in bits [23:0] and the window
+tag in bits [31:24]. Lane i's words go to expected macro 0 when i is below
+ceil(NUM_LANES/2) and to macro 1 otherwise, at address
+``{lane_in_macro[1:0], tag[6:0]}``. Each of these slots has a valid bit in
+flops. The valid bit is set by a write and cleared by a core reset and by the
+compare's read of the slot. The compares of the lanes that share a macro read
+it one lane per cycle during the pivot steps, and every active lane's slot is
+read in every window whatever its verdict. A write to the slot that is read in
+the same cycle keeps the slot valid, and the read counts as a missing word.
+
+Result records
+~~~~~~~~~~~~~~
+
+A record is sent for every window whose first slice the active set released. It
+has 1 + NUM_LANES beats of 64 bits, and the last one carries res_tlast.
+
+.. list-table:: Result beat 0
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - window number W
+   * - [8+2i+1:8+2i]
+     - verdict of lane i, for i = 0 to 6 (3 for lanes not present)
+   * - [23:22]
+     - 0
+   * - [31:24]
+     - record sequence number
+   * - [63:32]
+     - 0
+
+.. list-table:: Result beat 1+i, lane i
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [23:0]
+     - signature s
+   * - [47:24]
+     - X-free mask f
+   * - [55:48]
+     - masked chains of the window
+   * - [58:56]
+     - lane index i
+   * - [63:59]
+     - 0
+
+For an aborted lane, bits [55:0] of its beat are undefined. The sequence number
+counts the records accepted into the queue, from 0 after a core reset, modulo
+256. The queue holds 8 records in flops. A record that finds it full is dropped,
+the saturating 16-bit DROPPED count rises by one, and the sticky dropped bit is
+set.
+
+Fail log
+~~~~~~~~
+
+A fail-log record is written for every window with at least one fail verdict,
+whether or not its result record found room in the queue, while
+CONTROL.fail_log_enable is 1. Its two words are written in the same cycle to
+the low and high macros.
+
+.. list-table:: Fail-log record, low word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - window number W
+   * - [14:8]
+     - lanes with a fail verdict
+   * - [15]
+     - 0
+   * - [22:16]
+     - lanes with an aborted verdict
+   * - [23]
+     - 0
+   * - [31:24]
+     - record sequence number (for a dropped result record, the number of
+       the next record accepted)
+
+.. list-table:: Fail-log record, high word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [23:0]
+     - ``(s ^ rows) & f`` of the lowest failing lane
+   * - [26:24]
+     - index of that lane
+   * - [31:27]
+     - 0
+
+The log is a ring of 256 records with 9-bit Gray pointers. The core advances
+its write pointer in the cycle after the write, so the hclk side sees only
+complete records. The hclk side advances its read pointer after the data of a
+popping read has been registered, so the core never writes a record that is
+being read. A record that finds the log full is dropped and sets the sticky
+fail-log overflow bit. A low word is never 0, because its failing-lane field
+has a bit set.
+
+Clocks and crossings
+--------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 22 12 12 13 13
+
+   * - Clock
+     - SDC name
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Insertion limit (ns)
+     - Skew limit (ns)
+   * - core_clk
+     - core_clk
+     - channel PLL, pin at the keep-out
+     - 10
+     - 0.3
+     - 4.5
+     - 0.6
+   * - rx_clk[i]
+     - rx_clk0 to rx_clk5
+     - lane CDR, west edge
+     - 19.996
+     - 0.6
+     - 3.5
+     - 0.5
+   * - hclk
+     - hclk
+     - chip fabric
+     - 20
+     - 0.6
+     -
+     -
+   * - scan_clk
+     - scan_clk
+     - tester, shift only
+     - 40
+     - 1.0
+     -
+     -
+
+The rx_clk period is that of 50 MHz + 200 ppm. Hold uncertainty is 0.05 ns on
+every clock. Every clock is asynchronous to every other.
+
+Every control signal that crosses goes through a wrapped two-flop synchronizer
+(xrc_sync), and data crosses only under a synchronized pointer or toggle. The
+crossings are these:
+
+- the Gray write and read pointers of each elastic buffer (5 bits) and of the
+  fail log (9 bits), 14 buses with six lanes,
+- the toggle handshakes, with the data held stable, that carry the
+  configuration from hclk to core_clk and the status from core_clk to hclk,
+- each domain's synchronized reset, taken as a level into every domain that
+  shares a crossing with it,
+- the elastic buffer entries, which the core side reads from rx_clk flops once
+  the write pointer has shown them.
+
+Gray pointers and handshake toggles pass one flop more (three) than the reset
+levels (two). A receiving side therefore always applies the clear of a reset no
+later than it sees a pointer or toggle that the reset has changed.
+
+Every crossing is bounded by ``set_max_delay 5.0 -ignore_clock_latency`` with
+a false hold path, the data guarded by a pointer or toggle included. The
+bit-to-bit spread of each Gray bus is held to 1.0 ns by placement and checked
+on extracted parasitics at both corners.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+CONTROL and the sticky-bit clears go from hclk to the core by a toggle
+handshake with the data held. A write while a transfer is in flight updates the
+hclk-side register at once. The next transfer starts when the one in flight has
+been acknowledged and carries the newest CONTROL and every clear written
+since. The core sets config_valid when a transfer completes and clears it on a
+core reset. While config_valid is 0 the core accepts no stream beats and lets
+no lane join. Status (lane active, sticky bits, counts, window) returns by a
+continuous toggle handshake.
+
+Resets
+------
+
+The resets are core_rst_n, rx_rst_n[i] and hresetn. Each is active low,
+asserted asynchronously and released through a reset synchronizer
+(xrc_reset_sync) in its own domain. Each is also taken as a level through
+xrc_sync into every domain that shares a crossing with it, and there it is
+applied as a synchronous clear of that side of each crossing. No domain uses
+another domain's reset asynchronously. Each reset must be held low for at
+least 100 ns, so that the other domains have cleared their side before it ends.
+The resets may be asserted and released in any order.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Reset
+     - Emptied
+     - Kept
+     - Seen by the other domains
+   * - rx_rst_n[i]
+     - lane i's aligner (hunting again) and elastic buffer. In the core, lane
+       i's elastic read pointer, pointer synchronizers and deskew buffer.
+     - lane i's X-list ring and expected slots, every other lane, results,
+       fail log, configuration, status
+     - Within 3 core cycles lane i leaves the active set, its window in
+       progress is aborted, and up to 3 slices that crossed before the clear
+       are discarded with its buffer. Every other lane runs on. STATUS shows
+       lane i inactive.
+   * - core_rst_n
+     - all core state, which is the active set, deskew buffers, X-list
+       rings, expected valid bits, result queue, fail log (both pointers),
+       sticky status, DROPPED, sequence number and the core's copy of the
+       configuration
+     - lane alignment, CONTROL and IRQ_ENABLE on the hclk side
+     - The rx sides clear their write pointer and write nothing until the
+       next frame boundary after the core reset ends. The hclk side empties
+       the fail log, clears its status copy and answers core-side registers
+       with ERROR.
+   * - hresetn
+     - hclk-side registers (CONTROL and IRQ_ENABLE to reset values, pending
+       clears), fail log (both pointers), status copy
+     - every lane, the active set, X lists, expected words, result queue,
+       core sticky status
+     - The core loads CONTROL's reset values, clears its fail-log write
+       pointer and drops a configuration transfer in flight. The lanes keep
+       running and config_valid is unchanged.
+
+After a lane reset, lane i hunts, locks after three markers and joins at a
+frame start of the active set. After a core reset, the lanes keep their
+alignment and the rx sides resume at the next frame boundary. The hclk side
+sends the configuration each time its synchronized view of the core reset goes
+from asserted to released. That view starts as asserted after an hclk reset,
+so a transfer also follows every hclk reset. Once the configuration has
+arrived the core raises xpos_tready and esig_tready, and waiting lanes start a
+new active set at the window that their markers carry. The X-list rings and
+expected slots are empty then, so windows whose records have not arrived again
+are aborted.
+
+The AHB-Lite address and response registers are reset by hresetn directly,
+whose release AHB-Lite makes synchronous to hclk. A transfer that arrives
+before the registers behind them have left reset is held with wait states and
+then completed.
+
+Modes, scan and clock gating
+----------------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk, rx_clk[i], hclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk at every functional clock root
+
+A clock multiplexer (xrc_clock_mux) at each functional clock root selects
+scan_clk when test_mode is 1, so every flop shifts on scan_clk. The reset
+synchronizers pass their reset pin straight through when test_mode is 1, so
+the tester controls the resets, which must be held high while shifting. There
+are 16 chains, from scan_in[c] to scan_out[c], stitched by location after the
+first global placement and balanced to within 5%. A lockup latch is placed
+where a chain passes from one clock tree to another. In func the scan outputs
+are held low by test_mode and the scan inputs reach only scan-multiplexer pins
+that scan_en holds off. The memories' contents are not kept across a shift.
+
+Clock gates with a test enable (xrc_clock_gate, sdlclkp with SCE on scan_en)
+gate the solver matrix (enabled from its load to the signature), the X tracker
+(enabled while slices enter and at the window start), and each entry of the
+deskew and elastic buffers (enabled when it is written).
+
+Floorplan
+---------
+
+The die coordinates start at the south-west corner, x east and y north. All
+sizes below are estimates for six lanes until the first placement measures the
+cell area. The outline is then set again from the measured area.
+
+Outline
+~~~~~~~
+
+The outline follows from 55% utilization in each standard-cell region, with
+the die at 1.2 to 1. At about 12.2 um2 per cell, the 100,200 cells of the size
+estimate take 1.22 mm2, which is 2.22 mm2 at 55%. The macros add 2.10 mm2
+(eight of 479.78 x 397.5 um and two of 683.1 x 416.54 um) and the keep-out
+0.12 mm2, 4.44 mm2 in all. The channels of at least 60 um around every macro
+face and the width of the east column, which the 683 um macro sets, bring the
+first cut to 2550 x 2125 um (5.42 mm2). That is below the specification's
+7 mm2.
+
+The width is the rx column (200 um), two tile columns (1547 um) and the east
+column (803 um), which is 2550 um. The height is the south band (60 um), three
+tile rows of 668 um and the north band (60 um), which is 2124 um.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - Region
+     - Place (um)
+     - Contents
+     - Area against need at 55%
+   * - keep-out
+     - x 0 to 350, y 0 to 350
+     - nothing of the block on any layer
+     -
+   * - rx column
+     - x 0 to 200, y 350 to 2125
+     - six lane bands of 296 um in lane order, lane 0 south. Each holds an rx
+       front end and elastic read (2,400 cells).
+     - 0.059 against 0.053 mm2 per band (11%)
+   * - lane tiles
+     - x 200 to 1747, rows at y 60, 728 and 1396, each about 773 x 668
+     - Row k holds lane 2k in the west column and lane 2k+1 in the east.
+       Each tile holds its lane's deskew, X sequencer, staging, mask, MISR,
+       solver and compare (12,600 cells) and its X-list macro.
+     - 0.517 against 0.470 mm2 (10%)
+   * - lane 0 tile
+     - x 200 to 973, y 0 to 728, less the keep-out
+     - as above. It gives 150 x 350 um to the keep-out and takes the strip
+       down to the die edge, so the south band lies east of it.
+     - 0.511 against 0.470 mm2 (9%)
+   * - north band
+     - x 200 to 1747, y 2065 to 2125
+     - X-list ingest, stream input and output registers at the pins
+     - 0.093 against about 0.01 mm2
+   * - east column
+     - x 1747 to 2550
+     - expected macros in the north-east, fail-log macros in the south-east,
+       result formatter and expected store between and beside them
+       (8,300 cells)
+     - 0.756 mm2 free beside the macros against about 0.18 mm2
+   * - south band
+     - x 973 to 1747, y 0 to 60
+     - AHB-Lite slave, configuration and status crossings, fail-log read
+       side next to the fail-log macros (1,500 cells)
+     - 0.046 against 0.033 mm2
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros have pins on all four faces. Port 0 has its data on the south face
+and its address and controls on the west face, and port 1 has its data on the
+north face and its address and controls on the east and south faces. Every
+macro face keeps a channel of at least 60 um to the die edge and to any other
+macro, so the east column is 683.1 + 2 x 60 = 803 um wide. The channels are not
+placement blockages. Each X-list macro sits at the east side of its tile, and
+lane 0's stands at least 60 um east of the keep-out. The lane regions are soft
+guides, so clock and repair buffers can be legalized across them.
+
+Pins
+~~~~
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Side
+     - Ports
+     - Count
+     - Edge available
+   * - west
+     - lanes in lane order, lane 0 south, each lane's 18 pins in its band
+     - 108
+     - 1775 um north of the keep-out
+   * - north
+     - X-list and expected streams
+     - 108
+     - 2550 um
+   * - east
+     - result stream
+     - 67
+     - 2125 um
+   * - south
+     - core_clk at the keep-out's east edge, core_rst_n, scan and test pins,
+       AHB-Lite
+     - 133
+     - 2200 um east of the keep-out
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps. The
+met5 straps are the block's supply pins and follow the chip grid. Signals route
+on met1 to met4. The macros' met4 supply rings are joined from met5. No strap
+crosses the keep-out. The static drop is held to 2.5% of the supply on each net
+(45 mV at 1.80 V), with 5 mW for each 256x32 macro and 7 mW for each 512x32
+macro, 54 mW of macros in all.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+core_clk enters on the south edge at the keep-out's east boundary and runs on a
+placed trunk of large clock buffers, on met3 and met4 at double width and
+spacing, to the centre of the tile array near (973, 1062), about 1.7 mm away.
+The tree is built from there and reaches about 2.5 mm to the far corners of the
+east column. The budget at the slow corner is 1.5 ns for the trunk and 2.5 ns
+for the tree, which is 4.0 ns against the specification's 4.5 ns and leaves
+0.5 ns. The skew limit is 0.6 ns over the whole die. The port budgets count
+from the mean arrival, so insertion delay does not reduce them, but the
+registers on port paths must be clocked within 0.5 ns of the mean at every
+corner. The tree is therefore balanced over the whole die, and the port
+registers sit at their pins.
+
+Each rx_clk tree stays inside its lane band of 200 x 296 um, which keeps its
+insertion well under 3.5 ns and its skew under 0.5 ns. The hclk tree covers the
+south band, the fail-log macros' port 1 and the hclk side of the crossings.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 12 14 14 38
+
+   * - Ports
+     - Period (ns)
+     - Outside (ns)
+     - Uncertainty (ns)
+     - Left inside
+   * - stream inputs
+     - 10
+     - 5.0
+     - 0.3
+     - 4.2 ns, less setup, for pin to register
+   * - stream outputs
+     - 10
+     - 5.5
+     - 0.3
+     - 3.7 ns for clock-to-output and wire
+   * - AHB-Lite inputs
+     - 20
+     - 8.0
+     - 0.6
+     - 10.9 ns, less setup
+   * - AHB-Lite outputs
+     - 20
+     - 9.0
+     - 0.6
+     - 9.9 ns
+   * - lane_data
+     - 19.996
+     - 8.0 after the pin
+     - 0.6
+     - 11.4 ns plus the rx_clk insertion, less setup
+   * - every port in shift
+     - 40
+     - 10.0
+     - 1.0
+     - 28.5 ns
+
+The inside figures allow 0.5 ns for a port register clocked away from the mean,
+except for lane_data, which is timed against rx_clk at the pin.
+Every stream output is driven from a flop and every stream input goes straight
+to a flop. The lane inputs are timed against rx_clk at the pin with a minimum
+of 0 ns, so each needs a data delay of at least the fast-corner insertion plus
+the flop's hold time plus 0.05 ns. That delay is placed at the pins.
+
+Gray bus bounds
+~~~~~~~~~~~~~~~
+
+.. list-table:: Gray buses
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Bus
+     - Bits
+     - Launch clock
+     - Least time between changes
+   * - elastic write pointer, per lane
+     - 5
+     - rx_clk[i]
+     - 19.996 ns
+   * - elastic read pointer, per lane
+     - 5
+     - core_clk
+     - 10 ns
+   * - fail-log write pointer
+     - 9
+     - core_clk
+     - 10 ns
+   * - fail-log read pointer
+     - 9
+     - hclk
+     - 20 ns
+
+A receiver catches at most one pointer bit in transition while the spread
+between the bits is below the time between two changes, so the spread limit of
+1.0 ns leaves at least 9 ns. The delay limit of 5 ns keeps the receiver's view
+no more than 5 ns plus three receiving cycles behind the sender. The core
+therefore sees an elastic entry at most 35 ns after it is written, and the rx
+side sees a freed entry at most 65 ns after it is read, which is under four
+words. The rx side then counts at most about 7 of the 16 entries as used. Both
+ends of each elastic pointer lie in its lane band, and the hclk side of the
+fail-log pointers sits next to the fail-log macros.
+
+Size
+----
+
+.. list-table:: Cells per lane (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - rx front end and elastic read
+     - 2,400
+   * - deskew buffer
+     - 800
+   * - mask stage and selection
+     - 600
+   * - X sequencer
+     - 1,500
+   * - X-list staging
+     - 400
+   * - MISR and X tracker
+     - 2,000
+   * - solver
+     - 6,000
+   * - signature and compare
+     - 1,300
+   * - lane
+     - 15,000
+
+.. list-table:: Shared cells (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - result formatter and its queue (about 3,100 flops)
+     - 6,000
+   * - expected store with 768 slot valid bits
+     - 1,800
+   * - fail log
+     - 500
+   * - AHB-Lite slave, configuration and status
+     - 1,500
+   * - X-list ingest, resets and clock roots
+     - 400
+   * - shared
+     - 10,200
+
+Six lanes give about 100,200 synthesized cells, five lanes about 85,200, and
+seven about 115,200. The first synthesis counts the cells, and NUM_LANES is then
+set within 3 to 7 to come nearest 86,000 placed cells. About 24,000 flops give
+scan chains of about 1,500 flops. The pivot step is estimated at 6.7 to 9.3 ns
+at the slow corner with scan flops, uncertainty and OCV, so it is the first path
+read after placement. SRAM timing rests on typical-only models with a 10%
+derate and is an estimate.
+
+Figures
+-------
+
+The workload run of the testbench prints these figures, which the locked limits
+hold. The testbench cannot see the deskew output, so it takes latencies from
+the lane pins and subtracts 12 core cycles for the front end, from the rx_clk
+edge that samples the last word of the latest lane to the release of its last
+slice. The figure is exact only while the front end keeps to those 12 cycles,
+and the front end is estimated at 12 to 14.
+
+.. list-table:: Workload figures
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - slice_rate
+     - slices taken divided by the core cycles in which every active lane's
+       deskew output held a slice
+     - 1.0 or more
+   * - verdict_latency
+     - largest latency of the verdict table over the run, with res_tready
+       high
+     - 24 or less
+   * - aborted_windows
+     - windows, from the twelfth of the run on (when every lane has
+       joined), whose record is missing or carries an aborted verdict
+     - 0
+
+The lane-rate run lasts 50,000 core cycles with the lanes at +200 and -200 ppm
+and 12 words of skew, and records the least and greatest occupancy of every
+elastic and deskew buffer. Neither may overflow or underflow.
