@@ -103,6 +103,54 @@ equiv: $(BUILD)/synth/xrc.v
 	$(call reference,$(BUILD)/equiv/in/ref.v,$(rtl)) > $(BUILD)/equiv/reference.log 2>&1 || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
 	$(call prove,"$$(readlink -f $(BUILD)/equiv)")
 
+# project checks: Gray pointer buses, control outputs after reset, scan chains
+checks_dir := $(BUILD)/checks
+
+# the Gray buses are judged on the final layout's extracted parasitics once it has them, and on the
+# estimate of the last stage until then
+final_spef := $(wildcard $(BUILD)/finish/xrc_slow.spef)
+GRAY_LAYOUT ?= $(if $(final_spef),$(BUILD)/finish/xrc.def,$(BUILD)/$(last_stage)/xrc.def)
+GRAY_SDC ?= constraints/xrc_func.sdc
+
+gray-bus: PNR_THREADS := 4
+gray-bus: $(GRAY_LAYOUT)
+	mkdir -p $(checks_dir)
+	$(layout_env) XRC_CHECK_DEF=$(GRAY_LAYOUT) XRC_SDC=$(GRAY_SDC) $(if $(final_spef),XRC_SPEF=$(BUILD)/finish/xrc_CORNER.spef) \
+		$(call place_and_route,scripts/gray_bus_report.tcl,$(checks_dir)/gray_bus.log)
+
+xprop: $(BUILD)/synth/xrc.v
+	$(PYTHON) scripts/xprop_check --work $(checks_dir)/xprop --netlist $(BUILD)/synth/xrc.v $(XPROP_OPTIONS) \
+		--simulate '$(call simulate,{files},{top},)'
+
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/finish/xrc.v) $(checks_dir)/scan/xrc.v)
+SCAN_CHAINS ?= $(BUILD)/place/chains.rpt
+
+$(checks_dir)/scan/xrc.v: PNR_THREADS := 4
+$(checks_dir)/scan/xrc.v: $(BUILD)/$(last_stage)/xrc.def
+	mkdir -p $(@D)
+	$(layout_env) XRC_CHECK_DEF=$< XRC_SCAN_NETLIST=$@ $(call place_and_route,scripts/scan_netlist.tcl,$(@D)/netlist.log)
+
+scan-flush: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_flush --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(checks_dir)/scan \
+		--simulate '$(call simulate,{files},{top},)'
+
+# sustained lane-rate run with the occupancy of every buffer
+lane-rate: $(rtl)
+	scripts/lane_rate --work $(checks_dir)/lane_rate --simulate '$(call simulate,{files},{top},)'
+
+# the floorplan check must reject a layout that breaks its targets
+floorplan-check-bad:
+	mkdir -p $(checks_dir)
+	! $(layout_env) XRC_CHECK_DEF=tests/cases/floorplan_bad.def $(call place_and_route,$(floorplan_check),$(checks_dir)/floorplan_bad.log)
+
+# the reference model's own tests
+model-test:
+	$(PYTHON) -m pytest -q model
+
+checks: gray-bus xprop scan-flush lane-rate
+
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks
+
 # sign-off
 design-check:
 	signoff run signoff/xrc.toml --only lock,design,bench --out $(BUILD)/signoff/xrc.design
@@ -115,7 +163,7 @@ signoff: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
 
 ci:
 	@passed=0; failed=0; \
-	for goal in design-check synth equiv $(ci_stage) early floorplan-check; do \
+	for goal in model-test design-check synth equiv $(ci_stage) early floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush; do \
 		if $(MAKE) --no-print-directory $$goal; then \
 			passed=$$((passed + 1)); \
 		else \

@@ -2,7 +2,7 @@
 
 module scan_flush_tb;
 
-    localparam LANES = 6;
+    localparam LANES = 4;
     localparam CHAINS = 16;
     localparam PERIOD = 40.0;
 

@@ -2,7 +2,7 @@
 
 module xprop_tb;
 
-    localparam LANES = 6;
+    localparam LANES = 4;
     localparam CONTROLS = 7;
 
     // reset asserted, held for some cycles of every clock, released, then watched
