@@ -1,0 +1,332 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# design
+set design_name xrc
+set build_dir [setting_from_env XRC_BUILD_DIR $root_dir/build]
+set netlist_file [setting_from_env XRC_NETLIST $build_dir/synth/xrc.v]
+set sdc_file [setting_from_env XRC_SDC $root_dir/constraints/xrc_func.sdc]
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set kit_copy_dir $build_dir/floorplan/kit
+set corners {
+    ss_100C_1v60 sky130_fd_sc_hd__ss_100C_1v60.lib
+    ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+set setup_corner ss_100C_1v60
+set hold_corner ff_n40C_1v95
+set site_name unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+}
+
+# floorplan: region plan
+set keepout_size 350.0
+set utilisation_target 0.55
+set aspect_ratio 1.2
+set core_margin_x 5.52
+set core_margin_y 5.44
+set rx_column_least_width 200.0
+set south_band_height 100.0
+set north_band_least_height 60.0
+set macro_channel 60.0
+set macro_halo 10.0
+set route_grid_pitch 6.9
+set route_grid_offset 0.8
+
+# placed cell area of a lane's guides and of the expected store over the area of their cells in the
+# netlist, which counts scan flops, taps, repair buffers and shared cells placed among them, as
+# measured at placement
+set placement_growth {rx 1.294 tile 1.323 store 1.16}
+
+set region_members {
+    rx   {gen_lane[LANE].u_rx_front gen_lane[LANE].u_elastic_read gen_lane[LANE].u_rx_clock_mux gen_lane[LANE].u_rx_reset_sync}
+    tile {gen_lane[LANE].u_deskew_lane gen_lane[LANE].u_lane}
+}
+
+set xlist_macro_pattern {gen_lane[LANE].u_lane.u_xmap.u_ring.u_macro}
+set expected_macro_patterns {
+    u_expected_store.u_sram_high.u_macro
+    u_expected_store.u_sram_low.u_macro
+}
+set fail_log_macro_patterns {
+    u_fail_log.u_sram_high.u_macro
+    u_fail_log.u_sram_low.u_macro
+}
+set macro_orientation R0
+
+# floorplan: pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set core_pin_offset 10.0
+set scan_pin_span 320.0
+
+# power grid
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 55.2
+set strap_met4_offset 13.8
+# met5 follows the chip grid, a pair of straps every 180 um from the block origin
+set chip_grid_met5_width 3.2
+set chip_grid_met5_pitch 180.0
+set chip_grid_met5_offset 45.0
+set sram_grid_halo 2.0
+
+# scan
+set scan_chain_count 16
+set scan_balance_limit 0.05
+set scan_lockup_master sky130_fd_sc_hd__dlxtn_1
+set scan_gate_master sky130_fd_sc_hd__and2_1
+set scan_flop_map {
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+    sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+    sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
+    sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+    sky130_fd_sc_hd__edfxtp sky130_fd_sc_hd__sedfxtp
+    sky130_fd_sc_hd__edfxbp sky130_fd_sc_hd__sedfxbp
+}
+set scan_clock_mux_pattern {*_mux.u_mux}
+set synchroniser_first_stage {*.stage1*}
+
+# placement
+set thread_count 8
+set keepout_edge_strip 1.38
+set place_density 0.55
+set random_seed 1
+set max_fanout 20
+
+# core_clk trunk
+set core_clock_mux u_core_clock_mux.u_mux
+# an inverter stage drives 600 um of the wide trunk wire in about 0.2 ns at the slow corner,
+# where a clock buffer spent 0.3 ns on 300 um
+set trunk_stage_master sky130_fd_sc_hd__clkinv_16
+set trunk_stage_spacing 600.0
+
+# clock trees
+# every clock gate drives its registers directly, so that a gated branch is as deep as a
+# leaf of the tree and the tree needs no padding to balance it
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_fanout 32
+set clock_tree_cells {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+}
+set clock_max_skew 0.3
+# sharper edges and smaller leaf clusters than the tree builder's own choice took 0.5 ns off
+# the core_clk insertion delay at the slow corner
+set clock_leaf_slew 0.15
+set clock_cluster_size 20
+set scan_clock_stage_master sky130_fd_sc_hd__clkbuf_4
+set scan_clock_stage_delay 0.3
+set hold_margin 0.15
+# routed wires come out slower than their estimates, so repairs on the routes keep a margin
+set slew_margin 30
+set cap_margin 20
+set route_setup_margin 0.1
+set tie_master sky130_fd_sc_hd__conb_1
+
+# routing
+set min_routing_layer met1
+set max_routing_layer met4
+set min_clock_routing_layer met3
+# after the tree the global routes fill met1 to 34 %, met2 to 36 %, met3 to 44 % and met4 to 26 %,
+# with a hot spot at 119 % of what detailed routing can fill on met2 and met3; a reserve on
+# met2, met3 or met4 gives overflow, and the pin layer met1 keeps one of 10 %
+set routing_adjustments {met1 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_rounds 3
+set decap_masters {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3
+}
+set fill_masters {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# hand-off
+set picture_width 800
+
+# extraction
+# the slow corner takes the maximum and the fast corner the minimum wire rules, as sign-off does
+set extraction_rules [dict create \
+    ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    ff_n40C_1v95 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# kit views
+proc kit_copies {} {
+    global kit_copy_dir sram_dir sram_masters corners
+    file mkdir $kit_copy_dir
+    foreach master $sram_masters {
+        # the typical view serves every corner, under a name of its own for each, and
+        # loses the 0.04 ns slew limit on address and mask pins that no cell meets
+        foreach corner [dict keys $corners] {
+            set lib_copy $kit_copy_dir/${master}_$corner.lib
+            if {![file exists $lib_copy]} {
+                set stream [open $sram_dir/lib/${master}_TT_1p8V_25C.lib]
+                set text [read $stream]
+                close $stream
+                regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+                regsub {library\s*\(\s*"?[^)"]*"?\s*\)} $text "library (${master}_$corner)" text
+                set stream [open $lib_copy w]
+                puts -nonewline $stream $text
+                close $stream
+            }
+        }
+        # the macro LEFs state no antenna area, so every input gets the gate area of a small cell
+        set lef_copy $kit_copy_dir/$master.lef
+        if {![file exists $lef_copy]} {
+            set stream [open $sram_dir/lef/$master.lef]
+            set text [read $stream]
+            close $stream
+            regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA 0.06 ;" text
+            set stream [open $lef_copy w]
+            puts -nonewline $stream $text
+            close $stream
+        }
+    }
+}
+
+proc read_kit {} {
+    global tech_lef cell_lef kit_copy_dir sram_masters corners cell_lib_dir
+    kit_copies
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef $kit_copy_dir/$master.lef
+    }
+    define_corners {*}[dict keys $corners]
+    dict for {corner lib} $corners {
+        read_liberty -corner $corner $cell_lib_dir/$lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit_copy_dir/${master}_$corner.lib
+        }
+    }
+}
+
+proc read_stage {stage} {
+    global build_dir design_name
+    read_kit
+    read_db $build_dir/$stage/$design_name.odb
+}
+
+proc write_stage {stage} {
+    global build_dir design_name
+    file mkdir $build_dir/$stage
+    write_db $build_dir/$stage/$design_name.odb
+    write_def $build_dir/$stage/$design_name.def
+}
+
+proc read_timing {} {
+    global sdc_file platform_dir dont_use_cells
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
+# decap and fill
+# each tie cell gets a fill cell on both sides before the rest of the rows take decap cells,
+# whose npc shape at the cell edge would otherwise meet the tie's
+proc fill_rows {} {
+    global tie_master decap_masters fill_masters site_width
+    set block [ord::get_db_block]
+    set fill_one [[ord::get_db] findMaster [lindex $fill_masters end]]
+    set site [database_units $site_width]
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_master} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach side [list [expr {$x - $site}] [expr {$x + [[$inst getMaster] getWidth]}]] {
+            set inside 0
+            foreach span [dict get $row_spans $y] {
+                if {$side >= [lindex $span 0] && $side + $site <= [lindex $span 1]} {
+                    set inside 1
+                }
+            }
+            foreach blockage [$block getBlockages] {
+                set box [$blockage getBBox]
+                if {![$blockage isSoft] && $side < [$box xMax] && $side + $site > [$box xMin] &&
+                    $y < [$box yMax] && $y >= [$box yMin]} {
+                    set inside 0
+                }
+            }
+            if {!$inside} {
+                continue
+            }
+            set fill [odb::dbInst_create $block $fill_one TIE_FILL_[incr count]]
+            $fill setOrient [$inst getOrient]
+            $fill setLocation $side $y
+            $fill setPlacementStatus PLACED
+        }
+    }
+    set_placement_padding -masters $tie_master -left 0 -right 0
+    filler_placement [concat $decap_masters $fill_masters]
+    global_connect
+}
+
+# one SPEF for each corner, read back for timing
+proc extract_corners {folder} {
+    global corners extraction_rules design_name
+    foreach corner [dict keys $corners] {
+        extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+        write_spef $folder/${design_name}_$corner.spef
+    }
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $folder/${design_name}_$corner.spef
+    }
+}
+
+proc report_slack {file} {
+    global corners
+    set stream [open $file w]
+    foreach corner [dict keys $corners] {
+        puts $stream [format "%-14s setup wns %7.3f ns tns %9.3f ns  hold wns %7.3f ns tns %9.3f ns" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach corner [dict keys $corners] {
+        puts $stream [format "%-14s shift paths too, hold wns %7.3f ns tns %9.3f ns" $corner \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    close $stream
+}
+
+proc plain_name {object} {
+    return [string map {\\ "" / .} [$object getName]]
+}
+
+proc database_units {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+    return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
