@@ -8,8 +8,6 @@
     {"port": "rx_clk[1]", "period_ns": 19.996, "target_ns": 19.996},
     {"port": "rx_clk[2]", "period_ns": 19.996, "target_ns": 19.996},
     {"port": "rx_clk[3]", "period_ns": 19.996, "target_ns": 19.996},
-    {"port": "rx_clk[4]", "period_ns": 19.996, "target_ns": 19.996},
-    {"port": "rx_clk[5]", "period_ns": 19.996, "target_ns": 19.996},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
   ],
@@ -19,9 +17,7 @@
     {"port": "rx_rst_n[0]", "active": "low", "sync": false},
     {"port": "rx_rst_n[1]", "active": "low", "sync": false},
     {"port": "rx_rst_n[2]", "active": "low", "sync": false},
-    {"port": "rx_rst_n[3]", "active": "low", "sync": false},
-    {"port": "rx_rst_n[4]", "active": "low", "sync": false},
-    {"port": "rx_rst_n[5]", "active": "low", "sync": false}
+    {"port": "rx_rst_n[3]", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "xrc_tb",
@@ -31,7 +27,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload", "+test=xdensity", "+test=latency", "+test=firstlist", "+test=lanelag",
-      "+test=resets", "+test=backpressure", "+test=slips", "+test=latejoin", "+test=registers"
+      "+test=resets", "+test=backpressure", "+test=slips", "+test=latejoin", "+test=registers",
+      "+test=faillog", "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

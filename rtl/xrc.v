@@ -1,5 +1,5 @@
 module xrc #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 4
 ) (
     input  wire [NUM_LANES-1:0]    rx_clk,
     input  wire [NUM_LANES-1:0]    rx_rst_n,
@@ -440,9 +440,9 @@ module xrc #(
     );
 
     // register port and its crossings
-    // The register port and the sending side of the configuration take hresetn itself, which the
-    // bus releases in step with hclk, so that a transfer in the first cycle after the reset is
-    // taken. The rest of the hclk side leaves reset two cycles later through its synchroniser.
+    // The register port takes hresetn itself, which the bus releases in step with hclk, so that a
+    // transfer in the first cycle after the reset is taken. The rest of the hclk side leaves reset
+    // two cycles later through its synchroniser, and the port holds such a transfer until then.
     xrc_ahb_slave #(
         .NUM_LANES (NUM_LANES)
     ) u_ahb (
@@ -488,7 +488,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_config_sync (
         .hclk                (hclk_root),
-        .hclk_rst_n          (hresetn),
+        .hclk_rst_n          (hclk_reset_n),
         .core_rst_n_foreign  (core_reset_n),
         .control_lane_enable (control_lane_enable),
         .control_log_enable  (control_log_enable),

@@ -1,5 +1,5 @@
 module xrc_ahb_slave #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 4
 ) (
     input  wire                 hclk,
     input  wire                 rst_n,
@@ -52,10 +52,19 @@ module xrc_ahb_slave #(
     reg                  write_irq_enable;
     reg  [1:0]           status_since_config;
     reg  [31:0]          read_value;
+    reg                  warm_stage;
+    reg                  warm;
+    reg                  held;
+    reg                  held_write;
+    reg  [9:0]           held_word;
 
     wire                 core_reset_seen;
     wire [9:0]           word;
+    wire                 bus_access;
+    wire                 hold_start;
+    wire                 replay;
     wire                 access;
+    wire                 access_write;
     wire                 select_id;
     wire                 select_control;
     wire                 select_status;
@@ -98,9 +107,27 @@ module xrc_ahb_slave #(
     // word accesses only, so the byte address and the transfer size are not decoded
     assign unused_inputs = ^{haddr[1:0], htrans[0], hsize, hburst, hprot, hwdata};
 
+    // registers behind the port
+    // The port leaves reset with hresetn, two cycles ahead of the synchronised reset of the rest
+    // of the hclk side and of its own view of the core reset. A transfer in those two cycles is
+    // held with wait states and then decoded again as if its address phase came now.
+    always @(posedge hclk or negedge rst_n) begin
+        if (!rst_n) begin
+            warm_stage <= 1'b0;
+            warm <= 1'b0;
+        end else begin
+            warm_stage <= 1'b1;
+            warm <= warm_stage;
+        end
+    end
+
     // address phase
-    assign word = haddr[11:2];
-    assign access = hsel & htrans[1] & hready;
+    assign bus_access = hsel & htrans[1] & hready;
+    assign hold_start = bus_access & ~warm;
+    assign replay = held & warm;
+    assign access = replay | (bus_access & warm);
+    assign access_write = held ? held_write : hwrite;
+    assign word = held ? held_word : haddr[11:2];
     assign select_id = word == 10'd0;
     assign select_control = word == 10'd1;
     assign select_status = word == 10'd2;
@@ -115,10 +142,10 @@ module xrc_ahb_slave #(
 
     assign core_register = select_status | select_dropped | select_window | select_fail_low | select_fail_high;
     assign error_start = access & core_register & core_reset_seen;
-    assign fail_access = access & ~hwrite & (select_fail_low | select_fail_high) & ~core_reset_seen;
+    assign fail_access = access & ~access_write & (select_fail_low | select_fail_high) & ~core_reset_seen;
 
     // the fail log takes the read in the address phase, so its data is there after one wait state
-    assign fail_read_request = fail_access & hreadyout;
+    assign fail_read_request = fail_access & (hreadyout | replay);
     assign fail_pop = wait_cycle & wait_high & wait_not_empty;
 
     // A record that arrives between the two reads of a pair must not lose its low word, so a
@@ -219,6 +246,9 @@ module xrc_ahb_slave #(
             write_control <= 1'b0;
             write_clear <= 1'b0;
             write_irq_enable <= 1'b0;
+            held <= 1'b0;
+            held_write <= 1'b0;
+            held_word <= 10'd0;
         end else if (error_cycle) begin
             hreadyout <= 1'b1;
             hresp <= 1'b1;
@@ -234,10 +264,17 @@ module xrc_ahb_slave #(
             write_control <= 1'b0;
             write_clear <= 1'b0;
             write_irq_enable <= 1'b0;
+        end else if (held & ~warm) begin
+            hreadyout <= 1'b0;
         end else begin
-            write_control <= access & hwrite & select_control;
-            write_clear <= access & hwrite & select_clear;
-            write_irq_enable <= access & hwrite & select_irq_enable;
+            held <= hold_start;
+            if (hold_start) begin
+                held_write <= hwrite;
+                held_word <= haddr[11:2];
+            end
+            write_control <= access & access_write & select_control;
+            write_clear <= access & access_write & select_clear;
+            write_irq_enable <= access & access_write & select_irq_enable;
             if (error_start) begin
                 hreadyout <= 1'b0;
                 hresp <= 1'b1;
@@ -250,10 +287,14 @@ module xrc_ahb_slave #(
                 wait_cycle <= 1'b1;
                 wait_high <= select_fail_high;
                 wait_not_empty <= fail_not_empty & ~(select_fail_high & low_empty);
+            end else if (hold_start) begin
+                hreadyout <= 1'b0;
+                hresp <= 1'b0;
+                hrdata <= 32'd0;
             end else begin
                 hreadyout <= 1'b1;
                 hresp <= 1'b0;
-                hrdata <= (access & ~hwrite) ? read_value : 32'd0;
+                hrdata <= (access & ~access_write) ? read_value : 32'd0;
             end
         end
     end

@@ -1,35 +1,22 @@
 module xrc_compare (
-    input  wire        clk,
-    input  wire        rst_n,
     input  wire        check,
     input  wire [23:0] signature,
     input  wire [23:0] xfree,
     input  wire [23:0] rows,
     input  wire        found,
-    output reg         result_valid,
-    output reg         fail,
-    output reg         missing,
-    output reg  [23:0] error_bits
+    output wire        result_valid,
+    output wire        fail,
+    output wire        missing,
+    output wire [23:0] error_bits
 );
 
+    // The verdict register of the lane takes these directly, so the compare costs no cycle.
     wire [23:0] difference;
 
     assign difference = (signature ^ rows) & xfree;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            result_valid <= 1'b0;
-            fail <= 1'b0;
-            missing <= 1'b0;
-            error_bits <= 24'd0;
-        end else begin
-            result_valid <= check;
-            if (check) begin
-                fail <= found & (|difference);
-                missing <= ~found;
-                error_bits <= difference;
-            end
-        end
-    end
+    assign result_valid = check;
+    assign fail = found & (|difference);
+    assign missing = ~found;
+    assign error_bits = difference;
 
 endmodule

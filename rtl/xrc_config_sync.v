@@ -1,5 +1,5 @@
 module xrc_config_sync #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 4
 ) (
     input  wire                 hclk,
     input  wire                 hclk_rst_n,

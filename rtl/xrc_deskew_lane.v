@@ -48,8 +48,6 @@ module xrc_deskew_lane (
     reg  [4:0]   frame_slot;
     reg  [7:0]   frame_window;
     reg          frame_open_ok;
-    reg  [5:0]   fill;
-    reg          tail_open;
     wire [255:0] slots;
 
     assign full = count[5];
@@ -88,7 +86,6 @@ module xrc_deskew_lane (
     wire [5:0] count_down;
     wire       count_zero;
     wire       count_one;
-    wire       count_two;
     wire       second_first;
 
     assign read_next = read_pointer + 5'd1;
@@ -97,7 +94,6 @@ module xrc_deskew_lane (
     assign count_down = count - 6'd1;
     assign count_zero = (count == 6'd0);
     assign count_one = (count == 6'd1);
-    assign count_two = (count == 6'd2);
     assign second_first = frame_present & (frame_slot == read_next);
 
     // cases of the release decision
@@ -141,16 +137,10 @@ module xrc_deskew_lane (
     assign keep_first = keep_slice & slice_first;
 
     // next head
-    // The head flags are flops so that the release decision starts at registers. The last slice
-    // of a window waits for the window's closing marker, which can follow it after any number
-    // of skip words, so the closing status always leaves with rel_last.
-    wire tail_next;
+    // The head flags are flops so that the release decision starts at registers.
     wire empty_next;
-    wire single_next;
 
-    assign tail_next = !clear & !frame_close_valid & (tail_open | (keep_slice & !slice_first & (fill == 6'd31)));
     assign empty_next = (count_zero & !keep_slice) | (count_one & popping & !keep_slice);
-    assign single_next = (count_zero & keep_slice) | (count_one & (popping == keep_slice)) | (count_two & popping & !keep_slice);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,8 +151,6 @@ module xrc_deskew_lane (
             frame_slot <= 5'd0;
             frame_window <= 8'd0;
             frame_open_ok <= 1'b0;
-            fill <= 6'd0;
-            tail_open <= 1'b0;
             head_valid <= 1'b0;
             head_first <= 1'b0;
             head_renewed <= 1'b0;
@@ -171,8 +159,6 @@ module xrc_deskew_lane (
             read_pointer <= write_pointer;
             count <= 6'd0;
             frame_present <= 1'b0;
-            fill <= 6'd0;
-            tail_open <= 1'b0;
             head_valid <= 1'b0;
             head_first <= 1'b0;
             head_renewed <= 1'b0;
@@ -180,7 +166,6 @@ module xrc_deskew_lane (
         end else begin
             lane_active <= (popping | holding) & !clear;
             head_renewed <= keep_first;
-            tail_open <= tail_next;
             if (keep_slice) begin
                 write_pointer <= write_next;
             end
@@ -188,11 +173,6 @@ module xrc_deskew_lane (
                 frame_slot <= write_pointer;
                 frame_window <= slice_window;
                 frame_open_ok <= slice_open_ok;
-                fill <= 6'd1;
-            end else if (clear) begin
-                fill <= 6'd0;
-            end else if (keep_slice) begin
-                fill <= fill + 6'd1;
             end
             if (clear) begin
                 read_pointer <= write_pointer;
@@ -214,7 +194,7 @@ module xrc_deskew_lane (
                 end else if (popping && head_first) begin
                     frame_present <= 1'b0;
                 end
-                head_valid <= !empty_next & !(single_next & tail_next);
+                head_valid <= !empty_next;
                 if (popping) begin
                     head_first <= count_one ? keep_first : second_first;
                 end else if (count_zero) begin
@@ -248,48 +228,17 @@ module xrc_deskew_lane (
     end
 
     // closing marker
-    // A window's closing status is held until the last of its slices leaves the buffer. Only one
-    // can be pending, since a second would need 33 slices in the buffer.
-    reg       close_pending;
-    reg [5:0] close_remaining;
-    reg [7:0] held_window;
-    reg       held_ok;
-    wire      empty_after_pop;
-
-    assign empty_after_pop = count_zero | (count_one & popping);
-
+    // The status of a window goes on as soon as its closing marker has been read. The lane keeps
+    // it by window number, so it may come before or after the window's last slice is released.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            close_pending <= 1'b0;
-            close_remaining <= 6'd0;
-            held_window <= 8'd0;
-            held_ok <= 1'b0;
             close_valid <= 1'b0;
             close_window <= 8'd0;
             close_ok <= 1'b0;
-        end else if (frame_close_valid) begin
-            if (hard_clear || clear || empty_after_pop) begin
-                close_pending <= 1'b0;
-                close_valid <= 1'b1;
-                close_window <= frame_close_window;
-                close_ok <= frame_close_ok;
-            end else begin
-                close_pending <= 1'b1;
-                close_remaining <= popping ? count_down : count;
-                held_window <= frame_close_window;
-                held_ok <= frame_close_ok;
-                close_valid <= 1'b0;
-            end
-        end else if (close_pending && (hard_clear || clear || (popping && close_remaining == 6'd1))) begin
-            close_pending <= 1'b0;
-            close_valid <= 1'b1;
-            close_window <= held_window;
-            close_ok <= held_ok;
         end else begin
-            close_valid <= 1'b0;
-            if (popping) begin
-                close_remaining <= close_remaining - 6'd1;
-            end
+            close_valid <= frame_close_valid & !hard_clear;
+            close_window <= frame_close_window;
+            close_ok <= frame_close_ok;
         end
     end
 

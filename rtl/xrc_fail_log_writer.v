@@ -1,5 +1,5 @@
 module xrc_fail_log_writer #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 4
 ) (
     input  wire                    clk,
     input  wire                    rst_n,

@@ -37,7 +37,7 @@ module xrc_lane (
 );
 
     localparam [4:0] STAGE_SAMPLE = 5'd1;
-    localparam [4:0] STAGE_DECIDE = 5'd21;
+    localparam [4:0] STAGE_DECIDE = 5'd20;
 
     reg  [4:0]   slice_count;
     reg          target_valid;
@@ -183,8 +183,6 @@ module xrc_lane (
     );
 
     xrc_compare u_compare (
-        .clk          (clk),
-        .rst_n        (rst_n),
         .check        (solver_done),
         .signature    (signature),
         .xfree        (xfree),
@@ -212,7 +210,7 @@ module xrc_lane (
     end
 
     // The next window can start in the cycle after this one ends, so its state is copied at
-    // the end and the verdict is built from the copy, a fixed 22 cycles after the last slice.
+    // the end and the verdict is built from the copy, a fixed 21 cycles after the last slice.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             stage <= 5'd0;

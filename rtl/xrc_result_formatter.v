@@ -1,5 +1,5 @@
 module xrc_result_formatter #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 4
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
@@ -47,12 +47,20 @@ module xrc_result_formatter #(
     wire [63:0]                    next_beat;
     wire                           next_last;
     wire                           take;
-    wire                           output_free;
     wire                           full;
     wire                           accept;
     wire                           bypass;
     wire                           pending;
-    wire                           record_done;
+    wire                           ending;
+    wire [3:0]                     held_kept;
+    wire [3:0]                     held_sent;
+    wire                           valid_free;
+    wire                           valid_stalled;
+    wire [63:0]                    data_free;
+    wire [63:0]                    data_stalled;
+    wire                           last_free;
+    wire                           last_stalled;
+    wire                           skid_stalled;
 
     integer lane_index;
     genvar lane;
@@ -98,7 +106,7 @@ module xrc_result_formatter #(
     assign record_dropped = record_valid & full;
     assign pending = write_pointer != read_pointer;
     assign bypass = accept & (held == 4'd0);
-    assign record_done = res_tvalid & res_tready & res_tlast;
+    assign ending = res_tvalid & res_tlast;
 
     always @(posedge clk) begin
         if (accept)
@@ -115,13 +123,15 @@ module xrc_result_formatter #(
         end
     end
 
+    // A record leaves the count when the port takes its last beat.
+    assign held_kept = held + {3'd0, accept};
+    assign held_sent = ending ? held_kept - 4'd1 : held_kept;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             held <= 4'd0;
-        else if (accept & ~record_done)
-            held <= held + 4'd1;
-        else if (record_done & ~accept)
-            held <= held - 4'd1;
+        else
+            held <= res_tready ? held_sent : held_kept;
     end
 
     // beat of the oldest record
@@ -136,13 +146,20 @@ module xrc_result_formatter #(
     end
 
     // output register and a one-beat skid
-    // res_tready only enables the two registers, so the port's input delay does not reach the
-    // beat multiplexer. A record that finds the queue empty goes straight to the port as beat 0,
-    // and its later beats follow from the slot it was written to.
+    // res_tready only selects between two next states formed from registers, so the port's input
+    // delay reaches one multiplexer. A record that finds the queue empty goes straight to the port
+    // as beat 0, and its later beats follow from the slot it was written to.
     assign next_beat = bypass ? incoming_beat : head_beat;
     assign next_last = ~bypass & (beat == LAST_BEAT);
     assign take = (bypass | pending) & ~skid_valid;
-    assign output_free = ~res_tvalid | res_tready;
+
+    assign valid_free = skid_valid | take;
+    assign data_free = skid_valid ? skid_data : next_beat;
+    assign last_free = skid_valid ? skid_last : next_last;
+    assign valid_stalled = res_tvalid | valid_free;
+    assign data_stalled = res_tvalid ? res_tdata : data_free;
+    assign last_stalled = res_tvalid ? res_tlast : last_free;
+    assign skid_stalled = res_tvalid & valid_free;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,13 +179,9 @@ module xrc_result_formatter #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_valid <= 1'b0;
             skid_last <= 1'b0;
             skid_data <= 64'd0;
-        end else if (skid_valid) begin
-            skid_valid <= ~output_free;
-        end else if (take & ~output_free) begin
-            skid_valid <= 1'b1;
+        end else if (!skid_valid) begin
             skid_last <= next_last;
             skid_data <= next_beat;
         end
@@ -176,18 +189,15 @@ module xrc_result_formatter #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            skid_valid <= 1'b0;
             res_tvalid <= 1'b0;
             res_tlast <= 1'b0;
             res_tdata <= 64'd0;
-        end else if (output_free) begin
-            res_tvalid <= skid_valid | take;
-            if (skid_valid) begin
-                res_tlast <= skid_last;
-                res_tdata <= skid_data;
-            end else if (take) begin
-                res_tlast <= next_last;
-                res_tdata <= next_beat;
-            end
+        end else begin
+            skid_valid <= res_tready ? 1'b0 : skid_stalled;
+            res_tvalid <= res_tready ? valid_free : valid_stalled;
+            res_tlast <= res_tready ? last_free : last_stalled;
+            res_tdata <= res_tready ? data_free : data_stalled;
         end
     end
 

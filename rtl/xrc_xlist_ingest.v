@@ -1,5 +1,5 @@
 module xrc_xlist_ingest #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 4
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -27,26 +27,29 @@ module xrc_xlist_ingest #(
     // tdest values without a lane read as always ready, so their beats drain
     wire [7:0]  ready_by_dest = {{(8-NUM_LANES){1'b1}}, lane_ready};
 
-    wire        push = xpos_tvalid & ready_q;
     wire        head_valid = (count != 2'd0);
     wire        pop = head_valid & ready_by_dest[head_dest];
-    wire [1:0]  count_next = count + {1'b0, push} - {1'b0, pop};
-    wire        head_from_port = push & ((count == 2'd0) | pop);
+    wire        head_open = ready_q & ((count == 2'd0) | pop);
+    wire        spare_open = ready_q & (count == 2'd1) & ~pop;
     wire        head_from_spare = pop & (count == 2'd2);
-    wire        spare_from_port = push & (count == 2'd1) & ~pop;
+    wire [1:0]  count_kept = count - {1'b0, pop};
+    wire [1:0]  count_taken = count_kept + {1'b0, ready_q};
 
     assign xpos_tready = ready_q;
     assign beat_data = head_data;
     assign beat_last = head_last;
 
     // two-entry buffer behind a registered tready
+    // The port's beat goes into the free register that it would take, valid or not, and xpos_tvalid
+    // only selects the next count, so each port input meets one multiplexer. The next xpos_tready
+    // counts this cycle's beat as taken, so it never waits on xpos_tvalid.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 2'd0;
             ready_q <= 1'b0;
         end else begin
-            count <= count_next;
-            ready_q <= config_valid & (count_next != 2'd2);
+            count <= xpos_tvalid ? count_taken : count_kept;
+            ready_q <= config_valid & (count_taken != 2'd2);
         end
     end
 
@@ -57,14 +60,14 @@ module xrc_xlist_ingest #(
             spare_last <= 1'b0;
             spare_dest <= 3'd0;
         end else begin
-            if (head_from_port) begin
+            if (head_open) begin
                 head_last <= xpos_tlast;
                 head_dest <= xpos_tdest;
             end else if (head_from_spare) begin
                 head_last <= spare_last;
                 head_dest <= spare_dest;
             end
-            if (spare_from_port) begin
+            if (spare_open) begin
                 spare_last <= xpos_tlast;
                 spare_dest <= xpos_tdest;
             end
@@ -72,11 +75,11 @@ module xrc_xlist_ingest #(
     end
 
     always @(posedge clk) begin
-        if (head_from_port)
+        if (head_open)
             head_data <= xpos_tdata;
         else if (head_from_spare)
             head_data <= spare_data;
-        if (spare_from_port)
+        if (spare_open)
             spare_data <= xpos_tdata;
     end
 
