@@ -28,7 +28,7 @@ EQUIV_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 reference = $(SYNTH) ref --top xrc $(addprefix --lib ,$(EQUIV_LIBERTY)) -o $(1) $(2)
 comma := ,
 equiv_quoted = $(subst ' ','$(comma) ',$(foreach word,$(1),'$(word)'))
-equiv_clocks = core_clk hclk scan_clk $(foreach lane,$(shell seq 0 $$(($(or $(NUM_LANES),6) - 1))),rx_clk[$(lane)])
+equiv_clocks = core_clk hclk scan_clk $(foreach lane,$(shell seq 0 $$(($(or $(NUM_LANES),4) - 1))),rx_clk[$(lane)])
 # $(call prove,folder): the job and its inputs lie one folder below it, on no linked path
 prove = printf '%s\n' \
 	"input_paths:" \
