@@ -46,6 +46,8 @@ module xrc #(
     wire                    core_clk_root;
     wire                    hclk_root;
     wire                    core_reset_n;
+    wire                    center_reset_n;
+    wire                    east_reset_n;
     wire                    hclk_reset_n;
     wire [NUM_LANES-1:0]    rx_clk_root;
     wire [NUM_LANES-1:0]    rx_reset_n;
@@ -151,6 +153,22 @@ module xrc #(
         .rst_n     (core_reset_n)
     );
 
+    // The core reset is released again through a synchronizer in each region, so that every
+    // recovery path stays inside its region. All of them release on the same edge.
+    xrc_reset_sync u_center_reset_sync (
+        .clk       (core_clk_root),
+        .arst_n    (core_reset_n),
+        .test_mode (test_mode),
+        .rst_n     (center_reset_n)
+    );
+
+    xrc_reset_sync u_east_reset_sync (
+        .clk       (core_clk_root),
+        .arst_n    (core_reset_n),
+        .test_mode (test_mode),
+        .rst_n     (east_reset_n)
+    );
+
     xrc_reset_sync u_hreset_sync (
         .clk       (hclk_root),
         .arst_n    (hresetn),
@@ -190,6 +208,8 @@ module xrc #(
             wire         close_ok;
             wire         wait_valid;
             wire [7:0]   wait_window;
+            wire         read_reset_n;
+            wire         tile_reset_n;
 
             xrc_clock_mux u_rx_clock_mux (
                 .clk_func  (rx_clk[lane]),
@@ -205,12 +225,26 @@ module xrc #(
                 .rst_n     (rx_reset_n[lane])
             );
 
+            xrc_reset_sync u_read_reset_sync (
+                .clk       (core_clk_root),
+                .arst_n    (core_reset_n),
+                .test_mode (test_mode),
+                .rst_n     (read_reset_n)
+            );
+
+            xrc_reset_sync u_tile_reset_sync (
+                .clk       (core_clk_root),
+                .arst_n    (core_reset_n),
+                .test_mode (test_mode),
+                .rst_n     (tile_reset_n)
+            );
+
             xrc_rx_front u_rx_front (
                 .clk                (rx_clk_root[lane]),
                 .rst_n              (rx_reset_n[lane]),
                 .scan_en            (scan_en),
                 .lane_data          (lane_data[16*lane +: 16]),
-                .core_rst_n_foreign (core_reset_n),
+                .core_rst_n_foreign (read_reset_n),
                 .read_pointer_gray  (read_pointer_gray),
                 .write_pointer_gray (write_pointer_gray),
                 .entries            (entries),
@@ -219,7 +253,7 @@ module xrc #(
 
             xrc_elastic_read u_elastic_read (
                 .clk                (core_clk_root),
-                .rst_n              (core_reset_n),
+                .rst_n              (read_reset_n),
                 .rx_rst_n_foreign   (rx_reset_n[lane]),
                 .entries            (entries),
                 .write_pointer_gray (write_pointer_gray),
@@ -242,7 +276,7 @@ module xrc #(
 
             xrc_deskew_lane u_deskew_lane (
                 .clk                (core_clk_root),
-                .rst_n              (core_reset_n),
+                .rst_n              (tile_reset_n),
                 .scan_en            (scan_en),
                 .slice_valid        (slice_valid),
                 .slice_data         (slice_data),
@@ -287,7 +321,7 @@ module xrc #(
 
             xrc_lane u_lane (
                 .clk               (core_clk_root),
-                .rst_n             (core_reset_n),
+                .rst_n             (tile_reset_n),
                 .scan_en           (scan_en),
                 .lane_clear        (lane_clear),
                 .rel_valid         (rel_valid),
@@ -330,7 +364,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_deskew_control (
         .clk           (core_clk_root),
-        .rst_n         (core_reset_n),
+        .rst_n         (center_reset_n),
         .config_valid  (config_valid),
         .lane_enable   (lane_enable),
         .lane_active   (lane_active),
@@ -359,7 +393,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_xlist_ingest (
         .clk          (core_clk_root),
-        .rst_n        (core_reset_n),
+        .rst_n        (center_reset_n),
         .config_valid (config_valid),
         .xpos_tvalid  (xpos_tvalid),
         .xpos_tready  (xpos_tready),
@@ -376,7 +410,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_expected_store (
         .clk          (core_clk_root),
-        .rst_n        (core_reset_n),
+        .rst_n        (east_reset_n),
         .config_valid (config_valid),
         .esig_tvalid  (esig_tvalid),
         .esig_tready  (esig_tready),
@@ -397,7 +431,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_result (
         .clk               (core_clk_root),
-        .rst_n             (core_reset_n),
+        .rst_n             (east_reset_n),
         .window_last       (window_last),
         .active_window     (active_window),
         .record_valid      (record_valid),
@@ -420,7 +454,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_fail_log (
         .clk                (core_clk_root),
-        .rst_n              (core_reset_n),
+        .rst_n              (east_reset_n),
         .hclk_rst_n_foreign (hclk_reset_n),
         .log_enable         (log_enable),
         .record_valid       (record_valid),
@@ -431,7 +465,7 @@ module xrc #(
         .log_overflow       (log_overflow),
         .hclk               (hclk_root),
         .hclk_rst_n         (hclk_reset_n),
-        .core_rst_n_foreign (core_reset_n),
+        .core_rst_n_foreign (east_reset_n),
         .read_request       (fail_read_request),
         .pop                (fail_pop),
         .fail_count         (fail_count),
@@ -448,7 +482,7 @@ module xrc #(
     ) u_ahb (
         .hclk                    (hclk_root),
         .rst_n                   (hresetn),
-        .core_rst_n_foreign      (core_reset_n),
+        .core_rst_n_foreign      (center_reset_n),
         .hsel                    (hsel),
         .haddr                   (haddr),
         .htrans                  (htrans),
@@ -489,7 +523,7 @@ module xrc #(
     ) u_config_sync (
         .hclk                (hclk_root),
         .hclk_rst_n          (hclk_reset_n),
-        .core_rst_n_foreign  (core_reset_n),
+        .core_rst_n_foreign  (center_reset_n),
         .control_lane_enable (control_lane_enable),
         .control_log_enable  (control_log_enable),
         .control_write       (control_write),
@@ -497,7 +531,7 @@ module xrc #(
         .clear_bits          (clear_bits),
         .config_pending      (config_pending),
         .clk                 (core_clk_root),
-        .rst_n               (core_reset_n),
+        .rst_n               (center_reset_n),
         .hclk_rst_n_foreign  (hclk_reset_n),
         .config_valid        (config_valid),
         .lane_enable         (lane_enable),
@@ -510,7 +544,7 @@ module xrc #(
         .NUM_LANES (NUM_LANES)
     ) u_status_sync (
         .clk                     (core_clk_root),
-        .rst_n                   (core_reset_n),
+        .rst_n                   (center_reset_n),
         .hclk_rst_n_foreign      (hclk_reset_n),
         .lane_active             (lane_active),
         .elastic_overflow        (elastic_overflow),
@@ -523,7 +557,7 @@ module xrc #(
         .clear_mask              (clear_mask),
         .hclk                    (hclk_root),
         .hclk_rst_n              (hclk_reset_n),
-        .core_rst_n_foreign      (core_reset_n),
+        .core_rst_n_foreign      (center_reset_n),
         .status_lane_active      (status_lane_active),
         .status_elastic_overflow (status_elastic_overflow),
         .status_deskew_overflow  (status_deskew_overflow),

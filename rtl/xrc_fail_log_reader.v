@@ -12,6 +12,7 @@ module xrc_fail_log_reader (
 );
 
     reg  [8:0] read_pointer;
+    reg  [8:0] write_decoded;
     reg  [8:0] write_binary;
 
     wire       core_reset_seen;
@@ -40,10 +41,21 @@ module xrc_fail_log_reader (
         .q     (write_sync)
     );
 
+    // The pointer passes one register more than the reset level, so that a core reset is seen
+    // here before the write pointer that it cleared.
     always @(*) begin
-        write_binary[8] = write_sync[8];
+        write_decoded[8] = write_sync[8];
         for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1)
-            write_binary[bit_index] = write_binary[bit_index+1] ^ write_sync[bit_index];
+            write_decoded[bit_index] = write_decoded[bit_index+1] ^ write_sync[bit_index];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_binary <= 9'd0;
+        else if (core_reset_seen)
+            write_binary <= 9'd0;
+        else
+            write_binary <= write_decoded;
     end
 
     // occupancy

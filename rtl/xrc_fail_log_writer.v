@@ -21,6 +21,7 @@ module xrc_fail_log_writer #(
 
     reg  [8:0]  write_pointer;
     reg  [8:0]  written_pointer;
+    reg  [8:0]  read_decoded;
     reg  [8:0]  read_binary;
     reg  [6:0]  fail_mask;
     reg  [6:0]  abort_mask;
@@ -55,10 +56,21 @@ module xrc_fail_log_writer #(
         .q     (read_sync)
     );
 
+    // The pointer passes one register more than the reset level, so that an hclk reset is seen
+    // here before the read pointer that it cleared.
     always @(*) begin
-        read_binary[8] = read_sync[8];
+        read_decoded[8] = read_sync[8];
         for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1)
-            read_binary[bit_index] = read_binary[bit_index+1] ^ read_sync[bit_index];
+            read_decoded[bit_index] = read_decoded[bit_index+1] ^ read_sync[bit_index];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_binary <= 9'd0;
+        else if (hclk_reset_seen)
+            read_binary <= 9'd0;
+        else
+            read_binary <= read_decoded;
     end
 
     // verdict masks and the lowest failing lane

@@ -50,7 +50,7 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane[*].u_rx_reset_sync.stage2", "u_core_reset_sync.stage2", "u_hreset_sync.stage2"]
+from = ["gen_lane[*].u_rx_reset_sync.stage2", "gen_lane[*].u_read_reset_sync.stage2", "u_center_reset_sync.stage2", "u_east_reset_sync.stage2", "u_hreset_sync.stage2"]
 reason = "the synchronized reset of each domain, passed as a level into every domain that shares a crossing with it and synchronized again there"
 
 [[crossing]]
