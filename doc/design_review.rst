@@ -3,9 +3,10 @@ Vitreous-XRC design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
-specification now carries, and the testbench run or check that covers it. The
-runs are those of the top-level testbench, named by their plusargs. A row
-without a run says so.
+specification now carries, and the testbench run or check that covers it. Runs
+of the top-level testbench are named by their plusargs, and the project's own
+checks by their make targets. A row without a run says so. The failing cases
+were worked on the plan of six lanes, except where a row gives another count.
 
 First review
 ------------
@@ -27,8 +28,9 @@ First review
      - serious
      - A record is a header and one 32-bit shift map per chain with X, at
        most 9 words (5 beats). Ingest takes one 64-bit beat per cycle into a
-       three-beat staging buffer per lane. The worst case needs 54 words of
-       the 68 per frame.
+       three-beat staging buffer per lane. A lane needs at most 9 words per
+       frame, so seven lanes, the most that the RTL supports, need 63 of the
+       68.
      - test=xdensity, with X in 16 shifts of every lane and window and an
        all-X chain in every other window, allowing no aborted window
    * - R2
@@ -37,7 +39,7 @@ First review
        specification's 24.
      - serious
      - One record per window, with every lane's verdict in its first beat at
-       cycle 23 and the signatures after it.
+       cycle 22 and the signatures after it.
      - test=latency, with every lane closing its window in the same cycle,
        and verdict_latency in test=workload
    * - R3
@@ -80,9 +82,9 @@ First review
        the window, a full result queue drops records into a count, and an
        overflow sets a sticky bit and takes the lane out. The senders' order
        and how far ahead they may be sent are stated.
-     - test=backpressure, with res_tready low for 3,000 cycles, one record
-       of lane 4 sent 50 cycles after its window starts, and lane 0's lists
-       22 windows ahead of the other lanes'
+     - test=backpressure, with res_tready low for 8,000 cycles, one record
+       of lane 2 sent 50 cycles after its window starts, and lane 0's lists
+       sent 22 windows ahead and the others' 2
    * - R7
      - A one-bit slip at word 5 of frame k corrupted frames k and k+1, which
        were reported as DUT failures before alignment was lost at frame k+2.
@@ -95,19 +97,18 @@ First review
        665 to 745 um of height at 55%, so three tiles need 2.0 to 2.2 mm in a
        die 1.92 mm tall. The utilization over the whole die, 52.5%, hid this.
      - serious
-     - The outline is derived from the regions at 55%, with a first cut of
-       2550 x 2125 um, and set again from the cell area measured at the first
-       placement.
-     - the floorplan check in CI, reporting each region's utilization after
-       global placement
+     - The floorplan script sizes every region from the netlist's cell area
+       at 55%.
+     - make floorplan-check, in CI, reporting each region's utilization
+       after placement
    * - R9
      - The macros have pins on all four faces, and the 683 um macro left
        17 um in a 700 um column.
      - serious
-     - The east column is at least 803 um wide, with a 60 um channel on
-       every macro face.
-     - the floorplan check of the channel on each face, and the router's pin
-       access after detailed routing
+     - The east column holds the 683 um macro with a 60 um channel on each
+       side, and every macro face keeps a 60 um channel.
+     - make floorplan-check, which checks the channel on each face, and the
+       router's pin access after detailed routing
    * - R10
      - Counting the 5.5 ns output budget from the clock pin gave -1.19 ns at
        the east pins. The budgets count from the mean arrival, so this does
@@ -170,20 +171,23 @@ Second review
      - serious
      - The configuration survives a core reset and is sent again by the hclk
        side when it ends. The core accepts nothing until it has arrived.
-     - test=resets, in which a configuration that leaves lane 5 out must
+     - test=resets, in which a configuration that leaves lane 3 out must
        survive a core reset and read back
 
 Later reading of the specification
 ----------------------------------
 
+The status column gives what the RTL, constraints or floorplan script now do.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 9 27 18
+   :widths: 5 31 8 22 14 20
 
    * - Id
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
    * - T1
      - The framing allowed any number of skip words between frames. With no
@@ -193,10 +197,15 @@ Later reading of the specification
        released, after the compare in cycle 21, and the verdict has no
        defined closing status.
      - moderate
-     - A locked lane has at most one skip word between two frames (a sender
-       rule), and a window whose closing status has not arrived at the
-       compare is aborted.
-     - no run yet (a burst of skip words before a closing marker)
+     - A sender puts at most one skip word between two frames, so the
+       closing status arrives within 3 cycles of the release of the window's
+       last slice. The lane takes it until 19 cycles after that release, and
+       a later or missing one aborts the window.
+     - in the RTL, with a sender rule
+     - test=workload and make lane-rate, whose lanes send a skip word
+       between frames now and then and abort no window, and test=slips for
+       missing markers. A burst of skip words before a closing marker has no
+       run.
    * - T2
      - An expected word for window W that arrives in the cycle in which the
        compare reads its slot reads and writes one address on the macro's two
@@ -205,6 +214,7 @@ Later reading of the specification
      - moderate
      - The read counts as a missing word, so the window is aborted, and the
        write keeps its slot.
+     - in the RTL
      - no run yet (an expected word timed to its slot's read)
    * - T3
      - The X sequencer of a waiting lane targeted the window at its head. A
@@ -215,9 +225,12 @@ Later reading of the specification
        29 records, up to 261 words, and fills the ring too.
      - serious
      - A waiting lane targets the later of its head's window and the active
-       set's next window, so records are discarded as their windows pass.
-     - no run yet (a lane held in reset for 40 windows while its X lists go
-       on). test=resets holds lane 2 in reset for 30 rx cycles only.
+       set's next window, and one with no frame start at its head targets the
+       active set's next window. Records are discarded as their windows
+       pass, so its ring drains.
+     - in the RTL
+     - no run yet for a lane held out for 40 windows. test=resets holds
+       lane 2 in reset for 30 rx cycles only.
    * - T4
      - A reset clears its domain's Gray pointers at once. The receiving side
        took pointers and reset levels through two flops each, so it could see
@@ -230,6 +243,8 @@ Later reading of the specification
      - Pointers and toggles pass three flops on the receiving side, one more
        than the reset levels. Each reset is held low for at least 100 ns, so
        the other side has cleared before it ends.
+     - in the RTL for the elastic buffers. The fail-log pointers pass two
+       flops, as the reset levels do, so the case is open for the fail log.
      - reading of the RTL, because zero-delay simulation steps both
        synchronizers in the same cycle
    * - T5
@@ -241,13 +256,13 @@ Later reading of the specification
        synchronizer of hresetn starts at the asserted level and would let
        lanes join on default values, the fault of S4.
      - serious
-     - The hclk side sends whenever its view of the core reset goes from
-       asserted to released, and that view starts as asserted after an hclk
-       reset. Only a completed transfer sets config_valid, and an hclk reset
-       leaves it set.
-     - no run yet for hresetn released after core_rst_n. Every run starts
-       with hresetn released first, and test=resets covers an hclk reset
-       alone.
+     - A configuration transfer follows the end of every hclk reset and of
+       every core reset. Only a completed transfer sets config_valid, and an
+       hclk reset leaves it set.
+     - in the RTL
+     - test=resets, with a core reset and an hclk reset alone. No run
+       releases hresetn after core_rst_n, because every run releases hresetn
+       first.
    * - T6
      - Only the Gray buses had a bound. The elastic entries read on core_clk
        from rx_clk flops, the configuration and status words held under
@@ -257,6 +272,7 @@ Later reading of the specification
      - moderate
      - Every crossing, the guarded data included, is bounded by the 5 ns
        set_max_delay with a false hold path.
+     - in the constraints
      - the sign-off constrained check, and the early run in CI
    * - T7
      - An active lane whose CDR stops its clock without a reset delivers no
@@ -267,28 +283,33 @@ Later reading of the specification
      - The CDR holds rx_rst_n low while its clock is not running (an
        integration rule), and clearing a lane's enable takes it out of the
        active set.
+     - integration rule, and the lane enable in the RTL
      - test=registers, which disables an active lane. The stopped clock has
        no run.
    * - T8
-     - Tiles of 770 x 640 um start at x = 200 um, east of the rx column, so
-       lane 0's tile covers x 200 to 350 um inside the 350 x 350 um keep-out.
-       Starting the tiles above the keep-out needs 350 + 3 x 640 = 2270 um of
-       height in a die of 2125 um.
+     - Lane tiles start at x = 200 um, east of the rx column, so lane 0's
+       tile reaches 150 um into the 350 x 350 um keep-out. Starting the tiles
+       above the keep-out instead needs 350 + 2 x 842 = 2034 um below the
+       north band with four lanes, in a die 1953 um tall.
      - moderate
-     - Lane 0's tile is L-shaped around the keep-out and takes the strip to
-       the south edge. The tile rows are 668 um with 60 um bands, which leaves
-       9% in lane 0's tile and 10% in the others.
-     - the floorplan check in CI, with the utilization of lane 0's tile and
-       no cell in the keep-out
+     - Lane 0's tile is L-shaped around the keep-out and takes the strip
+       east of it down to the south band. Row 0 is taller and lane 0's tile
+       wider by the area of the corner, so every tile keeps the area that it
+       needs at 55%.
+     - in the floorplan script
+     - make floorplan-check, with the utilization of lane 0's tile and no
+       object in the keep-out
    * - T9
      - The size estimate gave about 6,000 shared cells, but the result queue
        alone holds 8 records of up to 382 bits, about 3,100 flops, and the
        expected slots need 768 valid flops. The shared logic is nearer
        10,200 cells, and six lanes give about 100,000.
      - minor
-     - The size table counts them, and the east column has 0.76 mm2 beside
-       its macros for them. The first synthesis sets NUM_LANES.
-     - the first synthesis's cell count
+     - The trial synthesis counted the shared logic at 17,377 cells with six
+       lanes, and NUM_LANES was set from its counts (A1). The floorplan sizes
+       the expected store's strip of the east column from the netlist.
+     - decided by the trial synthesis
+     - Trial synthesis and the lane count (run record)
    * - T10
      - The release paused for a lagging lane until an active lane's buffer
        was full, and a full active lane that receives a slice overflowed. A
@@ -299,6 +320,7 @@ Later reading of the specification
      - The pause ends in the cycle in which an active lane's buffer is full,
        that cycle releases, and a slice that arrives in a cycle with a
        release is always taken.
+     - in the RTL
      - no run yet (a lane 14 words behind, with no deskew overflow on the
        others)
    * - T11
@@ -307,8 +329,31 @@ Later reading of the specification
        AHB-Lite allows a transfer in the first cycle. That transfer would
        complete with OKAY and no effect.
      - moderate
-     - The AHB-Lite address and response registers take hresetn directly,
-       which AHB-Lite releases synchronously, and hold a transfer with wait
-       states until the registers behind them have left reset.
-     - the hclk reset of test=resets, which writes IRQ_ENABLE in the first
-       cycle after hresetn rises and reads it back
+     - The register port takes hresetn directly, which the chip releases
+       synchronously to hclk, and holds a transfer of the first two cycles
+       with wait states until the registers behind it have left reset.
+     - in the RTL
+     - the hclk resets of test=resets and test=faillog, which write
+       IRQ_ENABLE in the first cycle after hresetn rises and read it back
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The planned six lanes placed at 127,839 standard cells, 49% over the
+       specification's 86,000, because the shared logic came to 17,377
+       synthesized cells against the 6,000 of the plan.
+     - serious
+     - NUM_LANES defaults to 4, which places at 84,547 cells and leaves eight
+       SRAM macros. The RTL still supports 3 to 7 lanes.
+     - Trial synthesis and the lane count (run record), with the cells at 3
+       to 6 lanes

@@ -48,8 +48,9 @@ Resets
 core_rst_n, rx_rst_n[i] and hresetn are active low and may be asserted at any
 time and in any order. Each must stay low for at least 100 ns. Each domain may
 be reset alone while the others run, with the outcome given in the
-specification. hresetn must be released synchronously to hclk, as AHB-Lite
-requires, because the AHB-Lite interface registers take it directly.
+specification. The chip must release hresetn synchronously to hclk, as
+AHB-Lite requires, within the input budget of the AHB-Lite port, because the
+block's register port takes it directly.
 
 Each CDR must hold its rx_rst_n[i] low while rx_clk[i] is not running at its
 frequency. An active lane whose clock stops without a reset delivers no more
@@ -100,8 +101,8 @@ planned with 5 mW for each 256x32 SRAM and 7 mW for each 512x32 SRAM.
 SRAM timing
 -----------
 
-The ten SRAM macros have typical-only timing models (1.80 V, 25 C). Sign-off at
-the slow and fast corners uses them with a 10% derate, so every path into or
+The eight SRAM macros have typical-only timing models (1.80 V, 25 C). Sign-off
+at the slow and fast corners uses them with a 10% derate, so every path into or
 out of an SRAM, and the block's slack at those corners, is an estimate. Their
 read data follows the falling edge of the macro clock. Their Liberty sets a
 0.04 ns transition limit on address and mask pins that no standard cell meets,
@@ -120,8 +121,9 @@ Lane senders (the CDRs and the DUT channel behind them):
   numbers counting up by one modulo 256, and the same window number on every
   lane for the same 32 shifts.
 - The lanes keep one frame rate. A lane whose line clock is fast inserts a
-  skip word between two frames when it is one word ahead. While a lane is
-  locked, at most one skip word stands between two frames.
+  skip word between two frames when it is one word ahead, and never more than
+  one skip word between two frames. A closing marker delayed further can
+  abort its window.
 - The frame start of the latest lane may follow that of the earliest by at most
   12 words, skip words included.
 

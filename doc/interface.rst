@@ -4,7 +4,7 @@ Vitreous-XRC interface
 Ports
 -----
 
-The top module is ``xrc`` with the parameter NUM_LANES (N, 6 by default, 3 to
+The top module is ``xrc`` with the parameter NUM_LANES (N, 4 by default, 3 to
 7). The ports are listed in the order of the module header. Input budgets are
 the time after the clock edge at which the outside world has the input valid,
 and output budgets the time that the outside world needs before the next edge.
@@ -145,9 +145,9 @@ sky130_fd_sc_hd__buf_4 driver and a 10 fF load.
    * - hresetn
      - 1
      - in
-     - asserted asynchronously, released on hclk
+     - asserted asynchronously, released synchronously to hclk
      - south
-     - 8.0 ns
+     - 8.0 ns (release)
    * - hsel
      - 1
      - in
@@ -310,6 +310,13 @@ one wait state whether or not the log holds a record. An ERROR response takes
 two cycles (hresp 1 with hreadyout 0, then hresp 1 with hreadyout 1). The
 response of a transfer is decided in its address phase.
 
+The register port leaves reset with hresetn, and the registers behind it two
+hclk cycles later. A transfer whose address phase is sampled at the first
+rising edge of hclk after hresetn rises is held for 2 wait states, and one
+sampled at the second edge for 1. Its response is then decided as if its
+address phase came at that point, so a FAIL_LOW or FAIL_HIGH read takes one
+wait state more and a core-side register may give ERROR.
+
 Registers marked RO* are core-side registers. While the hclk side sees the core
 in reset, any access to them gets the ERROR response. Addresses outside the map
 read 0 and ignore writes, with OKAY. A write to a read-only register is ignored
@@ -336,7 +343,7 @@ with OKAY.
      -
      - [15:8]
      - NUM_LANES
-     - N
+     - N (8'h04 by default)
    * -
      -
      -
@@ -523,8 +530,10 @@ either order.
        at a later frame start
    * - elastic buffer overflow
      - STATUS[8+i] is set and the lane loses alignment
-   * - closing marker of a window after a burst of skip words
-     - if its status has not reached the compare, the window is aborted
+   * - closing marker of a window late after a burst of skip words, or
+       missing
+     - the window is aborted for the lane, never failed. The specification
+       gives how late the lane takes it (compare and verdict).
    * - CONTROL.lane_enable cleared for an active lane
      - the lane leaves the active set when the configuration arrives, and
        its window in progress is aborted. When set again, the lane joins at
@@ -557,8 +566,8 @@ either order.
      - the bits read as set until the clear has reached the core and a
        status transfer has returned, within 32 hclk cycles
    * - AHB transfer in the first two hclk cycles after hresetn rises
-     - held with wait states until the registers behind it have left reset,
-       then completed as usual
+     - held with the wait states given under AHB-Lite port, then completed
+       as usual
 
 Resets at the ports
 -------------------
@@ -590,6 +599,6 @@ specification gives.
      - hreadyout is 1, hresp 0, hrdata 0 and irq 0. The streams and lanes
        work as usual.
      - A transfer in the first two hclk cycles is held with wait states.
-       CONTROL and IRQ_ENABLE hold their reset values, FAIL_COUNT is 0, and
-       STATUS shows the core's sticky bits, which an hclk reset keeps, after
-       the first status transfer.
+       CONTROL and IRQ_ENABLE hold their reset values, and CONTROL is sent
+       to the core. FAIL_COUNT is 0, and STATUS shows the core's sticky bits,
+       which an hclk reset keeps, after the first status transfer.

@@ -5,23 +5,23 @@ Function
 --------
 
 Vitreous-XRC is the X-tolerant scan response compactor of the tester channel
-chip. It receives the unload data of a device under test on NUM_LANES lanes
-(6 planned, 3 to 7 allowed). Each lane is a stream of 16-bit words at 50 MHz
-from a clock-and-data recovery (CDR) outside the block, and each word carries
-two shifts of eight DUT scan chains. The block aligns the words, removes the
-skew between lanes, masks the chains that carry too many unknown values (X),
-compresses each window of 32 shifts of a lane into a 24-bit X-canceling MISR,
-solves for the combinations of MISR bits that no X reaches, and compares them
-with an expected signature. One record per window carries the verdict of every
-lane on the result stream, and windows that fail are also kept in a fail log
-that is read over AHB-Lite.
+chip. It receives the unload data of a device under test on NUM_LANES lanes (4
+by default, 3 to 7 supported by the RTL). Each lane is a stream of 16-bit words
+at 50 MHz from a clock-and-data recovery (CDR) outside the block, and each word
+carries two shifts of eight DUT scan chains. The block aligns the words,
+removes the skew between lanes, masks the chains that carry too many unknown
+values (X), compresses each window of 32 shifts of a lane into a 24-bit
+X-canceling MISR, solves for the combinations of MISR bits that no X reaches,
+and compares them with an expected signature. One record per window carries the
+verdict of every lane on the result stream, and windows that fail are also kept
+in a fail log that is read over AHB-Lite.
 
 The X positions of each window arrive ahead of its data as X lists on a 64-bit
 AXI4-Stream, and the expected signatures on a 32-bit AXI4-Stream. Both come
 from the pattern memory controller. The block is one flat level, ``xrc``, in
 which the lanes are placed as guided regions.
 
-The block takes one slice, which is one shift of every lane (48 bits with six
+The block takes one slice, which is one shift of every lane (32 bits with four
 lanes), in every core cycle in which every lane holds data, and gives one
 verdict per lane every 32 slices. Nothing in the block stops the lanes. A
 window that cannot be judged is reported as aborted.
@@ -184,9 +184,19 @@ Data path and pipeline
 The elastic read turns each data entry into two slices, low byte first, one per
 core cycle. A boundary entry puts a frame-start flag on the next slice, with
 the window number and whether the opening marker was good, and gives the
-closing status of the window before it. A kind 3 entry flushes the lane. Slices
-travel from the rx column to the lane tiles on registered buses, which adds
-latency only ahead of the deskew buffer.
+closing status of the window before it. The lane keeps the closing status by
+window number, because it can arrive before or after the release of the
+window's last slice. A kind 3 entry flushes the lane. Slices travel from the rx
+column to the lane tiles on registered buses, which adds latency only ahead of
+the deskew buffer.
+
+The front end takes 11 or 12 core cycles from the rx_clk edge that samples the
+last data word of a window at the pins of the latest lane to the core edge that
+releases the window's last slice. The aligner and the elastic buffer write take
+two rx_clk cycles (four core edges), the Gray write pointer two synchronizer
+edges, and the entry register, the two slice registers, the deskew buffer and
+the release register one edge each, which is 11. The phase of the crossing
+adds one edge or none. Skip words and bit offsets do not change this.
 
 Whenever every lane of the active set holds a slice at the head of its deskew
 buffer, one slice of each of those lanes is released in that cycle, unless a
@@ -213,13 +223,11 @@ port is fixed, with the result stream free.
    * - 20
      - signature
    * - 21
-     - compare
+     - compare and verdict register
    * - 22
-     - verdict queue
-   * - 23
      - res_tvalid with the first beat of the record
 
-This is one cycle inside the specification's 24. Every lane's verdict is in the
+This is two cycles inside the specification's 24. Every lane's verdict is in the
 first beat, so no lane waits behind another.
 
 Deskew and joining
@@ -374,13 +382,18 @@ holds:
 
 - the lane was not in the active set for the whole window,
 - its opening or closing marker was missing,
-- its closing status had not arrived when the compare was made,
+- its closing status reached the lane more than 19 cycles after the release
+  of the window's last slice (with at most one skip word between frames it
+  arrives within 3),
 - its X map and mask were not ready when the window started,
 - its X count after masking exceeded 16,
 - the expected word was missing, or its tag was not W.
 
 Memories and record formats
 ---------------------------
+
+With four lanes the block holds eight SRAM macros: four for X lists, two for
+the fail log and two for expected words.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -394,8 +407,8 @@ Memories and record formats
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - staging writes, core_clk
      - X sequencer, core_clk
-   * - expected words, lanes 0 to 2 and 3 to 5 (u_expected_store.u_sram_low,
-       u_sram_high)
+   * - expected words, lanes 0 and 1 in u_expected_store.u_sram_low and
+       lanes 2 and 3 in u_sram_high
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - expected stream, core_clk
      - compares, core_clk
@@ -590,7 +603,7 @@ Clocks and crossings
      - 4.5
      - 0.6
    * - rx_clk[i]
-     - rx_clk0 to rx_clk5
+     - rx_clk0 to rx_clk3
      - lane CDR, west edge
      - 19.996
      - 0.6
@@ -619,7 +632,8 @@ Every control signal that crosses goes through a wrapped two-flop synchronizer
 crossings are these:
 
 - the Gray write and read pointers of each elastic buffer (5 bits) and of the
-  fail log (9 bits), 14 buses with six lanes,
+  fail log (9 bits), which are two buses per lane and two for the fail log,
+  10 with four lanes,
 - the toggle handshakes, with the data held stable, that carry the
   configuration from hclk to core_clk and the status from core_clk to hclk,
 - each domain's synchronized reset, taken as a level into every domain that
@@ -627,9 +641,14 @@ crossings are these:
 - the elastic buffer entries, which the core side reads from rx_clk flops once
   the write pointer has shown them.
 
-Gray pointers and handshake toggles pass one flop more (three) than the reset
-levels (two). A receiving side therefore always applies the clear of a reset no
-later than it sees a pointer or toggle that the reset has changed.
+The rx side takes the elastic read pointer, and the core side the elastic
+overflow toggle, through one flop more (three) than the reset levels (two), so
+that side applies the clear of a reset no later than it sees a pointer or
+toggle that the reset has changed. The core takes the elastic write pointer
+through two flops. An entry that it reads on a pointer changed by a lane reset
+is still in the entry register when the clear arrives, so no slice leaves. The
+fail-log pointers and the handshake toggles pass two flops, as the reset levels
+do.
 
 Every crossing is bounded by ``set_max_delay 5.0 -ignore_clock_latency`` with
 a false hold path, the data guarded by a pointer or toggle included. The
@@ -699,18 +718,18 @@ The resets may be asserted and released in any order.
 After a lane reset, lane i hunts, locks after three markers and joins at a
 frame start of the active set. After a core reset, the lanes keep their
 alignment and the rx sides resume at the next frame boundary. The hclk side
-sends the configuration each time its synchronized view of the core reset goes
-from asserted to released. That view starts as asserted after an hclk reset,
-so a transfer also follows every hclk reset. Once the configuration has
-arrived the core raises xpos_tready and esig_tready, and waiting lanes start a
-new active set at the window that their markers carry. The X-list rings and
-expected slots are empty then, so windows whose records have not arrived again
-are aborted.
+sends the configuration after every hclk reset, and again each time it sees a
+core reset end. Once the configuration has arrived the core raises xpos_tready
+and esig_tready, and waiting lanes start a new active set at the window that
+their markers carry. The X-list rings and expected slots are empty then, so
+windows whose records have not arrived again are aborted.
 
-The AHB-Lite address and response registers are reset by hresetn directly,
-whose release AHB-Lite makes synchronous to hclk. A transfer that arrives
-before the registers behind them have left reset is held with wait states and
-then completed.
+The register port (xrc_ahb_slave) is reset by hresetn itself, which the chip
+releases synchronously to hclk, so that a transfer in the first cycle after
+hresetn rises is taken. The rest of the hclk side, the configuration handshake
+included, leaves reset two cycles later through its synchronizer. The port
+holds a transfer of those two cycles with wait states, as the interface
+description gives, and then completes it.
 
 Modes, scan and clock gating
 ----------------------------
@@ -750,81 +769,94 @@ deskew and elastic buffers (enabled when it is written).
 Floorplan
 ---------
 
-The die coordinates start at the south-west corner, x east and y north. All
-sizes below are estimates for six lanes until the first placement measures the
-cell area. The outline is then set again from the measured area.
+The die coordinates start at the south-west corner, x east and y north. The
+floorplan script sizes the lane tiles, the lane bands and the expected store's
+strip from the cell area of the synthesized netlist at 55% utilization, so the
+figures below, which are those of the four-lane placement, move a little with
+each synthesis.
 
 Outline
 ~~~~~~~
 
-The outline follows from 55% utilization in each standard-cell region, with
-the die at 1.2 to 1. At about 12.2 um2 per cell, the 100,200 cells of the size
-estimate take 1.22 mm2, which is 2.22 mm2 at 55%. The macros add 2.10 mm2
-(eight of 479.78 x 397.5 um and two of 683.1 x 416.54 um) and the keep-out
-0.12 mm2, 4.44 mm2 in all. The channels of at least 60 um around every macro
-face and the width of the east column, which the 683 um macro sets, bring the
-first cut to 2550 x 2125 um (5.42 mm2). That is below the specification's
-7 mm2.
+The outline is 2343.7 x 1953.0 um (4.58 mm2) at 1.2 to 1. Its height is set by
+the east column, which stacks two expected-signature macros of 416.54 um and
+two fail-log macros of 397.5 um with five channels of 60 um. With the top edge
+of every macro on the 6.9 um routing grid and the core in whole rows, the stack
+needs 1952.96 um, and the width follows from the aspect ratio. An outline sized
+by the tiles at 55% would be about 4.45 mm2, so the outline is near, but above,
+the specification's 4.4 mm2 and well under its 7 mm2.
 
-The width is the rx column (200 um), two tile columns (1547 um) and the east
-column (803 um), which is 2550 um. The height is the south band (60 um), three
-tile rows of 668 um and the north band (60 um), which is 2124 um.
+The width is the rx column (200.1 um), two tile columns (628.4 um each) and the
+east column (886.9 um). The east column holds a 683.1 um expected-signature
+macro with a 60 um channel on each side, and west of them a strip of about
+84 um in which the expected store fits at 55% over the height of the two
+expected-signature macros. The height is the south band (100 um), tile row 0
+(872.4 um), tile row 1 (841.7 um) and the north band (138.9 um).
 
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 16 26 30 28
+   :widths: 16 24 40 20
 
    * - Region
      - Place (um)
      - Contents
-     - Area against need at 55%
+     - Utilization after placement
    * - keep-out
-     - x 0 to 350, y 0 to 350
-     - nothing of the block on any layer
+     - x 0 to 352.7, y 0 to 352.7
+     - nothing of the block on any layer. The blockage covers the 350 x 350 um
+       keep-out up to the next routing-grid edge.
      -
    * - rx column
-     - x 0 to 200, y 350 to 2125
-     - six lane bands of 296 um in lane order, lane 0 south. Each holds an rx
-       front end and elastic read (2,400 cells).
-     - 0.059 against 0.053 mm2 per band (11%)
-   * - lane tiles
-     - x 200 to 1747, rows at y 60, 728 and 1396, each about 773 x 668
-     - Row k holds lane 2k in the west column and lane 2k+1 in the east.
-       Each tile holds its lane's deskew, X sequencer, staging, mask, MISR,
-       solver and compare (12,600 cells) and its X-list macro.
-     - 0.517 against 0.470 mm2 (10%)
-   * - lane 0 tile
-     - x 200 to 973, y 0 to 728, less the keep-out
-     - as above. It gives 150 x 350 um to the keep-out and takes the strip
-       down to the die edge, so the south band lies east of it.
-     - 0.511 against 0.470 mm2 (9%)
+     - x 0 to 200.1, y 352.7 to 1814.1
+     - four lane bands of 365.3 um in lane order, lane 0 south. Each holds its
+       lane's rx front end, elastic read, clock multiplexer and reset
+       synchronizer.
+     - 52.8 to 54.1%
+   * - tile row 0
+     - y 100 to 972.4
+     - lane 0 at x 200.1 to 850.6 and lane 1 at x 850.6 to 1456.8. Lane 0's
+       tile also takes the strip east of the keep-out down to the south band,
+       and is 650.5 um wide so that it keeps the area of the others.
+     - 55.1 and 55.2%
+   * - tile row 1
+     - y 972.4 to 1814.1
+     - lane 2 at x 200.1 to 828.5 and lane 3 at x 828.5 to 1456.8
+     - 54.8 and 54.9%
    * - north band
-     - x 200 to 1747, y 2065 to 2125
-     - X-list ingest, stream input and output registers at the pins
-     - 0.093 against about 0.01 mm2
+     - x 200.1 to 1456.8, y 1814.1 to 1953.0
+     - X-list stream pins
+     -
    * - east column
-     - x 1747 to 2550
-     - expected macros in the north-east, fail-log macros in the south-east,
-       result formatter and expected store between and beside them
-       (8,300 cells)
-     - 0.756 mm2 free beside the macros against about 0.18 mm2
+     - x 1456.8 to 2343.7
+     - expected-signature macros in the north-east, lanes 2 and 3 on top,
+       and fail-log macros in the south-east, low word at the bottom. The
+       result formatter, expected store and fail-log writer are placed beside
+       them.
+     -
    * - south band
-     - x 973 to 1747, y 0 to 60
-     - AHB-Lite slave, configuration and status crossings, fail-log read
-       side next to the fail-log macros (1,500 cells)
-     - 0.046 against 0.033 mm2
+     - x 352.7 to 1456.8, y 0 to 100
+     - core, scan and AHB-Lite pins
+     -
+
+Each tile holds its lane's deskew buffer and compute (xrc_deskew_lane and
+xrc_lane) with its X-list macro. Only the lane bands and tiles are guides, and
+the shared logic is placed by its connections. The whole core is at 45.7%
+after placement.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
-The macros have pins on all four faces. Port 0 has its data on the south face
-and its address and controls on the west face, and port 1 has its data on the
-north face and its address and controls on the east and south faces. Every
-macro face keeps a channel of at least 60 um to the die edge and to any other
-macro, so the east column is 683.1 + 2 x 60 = 803 um wide. The channels are not
-placement blockages. Each X-list macro sits at the east side of its tile, and
-lane 0's stands at least 60 um east of the keep-out. The lane regions are soft
-guides, so clock and repair buffers can be legalized across them.
+Every macro is placed in orientation R0. The macros have pins on all four
+faces. Port 0 has its data on the south face and its address and controls on
+the west face, and port 1 has its data on the north face and its address and
+controls on the east and south faces. Every macro face keeps a channel of at
+least 60 um to the die edge and to any other macro. The two X-list macros of a
+row face each other across the boundary between the row's tiles, 60 um from it
+on either side, and are centred in the row height (in row 0, in the part above
+the keep-out). The channels between facing macros and those of the east column
+carry soft placement blockages, because the placer filled them and the router
+then overflowed at the pin faces. The lane regions are soft guides, so clock
+and repair buffers can be legalized across them.
 
 Pins
 ~~~~
@@ -838,22 +870,23 @@ Pins
      - Count
      - Edge available
    * - west
-     - lanes in lane order, lane 0 south, each lane's 18 pins in its band
-     - 108
-     - 1775 um north of the keep-out
+     - lanes in lane order, lane 0 south, each lane's 18 pins in the middle
+       of its band
+     - 72
+     - 1461 um of lane bands
    * - north
-     - X-list and expected streams
+     - X-list stream over the tiles, expected stream over the east column
      - 108
-     - 2550 um
+     - 2344 um
    * - east
-     - result stream
+     - result stream, facing the channel between the two macro stacks
      - 67
-     - 2125 um
+     - 1953 um
    * - south
      - core_clk at the keep-out's east edge, core_rst_n, scan and test pins,
        AHB-Lite
      - 133
-     - 2200 um east of the keep-out
+     - 1991 um east of the keep-out
 
 Power grid
 ~~~~~~~~~~
@@ -863,14 +896,14 @@ met5 straps are the block's supply pins and follow the chip grid. Signals route
 on met1 to met4. The macros' met4 supply rings are joined from met5. No strap
 crosses the keep-out. The static drop is held to 2.5% of the supply on each net
 (45 mV at 1.80 V), with 5 mW for each 256x32 macro and 7 mW for each 512x32
-macro, 54 mW of macros in all.
+macro, 44 mW of macros in all with four lanes.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
 core_clk enters on the south edge at the keep-out's east boundary and runs on a
-placed trunk of large clock buffers, on met3 and met4 at double width and
-spacing, to the centre of the tile array near (973, 1062), about 1.7 mm away.
+placed trunk of large clock inverters, on met3 and met4 at double width and
+spacing, to the centre of the tile array near (828, 957), 1.4 mm of wire away.
 The tree is built from there and reaches about 2.5 mm to the far corners of the
 east column. The budget at the slow corner is 1.5 ns for the trunk and 2.5 ns
 for the tree, which is 4.0 ns against the specification's 4.5 ns and leaves
@@ -880,7 +913,7 @@ registers on port paths must be clocked within 0.5 ns of the mean at every
 corner. The tree is therefore balanced over the whole die, and the port
 registers sit at their pins.
 
-Each rx_clk tree stays inside its lane band of 200 x 296 um, which keeps its
+Each rx_clk tree stays inside its lane band of 200 x 365 um, which keeps its
 insertion well under 3.5 ns and its skew under 0.5 ns. The hclk tree covers the
 south band, the fail-log macros' port 1 and the hclk side of the crossings.
 
@@ -928,11 +961,13 @@ Port budgets
      - 28.5 ns
 
 The inside figures allow 0.5 ns for a port register clocked away from the mean,
-except for lane_data, which is timed against rx_clk at the pin.
-Every stream output is driven from a flop and every stream input goes straight
-to a flop. The lane inputs are timed against rx_clk at the pin with a minimum
-of 0 ns, so each needs a data delay of at least the fast-corner insertion plus
-the flop's hold time plus 0.05 ns. That delay is placed at the pins.
+except for lane_data, which is timed against rx_clk at the pin. Every stream
+output is driven from a flop. res_tready and the xpos inputs reach their flops
+through one multiplexer, and the esig inputs reach theirs directly (esig_tvalid
+through one gate). The lane inputs are timed against rx_clk at the pin with a
+minimum of 0 ns, so each needs a data delay of at least the fast-corner
+insertion plus the flop's hold time plus 0.05 ns. That delay is placed at the
+pins.
 
 Gray bus bounds
 ~~~~~~~~~~~~~~~
@@ -975,67 +1010,46 @@ fail-log pointers sits next to the fail-log macros.
 Size
 ----
 
-.. list-table:: Cells per lane (estimate)
+The cells were counted by a trial synthesis at each lane count, and the
+six-lane and four-lane netlists were placed (Trial synthesis and the lane
+count, in the run records). Placed counts are standard cells without tap cells,
+after scan insertion, repair and the core_clk trunk.
+
+.. list-table:: Cells against lane count
    :header-rows: 1
-   :widths: 60 40
+   :widths: 30 35 35
 
-   * - Unit
-     - Cells
-   * - rx front end and elastic read
-     - 2,400
-   * - deskew buffer
-     - 800
-   * - mask stage and selection
-     - 600
-   * - X sequencer
-     - 1,500
-   * - X-list staging
-     - 400
-   * - MISR and X tracker
-     - 2,000
-   * - solver
-     - 6,000
-   * - signature and compare
-     - 1,300
-   * - lane
-     - 15,000
+   * - NUM_LANES
+     - Synthesized
+     - Placed
+   * - 3
+     - 52,397
+     -
+   * - 4
+     - 69,492
+     - 84,547
+   * - 5
+     - 86,893
+     -
+   * - 6
+     - 103,760
+     - 127,839
 
-.. list-table:: Shared cells (estimate)
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Unit
-     - Cells
-   * - result formatter and its queue (about 3,100 flops)
-     - 6,000
-   * - expected store with 768 slot valid bits
-     - 1,800
-   * - fail log
-     - 500
-   * - AHB-Lite slave, configuration and status
-     - 1,500
-   * - X-list ingest, resets and clock roots
-     - 400
-   * - shared
-     - 10,200
-
-Six lanes give about 100,200 synthesized cells, five lanes about 85,200, and
-seven about 115,200. The first synthesis counts the cells, and NUM_LANES is then
-set within 3 to 7 to come nearest 86,000 placed cells. About 24,000 flops give
-scan chains of about 1,500 flops. The pivot step is estimated at 6.7 to 9.3 ns
-at the slow corner with scan flops, uncertainty and OCV, so it is the first path
-read after placement. SRAM timing rests on typical-only models with a 10%
-derate and is an estimate.
+Four lanes come nearest the specification's 86,000 placed cells, so NUM_LANES
+defaults to 4. At four lanes the 16 scan chains hold 1,139 or 1,140 flops each.
+The pivot step is estimated at 6.7 to 9.3 ns at the slow corner with scan flops,
+uncertainty and OCV, so it is the first path read after placement. SRAM timing
+rests on typical-only models with a 10% derate and is an estimate.
 
 Figures
 -------
 
 The workload run of the testbench prints these figures, which the locked limits
-hold. The testbench cannot see the deskew output, so it takes latencies from
-the lane pins and subtracts 12 core cycles for the front end, from the rx_clk
-edge that samples the last word of the latest lane to the release of its last
-slice. The figure is exact only while the front end keeps to those 12 cycles,
-and the front end is estimated at 12 to 14.
+hold. The testbench cannot see the release, so it counts core edges from the
+rx_clk edge that samples the last data word of a window at the pins of the
+latest lane to the edge that samples res_tvalid with the record's first beat.
+Counted this way the front end is 12 or 13 edges, and the count less 12, the
+least front end, is the verdict latency or one more, never less.
 
 .. list-table:: Workload figures
    :header-rows: 1
@@ -1049,8 +1063,7 @@ and the front end is estimated at 12 to 14.
        deskew output held a slice
      - 1.0 or more
    * - verdict_latency
-     - largest latency of the verdict table over the run, with res_tready
-       high
+     - largest count over the run, with res_tready high, less 12
      - 24 or less
    * - aborted_windows
      - windows, from the twelfth of the run on (when every lane has
