@@ -45,7 +45,8 @@ set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # AHB-Lite
 set outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+# hresetn is released in step with hclk by the bus, as AHB-Lite requires, so it is timed as an input
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set_input_delay {*}$outside -max 8.0 $ahb_inputs
 set_input_delay {*}$outside -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {hreadyout hrdata* hresp irq}]
@@ -57,8 +58,8 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 set_case_analysis 0 [get_ports scan_in*]
 
 # resets
-# a reset may be asserted at any time and is released through the synchronizer of its own domain, so its pin is bounded rather than timed to a clock
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n*}]
+# a core or lane reset may be asserted at any time and is released through the synchronizer of its own domain, so its pin is bounded rather than timed to a clock
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n*}]
 
 # Gray pointers
 # every bit of the elastic buffer and fail log pointers must reach its first synchronizer stage within the bound, so that the bus is read as one value

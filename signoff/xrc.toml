@@ -65,6 +65,6 @@ reason = "configuration and status words, held stable from before their request 
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn", "rx_rst_n"]
+from = ["core_rst_n", "rx_rst_n"]
 modes = ["func"]
-reason = "reset pins, asserted at any time and released through the two-flop reset synchronizer of their own domain"
+reason = "core and lane reset pins, asserted at any time and released through the two-flop reset synchronizer of their own domain; hresetn is released in step with hclk and timed as an AHB input"
