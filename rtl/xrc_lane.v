@@ -90,6 +90,7 @@ module xrc_lane (
     wire         aborted;
 
     integer entry;
+    integer slot;
 
     // slice position within the window
     assign window_start = rel_valid & rel_first;
@@ -288,9 +289,13 @@ module xrc_lane (
         end else if (lane_clear) begin
             close_seen <= 4'd0;
         end else if (close_valid) begin
-            close_seen[close_window[1:0]] <= 1'b1;
-            close_windows[8*close_window[1:0] +: 8] <= close_window;
-            close_good[close_window[1:0]] <= close_ok;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (close_window[1:0] == slot[1:0]) begin
+                    close_seen[slot] <= 1'b1;
+                    close_windows[8*slot +: 8] <= close_window;
+                    close_good[slot] <= close_ok;
+                end
+            end
         end
     end
 

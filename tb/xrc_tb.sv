@@ -1,0 +1,1914 @@
+`timescale 1ns/1ps
+
+module xrc_tb;
+  import xrc_tb_model::*;
+
+  localparam int LANES = 4;
+  localparam int RECORD_BEATS = LANES + 1;
+  localparam int MAX_WINDOWS = 1536;
+  localparam real WORD_NS = 20.0;
+  localparam real HCLK_NS = 20.0;
+
+  // frames are due a little slower than the slowest lane clock can send them, so every
+  // lane sends a skip word between two frames now and then
+  localparam real FRAME_NS = 340.1;
+
+  // the verdict latency counts core edges from the rx_clk edge that samples the last word
+  // of the latest lane to the edge that sees res_tvalid with the record's first beat, less
+  // the least front-end latency up to the release of the last slice, so that it never reads
+  // low. With a bit offset the edge is the one that samples the line word in which the last
+  // word starts. The front end takes 12 or 13 cycles, by the phase of the clock crossing.
+  localparam int FRONT_LATENCY = 12;
+
+  // frames a lane may need after a reset, a slip or a change of configuration before it
+  // must be back in the active set: lock takes up to six markers, then one frame start
+  localparam int REJOIN_WINDOWS = 10;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] STATUS_CLEAR = 12'h00C;
+  localparam logic [11:0] DROPPED = 12'h010;
+  localparam logic [11:0] WINDOW = 12'h014;
+  localparam logic [11:0] FAIL_COUNT = 12'h018;
+  localparam logic [11:0] FAIL_LOW = 12'h01C;
+  localparam logic [11:0] FAIL_HIGH = 12'h020;
+  localparam logic [11:0] IRQ_ENABLE = 12'h024;
+  localparam logic [11:0] IRQ_STATUS = 12'h028;
+  localparam logic [31:0] ALL_LANES = 32'((1 << LANES) - 1);
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0100 | ALL_LANES;
+
+  // extra records and words sent beside a window's own
+  localparam int TWIN_NONE = 0;
+  localparam int TWIN_AFTER = 1;
+  localparam int TWIN_ABSENT = 2;
+  localparam int TWIN_WRONG_TAG = 3;
+  localparam int TWIN_OMIT = 4;
+
+  localparam int EXACT = 0;
+  localparam int MAY_ABORT = 1;
+  localparam int MUST_ABORT = 2;
+
+  // ports
+  wire [LANES-1:0] rx_clk;
+  logic [LANES-1:0] rx_rst_n;
+  wire [16*LANES-1:0] lane_data;
+  logic [15:0] lane_word [LANES];
+  logic core_clk;
+  logic core_rst_n;
+  logic xpos_tvalid;
+  wire xpos_tready;
+  logic [63:0] xpos_tdata;
+  logic xpos_tlast;
+  logic [2:0] xpos_tdest;
+  logic esig_tvalid;
+  wire esig_tready;
+  logic [31:0] esig_tdata;
+  logic esig_tlast;
+  logic [2:0] esig_tdest;
+  wire res_tvalid;
+  logic res_tready;
+  wire [63:0] res_tdata;
+  wire res_tlast;
+  logic hclk;
+  logic hresetn;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [2:0] hburst;
+  logic [3:0] hprot;
+  logic [31:0] hwdata;
+  wire hready;
+  wire hreadyout;
+  wire [31:0] hrdata;
+  wire hresp;
+  wire irq;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  assign hready = hreadyout;
+
+  xrc dut (
+    .rx_clk(rx_clk),
+    .rx_rst_n(rx_rst_n),
+    .lane_data(lane_data),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .xpos_tvalid(xpos_tvalid),
+    .xpos_tready(xpos_tready),
+    .xpos_tdata(xpos_tdata),
+    .xpos_tlast(xpos_tlast),
+    .xpos_tdest(xpos_tdest),
+    .esig_tvalid(esig_tvalid),
+    .esig_tready(esig_tready),
+    .esig_tdata(esig_tdata),
+    .esig_tlast(esig_tlast),
+    .esig_tdest(esig_tdest),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .res_tdata(res_tdata),
+    .res_tlast(res_tlast),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .irq(irq),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  int errors;
+  real core_period = 10.0;
+  real lane_period [LANES];
+  int lane_skew [LANES];
+  int lane_offset [LANES];
+  int x_lead [LANES];
+  int e_lead [LANES];
+  int x_density;
+  int fail_percent;
+  int gap_percent;
+  int ready_percent;
+  int run_windows;
+  int first_exact;
+  bit finished;
+
+  // windows, as sent and as the model sees them
+  logic [255:0] win_slices [MAX_WINDOWS][LANES];
+  logic [255:0] win_x_map [MAX_WINDOWS][LANES];
+  logic [23:0] win_rows [MAX_WINDOWS][LANES];
+  logic [23:0] win_signature [MAX_WINDOWS][LANES];
+  logic [23:0] win_free [MAX_WINDOWS][LANES];
+  logic [23:0] win_error [MAX_WINDOWS][LANES];
+  logic [7:0] win_mask [MAX_WINDOWS][LANES];
+  logic [1:0] win_verdict [MAX_WINDOWS][LANES];
+  bit win_flip [MAX_WINDOWS][LANES];
+  bit win_made [MAX_WINDOWS];
+  bit win_seen [MAX_WINDOWS];
+  bit win_gap_ok [MAX_WINDOWS];
+  bit win_no_fail [MAX_WINDOWS];
+  bit win_no_x [MAX_WINDOWS];
+  int last_made;
+  int win_class [MAX_WINDOWS][LANES];
+  real win_last_ns [MAX_WINDOWS];
+  int window_base;
+
+  // lane senders
+  int lane_window [LANES];
+  int lane_next [LANES];
+  int lane_position [LANES];
+  logic [63:0] lane_bits [LANES];
+  int lane_bit_count [LANES];
+  int lane_slip [LANES];
+  int lane_slip_frame [LANES];
+  int lane_bad_markers [LANES];
+  int lane_burst [LANES];
+  real lane_start_ns;
+
+  // result checks
+  longint core_cycle;
+  int records;
+  int aborted_windows;
+  int measured_windows;
+  int latency_pin_max;
+  int latency_samples;
+  int latency_from;
+  real ready_low_ns;
+  int last_record_window;
+  int last_sequence;
+  bit sequence_known;
+  bit sequence_restart;
+  int fail_records;
+  int lane_aborts [LANES];
+  int figure_from;
+  int figure_to;
+  int figure_records;
+  int printed_errors;
+
+  // fail log expectations
+  logic [31:0] fail_low_queue [$];
+  logic [31:0] fail_high_queue [$];
+  bit fail_optional_queue [$];
+  logic [31:0] fail_early_low [$];
+  logic [31:0] fail_early_high [$];
+  int fail_optional_until;
+
+  // stream senders
+  bit x_busy;
+  int x_lane;
+  int x_window;
+  int x_beat;
+  int x_beat_count;
+  logic [63:0] x_beats [5];
+  int x_next [LANES];
+  int x_twin [MAX_WINDOWS][LANES];
+  int x_extra_dest [$];
+  int x_extra_window [$];
+  logic [255:0] x_extra_map [$];
+  logic [255:0] x_map_now;
+  int x_hold_lane;
+  int x_hold_window;
+  longint x_hold_cycle;
+  bit x_hold_pending;
+  int x_gate_window;
+  longint x_gate_cycle;
+  longint x_valid_cycles;
+  longint x_ready_cycles;
+  longint x_stall_cycles;
+  int e_next [LANES];
+  int e_twin [MAX_WINDOWS][LANES];
+  bit e_extra;
+  logic [2:0] e_extra_dest;
+  logic [31:0] e_extra_data;
+  bit core_reset_seen;
+  longint core_release_cycle;
+  bit ready_forced_low;
+  logic [31:0] control_value;
+  int toggles;
+
+  function automatic void report_error(string message);
+    errors++;
+    if (printed_errors < 40)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+    printed_errors++;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return (limit <= 1) ? 0 : int'($urandom % limit);
+  endfunction
+
+  function automatic logic [7:0] wire_number(int window);
+    return 8'((window + window_base) & 255);
+  endfunction
+
+  function automatic int lane_frontier_low();
+    int low;
+    low = lane_window[0];
+    for (int l = 1; l < LANES; l++)
+      if (lane_window[l] < low)
+        low = lane_window[l];
+    return low;
+  endfunction
+
+  function automatic int lane_frontier_high();
+    int high;
+    high = lane_window[0];
+    for (int l = 1; l < LANES; l++)
+      if (lane_window[l] > high)
+        high = lane_window[l];
+    return high;
+  endfunction
+
+  function automatic int window_of(logic [7:0] number);
+    int high;
+    int offset;
+    high = lane_frontier_high();
+    offset = (high + window_base - int'(number)) & 255;
+    return high - offset;
+  endfunction
+
+  function automatic void mark(int lanes, int from, int to, int window_class);
+    for (int a = (from < 0 ? 0 : from); a <= to && a < MAX_WINDOWS; a++)
+      for (int l = 0; l < LANES; l++)
+        if (lanes[l] && win_class[a][l] < window_class)
+          win_class[a][l] = window_class;
+  endfunction
+
+  function automatic void mark_gap(int from, int to);
+    for (int a = (from < 0 ? 0 : from); a <= to && a < MAX_WINDOWS; a++)
+      win_gap_ok[a] = 1'b1;
+  endfunction
+
+  function automatic void mark_no_fail(int from, int to);
+    for (int a = (from < 0 ? 0 : from); a <= to && a < MAX_WINDOWS; a++)
+      win_no_fail[a] = 1'b1;
+  endfunction
+
+  // x maps
+  function automatic logic [255:0] make_x_map(int window, int lane);
+    logic [255:0] x_map;
+    int shifts [$];
+    int count;
+    int chain;
+    x_map = '0;
+    if (win_no_x[window])
+      return x_map;
+    case (x_density)
+      0: begin
+      end
+      1: begin
+        case (random_below(10))
+          0, 1, 2, 3: count = 0;
+          4, 5, 6, 7: count = 1 + random_below(8);
+          default: count = 8 + random_below(24);
+        endcase
+        chain = random_below(CHAINS);
+        for (int i = 0; i < count; i++) begin
+          if (random_below(3) != 0)
+            chain = random_below(CHAINS);
+          x_map[32*chain + random_below(SHIFTS)] = 1'b1;
+        end
+      end
+      default: begin
+        // sixteen shifts with X, two a chain, and an all-X chain in every other window
+        for (int s = 0; s < shift_count; s++)
+          shifts.push_back(s);
+        for (int s = SHIFTS - 1; s > 0; s--) begin
+          chain = random_below(s + 1);
+          count = shifts[s];
+          shifts[s] = shifts[chain];
+          shifts[chain] = count;
+        end
+        for (int i = 0; i < 16; i++)
+          x_map[32*(i % CHAINS) + shifts[i]] = 1'b1;
+        if ((window + lane) % 2 == 1)
+          x_map[32*((window + 3*lane) % CHAINS) +: 32] = 32'hFFFF_FFFF;
+      end
+    endcase
+    return x_map;
+  endfunction
+
+  // the window's X map with one X more on a chain that the window does not mask, so that a
+  // record used in place of the window's own changes its X-free rows or its mask
+  function automatic logic [255:0] other_x_map(int window, int lane);
+    logic [255:0] x_map;
+    int chain;
+    int shift;
+    x_map = win_x_map[window][lane];
+    chain = random_below(CHAINS);
+    while (win_mask[window][lane][chain] || &x_map[32*chain +: 32])
+      chain = (chain + 1) % CHAINS;
+    shift = random_below(SHIFTS);
+    while (x_map[32*chain + shift])
+      shift = (shift + 1) % SHIFTS;
+    x_map[32*chain + shift] = 1'b1;
+    return x_map;
+  endfunction
+
+  function automatic void make_window(int window);
+    logic [255:0] golden;
+    logic [255:0] sent;
+    logic [255:0] x_map;
+    logic [23:0] signature;
+    logic [23:0] free;
+    logic [23:0] free_sent;
+    logic [23:0] rows;
+    logic [7:0] mask;
+    logic [7:0] mask_sent;
+    logic overflow;
+    int shift;
+    int chain;
+    bit flip;
+
+    for (int l = 0; l < LANES; l++) begin
+      x_map = make_x_map(window, l);
+      for (int k = 0; k < 8; k++) begin
+        golden[32*k +: 32] = $urandom;
+        sent[32*k +: 32] = $urandom;
+      end
+      // X positions carry other random values on the wire than in the golden data
+      for (int s = 0; s < shift_count; s++)
+        for (int c = 0; c < chain_count; c++)
+          if (!x_map[32*c + s])
+            sent[8*s + c] = golden[8*s + c];
+      window_result(golden, x_map, signature, free, mask, overflow);
+      rows = (signature & free) | (24'($urandom) & ~free);
+
+      flip = !win_no_fail[window] && random_below(100) < fail_percent;
+      win_flip[window][l] = 1'b0;
+      for (int attempt = 0; flip && attempt < 20; attempt++) begin
+        shift = random_below(SHIFTS);
+        chain = random_below(CHAINS);
+        if (!x_map[32*chain + shift] && !mask[chain]) begin
+          sent[8*shift + chain] = ~sent[8*shift + chain];
+          window_result(sent, x_map, signature, free_sent, mask_sent, overflow);
+          if (((signature ^ rows) & free) != 0) begin
+            win_flip[window][l] = 1'b1;
+            break;
+          end
+          sent[8*shift + chain] = ~sent[8*shift + chain];
+        end
+      end
+
+      window_result(sent, x_map, signature, free_sent, mask_sent, overflow);
+      if (free_sent != free || mask_sent != mask || overflow)
+        report_error($sformatf("model: window %0d lane %0d masks differ with X values", window, l));
+      win_slices[window][l] = sent;
+      win_x_map[window][l] = x_map;
+      win_rows[window][l] = rows;
+      win_signature[window][l] = signature;
+      win_free[window][l] = free;
+      win_mask[window][l] = mask;
+      win_error[window][l] = (signature ^ rows) & free;
+      win_verdict[window][l] = (win_error[window][l] != 0) ? VERDICT_FAIL : VERDICT_PASS;
+      if (!win_flip[window][l] && win_verdict[window][l] != VERDICT_PASS)
+        report_error($sformatf("model: X values changed the verdict of window %0d lane %0d", window, l));
+    end
+    win_made[window] = 1'b1;
+    if (window > last_made)
+      last_made = window;
+  endfunction
+
+  function automatic void ensure_window(int window);
+    if (window >= 0 && window < MAX_WINDOWS && !win_made[window])
+      make_window(window);
+  endfunction
+
+  // lane senders: a marker when the lane's frame is due, else skip words
+  function automatic logic [15:0] lane_tick(int lane);
+    logic [15:0] word;
+    int window;
+    real due;
+    real sample_ns;
+
+    sample_ns = $realtime + lane_period[lane] / 2.0;
+    if (lane_position[lane] == 0) begin
+      window = lane_next[lane];
+      due = lane_start_ns + window * FRAME_NS + lane_skew[lane] * WORD_NS;
+      // a lane in a burst sends its frames back to back, ahead of the frame rate
+      if (($realtime >= due || lane_burst[lane] > 0) && window < MAX_WINDOWS) begin
+        if (lane_burst[lane] > 0)
+          lane_burst[lane]--;
+        ensure_window(window);
+        word = {MARKER_PATTERN, wire_number(window)};
+        if (lane_bad_markers[lane] > 0) begin
+          word = {MARKER_PATTERN, wire_number(window + 100)};
+          lane_bad_markers[lane]--;
+        end
+        lane_window[lane] = window;
+        lane_next[lane] = window + 1;
+        lane_position[lane] = 1;
+      end else begin
+        word = SKIP_WORD;
+      end
+    end else begin
+      window = lane_window[lane];
+      word = win_slices[window][lane][16*(lane_position[lane] - 1) +: 16];
+      if (lane_position[lane] == 16) begin
+        lane_position[lane] = 0;
+        if (sample_ns > win_last_ns[window])
+          win_last_ns[window] = sample_ns;
+      end else begin
+        lane_position[lane]++;
+      end
+      // bits added or lost in the sixth data word of a frame
+      if (lane_slip[lane] != 0 && lane_position[lane] == 6 && window == lane_slip_frame[lane]) begin
+        for (int k = 0; k < lane_slip[lane]; k++) begin
+          lane_bits[lane][lane_bit_count[lane]] = 1'($urandom);
+          lane_bit_count[lane]++;
+        end
+        for (int k = 0; k < -lane_slip[lane]; k++) begin
+          lane_bits[lane] = lane_bits[lane] >> 1;
+          lane_bit_count[lane]--;
+        end
+        lane_slip[lane] = 0;
+      end
+    end
+
+    lane_bits[lane] = lane_bits[lane] | (64'(word) << lane_bit_count[lane]);
+    word = lane_bits[lane][15:0];
+    lane_bits[lane] = lane_bits[lane] >> 16;
+    return word;
+  endfunction
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    #0.5;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #3.3;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic clock;
+    assign rx_clk[lane] = clock;
+    initial begin
+      clock = 1'b0;
+      #(1.7 * lane + 0.9);
+      forever #(lane_period[lane] / 2.0) clock = ~clock;
+    end
+    assign lane_data[16*lane +: 16] = lane_word[lane];
+    always @(clock)
+      lane_edge_ns[lane] = $realtime;
+    always @(negedge clock)
+      lane_word[lane] <= lane_tick(lane);
+  end
+
+  // result stream sink and checks
+  logic [63:0] record_beats [RECORD_BEATS];
+  int record_beat;
+  bit beat0_seen;
+  longint beat0_cycle;
+  real beat0_ns;
+  bit stalled;
+  logic [63:0] stalled_data;
+  logic stalled_last;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_rst_n !== 1'b1) begin
+      record_beat = 0;
+      beat0_seen = 1'b0;
+      stalled = 1'b0;
+      if (core_cycle > 4 && res_tvalid === 1'b1)
+        report_error("res_tvalid high during core reset");
+    end else begin
+      if ($isunknown(res_tvalid) || $isunknown(xpos_tready) || $isunknown(esig_tready))
+        report_error("stream control output unknown after reset");
+      if (stalled && (res_tvalid !== 1'b1 || res_tdata !== stalled_data || res_tlast !== stalled_last))
+        report_error("result beat changed while res_tready was low");
+      stalled = res_tvalid && !res_tready;
+      stalled_data = res_tdata;
+      stalled_last = res_tlast;
+      if (res_tvalid && record_beat == 0 && !beat0_seen) begin
+        beat0_seen = 1'b1;
+        beat0_cycle = core_cycle;
+        beat0_ns = $realtime;
+      end
+      if (res_tvalid && res_tready) begin
+        record_beats[record_beat] = res_tdata;
+        if (res_tlast !== (record_beat == RECORD_BEATS - 1))
+          report_error($sformatf("res_tlast is %b on beat %0d", res_tlast, record_beat));
+        record_beat++;
+        if (record_beat == RECORD_BEATS || res_tlast) begin
+          check_record();
+          record_beat = 0;
+          beat0_seen = 1'b0;
+        end
+      end
+    end
+    if (!res_tready)
+      ready_low_ns = $realtime;
+    res_tready <= !ready_forced_low && random_below(100) < ready_percent;
+  end
+
+  function automatic void check_record();
+    int window;
+    int verdict;
+    int expected;
+    int window_class;
+    int fails;
+    int aborts;
+    int lowest;
+    int latency_pin;
+    logic [7:0] number;
+    logic [7:0] sequence_number;
+    logic [63:0] beat;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit any_abort;
+
+    records++;
+    number = record_beats[0][7:0];
+    sequence_number = record_beats[0][31:24];
+    window = window_of(number);
+    if (window < 0 || window >= MAX_WINDOWS || !win_made[window]) begin
+      report_error($sformatf("record for window number %0d that was never sent", number));
+      return;
+    end
+    if (win_seen[window])
+      report_error($sformatf("second record for window %0d", window));
+    if (window <= last_record_window)
+      report_error($sformatf("record for window %0d after window %0d", window, last_record_window));
+    win_seen[window] = 1'b1;
+    last_record_window = window;
+
+    if (sequence_restart) begin
+      if (sequence_number != 8'd0)
+        report_error($sformatf("first record after core reset has sequence number %0d", sequence_number));
+      sequence_restart = 1'b0;
+    end else if (sequence_known && sequence_number != 8'(last_sequence + 1)) begin
+      report_error($sformatf("window %0d: sequence number %0d after %0d", window, sequence_number, last_sequence));
+    end
+    last_sequence = sequence_number;
+    sequence_known = 1'b1;
+    if (record_beats[0][63:32] != 0 || record_beats[0][23:22] != 0)
+      report_error($sformatf("window %0d: beat 0 reserved bits set: %h", window, record_beats[0]));
+    for (int l = LANES; l < 7; l++)
+      if (record_beats[0][8 + 2*l +: 2] != VERDICT_ABSENT)
+        report_error($sformatf("window %0d: absent lane %0d not coded 3", window, l));
+
+    fails = 0;
+    aborts = 0;
+    lowest = -1;
+    any_abort = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      verdict = record_beats[0][8 + 2*l +: 2];
+      expected = win_verdict[window][l];
+      window_class = win_class[window][l];
+      beat = record_beats[1 + l];
+      if (verdict == VERDICT_ABORTED) begin
+        any_abort = 1'b1;
+        lane_aborts[l]++;
+        aborts |= 1 << l;
+      end
+      if (verdict == VERDICT_FAIL) begin
+        fails |= 1 << l;
+        if (lowest < 0)
+          lowest = l;
+      end
+      if (window_class == MUST_ABORT && verdict != VERDICT_ABORTED)
+        report_error($sformatf("window %0d lane %0d: verdict %0d, expected aborted", window, l, verdict));
+      else if (window_class == EXACT && verdict != expected)
+        report_error($sformatf("window %0d lane %0d: verdict %0d, expected %0d", window, l, verdict, expected));
+      else if (window_class == MAY_ABORT && verdict != expected && verdict != VERDICT_ABORTED)
+        report_error($sformatf("window %0d lane %0d: verdict %0d, expected %0d or aborted", window, l, verdict, expected));
+      if (beat[58:56] != 3'(l) || beat[63:59] != 0)
+        report_error($sformatf("window %0d: beat %0d carries lane %0d", window, 1 + l, beat[58:56]));
+      if (verdict == VERDICT_PASS || verdict == VERDICT_FAIL) begin
+        if (beat[47:24] != win_free[window][l])
+          report_error($sformatf("window %0d lane %0d: X-free rows %h, expected %h", window, l, beat[47:24], win_free[window][l]));
+        if ((beat[23:0] & win_free[window][l]) != (win_signature[window][l] & win_free[window][l]))
+          report_error($sformatf("window %0d lane %0d: signature %h, expected %h under %h", window, l,
+                          beat[23:0], win_signature[window][l], win_free[window][l]));
+        if (beat[55:48] != win_mask[window][l])
+          report_error($sformatf("window %0d lane %0d: masked chains %h, expected %h", window, l, beat[55:48], win_mask[window][l]));
+      end
+    end
+
+    if (window >= figure_from && window <= figure_to) begin
+      measured_windows++;
+      if (any_abort)
+        aborted_windows++;
+      else
+        figure_records++;
+    end
+
+    // latency from the last word at the pins, on an uncontended result stream; it starts
+    // after the backlog that the settle time leaves in the deskew buffers has drained, at
+    // two slices a frame, so that the lagging lane's slices leave as they arrive
+    if (ready_low_ns < win_last_ns[window] && win_last_ns[window] > 0.0 && window >= latency_from) begin
+      latency_pin = int'($ceil((beat0_ns - win_last_ns[window]) / core_period));
+      latency_samples++;
+      if (latency_pin > latency_pin_max)
+        latency_pin_max = latency_pin;
+    end
+
+    if (fails != 0) begin
+      fail_records++;
+      low = {sequence_number, 1'b0, 7'(aborts), 1'b0, 7'(fails), number};
+      high = {5'd0, 3'(lowest), win_error[window][lowest]};
+      expect_fail_record(low, high, window <= fail_optional_until);
+    end
+  endfunction
+
+  // x-list sender
+  task automatic x_pick();
+    int best;
+    int limit;
+    int words_count;
+    logic [31:0] words [9];
+    logic [31:0] filler;
+    x_busy = 1'b0;
+    if (x_hold_pending && core_cycle >= x_hold_cycle) begin
+      x_lane = x_hold_lane;
+      x_window = x_hold_window;
+      x_hold_pending = 1'b0;
+      ensure_window(x_window);
+      x_map_now = win_x_map[x_window][x_lane];
+    end else if (x_extra_dest.size() > 0) begin
+      x_lane = x_extra_dest.pop_front();
+      x_window = x_extra_window.pop_front();
+      x_map_now = x_extra_map.pop_front();
+    end else begin
+      best = -1;
+      limit = lane_frontier_low();
+      for (int l = 0; l < LANES; l++) begin
+        if (x_next[l] < MAX_WINDOWS && x_next[l] <= limit + x_lead[l] && (x_next[l] < x_gate_window || core_cycle >= x_gate_cycle))
+          if (best < 0 || x_next[l] < x_next[best])
+            best = l;
+      end
+      if (best < 0)
+        return;
+      x_lane = best;
+      x_window = x_next[best];
+      x_next[best]++;
+      if (x_lane == x_hold_lane && x_window == x_hold_window) begin
+        x_hold_pending = 1'b1;
+        return;
+      end
+      ensure_window(x_window);
+      x_map_now = win_x_map[x_window][x_lane];
+      // a second record for the window after its own, or one for an absent lane before it
+      if (x_twin[x_window][x_lane] == TWIN_AFTER) begin
+        x_extra_dest.push_back(x_lane);
+        x_extra_window.push_back(x_window);
+        x_extra_map.push_back(other_x_map(x_window, x_lane));
+      end else if (x_twin[x_window][x_lane] == TWIN_ABSENT) begin
+        x_extra_dest.push_back(x_lane);
+        x_extra_window.push_back(x_window);
+        x_extra_map.push_back(x_map_now);
+        x_lane = x_lane + LANES;
+        x_map_now = other_x_map(x_window, x_lane - LANES);
+      end
+    end
+    words_count = xlist_words(wire_number(x_window), x_map_now, words);
+    filler = $urandom;
+    x_beat_count = (words_count + 1) / 2;
+    for (int b = 0; b < x_beat_count; b++)
+      x_beats[b] = {(2*b + 1 < words_count) ? words[2*b + 1] : filler, words[2*b]};
+    x_beat = 0;
+    x_busy = 1'b1;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (xpos_tvalid)
+      x_valid_cycles++;
+    if (xpos_tvalid && xpos_tready)
+      x_ready_cycles++;
+    if (xpos_tvalid && !xpos_tready)
+      x_stall_cycles++;
+    // outputs are judged from the fourth cycle on, once the reset has acted on a random start
+    if (core_cycle > 4 && xpos_tready === 1'b1 && (core_rst_n !== 1'b1 || core_cycle <= core_release_cycle + 2))
+      report_error("xpos_tready high during core reset or in the first cycle after it");
+    if (core_cycle > 4 && esig_tready === 1'b1 && (core_rst_n !== 1'b1 || core_cycle <= core_release_cycle + 2))
+      report_error("esig_tready high during core reset or in the first cycle after it");
+    if (core_rst_n === 1'b1 && core_cycle == core_release_cycle + 40 && (xpos_tready !== 1'b1 || esig_tready !== 1'b1))
+      report_error("xpos_tready or esig_tready still low 40 cycles after core reset");
+
+    if (core_rst_n !== 1'b1 && !core_reset_seen) begin
+      // the rings are emptied by the reset, so the sender starts again after the lanes' frontier
+      core_reset_seen = 1'b1;
+      x_busy = 1'b0;
+      x_extra_dest.delete();
+      x_extra_window.delete();
+      x_extra_map.delete();
+      e_extra = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        x_next[l] = lane_frontier_low() + 1;
+        e_next[l] = lane_frontier_low() + 1;
+      end
+      xpos_tvalid <= 1'b0;
+      esig_tvalid <= 1'b0;
+    end else begin
+      if (core_rst_n === 1'b1)
+        core_reset_seen = 1'b0;
+      if (xpos_tvalid && xpos_tready) begin
+        x_beat++;
+        if (x_beat == x_beat_count)
+          x_busy = 1'b0;
+      end
+      if (!(xpos_tvalid && !xpos_tready)) begin
+        if (!x_busy)
+          x_pick();
+        if (x_busy && random_below(100) >= gap_percent) begin
+          xpos_tvalid <= 1'b1;
+          xpos_tdata <= x_beats[x_beat];
+          xpos_tlast <= (x_beat == x_beat_count - 1);
+          xpos_tdest <= 3'(x_lane);
+        end else if (!x_busy && random_below(400) < gap_percent) begin
+          // a beat for a lane that does not exist is taken and dropped
+          xpos_tvalid <= 1'b1;
+          xpos_tdata <= {$urandom, $urandom};
+          xpos_tlast <= 1'b1;
+          xpos_tdest <= 3'(LANES + random_below(8 - LANES));
+        end else begin
+          xpos_tvalid <= 1'b0;
+        end
+      end
+
+      if (esig_tvalid && esig_tready || !esig_tvalid) begin
+        int best;
+        int limit;
+        best = -1;
+        limit = lane_frontier_low();
+        for (int l = 0; l < LANES; l++)
+          if (e_next[l] < MAX_WINDOWS && e_next[l] <= limit + e_lead[l])
+            if (best < 0 || e_next[l] < e_next[best])
+              best = l;
+        if (e_extra) begin
+          esig_tvalid <= 1'b1;
+          esig_tdata <= e_extra_data;
+          esig_tlast <= 1'($urandom);
+          esig_tdest <= e_extra_dest;
+          e_extra = 1'b0;
+        end else if (best >= 0 && random_below(100) >= gap_percent) begin
+          int window;
+          logic [31:0] word;
+          window = e_next[best];
+          ensure_window(window);
+          word = {wire_number(window), win_rows[window][best]};
+          esig_tvalid <= 1'b1;
+          esig_tdata <= word;
+          esig_tlast <= 1'($urandom);
+          esig_tdest <= 3'(best);
+          case (e_twin[window][best])
+            // the same slot with the tag of the window 128 later
+            TWIN_WRONG_TAG: esig_tdata <= {wire_number(window + 128), 24'($urandom)};
+            TWIN_OMIT: esig_tvalid <= 1'b0;
+            // a wrong word for the slot first, which the window's own then replaces
+            TWIN_AFTER: begin
+              esig_tdata <= {word[31:24], ~word[23:0]};
+              e_extra = 1'b1;
+              e_extra_data = word;
+              e_extra_dest = 3'(best);
+            end
+            // a wrong word for the same window of an absent lane after the lane's own
+            TWIN_ABSENT: begin
+              e_extra = 1'b1;
+              e_extra_data = {word[31:24], ~word[23:0]};
+              e_extra_dest = 3'(best + LANES);
+            end
+            default: begin
+            end
+          endcase
+          e_next[best]++;
+        end else if (best < 0 && random_below(400) < gap_percent) begin
+          esig_tvalid <= 1'b1;
+          esig_tdata <= $urandom;
+          esig_tlast <= 1'b1;
+          esig_tdest <= 3'(LANES + random_below(8 - LANES));
+        end else begin
+          esig_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ahb-lite master
+  // signals are driven and sampled at the falling edge of hclk, half a cycle from the edge
+  // at which the slave samples them, so that no simulator's ordering of the rising edge matters
+  task automatic ahb(input bit write, input logic [11:0] address, input logic [31:0] data_out,
+                     output logic [31:0] data_in, output bit failed, output int waits);
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 200) begin
+      @(negedge hclk);
+      waits++;
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? data_out : $urandom;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 200) begin
+      @(negedge hclk);
+      waits++;
+    end
+    if (waits >= 200)
+      report_error($sformatf("AHB access to %h never completed", address));
+    data_in = hrdata;
+    failed = hresp;
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    bit failed;
+    int waits;
+    ahb(1'b0, address, 32'h0, value, failed, waits);
+    if (failed)
+      report_error($sformatf("read of %h gave an ERROR response", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    bit failed;
+    int waits;
+    ahb(1'b1, address, value, ignored, failed, waits);
+    if (failed)
+      report_error($sformatf("write of %h gave an ERROR response", address));
+    if (address == CONTROL || address == STATUS_CLEAR)
+      toggles++;
+    if (address == CONTROL)
+      control_value = value;
+  endtask
+
+  // an odd number of configuration transfers ahead of a reset
+  task automatic make_toggles_odd();
+    if (toggles % 2 == 0)
+      write_register(CONTROL, control_value);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] seen;
+    read_register(address, seen);
+    if ((seen & mask) !== (value & mask))
+      report_error($sformatf("%s: register %h reads %h, expected %h under %h", what, address, seen, value, mask));
+  endtask
+
+  // reads the oldest fail-log record and matches it with the records seen
+  task automatic read_fail_record(output bit empty);
+    logic [31:0] low;
+    logic [31:0] high;
+    bit failed;
+    int waits;
+    bit matched;
+    ahb(1'b0, FAIL_LOW, 32'h0, low, failed, waits);
+    if (failed || waits != 1)
+      report_error($sformatf("FAIL_LOW read: error %b, %0d wait states", failed, waits));
+    ahb(1'b0, FAIL_HIGH, 32'h0, high, failed, waits);
+    if (failed || waits != 1)
+      report_error($sformatf("FAIL_HIGH read: error %b, %0d wait states", failed, waits));
+    empty = (low == 0 && high == 0);
+    if (empty)
+      return;
+    matched = 1'b0;
+    while (fail_low_queue.size() > 0 && !matched) begin
+      if (fail_low_queue[0] == low && fail_high_queue[0] == high) begin
+        matched = 1'b1;
+      end else if (!fail_optional_queue[0]) begin
+        report_error($sformatf("fail log holds %h %h, expected %h %h", low, high, fail_low_queue[0], fail_high_queue[0]));
+        matched = 1'b1;
+      end
+      void'(fail_low_queue.pop_front());
+      void'(fail_high_queue.pop_front());
+      void'(fail_optional_queue.pop_front());
+    end
+    // a record can be read before its result record has left the result queue
+    if (!matched) begin
+      fail_early_low.push_back(low);
+      fail_early_high.push_back(high);
+    end
+  endtask
+
+  // matches a failing window's record with the fail log's, whichever came first
+  function automatic void expect_fail_record(logic [31:0] low, logic [31:0] high, bit optional);
+    if (fail_early_low.size() == 0) begin
+      fail_low_queue.push_back(low);
+      fail_high_queue.push_back(high);
+      fail_optional_queue.push_back(optional);
+    end else if (fail_early_low[0] == low && fail_early_high[0] == high) begin
+      void'(fail_early_low.pop_front());
+      void'(fail_early_high.pop_front());
+    end else if (!optional) begin
+      report_error($sformatf("fail log held %h %h, expected %h %h", fail_early_low[0], fail_early_high[0], low, high));
+      void'(fail_early_low.pop_front());
+      void'(fail_early_high.pop_front());
+    end
+  endfunction
+
+  function automatic void forget_fail_records();
+    fail_low_queue.delete();
+    fail_high_queue.delete();
+    fail_optional_queue.delete();
+    fail_early_low.delete();
+    fail_early_high.delete();
+  endfunction
+
+  task automatic drain_fail_log(input int expected_count);
+    logic [31:0] count;
+    bit empty;
+    int read;
+    int required;
+    read_register(FAIL_COUNT, count);
+    required = 0;
+    foreach (fail_optional_queue[i])
+      if (!fail_optional_queue[i])
+        required++;
+    if (expected_count >= 0 && (count < required || count > expected_count))
+      report_error($sformatf("FAIL_COUNT is %0d, expected %0d to %0d", count, required, expected_count));
+    read = 0;
+    do begin
+      read_fail_record(empty);
+      read++;
+    end while (!empty && read < 300);
+    for (int i = 0; i < fail_optional_queue.size(); i++)
+      if (!fail_optional_queue[i])
+        report_error($sformatf("fail record %h %h missing from the fail log", fail_low_queue[i], fail_high_queue[i]));
+    for (int i = 0; i < fail_early_low.size(); i++)
+      report_error($sformatf("fail log holds %h %h, which no record showed", fail_early_low[i], fail_early_high[i]));
+    forget_fail_records();
+    expect_register(FAIL_COUNT, 32'h1FF, 32'h0, "fail log drained");
+  endtask
+
+  // drains the fail log once every window made with a failing bit has been logged
+  task automatic drain_quiet_fail_log();
+    int saved;
+    saved = fail_percent;
+    fail_percent = 0;
+    wait_lane_window(last_made + 2);
+    wait_cycles(200);
+    drain_fail_log(fail_low_queue.size());
+    fail_percent = saved;
+  endtask
+
+  // waits
+  task automatic wait_lane_window(int window);
+    while (lane_frontier_low() < window)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic configuration_writes(int count, logic [31:0] last_value);
+    for (int i = 0; i < count - 1; i++)
+      write_register(CONTROL, CONTROL_RESET);
+    write_register(CONTROL, last_value);
+  endtask
+
+  // resets
+  // A reset asserted in the time step of a clock edge would leave the order of the two to the
+  // simulator, so the assertion moves on until it is clear of every clock's last and next edge.
+  real core_edge_ns;
+  real hclk_edge_ns;
+  real lane_edge_ns [LANES];
+
+  always @(core_clk)
+    core_edge_ns = $realtime;
+
+  always @(hclk)
+    hclk_edge_ns = $realtime;
+
+  function automatic bit near_edge(real last_ns, real half_ns);
+    real now;
+    now = $realtime;
+    return (now - last_ns < 0.005) || (last_ns + half_ns - now < 0.005 && last_ns + half_ns - now > -0.005);
+  endfunction
+
+  task automatic away_from_edges();
+    bit near;
+    do begin
+      near = near_edge(core_edge_ns, core_period / 2.0) || near_edge(hclk_edge_ns, HCLK_NS / 2.0);
+      for (int l = 0; l < LANES; l++)
+        near |= near_edge(lane_edge_ns[l], lane_period[l] / 2.0);
+      if (near)
+        #0.011;
+    end while (near);
+  endtask
+
+  task automatic lane_reset(int lane, int cycles);
+    int at;
+    #(0.1 + random_below(7000) * 0.001);
+    away_from_edges();
+    at = lane_window[lane];
+    rx_rst_n[lane] = 1'b0;
+    mark(1 << lane, at - 2, at, MAY_ABORT);
+    if (lane_position[lane] != 0)
+      mark(1 << lane, at, at, MUST_ABORT);
+    mark_no_fail(at - 2, at + REJOIN_WINDOWS);
+    repeat (cycles) @(posedge rx_clk[lane]);
+    @(negedge rx_clk[lane]);
+    mark(1 << lane, at + 1, lane_window[lane], MUST_ABORT);
+    rx_rst_n[lane] = 1'b1;
+    mark(1 << lane, lane_window[lane] + 1, lane_window[lane] + REJOIN_WINDOWS, MAY_ABORT);
+  endtask
+
+  task automatic core_reset(int cycles, bit jitter = 1'b1, logic [31:0] control_during = 32'h0);
+    int from;
+    logic [31:0] value;
+    bit failed;
+    int waits;
+    #(jitter ? 0.1 + random_below(9000) * 0.001 : 1.0);
+    away_from_edges();
+    from = lane_frontier_low();
+    core_rst_n = 1'b0;
+    mark(-1, from - 3, from + REJOIN_WINDOWS + 2, MAY_ABORT);
+    mark_gap(from - 3, from + REJOIN_WINDOWS + 2);
+    mark_no_fail(from - 3, from + REJOIN_WINDOWS + 2);
+    forget_fail_records();
+    fail_optional_until = from + 2;
+    sequence_restart = 1'b1;
+    toggles = 0;
+    repeat (4) @(posedge hclk);
+    ahb(1'b0, STATUS, 32'h0, value, failed, waits);
+    if (!failed)
+      report_error("STATUS read during core reset did not give an ERROR response");
+    expect_register(FAIL_COUNT, 32'h1FF, 32'h0, "fail log during core reset");
+    expect_register(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS during core reset");
+    if (control_during != 0)
+      write_register(CONTROL, control_during);
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    // the read's address phase is sampled at the first or second rising edge of hclk
+    ahb(1'b0, STATUS, 32'h0, value, failed, waits);
+    if (!failed)
+      report_error("STATUS read in the first hclk cycle after core reset got OKAY");
+  endtask
+
+  task automatic hclk_reset(int cycles);
+    int from;
+    #(0.1 + random_below(19000) * 0.001);
+    away_from_edges();
+    from = lane_frontier_low();
+    hresetn = 1'b0;
+    toggles = 0;
+    control_value = CONTROL_RESET;
+    forget_fail_records();
+    fail_optional_until = from + 3;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0)
+      report_error($sformatf("during hclk reset: hreadyout %b hresp %b hrdata %h irq %b", hreadyout, hresp, hrdata, irq));
+    // released a little after the edge, as from a register on hclk; the port's own registers
+    // then leave reset at the next edge
+    repeat (cycles) @(posedge hclk);
+    #1 hresetn = 1'b1;
+    // access in the first cycle after the reset ends
+    write_register(IRQ_ENABLE, 32'h3);
+    expect_register(IRQ_ENABLE, 32'h3, 32'h3, "write in the first cycle after hclk reset");
+    expect_register(CONTROL, 32'h17F, CONTROL_RESET, "CONTROL after hclk reset");
+    write_register(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // run set-up
+  task automatic configure();
+    core_period = 10.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    // each run draws its own bit offsets and traffic unless a seed is given
+    seed = 1;
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 31 + int'(test_name[i]);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    window_base = 200 + random_below(56);
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l] = WORD_NS;
+      lane_skew[l] = 0;
+      lane_offset[l] = random_below(16);
+      x_lead[l] = 4;
+      e_lead[l] = 4;
+      lane_window[l] = -1;
+      lane_next[l] = 0;
+      lane_position[l] = 0;
+      lane_slip[l] = 0;
+      lane_slip_frame[l] = -1;
+      lane_bad_markers[l] = 0;
+      lane_burst[l] = 0;
+      lane_aborts[l] = 0;
+      x_next[l] = 0;
+      e_next[l] = 0;
+    end
+    x_density = 1;
+    fail_percent = 3;
+    gap_percent = 5;
+    ready_percent = 100;
+    run_windows = 120;
+    first_exact = REJOIN_WINDOWS + 2;
+    latency_from = first_exact + 24;
+    x_hold_lane = -1;
+    x_hold_window = -1;
+    x_hold_pending = 1'b0;
+    x_hold_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    last_made = -1;
+    control_value = CONTROL_RESET;
+    toggles = 0;
+    x_gate_window = MAX_WINDOWS;
+    x_gate_cycle = 0;
+    figure_from = MAX_WINDOWS;
+    figure_to = -1;
+    last_record_window = -1;
+    fail_optional_until = -1;
+    core_release_cycle = 0;
+    for (int a = 0; a < MAX_WINDOWS; a++) begin
+      win_made[a] = 1'b0;
+      win_seen[a] = 1'b0;
+      win_gap_ok[a] = 1'b0;
+      win_no_fail[a] = 1'b0;
+      win_no_x[a] = 1'b0;
+      win_last_ns[a] = 0.0;
+      for (int l = 0; l < LANES; l++) begin
+        win_class[a][l] = EXACT;
+        x_twin[a][l] = TWIN_NONE;
+        e_twin[a][l] = TWIN_NONE;
+      end
+    end
+  endtask
+
+  // lanes' clocks at the edges of the +/-200 ppm range, and skew up to 12 words
+  task automatic spread_lanes(int max_skew);
+    real ppm [LANES] = '{200.0, -200.0, 100.0, -150.0};
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l] = WORD_NS / (1.0 + ppm[l] * 1.0e-6);
+      lane_skew[l] = (l * max_skew + (LANES - 1) / 2) / (LANES - 1);
+    end
+    lane_skew[0] = max_skew;
+    lane_skew[LANES - 1] = 0;
+  endtask
+
+  task automatic start(logic [LANES-1:0] lanes_released);
+    lane_start_ns = 40.0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_bits[l] = 64'($urandom);
+      lane_bit_count[l] = lane_offset[l];
+    end
+    mark(-1, 0, first_exact - 1, MAY_ABORT);
+    mark_gap(0, first_exact - 1);
+    #100;
+    @(posedge hclk);
+    #1 hresetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    for (int l = 0; l < LANES; l++)
+      if (lanes_released[l])
+        rx_rst_n[l] = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    int last;
+    int missing;
+    if (finished)
+      return;
+    finished = 1'b1;
+    last = lane_frontier_low() - 3;
+    missing = 0;
+    for (int a = first_exact; a <= last && a < MAX_WINDOWS; a++) begin
+      if (!win_seen[a] && !win_gap_ok[a]) begin
+        if (missing < 5)
+          report_error($sformatf("no record for window %0d", a));
+        missing++;
+      end
+    end
+    if (missing > 0)
+      report_error($sformatf("%0d windows without a record", missing));
+    $write("records %0d, fail records %0d, aborts by lane", records, fail_records);
+    for (int l = 0; l < LANES; l++)
+      $write(" %0d", lane_aborts[l]);
+    $display("");
+    if (latency_samples > 0)
+      $display("verdict latency from the lane pins: %0d cycles, less the front end %0d: %0d (%0d windows)",
+               latency_pin_max, FRONT_LATENCY, latency_pin_max - FRONT_LATENCY, latency_samples);
+    if (x_valid_cycles > 0)
+      $display("xpos: %0d beats in %0d valid cycles, %0d stalled, tready duty %.3f", x_ready_cycles, x_valid_cycles,
+               x_stall_cycles, real'(x_ready_cycles) / real'(x_valid_cycles));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic print_figures();
+    real rate;
+    // slices taken are 32 for each window with a record from every lane; every lane's deskew
+    // output holds a slice for 32 cycles of each window the lanes delivered, so the rate is
+    // taken over the windows that the lanes sent between the first and last measured window
+    rate = (figure_to >= figure_from) ? real'(32 * figure_records) / real'(32 * (figure_to - figure_from + 1)) : 0.0;
+    $display("FIGURE slice_rate %.4f", rate);
+    $display("FIGURE aborted_windows %0d", aborted_windows + (figure_to - figure_from + 1 - measured_windows));
+    $display("FIGURE verdict_latency %0d", latency_pin_max - FRONT_LATENCY);
+  endtask
+
+  // watchdog
+  initial begin
+    #1;
+    #(2.0 * (run_windows + 40) * FRAME_NS + 20000.0);
+    report_error("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    rx_rst_n = '0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      lane_word[l] = '0;
+    xpos_tvalid = 1'b0;
+    xpos_tdata = '0;
+    xpos_tlast = 1'b0;
+    xpos_tdest = '0;
+    esig_tvalid = 1'b0;
+    esig_tdata = '0;
+    esig_tlast = 1'b0;
+    esig_tdest = '0;
+    res_tready = 1'b0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = '0;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hburst = '0;
+    hprot = 4'b0011;
+    hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    printed_errors = 0;
+    finished = 1'b0;
+    core_cycle = 0;
+    records = 0;
+    aborted_windows = 0;
+    measured_windows = 0;
+    figure_records = 0;
+    latency_pin_max = 0;
+    latency_samples = 0;
+    sequence_known = 1'b0;
+    sequence_restart = 1'b0;
+    ready_low_ns = 0.0;
+    fail_records = 0;
+    x_busy = 1'b0;
+    e_extra = 1'b0;
+    x_valid_cycles = 0;
+    x_ready_cycles = 0;
+    x_stall_cycles = 0;
+    core_reset_seen = 1'b0;
+    ready_forced_low = 1'b0;
+    record_beat = 0;
+    beat0_seen = 1'b0;
+    stalled = 1'b0;
+    configure();
+    case (test_name)
+      "workload": run_workload();
+      "xdensity": run_xdensity();
+      "latency": run_latency();
+      "firstlist": run_firstlist();
+      "lanelag": run_lanelag();
+      "resets": run_resets();
+      "backpressure": run_backpressure();
+      "slips": run_slips();
+      "latejoin": run_latejoin();
+      "registers": run_registers();
+      "faillog": run_faillog();
+      "errors": run_errors();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // sustained traffic at the lanes' extremes of rate and skew
+  task automatic run_workload();
+    run_windows = 420;
+    spread_lanes(12);
+    fail_percent = 2;
+    start('1);
+    figure_from = first_exact;
+    figure_to = run_windows - 4;
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    drain_quiet_fail_log();
+    print_figures();
+  endtask
+
+  // X in sixteen shifts of every lane and window, and an all-X chain in every other one
+  task automatic run_xdensity();
+    run_windows = 110;
+    spread_lanes(12);
+    x_density = 2;
+    gap_percent = 0;
+    // lane 0's lists run far enough ahead to fill its ring, which holds xpos_tready low
+    x_lead[0] = 30;
+    start('1);
+    figure_from = first_exact;
+    figure_to = run_windows - 4;
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    if (aborted_windows != 0 || measured_windows != figure_to - figure_from + 1)
+      report_error($sformatf("%0d aborted windows and %0d of %0d measured with dense X", aborted_windows, measured_windows,
+                      figure_to - figure_from + 1));
+  endtask
+
+  // every lane closing its window in the same cycle
+  task automatic run_latency();
+    run_windows = 70;
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = 0;
+    start('1);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    if (latency_samples < run_windows - latency_from - 4)
+      report_error($sformatf("latency measured on %0d windows only", latency_samples));
+    if (latency_pin_max - FRONT_LATENCY > 24)
+      report_error($sformatf("verdict latency %0d above 24", latency_pin_max - FRONT_LATENCY));
+  endtask
+
+  // window 0's X lists arrive in the cycle in which the window is first released
+  task automatic run_firstlist();
+    int first_after;
+    int target;
+    longint release_cycle;
+    longint start_cycle;
+    longint offset_cycles;
+    longint seen_start;
+    int records_before;
+    run_windows = 90;
+    spread_lanes(6);
+    fail_percent = 0;
+    start('1);
+
+    // calibration: a core reset at a fixed phase of the lanes' frames
+    wait_lane_window_phase(20);
+    records_before = records;
+    core_reset(10, 1'b0);
+    release_cycle = core_release_cycle;
+    while (records == records_before)
+      @(posedge core_clk);
+    first_after = last_record_window;
+    start_cycle = beat0_cycle - 23 - 31;
+    offset_cycles = start_cycle - release_cycle;
+    $display("first window after a core reset: %0d, started about %0d cycles after the reset", first_after, offset_cycles);
+
+    // the same reset 30 frames later; the first window's lists are held until it starts
+    target = first_after + 30;
+    x_gate_window = target;
+    x_gate_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int a = target; a < target + 3; a++)
+      win_no_x[a] = 1'b1;
+    if (last_made >= target)
+      report_error("window for the late lists made too early");
+    wait_lane_window_phase(20 + 30);
+    records_before = records;
+    core_reset(10, 1'b0);
+    x_gate_cycle = core_release_cycle + offset_cycles;
+    mark(-1, target, target, MUST_ABORT);
+    mark(-1, target + 1, target + 1, MAY_ABORT);
+    while (records == records_before)
+      @(posedge core_clk);
+    seen_start = beat0_cycle - 23 - 31;
+    if (last_record_window != target)
+      report_error($sformatf("first window after the second reset is %0d, not %0d", last_record_window, target));
+    $display("window %0d started about cycle %0d; its lists were sent from cycle %0d", target, seen_start, x_gate_cycle);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    for (int a = target + 2; a < run_windows - 4; a++)
+      if (!win_seen[a])
+        report_error($sformatf("window %0d lost after the late first list", a));
+    $display("windows aborted on lane 0: %0d", lane_aborts[0]);
+  endtask
+
+  task automatic wait_lane_window_phase(int window);
+    while (lane_window[0] < window)
+      @(posedge core_clk);
+    wait_cycles(5);
+  endtask
+
+  // lane 3 lagging ten words: reset alone, then loss of alignment
+  task automatic run_lanelag();
+    int at;
+    run_windows = 110;
+    for (int l = 0; l < LANES; l++)
+      lane_skew[l] = (l == 3) ? 10 : 0;
+    lane_period[3] = WORD_NS / (1.0 - 200.0e-6);
+    start('1);
+    wait_lane_window(30);
+    write_register(CONTROL, CONTROL_RESET);
+    lane_reset(3, 25);
+    wait_lane_window(60);
+    at = lane_window[3];
+    lane_bad_markers[3] = 2;
+    mark(1 << 3, at, at + 2, MUST_ABORT);
+    mark(1 << 3, at - 1, at + 3 + REJOIN_WINDOWS, MAY_ABORT);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  // each reset alone in mid-traffic, after an odd number of configuration transfers
+  task automatic run_resets();
+    int at;
+    run_windows = 150;
+    spread_lanes(8);
+    fail_percent = 4;
+    start('1);
+    wait_lane_window(20);
+
+    // core reset, with lane 3 left out by a configuration written during the reset
+    configuration_writes(3, CONTROL_RESET);
+    make_toggles_odd();
+    wait_cycles(200);
+    at = lane_frontier_low();
+    mark(1 << 3, at - 1, at + 47, MAY_ABORT);
+    mark(1 << 3, at + 3, at + 42, MUST_ABORT);
+    core_reset(20, 1'b1, 32'h0000_0107);
+    expect_register(CONTROL, 32'h17F, 32'h107, "CONTROL written during core reset");
+    wait_lane_window(at + 45);
+    write_register(CONTROL, CONTROL_RESET);
+    at = lane_frontier_low();
+    mark(1 << 3, at - 1, at + REJOIN_WINDOWS, MAY_ABORT);
+    wait_lane_window(at + REJOIN_WINDOWS + 4);
+    drain_quiet_fail_log();
+
+    // lane 2 reset
+    make_toggles_odd();
+    lane_reset(2, 30);
+    wait_lane_window(lane_frontier_low() + REJOIN_WINDOWS + 4);
+
+    // hclk reset with lane 1 left out, which the reset brings back
+    configuration_writes(3, 32'h0000_010D);
+    make_toggles_odd();
+    at = lane_frontier_low();
+    mark(1 << 1, at - 1, at + 6, MAY_ABORT);
+    wait_cycles(100);
+    hclk_reset(6);
+    at = lane_frontier_low();
+    mark(1 << 1, at - 6, at + REJOIN_WINDOWS, MAY_ABORT);
+    mark_no_fail(at - 2, at + 2);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    drain_quiet_fail_log();
+    expect_register(STATUS, 32'h01FF_FF00, 32'h0, "no sticky errors after the resets");
+  endtask
+
+  // result stream held off, a late X list, and one lane's lists far ahead of another's
+  task automatic run_backpressure();
+    int from;
+    int to;
+    int dropped_seen;
+    logic [31:0] dropped;
+    run_windows = 360;
+    spread_lanes(12);
+    x_lead[0] = 22;
+    for (int l = 1; l < LANES; l++)
+      x_lead[l] = 2;
+    fail_percent = 2;
+    start('1);
+    wait_lane_window(25);
+
+    // one record of lane 2 sent 50 cycles after its window starts at the pins of the last lane
+    x_hold_lane = 2;
+    x_hold_window = 40;
+    wait_lane_window(39);
+    while (lane_frontier_low() < 40 || lane_position[lane_frontier_low_lane()] < 1)
+      @(posedge core_clk);
+    x_hold_cycle = core_cycle + 50;
+    mark(1 << 2, 40, 40, MUST_ABORT);
+    wait_lane_window(50);
+
+    // result stream held off for 8,000 cycles; the records left in the queue come out about
+    // 235 windows late, which their 8-bit window numbers still tell apart from new ones
+    from = lane_frontier_low();
+    mark_gap(from - 2, from + 240);
+    mark_no_fail(from - 2, from + 240);
+    ready_forced_low = 1'b1;
+    wait_cycles(8000);
+    ready_forced_low = 1'b0;
+    to = lane_frontier_low();
+    wait_lane_window(to + 4);
+    dropped_seen = 0;
+    for (int a = from - 2; a < to + 2; a++)
+      if (!win_seen[a])
+        dropped_seen++;
+    read_register(DROPPED, dropped);
+    if (dropped[15:0] != dropped_seen)
+      report_error($sformatf("DROPPED reads %0d, %0d windows had no record", dropped[15:0], dropped_seen));
+    expect_register(STATUS, 32'h01FF_FF00, 32'h0100_0000, "record dropped, no overflow");
+    write_register(STATUS_CLEAR, 32'h0300_0000);
+    wait_cycles(100);
+    expect_register(STATUS, 32'h01FF_FF00, 32'h0, "sticky bits cleared");
+    expect_register(DROPPED, 32'hFFFF, 32'h0, "DROPPED cleared with the sticky bit");
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  function automatic int lane_frontier_low_lane();
+    int lane;
+    lane = 0;
+    for (int l = 1; l < LANES; l++)
+      if (lane_window[l] < lane_window[lane])
+        lane = l;
+    return lane;
+  endfunction
+
+  // one-bit slips: the slipped windows are aborted, never failed
+  task automatic run_slips();
+    run_windows = 185;
+    spread_lanes(4);
+    fail_percent = 3;
+    ready_percent = 60;
+    start('1);
+
+    // every lane locks again at each of the sixteen bit offsets, two lanes at a time
+    for (int round = 0; round < 16; round++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        wait_lane_window(20 + 8*round + 4*pair - 1);
+        for (int l = pair; l < LANES; l += 2)
+          slip(l, 20 + 8*round + 4*pair, (lane_bit_count[l] == 15) ? -15 : 1);
+      end
+    end
+
+    // one missing marker aborts the windows on both sides of it, and the lane stays aligned
+    for (int l = 0; l < LANES; l++)
+      bad_marker(l, 160 + 4*l);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  task automatic bad_marker(int lane, int window);
+    wait_lane_window(window - 1);
+    while (lane_position[lane] < 2 || lane_position[lane] > 14)
+      @(posedge core_clk);
+    window = lane_next[lane];
+    lane_bad_markers[lane] = 1;
+    mark(1 << lane, window - 1, window, MUST_ABORT);
+    mark_no_fail(window - 1, window);
+  endtask
+
+  // the lane loses alignment two frames later, hunts, locks on the third marker it sees and
+  // joins at the frame start of that window, five frames after the slip at the latest
+  task automatic slip(int lane, int window, int bits);
+    lane_slip[lane] = bits;
+    lane_slip_frame[lane] = window;
+    mark(1 << lane, window, window + 1, MUST_ABORT);
+    mark(1 << lane, window + 2, window + 6, MAY_ABORT);
+    mark_no_fail(window, window + 1);
+  endtask
+
+  // a lane leaving reset two frames after the others
+  task automatic run_latejoin();
+    run_windows = 70;
+    spread_lanes(6);
+    start(4'b0111);
+    #(2.0 * FRAME_NS);
+    @(negedge rx_clk[3]);
+    rx_rst_n[3] = 1'b1;
+    mark(1 << 3, 0, first_exact + 3, MAY_ABORT);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  // fail log filled past its 256 records, then read while records arrive and across resets
+  task automatic run_faillog();
+    logic [31:0] value;
+    logic [31:0] low;
+    bit failed;
+    int waits;
+    bit empty;
+    int reads;
+    int read_until;
+    run_windows = 400;
+    spread_lanes(6);
+    fail_percent = 60;
+    start('1);
+    write_register(IRQ_ENABLE, 32'h3);
+
+    while (fail_low_queue.size() < 200)
+      @(posedge core_clk);
+    expect_register(STATUS, 32'h0200_0000, 32'h0, "fail log below its size");
+    read_register(FAIL_COUNT, value);
+    if (value < 195 || value > 256)
+      report_error($sformatf("FAIL_COUNT reads %0d with %0d failing windows seen", value, fail_low_queue.size()));
+
+    // records past the 256th are dropped
+    while (fail_low_queue.size() < 264)
+      @(posedge core_clk);
+    wait_cycles(100);
+    expect_register(STATUS, 32'h03FF_FF00, 32'h0200_0000, "fail log overflow");
+    expect_register(FAIL_COUNT, 32'h1FF, 32'd256, "fail log full");
+    expect_register(IRQ_STATUS, 32'h3, 32'h3, "IRQ_STATUS with a full fail log");
+    if (irq !== 1'b1)
+      report_error("irq low with a full fail log");
+    fail_percent = 0;
+    mark_no_fail(last_made + 1, MAX_WINDOWS - 1);
+    wait_lane_window(last_made + 2);
+    wait_cycles(200);
+    while (fail_low_queue.size() > 256) begin
+      void'(fail_low_queue.pop_back());
+      void'(fail_high_queue.pop_back());
+      void'(fail_optional_queue.pop_back());
+    end
+    drain_fail_log(256);
+    expect_register(STATUS, 32'h0200_0000, 32'h0200_0000, "fail log overflow kept after the log is read");
+    write_register(STATUS_CLEAR, 32'h0200_0000);
+    wait_cycles(100);
+    expect_register(STATUS, 32'h03FF_FF00, 32'h0, "fail log overflow cleared");
+    expect_register(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after the fail log is read and cleared");
+    if (irq !== 1'b0)
+      report_error("irq high with an empty fail log and no sticky bit");
+
+    // reads that meet new records
+    fail_percent = 50;
+    for (int a = last_made + 1; a < MAX_WINDOWS; a++)
+      win_no_fail[a] = 1'b0;
+    reads = 0;
+    read_until = last_made + 32;
+    while (lane_frontier_low() < read_until) begin
+      read_fail_record(empty);
+      if (!empty)
+        reads++;
+    end
+    if (reads < 10)
+      report_error($sformatf("%0d fail-log records read while windows failed", reads));
+    drain_quiet_fail_log();
+
+    // a reset of either domain between FAIL_LOW and FAIL_HIGH
+    fail_percent = 50;
+    for (int a = last_made + 1; a < MAX_WINDOWS; a++)
+      win_no_fail[a] = 1'b0;
+    wait_lane_window(last_made + 6);
+    fail_percent = 0;
+    mark_no_fail(last_made + 1, MAX_WINDOWS - 1);
+    wait_lane_window(last_made + 2);
+    wait_cycles(200);
+    ahb(1'b0, FAIL_LOW, 32'h0, low, failed, waits);
+    if (failed || fail_low_queue.size() == 0 || low != fail_low_queue[0])
+      report_error($sformatf("FAIL_LOW reads %h, error %b, before an hclk reset", low, failed));
+    hclk_reset(4);
+    ahb(1'b0, FAIL_HIGH, 32'h0, value, failed, waits);
+    if (failed || value != 0)
+      report_error($sformatf("FAIL_HIGH after an hclk reset reads %h, error %b", value, failed));
+    expect_register(FAIL_COUNT, 32'h1FF, 32'h0, "fail log after an hclk reset");
+
+    fail_percent = 50;
+    for (int a = last_made + 1; a < MAX_WINDOWS; a++)
+      win_no_fail[a] = 1'b0;
+    wait_lane_window(last_made + 6);
+    fail_percent = 0;
+    mark_no_fail(last_made + 1, MAX_WINDOWS - 1);
+    wait_lane_window(last_made + 2);
+    wait_cycles(200);
+    ahb(1'b0, FAIL_LOW, 32'h0, low, failed, waits);
+    if (failed || fail_low_queue.size() == 0 || low != fail_low_queue[0])
+      report_error($sformatf("FAIL_LOW reads %h, error %b, before a core reset", low, failed));
+    core_reset(20);
+    ahb(1'b0, FAIL_HIGH, 32'h0, value, failed, waits);
+    if (!failed && value != 0)
+      report_error($sformatf("FAIL_HIGH after a core reset reads %h", value));
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    drain_quiet_fail_log();
+  endtask
+
+  // buffer overflows, extra X-list records and expected words, and beats for absent lanes
+  task automatic run_errors();
+    run_windows = 400;
+    // lane 0 leads here, so that its buffer holds the next frame start behind the last slices
+    spread_lanes(8);
+    for (int l = 0; l < LANES; l++)
+      lane_skew[l] = 8 - lane_skew[l];
+    // the release pauses for the overflows, so no latency is taken from the lane pins
+    latency_from = MAX_WINDOWS;
+    fail_percent = 4;
+    x_twin[24][1] = TWIN_AFTER;
+    x_twin[26][3] = TWIN_AFTER;
+    for (int l = 0; l < LANES; l++) begin
+      x_twin[25][l] = TWIN_ABSENT;
+      e_twin[28][l] = TWIN_ABSENT;
+    end
+    e_twin[27][2] = TWIN_AFTER;
+
+    // every expected slot once holds the word of the window 128 later when its own window is
+    // compared, which aborts that window and empties the slot, so the later window is aborted
+    // too when its word is never sent
+    for (int a = 140; a < 140 + 128; a++) begin
+      for (int l = 0; l < LANES; l++) begin
+        e_twin[a][l] = TWIN_WRONG_TAG;
+        e_twin[a + 128][l] = TWIN_OMIT;
+      end
+    end
+    mark(ALL_LANES, 140, 140 + 255, MUST_ABORT);
+    start('1);
+    wait_lane_window(40);
+    elastic_overflow(4'b0101);
+    elastic_overflow(4'b1010);
+    deskew_overflow(2);
+    deskew_overflow(0);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    drain_quiet_fail_log();
+  endtask
+
+  // the lanes send frames back to back on a fast clock until their elastic buffers overflow
+  task automatic elastic_overflow(logic [LANES-1:0] lanes);
+    int at;
+    int aborts [LANES];
+    real period [LANES];
+    at = lane_frontier_low();
+    mark(lanes, at - 1, at + 8 + REJOIN_WINDOWS, MAY_ABORT);
+    mark_no_fail(at - 1, at + 8);
+    for (int l = 0; l < LANES; l++) begin
+      aborts[l] = lane_aborts[l];
+      period[l] = lane_period[l];
+      if (lanes[l]) begin
+        lane_period[l] = 14.0;
+        lane_burst[l] = 6;
+      end
+    end
+    for (int l = 0; l < LANES; l++)
+      while (lane_burst[l] > 0 || lane_position[l] != 0)
+        @(posedge core_clk);
+    lane_period = period;
+    wait_lane_window(lane_frontier_high() + 1);
+    expect_register(STATUS, 32'h00FF_FF00, 32'(lanes) << 8, "elastic overflow");
+    write_register(STATUS_CLEAR, 32'h00FF_FF00);
+    wait_lane_window(at + 8 + REJOIN_WINDOWS + 1);
+    expect_register(STATUS, 32'h00FF_FF00 | ALL_LANES, ALL_LANES, "lanes back after an elastic overflow");
+    for (int l = 0; l < LANES; l++)
+      if (lanes[l] && lane_aborts[l] == aborts[l])
+        report_error($sformatf("no window of lane %0d aborted after its elastic overflow", l));
+  endtask
+
+  // one lane stops until it is twenty words behind every other lane, so the deskew buffers of
+  // the others overflow, and they later fall back by as much
+  task automatic deskew_overflow(int lane);
+    int at;
+    int stop;
+    logic [LANES-1:0] others;
+    others = ALL_LANES & ~(1 << lane);
+    stop = 0;
+    for (int l = 0; l < LANES; l++)
+      if (l != lane && lane_skew[l] + 20 - lane_skew[lane] > stop)
+        stop = lane_skew[l] + 20 - lane_skew[lane];
+    at = lane_frontier_low();
+    mark(others, at - 1, at + 6 + REJOIN_WINDOWS, MAY_ABORT);
+    mark(1 << lane, lane_window[lane] - 1, lane_window[lane] + 1, MAY_ABORT);
+    mark_no_fail(at - 1, at + 6);
+    lane_skew[lane] = lane_skew[lane] + stop;
+    wait_lane_window(at + 3);
+    expect_register(STATUS, 32'h00FF_FF00 | ALL_LANES, (32'(others) << 16) | (1 << lane), "deskew overflow");
+    for (int l = 0; l < LANES; l++)
+      if (others[l])
+        lane_skew[l] = lane_skew[l] + stop;
+    write_register(STATUS_CLEAR, 32'h00FF_FF00);
+    wait_lane_window(at + 6 + REJOIN_WINDOWS + 1);
+    expect_register(STATUS, 32'h00FF_FF00 | ALL_LANES, ALL_LANES, "lanes back after a deskew overflow");
+  endtask
+
+  // registers, lane enables and fail-log reads
+  task automatic run_registers();
+    logic [31:0] value;
+    bit failed;
+    int waits;
+    int at;
+    run_windows = 100;
+    spread_lanes(3);
+    fail_percent = 12;
+    ready_percent = 80;
+    start('1);
+    expect_register(ID, 32'hFFFF_FFFF, {16'h5852, 8'(LANES), 8'h01}, "ID");
+    expect_register(CONTROL, 32'h17F, CONTROL_RESET, "CONTROL reset value");
+    expect_register(IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE reset value");
+    expect_register(12'h0FC, 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    write_register(12'h0FC, 32'hFFFF_FFFF);
+    expect_register(12'h0FC, 32'hFFFF_FFFF, 32'h0, "unmapped address after a write");
+    write_register(IRQ_ENABLE, 32'h1);
+    expect_register(IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE");
+    wait_lane_window(first_exact + 4);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "all lanes active");
+    expect_register(WINDOW, 32'h0, 32'h0, "WINDOW");
+
+    // lane 2 left out for twenty windows
+    write_register(CONTROL, 32'h0000_010B);
+    expect_register(CONTROL, 32'h17F, 32'h10B, "CONTROL");
+    at = lane_frontier_low();
+    mark(1 << 2, at - 1, at + 22, MAY_ABORT);
+    mark(1 << 2, at + 3, at + 17, MUST_ABORT);
+    wait_lane_window(at + 8);
+    expect_register(STATUS, 32'h7F, 32'h0B, "lane 2 out of the active set");
+    wait_lane_window(at + 20);
+    write_register(CONTROL, CONTROL_RESET);
+    at = lane_frontier_low();
+    mark(1 << 2, at - 1, at + REJOIN_WINDOWS, MAY_ABORT);
+    wait_lane_window(at + REJOIN_WINDOWS + 2);
+
+    // fail log and its interrupt
+    if (fail_records > 0 && irq !== 1'b1)
+      report_error("irq low with records in the fail log");
+    ahb(1'b0, WINDOW, 32'h0, value, failed, waits);
+    if (((int'(value[7:0]) - int'(wire_number(last_record_window))) & 255) > 3)
+      report_error($sformatf("WINDOW reads %0d, last record was for %0d", value[7:0], wire_number(last_record_window)));
+    fail_percent = 0;
+    mark_no_fail(last_made + 1, MAX_WINDOWS - 1);
+    wait_lane_window(last_made + 2);
+    wait_cycles(200);
+    drain_fail_log(fail_low_queue.size());
+    wait_cycles(20);
+    if (irq !== 1'b0)
+      report_error("irq high with an empty fail log");
+    expect_register(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS");
+
+    // fail log off
+    write_register(CONTROL, ALL_LANES);
+    fail_percent = 30;
+    wait_cycles(100);
+    at = last_made + 2;
+    for (int a = at; a < MAX_WINDOWS; a++)
+      win_no_fail[a] = 1'b0;
+    wait_lane_window(at + 10);
+    forget_fail_records();
+    expect_register(FAIL_COUNT, 32'h1FF, 32'h0, "fail log disabled");
+    write_register(CONTROL, CONTROL_RESET);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+endmodule
