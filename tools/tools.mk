@@ -9,7 +9,8 @@ synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(CURDIR) $(1) $(SYNTH_THREADS) $(2)
 PNR := laypnr
 PNR_THREADS := 8
 # $(call place_and_route,script,log)
-place_and_route = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) $(1)
+PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+place_and_route = XRC_PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) $(1)
 
 # simulation
 SIM := poppy
