@@ -11,8 +11,8 @@ stamps := $(BUILD)/stamps
 # layout stages in order, kept in step with the layout scripts
 # each stage runs flow/STAGE.tcl on the result of the stage before and leaves BUILD/STAGE/xrc.odb and
 # xrc.def, a stage whose script is not written yet is left out, and CI runs the flow up to placement.
-layout_order := floorplan scan_insert pdn place
-ci_order := floorplan scan_insert pdn place
+layout_order := floorplan scan_insert pdn place cts route eco finish
+ci_order := floorplan scan_insert pdn place cts route
 floorplan_check := scripts/check_floorplan.tcl
 
 layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).tcl),$(stage)))
@@ -47,7 +47,7 @@ $(BUILD)/synth/xrc.v: $(stamps)/synth.md5
 synth: $(BUILD)/synth/xrc.v
 
 # place and route
-flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check),$(wildcard flow/*.tcl))
+flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check),$(wildcard flow/*.tcl flow/*.py) tools/pnr_hooks.tcl)
 layout_env = XRC_BUILD_DIR=$(abspath $(BUILD)) XRC_NETLIST=$(abspath $(BUILD))/synth/xrc.v
 
 define layout_stage
@@ -108,7 +108,7 @@ checks_dir := $(BUILD)/checks
 
 # the Gray buses are judged on the final layout's extracted parasitics once it has them, and on the
 # estimate of the last stage until then
-final_spef := $(wildcard $(BUILD)/finish/xrc_slow.spef)
+final_spef := $(wildcard $(BUILD)/finish/xrc_ss_100C_1v60.spef)
 GRAY_LAYOUT ?= $(if $(final_spef),$(BUILD)/finish/xrc.def,$(BUILD)/$(last_stage)/xrc.def)
 GRAY_SDC ?= constraints/xrc_func.sdc
 
@@ -147,7 +147,30 @@ floorplan-check-bad:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-checks: gray-bus xprop scan-flush lane-rate
+# insertion delay, skew and port-register offset of every clock, on extracted parasitics
+CLOCK_LAYOUT ?= $(BUILD)/finish
+clock-report: $(CLOCK_LAYOUT)/xrc.def
+	mkdir -p $(checks_dir)
+	$(layout_env) XRC_CHECK_DEF=$(abspath $(CLOCK_LAYOUT))/xrc.def XRC_SPEF=$(abspath $(CLOCK_LAYOUT))/xrc_CORNER.spef \
+		XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_func.txt \
+		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_func.log)
+	$(layout_env) XRC_CHECK_DEF=$(abspath $(CLOCK_LAYOUT))/xrc.def XRC_SPEF=$(abspath $(CLOCK_LAYOUT))/xrc_CORNER.spef \
+		XRC_SDC=$(abspath constraints/xrc_shift.sdc) XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_shift.txt \
+		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_shift.log)
+
+# the clock report must fail on limits that the layout does not meet
+clock-report-bad: $(CLOCK_LAYOUT)/xrc.def
+	mkdir -p $(checks_dir)
+	! $(layout_env) XRC_CHECK_DEF=$(abspath $(CLOCK_LAYOUT))/xrc.def XRC_SPEF=$(abspath $(CLOCK_LAYOUT))/xrc_CORNER.spef \
+		XRC_CLOCK_LIMITS="core_clk 3.0 0.2" XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_tight.txt \
+		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_tight.log)
+
+# the router must leave no violation
+route-clean: $(BUILD)/route/xrc.def
+	grep -q '^router violations 0$$' $(BUILD)/route/run.rpt
+	grep -q '^antenna violations 0$$' $(BUILD)/route/run.rpt
+
+checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check
 
 .PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks
 
@@ -155,15 +178,20 @@ checks: gray-bus xprop scan-flush lane-rate
 design-check:
 	signoff run signoff/xrc.toml --only lock,design,bench --out $(BUILD)/signoff/xrc.design
 
-early: $(BUILD)/$(ci_stage)/xrc.def
-	signoff run signoff/xrc.toml --early $(BUILD)/$(ci_stage)/xrc.def --out $(BUILD)/signoff/xrc.early
+early: $(BUILD)/place/xrc.def
+	signoff run signoff/xrc.toml --early $(BUILD)/place/xrc.def --out $(BUILD)/signoff/xrc.early
 
 signoff: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
-	signoff run signoff/xrc.toml --out $(BUILD)/signoff/xrc
+	signoff run signoff/xrc.toml --out $(BUILD)/signoff/xrc; \
+	verdict=$$?; $(MAKE) --no-print-directory checks || verdict=1; exit $$verdict
+
+# in CI the clocks are judged on the routed stage's own extraction
+ci-clock-report:
+	$(MAKE) --no-print-directory clock-report clock-report-bad CLOCK_LAYOUT=$(BUILD)/route
 
 ci:
 	@passed=0; failed=0; \
-	for goal in model-test design-check synth equiv $(ci_stage) early floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush; do \
+	for goal in model-test design-check synth equiv $(ci_stage) route-clean early floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush ci-clock-report; do \
 		if $(MAKE) --no-print-directory $$goal; then \
 			passed=$$((passed + 1)); \
 		else \

@@ -106,7 +106,7 @@ for {set step 1} {$step <= $steps} {incr step} {
         set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($distance - $rise)}]
         set y $end_y
     }
-    set stage [odb::dbInst_create $block $trunk_master core_clk_trunk_$step]
+    set stage [odb::dbInst_create $block $trunk_master core_clk_trunk_stage_$step]
     $stage setLocation [expr {round($x)}] [expr {round($y)}]
     $stage setPlacementStatus PLACED
     [$stage findITerm $trunk_pin(INPUT)] connect $net

@@ -8,11 +8,15 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# options of the place-and-route tool beyond OpenROAD's
+source [setting_from_env XRC_PNR_HOOKS $root_dir/tools/pnr_hooks.tcl]
+
 # design
 set design_name xrc
 set build_dir [setting_from_env XRC_BUILD_DIR $root_dir/build]
 set netlist_file [setting_from_env XRC_NETLIST $build_dir/synth/xrc.v]
 set sdc_file [setting_from_env XRC_SDC $root_dir/constraints/xrc_func.sdc]
+set shift_sdc_file [setting_from_env XRC_SHIFT_SDC $root_dir/constraints/xrc_shift.sdc]
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -137,11 +141,17 @@ set clock_max_skew 0.3
 # the core_clk insertion delay at the slow corner
 set clock_leaf_slew 0.15
 set clock_cluster_size 20
-set scan_clock_stage_master sky130_fd_sc_hd__clkbuf_4
+set port_buffer sky130_fd_sc_hd__buf_4
+set split_depth 4
+set split_buffer sky130_fd_sc_hd__buf_4
+set split_inverter sky130_fd_sc_hd__inv_4
+set scan_clock_stage_master sky130_fd_sc_hd__clkbuf_8
 set scan_clock_stage_delay 0.3
+set scan_clock_stage_spacing 500.0
 set hold_margin 0.15
 # routed wires come out slower than their estimates, so repairs on the routes keep a margin
 set slew_margin 30
+set eco_rounds 3
 set cap_margin 20
 set route_setup_margin 0.1
 set tie_master sky130_fd_sc_hd__conb_1
@@ -297,26 +307,94 @@ proc extract_corners {folder} {
         extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
         write_spef $folder/${design_name}_$corner.spef
     }
-    foreach corner [dict keys $corners] {
-        read_spef -corner $corner $folder/${design_name}_$corner.spef
-    }
+    read_corner_spef $folder/${design_name}_CORNER.spef
 }
 
 proc report_slack {file} {
     global corners
     set stream [open $file w]
-    foreach corner [dict keys $corners] {
-        puts $stream [format "%-14s setup wns %7.3f ns tns %9.3f ns  hold wns %7.3f ns tns %9.3f ns" $corner \
-            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    foreach mode {func shift} {
+        foreach corner [dict keys $corners] {
+            set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+            puts $stream [format "%-6s %-14s setup wns %7.3f ns tns %9.3f ns  hold wns %7.3f ns tns %9.3f ns" \
+                $mode $corner [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+        }
     }
-    unset_case_analysis [get_ports scan_en]
-    foreach corner [dict keys $corners] {
-        puts $stream [format "%-14s shift paths too, hold wns %7.3f ns tns %9.3f ns" $corner \
-            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-    }
-    set_case_analysis 0 [get_ports scan_en]
     close $stream
+}
+
+# every stream output at each corner, whose budget counts from the mean clock arrival
+proc report_stream_outputs {file} {
+    global corners
+    set outputs [get_ports {xpos_tready esig_tready res_tvalid res_tdata* res_tlast}]
+    set stream [open $file w]
+    close $stream
+    foreach corner [dict keys $corners] {
+        foreach side {max min} {
+            report_checks -to $outputs -path_delay $side -scene $corner -format end \
+                -group_path_count [llength $outputs] -endpoint_path_count 1 >> $file
+        }
+    }
+}
+
+# both modes
+# func is timed at the corners' own scenes and shift at a scene of its own for each corner,
+# so that repair sees the paths between trees that only the scan clock joins
+proc define_modes {} {
+    global corners sram_masters platform_dir dont_use_cells
+    set_mode func
+    set_mode shift
+    foreach corner [dict keys $corners] {
+        set libraries [list [file rootname [dict get $corners $corner]]]
+        foreach master $sram_masters {
+            lappend libraries ${master}_$corner
+        }
+        define_scene shift_$corner -mode shift -liberty $libraries
+    }
+    set_mode func
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
+# the constraints are read once the parasitics are in, since port budgets count from the
+# mean clock arrival that they give, and once only, since a port delay with a reference pin
+# can't be replaced
+proc read_modes {} {
+    global sdc_file shift_sdc_file
+    set ::clock_tree_built 1
+    read_sdc -mode func $sdc_file
+    read_sdc -mode shift $shift_sdc_file
+}
+
+# scan_en and test_mode reach every register but are held constant in both modes, so that
+# repair passes over their nets; they are freed while repair_design buffers them, and held
+# again at their values in each mode
+set test_inputs {scan_en test_mode}
+set test_values {func 0 shift 1}
+
+proc repair_nets {args} {
+    global test_inputs test_values
+    dict for {mode value} $test_values {
+        set_mode $mode
+        unset_case_analysis [get_ports $test_inputs]
+    }
+    set_mode func
+    repair_design {*}$args
+    dict for {mode value} $test_values {
+        set_mode $mode
+        set_case_analysis $value [get_ports $test_inputs]
+    }
+    set_mode func
+}
+
+proc read_corner_spef {pattern} {
+    global corners
+    foreach corner [dict keys $corners] {
+        set file [string map [list CORNER $corner] $pattern]
+        read_spef -corner $corner $file
+        read_spef -corner shift_$corner $file
+    }
 }
 
 proc plain_name {object} {

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/xrc.v"
-def = "build/place/xrc.def"
+def = "build/finish/xrc.def"
+gds = "build/finish/xrc.gds"
 
 # modes
 [[mode]]
@@ -37,6 +38,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first placement, so the synthesized netlist and the RTL have the scan ports without chains"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; they hold the last bit of a tree for half a scan clock cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["esig_tlast", "haddr[0]", "haddr[1]", "hburst*", "hprot*", "hsize*", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is a word access, so the byte address, size, burst and protection of AHB-Lite are not needed and sequential and non-sequential transfers are alike; tlast has no meaning on the expected stream; the write data bits listed fall in no writable field at four lanes"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -68,3 +80,14 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
 modes = ["func"]
 reason = "core and lane reset pins, asserted at any time and released through the two-flop reset synchronizer of their own domain; hresetn is released in step with hclk and timed as an AHB input"
+
+# coverage
+[[coverage.exclude]]
+module = "xrc_x_sequencer"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its case items, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "xrc_misr"
+text = ["count <= overflow_now ? 5'd16 : total;"]
+reason = "mask selection leaves at most 16 unmasked X in a window, so no input makes the count pass 16"

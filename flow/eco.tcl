@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage route
+define_modes
+use_extraction_rules [dict get $extraction_rules $setup_corner]
+set block [ord::get_db_block]
+set_thread_count $thread_count
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set report_dir $build_dir/eco
+file mkdir $report_dir
+set started [clock seconds]
+
+# sign-off parasitics, one file for each corner with CORNER in its name
+read_corner_spef [setting_from_env XRC_SPEF $build_dir/route/${design_name}_CORNER.spef]
+read_modes
+report_slack $report_dir/before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
+
+proc misses {} {
+    global corners
+    set count 0
+    foreach corner [dict keys $corners] {
+        foreach scene [list $corner shift_$corner] {
+            if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+                incr count
+            }
+        }
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    return [expr {$count + [regexp -all {VIOLATED} [sta::redirect_string_end]]}]
+}
+
+# rounds
+# a round repairs what the last extraction shows and routes the changed nets again; new
+# buffers are routed round what is there, and their wires can come out longer than estimated,
+# so the extraction after each round decides whether another follows
+set round 0
+while {[misses] > 0 && $round < $eco_rounds} {
+    incr round
+
+    # room in the rows
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $decap_masters} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    # repair
+    global_route -start_incremental
+    set_placement_padding -masters $tie_master -left 1 -right 1
+    repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_scope]
+
+    # only new and resized cells move
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before $inst] && [lindex [dict get $before $inst] 0] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+
+    # the wires of every net at a new, resized or moved cell are routed again
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr changed
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets removed"
+
+    # incremental route
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    for {set pass 1} {$pass <= $antenna_rounds} {incr pass} {
+        if {[check_antennas] == 0} {
+            break
+        }
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        detailed_placement
+        detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    }
+    fill_rows
+    check_placement -verbose
+
+    # the database is written before extraction, which drops the router's patches
+    write_stage eco
+    extract_corners $report_dir
+}
+if {$round == 0} {
+    write_stage eco
+    extract_corners $report_dir
+}
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+set faults [check_wiring]
+
+# reports
+report_slack $report_dir/timing.rpt
+report_checks -path_delay max -scene $setup_corner -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 >> $report_dir/timing.rpt
+report_checks -path_delay min -scene $hold_corner -group_path_count 5 -endpoint_path_count 1 \
+    -digits 3 >> $report_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+set violations 0
+if {[file exists $report_dir/drc.rpt]} {
+    set stream [open $report_dir/drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+}
+set stream [open $report_dir/run.rpt w]
+puts $stream "rounds $round"
+puts $stream "instances [llength [$block getInsts]]"
+puts $stream "router violations $violations"
+puts $stream "antenna violations $antennas"
+puts $stream "wiring faults $faults"
+puts $stream "run time [expr {[clock seconds] - $started}] s"
+close $stream
