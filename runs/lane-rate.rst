@@ -1,0 +1,60 @@
+Lane-rate test
+==============
+
+The lane-rate test (``make lane-rate``, RTL of commit 53c0d0e) ran 50,000 core
+cycles of 10 ns after start-up. Lanes 0 and 2 ran at +200 ppm (19.996 ns a
+word) and lanes 1 and 3 at -200 ppm (20.004 ns), with lanes 1 and 2 due 12 words
+after lanes 0 and 3, so that both rates met both ends of the skew. The senders
+kept one frame every 340.1 ns by inserting skip words, never more than one
+between frames, and the skew between frame starts on the lines measured 11.21
+to 12.65 words. Every window carried X in 16 shifts on every lane, with an all-X
+chain in every other window, so every X-list record had its full 9 words. X
+lists were sent 24 windows ahead and res_tready stayed high.
+
+.. list-table:: Occupancy over the 50,000 cycles
+   :header-rows: 1
+
+   * - Buffer
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+     - Size
+   * - elastic (words)
+     - 0 to 2
+     - 0 to 2
+     - 0 to 2
+     - 0 to 2
+     - 16
+   * - deskew (slices)
+     - 21 to 27
+     - 0 to 3
+     - 0 to 3
+     - 22 to 27
+     - 32
+   * - X-list ring (words)
+     - 207 to 216
+     - 206 to 216
+     - 201 to 216
+     - 198 to 213
+     - 256
+
+No buffer overflowed or was read empty, STATUS showed no sticky error and
+DROPPED stayed 0. Of 6,004 verdicts, 6,002 passed and 2 were aborted: window 3
+on lanes 1 and 2, during start-up, when the two late lanes filled their deskew
+buffers while waiting and each discarded one frame, as the specification
+allows. Every window from window 4 on passed on every lane. The early lanes'
+deskew buffers peaked at 27 of 32 slices, the specification's 24 slices of skew
+plus two of drift and one of crossing phase, which leaves 5. xpos_tready was
+high in 99.92% of the cycles.
+
+The test was seen to fail on a bad input: with lane 0 2000 ppm fast and no skip
+words (``--fast-lane 0``), lane 0's deskew buffer took a slice while full at
+17,765 ns, STATUS showed its deskew overflow bit, the lane left the active set
+and the run printed LANE RATE FAIL. The elastic buffers never overflowed in that
+case, because the core drains them faster than any lane fills them.
+
+Seeds 2 to 8 gave the same occupancy: the seed changes the data, X positions
+and bit offsets, but not the frame schedule. The occupancy is read inside the
+design by hierarchical names, so the test must follow renames of the pointer
+and count registers.
