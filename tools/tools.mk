@@ -22,16 +22,21 @@ simulate = $(SIM) sim --threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
 EQUIV := eqcheck
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 3600
+EQUIV_LAYOUT_WALL_S := 900
 EQUIV_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-# $(call reference,verilog out,sources)
-reference = $(SYNTH) ref --top xrc $(addprefix --lib ,$(EQUIV_LIBERTY)) -o $(1) $(2)
+# $(call reference,verilog out,sources,outputs taken off)
+reference = $(SYNTH) ref --top xrc $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(3)) -o $(1) $(2)
 comma := ,
 equiv_quoted = $(subst ' ','$(comma) ',$(foreach word,$(1),'$(word)'))
-equiv_clocks = core_clk hclk scan_clk $(foreach lane,$(shell seq 0 $$(($(or $(NUM_LANES),4) - 1))),rx_clk[$(lane)])
-# $(call prove,folder): the job and its inputs lie one folder below it, on no linked path
-prove = printf '%s\n' \
+equiv_zeros = $(subst $(comma),: 0$(comma),$(call equiv_quoted,$(1))): 0
+equiv_lanes = $(shell seq 0 $$(($(or $(NUM_LANES),4) - 1)))
+equiv_clocks = core_clk hclk scan_clk $(foreach lane,$(equiv_lanes),rx_clk[$(lane)])
+equiv_resets = core_rst_n hresetn $(foreach lane,$(equiv_lanes),rx_rst_n[$(lane)])
+# $(call equiv_job,folder,wall seconds,further lines): the job and its inputs lie one folder below it,
+# on no linked path
+equiv_job = printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
 	"  - ['in/xrc.v', 'in/ref.v.boxes']" \
@@ -43,10 +48,25 @@ prove = printf '%s\n' \
 	"coarse_cells: true" \
 	"clock: [$(call equiv_quoted,$(equiv_clocks))]" \
 	"control_rule: off" \
+	$(3) \
 	"hints: ['in/stages']" \
 	"threads: $(EQUIV_THREADS)" \
-	"budget_wall_s: $(EQUIV_WALL_S)" > $(1)/job.yaml && \
+	"budget_wall_s: $(2)" > $(1)/job.yaml
+# $(call prove,folder)
+prove = $(call equiv_job,$(1),$(EQUIV_WALL_S)) && cd $(1) && $(EQUIV) --config job.yaml
+
+# layout netlist
+# the clock tree's copies of a clock gate and the lockup latches have no partner in the RTL, and from
+# any power-up the checker related no registers of the routed netlist to the RTL's, so that netlist is
+# compared from a reset of every domain
+equiv_layout_lines = "constants: {$(call equiv_zeros,$(1))}" "reset: {$(call equiv_zeros,$(equiv_resets))}" "reset_cycles: 3"
+# $(call prove_layout,folder,inputs held at 0)
+prove_layout = $(call equiv_job,$(1),$(EQUIV_LAYOUT_WALL_S),$(call equiv_layout_lines,$(2))) && \
 	cd $(1) && $(EQUIV) --config job.yaml
+# $(call prove_layout_differs,folder,inputs held at 0): passes on a verdict of not equivalent alone, so
+# that a run that gives no answer fails
+prove_layout_differs = $(call equiv_job,$(1),$(EQUIV_LAYOUT_WALL_S),$(call equiv_layout_lines,$(2))) && \
+	cd $(1) && { $(EQUIV) --config job.yaml; test $$? -eq 1; }
 
 # every tool that the build names must be installed
 .PHONY: tools-present
