@@ -19,7 +19,7 @@ layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).t
 ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
 last_stage := $(lastword $(layout_stages))
 
-.PHONY: all synth sim equiv signoff early design-check floorplan-check ci FORCE $(layout_stages)
+.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff early design-check floorplan-check ci FORCE $(layout_stages)
 
 all: synth
 
@@ -103,6 +103,44 @@ equiv: $(BUILD)/synth/xrc.v
 	$(call reference,$(BUILD)/equiv/in/ref.v,$(rtl)) > $(BUILD)/equiv/reference.log 2>&1 || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
 	$(call prove,"$$(readlink -f $(BUILD)/equiv)")
 
+# equivalence of the last layout netlist and the RTL
+# the chains are stitched in layout, so the scan outputs are taken off both sides and the scan
+# controls are held off. Fill, decap and tap cells and antenna diodes stay in the netlist, because
+# the check leaves out cells that drive nothing.
+EQUIV_LAYOUT_DEF ?= $(BUILD)/$(ci_stage)/xrc.def
+equiv_layout_dir := $(BUILD)/equiv_layout
+scan_controls := scan_en test_mode
+scan_outputs := scan_out
+
+$(equiv_layout_dir)/netlist.md5: $(EQUIV_LAYOUT_DEF) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$@,$(EQUIV_LAYOUT_DEF) scripts/equiv_netlist.tcl,$(abspath $(EQUIV_LAYOUT_DEF)) $(scan_outputs))
+
+$(equiv_layout_dir)/xrc.v: $(equiv_layout_dir)/netlist.md5
+	$(layout_env) XRC_CHECK_DEF=$(abspath $(EQUIV_LAYOUT_DEF)) XRC_EQUIV_NETLIST=$(abspath $@) XRC_OUTPUTS_OFF="$(scan_outputs)" \
+		$(call place_and_route,scripts/equiv_netlist.tcl,$(@D)/netlist.log) > $(@D)/netlist.out 2>&1 || \
+		{ tail -20 $(@D)/netlist.out; exit 1; }
+
+# $(call equiv_layout_inputs,folder): the reference without the scan outputs and the stages of
+# synthesis as hints
+define equiv_layout_inputs
+rm -rf $(1) && mkdir -p $(1)/in
+cp -r $(BUILD)/synth/stages $(1)/in/
+$(call reference,$(1)/in/ref.v,$(rtl),$(scan_outputs)) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+endef
+
+equiv-layout: $(equiv_layout_dir)/xrc.v $(BUILD)/synth/xrc.v
+	$(call equiv_layout_inputs,$(equiv_layout_dir)/pass)
+	cp $< $(equiv_layout_dir)/pass/in/xrc.v
+	$(call prove_layout,"$$(readlink -f $(equiv_layout_dir)/pass)",$(scan_controls))
+
+# the proof must fail on the same netlist with one gate's function changed
+equiv-layout-bad: $(equiv_layout_dir)/xrc.v $(BUILD)/synth/xrc.v
+	$(call equiv_layout_inputs,$(equiv_layout_dir)/bad)
+	sed -f tests/cases/equiv_layout_bad.sed $< > $(equiv_layout_dir)/bad/in/xrc.v
+	! cmp -s $< $(equiv_layout_dir)/bad/in/xrc.v
+	$(call prove_layout_differs,"$$(readlink -f $(equiv_layout_dir)/bad)",$(scan_controls))
+
 # project checks: Gray pointer buses, control outputs after reset, scan chains
 checks_dir := $(BUILD)/checks
 
@@ -112,7 +150,6 @@ final_spef := $(wildcard $(BUILD)/finish/xrc_ss_100C_1v60.spef)
 GRAY_LAYOUT ?= $(if $(final_spef),$(BUILD)/finish/xrc.def,$(BUILD)/$(last_stage)/xrc.def)
 GRAY_SDC ?= constraints/xrc_func.sdc
 
-gray-bus: PNR_THREADS := 4
 gray-bus: $(GRAY_LAYOUT)
 	mkdir -p $(checks_dir)
 	$(layout_env) XRC_CHECK_DEF=$(GRAY_LAYOUT) XRC_SDC=$(GRAY_SDC) $(if $(final_spef),XRC_SPEF=$(BUILD)/finish/xrc_CORNER.spef) \
@@ -125,7 +162,6 @@ xprop: $(BUILD)/synth/xrc.v
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/finish/xrc.v) $(checks_dir)/scan/xrc.v)
 SCAN_CHAINS ?= $(BUILD)/place/chains.rpt
 
-$(checks_dir)/scan/xrc.v: PNR_THREADS := 4
 $(checks_dir)/scan/xrc.v: $(BUILD)/$(last_stage)/xrc.def
 	mkdir -p $(@D)
 	$(layout_env) XRC_CHECK_DEF=$< XRC_SCAN_NETLIST=$@ $(call place_and_route,scripts/scan_netlist.tcl,$(@D)/netlist.log)
@@ -165,6 +201,11 @@ clock-report-bad: $(CLOCK_LAYOUT)/xrc.def
 		XRC_CLOCK_LIMITS="core_clk 3.0 0.2" XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_tight.txt \
 		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_tight.log)
 
+# the small picture of the routed layout that the README shows, drawn by flow/picture.tcl
+layout-picture: $(BUILD)/finish/xrc.def
+	$(layout_env) QT_QPA_PLATFORM=offscreen XRC_PICTURE_STAGE=finish XRC_PICTURE_WIDTH=480 \
+		XRC_PICTURE=$(CURDIR)/runs/xrc_layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD)/finish/readme_picture.log 2>&1
+
 # the router must leave no violation
 route-clean: $(BUILD)/route/xrc.def
 	grep -q '^router violations 0$$' $(BUILD)/route/run.rpt
@@ -172,11 +213,11 @@ route-clean: $(BUILD)/route/xrc.def
 
 checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report
 
 # sign-off
 design-check:
-	signoff run signoff/xrc.toml --only lock,design,bench --out $(BUILD)/signoff/xrc.design
+	signoff run signoff/xrc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/xrc.design
 
 early: $(BUILD)/place/xrc.def
 	signoff run signoff/xrc.toml --early $(BUILD)/place/xrc.def --out $(BUILD)/signoff/xrc.early
@@ -191,7 +232,7 @@ ci-clock-report:
 
 ci:
 	@passed=0; failed=0; \
-	for goal in model-test design-check synth equiv $(ci_stage) route-clean early floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush ci-clock-report; do \
+	for goal in model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush ci-clock-report; do \
 		if $(MAKE) --no-print-directory $$goal; then \
 			passed=$$((passed + 1)); \
 		else \
