@@ -102,3 +102,8 @@ max = 24
 [[goal]]
 figure = "bench_aborted_windows"
 max = 0
+
+# outline at the specification's 55% utilization of the rows left for standard cells
+[[goal]]
+figure = "die_area_um2"
+max = 4250000
