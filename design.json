@@ -9,7 +9,7 @@
     {"port": "rx_clk[2]", "period_ns": 19.996, "target_ns": 19.996},
     {"port": "rx_clk[3]", "period_ns": 19.996, "target_ns": 19.996},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -26,9 +26,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=xdensity", "+test=latency", "+test=firstlist", "+test=lanelag",
-      "+test=resets", "+test=backpressure", "+test=slips", "+test=latejoin", "+test=registers",
-      "+test=faillog", "+test=errors"
+      "+test=workload", "+test=xdensity,skipburst", "+test=latency,expectrace", "+test=firstlist,lateahb",
+      "+test=lanelag,lag14", "+test=resets,configfirst", "+test=backpressure,latestart", "+test=slips,stoppedclk",
+      "+test=latejoin,registers,testmode", "+test=faillog", "+test=errors", "+test=heldout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,7 @@ module xrc_tb;
   localparam int MAX_WINDOWS = 1536;
   localparam real WORD_NS = 20.0;
   localparam real HCLK_NS = 20.0;
+  localparam real SCAN_NS = 40.0;
 
   // frames are due a little slower than the slowest lane clock can send them, so every
   // lane sends a skip word between two frames now and then
@@ -137,6 +138,8 @@ module xrc_tb;
 
   // run settings
   string test_name;
+  // +test takes one test or several separated by commas, each from a reset of every domain
+  string test_names [$];
   int seed;
   int errors;
   real core_period = 10.0;
@@ -171,6 +174,8 @@ module xrc_tb;
   int last_made;
   int win_class [MAX_WINDOWS][LANES];
   real win_last_ns [MAX_WINDOWS];
+  real win_beat0_ns [MAX_WINDOWS];
+  logic [1:0] win_seen_verdict [MAX_WINDOWS][LANES];
   int window_base;
 
   // lane senders
@@ -183,6 +188,9 @@ module xrc_tb;
   int lane_slip_frame [LANES];
   int lane_bad_markers [LANES];
   int lane_burst [LANES];
+  int lane_extra_skips [LANES];
+  bit lane_down [LANES];
+  bit lane_clock_stopped [LANES];
   real lane_start_ns;
 
   // result checks
@@ -235,11 +243,19 @@ module xrc_tb;
   longint x_valid_cycles;
   longint x_ready_cycles;
   longint x_stall_cycles;
+  int x_wait_cycles;
+  int x_wait_longest;
+  logic [31:0] status_seen;
   int e_next [LANES];
   int e_twin [MAX_WINDOWS][LANES];
   bit e_extra;
   logic [2:0] e_extra_dest;
   logic [31:0] e_extra_data;
+  real e_timed_ns [$];
+  logic [2:0] e_timed_dest [$];
+  logic [31:0] e_timed_data [$];
+  real e_timed_taken_ns [$];
+  bit e_timed_sent;
   bit core_reset_seen;
   longint core_release_cycle;
   bit ready_forced_low;
@@ -261,20 +277,21 @@ module xrc_tb;
     return 8'((window + window_base) & 255);
   endfunction
 
+  // a lane whose clock is stopped sends nothing, so it is left out of the frontier
   function automatic int lane_frontier_low();
     int low;
-    low = lane_window[0];
-    for (int l = 1; l < LANES; l++)
-      if (lane_window[l] < low)
+    low = MAX_WINDOWS;
+    for (int l = 0; l < LANES; l++)
+      if (!lane_clock_stopped[l] && lane_window[l] < low)
         low = lane_window[l];
     return low;
   endfunction
 
   function automatic int lane_frontier_high();
     int high;
-    high = lane_window[0];
-    for (int l = 1; l < LANES; l++)
-      if (lane_window[l] > high)
+    high = -1;
+    for (int l = 0; l < LANES; l++)
+      if (!lane_clock_stopped[l] && lane_window[l] > high)
         high = lane_window[l];
     return high;
   endfunction
@@ -446,7 +463,10 @@ module xrc_tb;
       window = lane_next[lane];
       due = lane_start_ns + window * FRAME_NS + lane_skew[lane] * WORD_NS;
       // a lane in a burst sends its frames back to back, ahead of the frame rate
-      if (($realtime >= due || lane_burst[lane] > 0) && window < MAX_WINDOWS) begin
+      if (($realtime >= due || lane_burst[lane] > 0) && window < MAX_WINDOWS && lane_extra_skips[lane] > 0) begin
+        word = SKIP_WORD;
+        lane_extra_skips[lane]--;
+      end else if (($realtime >= due || lane_burst[lane] > 0) && window < MAX_WINDOWS) begin
         if (lane_burst[lane] > 0)
           lane_burst[lane]--;
         ensure_window(window);
@@ -488,24 +508,36 @@ module xrc_tb;
     lane_bits[lane] = lane_bits[lane] | (64'(word) << lane_bit_count[lane]);
     word = lane_bits[lane][15:0];
     lane_bits[lane] = lane_bits[lane] >> 16;
+    if (lane_down[lane])
+      word = 16'($urandom);
     return word;
   endfunction
 
   // clocks
+  // a stopped clock stays low
+  bit core_clock_stopped;
+  bit hclk_stopped;
+  bit scan_clock_running;
+
   initial begin
     core_clk = 1'b0;
     #0.5;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = !core_clock_stopped && !core_clk;
   end
 
   initial begin
     hclk = 1'b0;
     #3.3;
-    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+    forever #(HCLK_NS / 2.0) hclk = !hclk_stopped && !hclk;
   end
 
   initial begin
     scan_clk = 1'b0;
+    forever begin
+      wait (scan_clock_running);
+      #(SCAN_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_NS / 2.0) scan_clk = 1'b0;
+    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -514,7 +546,7 @@ module xrc_tb;
     initial begin
       clock = 1'b0;
       #(1.7 * lane + 0.9);
-      forever #(lane_period[lane] / 2.0) clock = ~clock;
+      forever #(lane_period[lane] / 2.0) clock = !lane_clock_stopped[lane] && !clock;
     end
     assign lane_data[16*lane +: 16] = lane_word[lane];
     always @(clock)
@@ -600,6 +632,9 @@ module xrc_tb;
     if (window <= last_record_window)
       report_error($sformatf("record for window %0d after window %0d", window, last_record_window));
     win_seen[window] = 1'b1;
+    win_beat0_ns[window] = beat0_ns;
+    for (int l = 0; l < LANES; l++)
+      win_seen_verdict[window][l] = record_beats[0][8 + 2*l +: 2];
     last_record_window = window;
 
     if (sequence_restart) begin
@@ -747,6 +782,12 @@ module xrc_tb;
       x_ready_cycles++;
     if (xpos_tvalid && !xpos_tready)
       x_stall_cycles++;
+    if (core_rst_n === 1'b1 && xpos_tvalid && xpos_tready !== 1'b1)
+      x_wait_cycles++;
+    else
+      x_wait_cycles = 0;
+    if (x_wait_cycles > x_wait_longest)
+      x_wait_longest = x_wait_cycles;
     // outputs are judged from the fourth cycle on, once the reset has acted on a random start
     if (core_cycle > 4 && xpos_tready === 1'b1 && (core_rst_n !== 1'b1 || core_cycle <= core_release_cycle + 2))
       report_error("xpos_tready high during core reset or in the first cycle after it");
@@ -796,7 +837,20 @@ module xrc_tb;
         end
       end
 
-      if (esig_tvalid && esig_tready || !esig_tvalid) begin
+      // a word due at the next edge goes ahead of the others
+      if (esig_tvalid && esig_tready && e_timed_sent) begin
+        e_timed_taken_ns.push_back($realtime);
+        e_timed_sent = 1'b0;
+      end
+      if (e_timed_ns.size() > 0 && (esig_tvalid && esig_tready || !esig_tvalid) &&
+          e_timed_ns[0] < $realtime + 1.5 * core_period) begin
+        esig_tvalid <= 1'b1;
+        esig_tdata <= e_timed_data.pop_front();
+        esig_tlast <= 1'b0;
+        esig_tdest <= e_timed_dest.pop_front();
+        void'(e_timed_ns.pop_front());
+        e_timed_sent = 1'b1;
+      end else if (esig_tvalid && esig_tready || !esig_tvalid) begin
         int best;
         int limit;
         best = -1;
@@ -857,9 +911,18 @@ module xrc_tb;
   // ahb-lite master
   // signals are driven and sampled at the falling edge of hclk, half a cycle from the edge
   // at which the slave samples them, so that no simulator's ordering of the rising edge matters
+  bit ahb_on_scan_clock;
+
+  task automatic bus_edge();
+    if (ahb_on_scan_clock)
+      @(negedge scan_clk);
+    else
+      @(negedge hclk);
+  endtask
+
   task automatic ahb(input bit write, input logic [11:0] address, input logic [31:0] data_out,
                      output logic [31:0] data_in, output bit failed, output int waits);
-    @(negedge hclk);
+    bus_edge();
     hsel = 1'b1;
     haddr = address;
     htrans = 2'b10;
@@ -869,17 +932,17 @@ module xrc_tb;
     hprot = 4'b0011;
     waits = 0;
     while (hreadyout !== 1'b1 && waits < 200) begin
-      @(negedge hclk);
+      bus_edge();
       waits++;
     end
-    @(negedge hclk);
+    bus_edge();
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
     hwdata = write ? data_out : $urandom;
     waits = 0;
     while (hreadyout !== 1'b1 && waits < 200) begin
-      @(negedge hclk);
+      bus_edge();
       waits++;
     end
     if (waits >= 200)
@@ -1143,8 +1206,6 @@ module xrc_tb;
   task automatic configure();
     core_period = 10.0;
     void'($value$plusargs("period_ns=%f", core_period));
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
     // each run draws its own bit offsets and traffic unless a seed is given
     seed = 1;
     for (int i = 0; i < test_name.len(); i++)
@@ -1165,6 +1226,8 @@ module xrc_tb;
       lane_slip_frame[l] = -1;
       lane_bad_markers[l] = 0;
       lane_burst[l] = 0;
+      lane_extra_skips[l] = 0;
+      lane_down[l] = 1'b0;
       lane_aborts[l] = 0;
       x_next[l] = 0;
       e_next[l] = 0;
@@ -1217,7 +1280,7 @@ module xrc_tb;
   endtask
 
   task automatic start(logic [LANES-1:0] lanes_released);
-    lane_start_ns = 40.0;
+    lane_start_ns = $realtime + 40.0;
     for (int l = 0; l < LANES; l++) begin
       lane_bits[l] = 64'($urandom);
       lane_bit_count[l] = lane_offset[l];
@@ -1236,11 +1299,22 @@ module xrc_tb;
   endtask
 
   task automatic finish_run();
-    int last;
-    int missing;
     if (finished)
       return;
     finished = 1'b1;
+    finish_test();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic finish_test();
+    int last;
+    int missing;
+    if (test_names.size() > 1)
+      $display("test %s", test_name);
     last = lane_frontier_low() - 3;
     missing = 0;
     for (int a = first_exact; a <= last && a < MAX_WINDOWS; a++) begin
@@ -1262,11 +1336,6 @@ module xrc_tb;
     if (x_valid_cycles > 0)
       $display("xpos: %0d beats in %0d valid cycles, %0d stalled, tready duty %.3f", x_ready_cycles, x_valid_cycles,
                x_stall_cycles, real'(x_ready_cycles) / real'(x_valid_cycles));
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
   endtask
 
   task automatic print_figures();
@@ -1280,18 +1349,39 @@ module xrc_tb;
     $display("FIGURE verdict_latency %0d", latency_pin_max - FRONT_LATENCY);
   endtask
 
-  // watchdog
+  // watchdog, started again with each test of a run
+  real test_begin_ns;
+
   initial begin
     #1;
-    #(2.0 * (run_windows + 40) * FRAME_NS + 20000.0);
+    while ($realtime < test_begin_ns + 2.0 * (run_windows + 40) * FRAME_NS + 20000.0)
+      #100;
     report_error("watchdog: the run did not finish");
     finish_run();
   end
 
-  initial begin
+  // every domain in reset and the bench's own state cleared between the tests of a run
+  task automatic restart_bench();
+    #1;
+    away_from_edges();
     rx_rst_n = '0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_clock_running = 1'b0;
+    core_clock_stopped = 1'b0;
+    hclk_stopped = 1'b0;
+    ahb_on_scan_clock = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      lane_clock_stopped[l] = 1'b0;
+    lane_start_ns = 1.0e12;
+    #300;
+    clear_bench();
+    test_begin_ns = $realtime;
+  endtask
+
+  task automatic clear_bench();
     for (int l = 0; l < LANES; l++)
       lane_word[l] = '0;
     xpos_tvalid = 1'b0;
@@ -1314,9 +1404,6 @@ module xrc_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    errors = 0;
-    printed_errors = 0;
-    finished = 1'b0;
     core_cycle = 0;
     records = 0;
     aborted_windows = 0;
@@ -1338,7 +1425,51 @@ module xrc_tb;
     record_beat = 0;
     beat0_seen = 1'b0;
     stalled = 1'b0;
-    configure();
+    e_timed_ns.delete();
+    e_timed_dest.delete();
+    e_timed_data.delete();
+    e_timed_taken_ns.delete();
+    e_timed_sent = 1'b0;
+    x_extra_dest.delete();
+    x_extra_window.delete();
+    x_extra_map.delete();
+    forget_fail_records();
+  endtask
+
+
+  initial begin
+    string list;
+    int from;
+    rx_rst_n = '0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    errors = 0;
+    printed_errors = 0;
+    finished = 1'b0;
+    test_begin_ns = 0.0;
+    clear_bench();
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (test_names[t]) begin
+      test_name = test_names[t];
+      if (t > 0)
+        restart_bench();
+      configure();
+      run_test();
+      if (t < test_names.size() - 1)
+        finish_test();
+    end
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "xdensity": run_xdensity();
@@ -1352,10 +1483,18 @@ module xrc_tb;
       "registers": run_registers();
       "faillog": run_faillog();
       "errors": run_errors();
+      "skipburst": run_skipburst();
+      "expectrace": run_expectrace();
+      "heldout": run_heldout();
+      "lateahb": run_lateahb();
+      "stoppedclk": run_stoppedclk();
+      "lag14": run_lag14();
+      "configfirst": run_configfirst();
+      "latestart": run_latestart();
+      "testmode": run_testmode();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+  endtask
 
   // sustained traffic at the lanes' extremes of rate and skew
   task automatic run_workload();
@@ -1909,6 +2048,536 @@ module xrc_tb;
     write_register(CONTROL, CONTROL_RESET);
     wait_lane_window(run_windows);
     wait_cycles(200);
+  endtask
+
+  // directed runs on the later review cases
+
+  // one extra skip word before the next marker of each lane in the mask, once a frame, so that
+  // those lanes fall back by as many words while keeping to one skip word between frames
+  task automatic delay_lanes(logic [LANES-1:0] lanes, int words);
+    for (int k = 0; k < words; k++) begin
+      for (int l = 0; l < LANES; l++)
+        if (lanes[l])
+          lane_extra_skips[l] = 1;
+      for (int l = 0; l < LANES; l++)
+        while (lanes[l] && (lane_extra_skips[l] > 0 || lane_position[l] == 0))
+          @(posedge core_clk);
+    end
+  endtask
+
+
+  // bursts of skip words on lane 2 before the marker that closes a window
+  task automatic run_skipburst();
+    int sizes [4] = '{3, 6, 9, 11};
+    int window;
+    run_windows = 100;
+    fail_percent = 10;
+    // lane 2 closes every window last, one bit offset short of a word behind the others
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = 0;
+    lane_offset[2] = 15;
+    start('1);
+    for (int b = 0; b < 4; b++) begin
+      wait_lane_window(20 + 18*b);
+      while (lane_position[2] < 4 || lane_position[2] > 12)
+        @(posedge core_clk);
+      window = lane_window[2];
+      lane_extra_skips[2] = sizes[b];
+      // each skip word delays the closing status by two cycles, so up to 8 keep it inside the 19
+      // cycles after the release of the last slice, and 11 put it past them
+      if (sizes[b] >= 11)
+        mark(1 << 2, window, window, MUST_ABORT);
+      else if (sizes[b] >= 9)
+        mark(1 << 2, window, window, MAY_ABORT);
+      $display("%0d skip words on lane 2 before the marker that closes window %0d", sizes[b], window);
+      while (lane_extra_skips[2] > 0)
+        @(posedge core_clk);
+      delay_lanes(4'b1011, sizes[b]);
+    end
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "all lanes active and no sticky error after the bursts");
+  endtask
+
+  // lane 3 fourteen words behind the others from the start, then eighteen, then back inside the
+  // skew budget
+  task automatic run_lag14();
+    int at;
+    run_windows = 90;
+    lane_skew[3] = 14;
+    mark(1 << 3, 0, 32, MAY_ABORT);
+    // lane 3 leaves reset two frames after the others, so it is waiting and behind when it locks
+    start(4'b0111);
+    #(2.0 * FRAME_NS);
+    @(negedge rx_clk[3]);
+    rx_rst_n[3] = 1'b1;
+    wait_lane_window(28);
+    expect_register(STATUS, 32'h00FF_FF00, 32'h0, "no overflow with lane 3 fourteen words behind");
+    read_register(STATUS, status_seen);
+    $display("lane 3 fourteen words behind: STATUS lane active %h, %0d windows of lane 3 aborted", status_seen[6:0], lane_aborts[3]);
+
+    // lane 3 reset while it falls back to eighteen words, more than its buffer holds, so it waits
+    // behind at every frame start until an active buffer is full
+    wait_lane_window(30);
+    #1;
+    away_from_edges();
+    at = lane_window[3];
+    rx_rst_n[3] = 1'b0;
+    lane_extra_skips[3] = 4;
+    mark(1 << 3, at + 1, 50, MUST_ABORT);
+    repeat (20) @(posedge rx_clk[3]);
+    @(negedge rx_clk[3]);
+    rx_rst_n[3] = 1'b1;
+    wait_lane_window(50);
+    expect_register(STATUS, 32'h00FF_FF7F, 32'h7, "lane 3 out and no overflow with lane 3 eighteen words behind");
+
+    // the others fall back by twelve words, one a frame, and lane 3 joins
+    mark(1 << 3, 51, 64 + REJOIN_WINDOWS, MAY_ABORT);
+    delay_lanes(4'b0111, 12);
+    at = lane_frontier_low();
+    if (at > 64)
+      report_error($sformatf("lane 3 back in the skew budget at window %0d only", at));
+    wait_lane_window(at + REJOIN_WINDOWS + 2);
+    expect_register(STATUS, 32'h00FF_FF7F, ALL_LANES, "lane 3 joined, no overflow");
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  // lane 1 held in reset and lane 2's link down for forty windows, with X lists 24 windows ahead
+  task automatic run_heldout();
+    int at;
+    run_windows = 80;
+    spread_lanes(4);
+    // records of nine words, so that a ring that is never read fills within 28 windows
+    x_density = 2;
+    gap_percent = 0;
+    for (int l = 0; l < LANES; l++)
+      x_lead[l] = 24;
+    start('1);
+    wait_lane_window(first_exact + 2);
+    #1;
+    away_from_edges();
+    at = lane_frontier_low();
+    rx_rst_n[1] = 1'b0;
+    lane_down[2] = 1'b1;
+    mark(4'b0110, at - 1, at + 1, MAY_ABORT);
+    mark(4'b0110, at + 2, at + 40, MUST_ABORT);
+    mark(4'b0110, at + 41, at + 41 + REJOIN_WINDOWS, MAY_ABORT);
+    x_wait_longest = 0;
+    wait_lane_window(at + 20);
+    expect_register(STATUS, 32'h01FF_FF7F, 32'h9, "lanes 1 and 2 out");
+    wait_lane_window(at + 40);
+
+    // a beat waits only for its lane's staging buffer while every ring has room, and that frees a
+    // beat every two cycles, so a longer wait means a full ring
+    if (x_wait_longest > 8)
+      report_error($sformatf("xpos_tready low for %0d cycles in a row while lanes were held out", x_wait_longest));
+    $display("longest wait of an X-list beat while lanes 1 and 2 were out: %0d cycles", x_wait_longest);
+    #1;
+    away_from_edges();
+    rx_rst_n[1] = 1'b1;
+    lane_down[2] = 1'b0;
+    wait_lane_window(at + 42 + REJOIN_WINDOWS);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lanes 1 and 2 back");
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    if (x_wait_longest > 8)
+      report_error($sformatf("xpos_tready low for %0d cycles in a row", x_wait_longest));
+  endtask
+
+  // lane 1's clock stopped under its reset, as the integration rule asks, and started again
+  task automatic run_stoppedclk();
+    int at;
+    int back;
+    run_windows = 70;
+    spread_lanes(4);
+    start('1);
+    wait_lane_window(first_exact + 4);
+    #1;
+    away_from_edges();
+    at = lane_window[1];
+    rx_rst_n[1] = 1'b0;
+    mark(1 << 1, at - 1, at, MAY_ABORT);
+    mark(1 << 1, at + 1, at + 18, MUST_ABORT);
+    repeat (3) @(posedge rx_clk[1]);
+    @(negedge rx_clk[1]);
+    lane_clock_stopped[1] = 1'b1;
+    wait_lane_window(at + 12);
+    expect_register(STATUS, 32'h01FF_FF7F, 32'hD, "lane 1 out while its clock is stopped");
+
+    // the clock runs again with the reset held, and the lane sends the frames of the others
+    wait_lane_window(at + 16);
+    lane_next[1] = lane_frontier_high() + 1;
+    lane_window[1] = lane_next[1] - 1;
+    lane_position[1] = 0;
+    lane_clock_stopped[1] = 1'b0;
+    repeat (10) @(posedge rx_clk[1]);
+    @(negedge rx_clk[1]);
+    back = lane_window[1];
+    mark(1 << 1, at + 1, back, MUST_ABORT);
+    mark(1 << 1, back + 1, back + REJOIN_WINDOWS, MAY_ABORT);
+    rx_rst_n[1] = 1'b1;
+    wait_lane_window(back + REJOIN_WINDOWS + 2);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lane 1 back after its clock started again");
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  // power-up with hresetn released 400 core cycles after core_rst_n
+  task automatic run_lateahb();
+    int from;
+    longint released;
+    bit early;
+    run_windows = 60;
+    spread_lanes(6);
+    lane_start_ns = $realtime + 40.0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_bits[l] = 64'($urandom);
+      lane_bit_count[l] = lane_offset[l];
+    end
+    #100;
+    // the bench's own rule, tready up within 40 cycles of a core reset, counts from hresetn here
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = 64'h0FFF_FFFF_FFFF_FFFF;
+    rx_rst_n = '1;
+
+    // no configuration can arrive while the hclk side is in reset
+    early = 1'b0;
+    repeat (400) begin
+      @(posedge core_clk);
+      if (xpos_tready !== 1'b0 || esig_tready !== 1'b0)
+        early = 1'b1;
+    end
+    if (early)
+      report_error("xpos_tready or esig_tready not low before any configuration");
+    if (records != 0)
+      report_error("records before any configuration");
+    @(posedge hclk);
+    #1 hresetn = 1'b1;
+    released = core_cycle;
+    core_release_cycle = core_cycle;
+    from = lane_frontier_low();
+    mark(-1, 0, from + REJOIN_WINDOWS, MAY_ABORT);
+    mark_gap(0, from + REJOIN_WINDOWS);
+    while ((xpos_tready !== 1'b1 || esig_tready !== 1'b1) && core_cycle < released + 200)
+      @(posedge core_clk);
+    if (core_cycle > released + 40)
+      report_error($sformatf("xpos_tready and esig_tready rose %0d cycles after hresetn", core_cycle - released));
+    $display("xpos_tready and esig_tready rose %0d core cycles after hresetn, windows from %0d on are judged",
+             core_cycle - released, from + REJOIN_WINDOWS + 1);
+    expect_register(CONTROL, 32'h17F, CONTROL_RESET, "CONTROL after the late hclk reset");
+    wait_lane_window(from + REJOIN_WINDOWS + 2);
+    expect_register(STATUS, 32'h0FFF_FF7F, ALL_LANES, "lanes active after the late hclk reset");
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    if (records < run_windows - from - REJOIN_WINDOWS - 4)
+      report_error($sformatf("only %0d records after the late hclk reset", records));
+  endtask
+
+  // a configuration written before a core reset, with hresetn left alone, governs after it
+  task automatic run_configfirst();
+    int at;
+    int failing;
+    run_windows = 100;
+    spread_lanes(4);
+    fail_percent = 20;
+    start('1);
+    wait_lane_window(first_exact + 4);
+
+    // lane 3 left out and the fail log off, well ahead of the core reset
+    write_register(CONTROL, 32'h0000_0007);
+    at = lane_frontier_low();
+    mark(1 << 3, at - 1, at + 2, MAY_ABORT);
+    mark(1 << 3, at + 3, at + 34, MUST_ABORT);
+    wait_cycles(300);
+    expect_register(STATUS, 32'h0400_007F, 32'h7, "lane 3 out before the core reset");
+    core_reset(20);
+    expect_register(CONTROL, 32'h17F, 32'h007, "CONTROL after the core reset");
+    failing = fail_low_queue.size();
+    wait_lane_window(at + 34);
+    expect_register(STATUS, 32'h0C00_007F, 32'h7, "lane 3 still out after the core reset");
+    expect_register(FAIL_COUNT, 32'h1FF, 32'h0, "fail log still off after the core reset");
+    if (fail_low_queue.size() - failing < 3)
+      report_error($sformatf("only %0d failing windows while the fail log was off", fail_low_queue.size() - failing));
+    forget_fail_records();
+
+    // both back
+    write_register(CONTROL, CONTROL_RESET);
+    at = lane_frontier_low();
+    fail_optional_until = at + 3;
+    mark(1 << 3, at - 1, at + REJOIN_WINDOWS, MAY_ABORT);
+    wait_lane_window(at + REJOIN_WINDOWS + 2);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lane 3 back");
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    drain_quiet_fail_log();
+  endtask
+
+  // after a core reset lane 3's first frame start comes 24 words after the others', past the
+  // settle time, and the others start without it
+  task automatic run_latestart();
+    int at;
+    run_windows = 80;
+    fail_percent = 5;
+    start('1);
+    wait_lane_window(20);
+    while (lane_position[0] != 10)
+      @(posedge core_clk);
+    at = lane_frontier_low();
+    lane_extra_skips[3] = 24;
+    #1;
+    away_from_edges();
+    core_rst_n = 1'b0;
+    forget_fail_records();
+    fail_optional_until = at + 3;
+    sequence_restart = 1'b1;
+    toggles = 0;
+    mark(4'b0111, at - 1, at + 3, MAY_ABORT);
+    mark_gap(at - 1, at + 2);
+    mark_no_fail(at - 1, at + 3);
+    mark(1 << 3, at - 1, at, MAY_ABORT);
+    // lane 3 cannot join while it is more than sixteen words (its whole buffer) behind, which
+    // lasts until the others have fallen back by seven
+    mark(1 << 3, at + 1, at + 10, MUST_ABORT);
+    mark(1 << 3, at + 11, at + 38, MAY_ABORT);
+    #160;
+    #1;
+    away_from_edges();
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    wait_lane_window(at + 3);
+    delay_lanes(4'b0111, 24);
+    if (lane_frontier_low() > at + 38 - REJOIN_WINDOWS)
+      report_error($sformatf("lane 3 back in the skew budget at window %0d only", lane_frontier_low()));
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    for (int a = at + 3; a < at + 10; a++)
+      if (!win_seen[a])
+        report_error($sformatf("no record for window %0d, the others did not start without lane 3", a));
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lane 3 joined after its late start");
+  endtask
+
+  // expected words for lanes 1 and 2 sent at swept cycles around the compare's read of their slot
+  localparam int RACE_FIRST = 24;
+  localparam int RACE_SPAN = 26;
+  localparam int RACE_EARLIEST = -24;
+
+  int race_window [$];
+  int race_lane [$];
+  int race_offset [$];
+  bit race_later [$];
+
+  task automatic run_expectrace();
+    int window;
+    int offset;
+    int lane;
+    int index;
+    int seen_offset [LANES][$];
+    logic [1:0] seen_verdict [LANES][$];
+    bit seen_later [LANES][$];
+    int first_abort [LANES];
+    int first_kept [LANES];
+    bit order_broken;
+    real predicted;
+    real taken;
+    run_windows = RACE_FIRST + 2 * RACE_SPAN + 128 + 6;
+    fail_percent = 0;
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = 0;
+
+    // the first span sends each window's own word late; the second sends the word of the window
+    // 128 later, which shares the slot, and leaves the window itself without a word
+    for (int j = 0; j < 2 * RACE_SPAN; j++) begin
+      window = RACE_FIRST + j;
+      for (int l = 1; l <= 2; l++) begin
+        e_twin[window][l] = TWIN_OMIT;
+        if (j < RACE_SPAN) begin
+          mark(1 << l, window, window, MAY_ABORT);
+        end else begin
+          mark(1 << l, window, window, MUST_ABORT);
+          e_twin[window + 128][l] = TWIN_OMIT;
+          mark(1 << l, window + 128, window + 128, MAY_ABORT);
+        end
+      end
+    end
+    start('1);
+
+    // the record of window W comes 68 cycles after that of W - 2 while no lane sends a skip word
+    for (int j = 0; j < 2 * RACE_SPAN; j++) begin
+      window = RACE_FIRST + j;
+      offset = RACE_EARLIEST + (j % RACE_SPAN);
+      while (!win_seen[window - 2])
+        @(posedge core_clk);
+      predicted = win_beat0_ns[window - 2] + 68.0 * core_period;
+      for (int l = 1; l <= 2; l++) begin
+        int target;
+        target = (j < RACE_SPAN) ? window : window + 128;
+        ensure_window(target);
+        e_timed_ns.push_back(predicted + (offset + l - 1) * core_period);
+        e_timed_dest.push_back(3'(l));
+        e_timed_data.push_back({wire_number(target), win_rows[target][l]});
+        race_window.push_back(window);
+        race_lane.push_back(l);
+        race_later.push_back(j >= RACE_SPAN);
+      end
+    end
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+
+    // offsets from the edge that saw the window's first result beat, as the words were taken
+    if (e_timed_taken_ns.size() != race_window.size())
+      report_error($sformatf("%0d timed expected words taken of %0d", e_timed_taken_ns.size(), race_window.size()));
+    for (int i = 0; i < race_window.size() && i < e_timed_taken_ns.size(); i++) begin
+      window = race_window[i];
+      lane = race_lane[i];
+      index = race_later[i] ? window + 128 : window;
+      if (!win_seen[window] || !win_seen[index]) begin
+        report_error($sformatf("no record for window %0d or %0d of the swept words", window, index));
+        continue;
+      end
+      taken = e_timed_taken_ns[i];
+      seen_offset[lane].push_back(int'($floor((taken - win_beat0_ns[window]) / core_period + 0.5)));
+      seen_verdict[lane].push_back(win_seen_verdict[index][lane]);
+      seen_later[lane].push_back(race_later[i]);
+    end
+
+    // a word taken before the read is used, one taken in the read's cycle or later is not, and the
+    // word of the later window stays in its slot from that same cycle on
+    for (int l = 1; l <= 2; l++) begin
+      first_abort[l] = 1000;
+      first_kept[l] = 1000;
+      for (int i = 0; i < seen_offset[l].size(); i++) begin
+        if (!seen_later[l][i] && seen_verdict[l][i] == VERDICT_ABORTED && seen_offset[l][i] < first_abort[l])
+          first_abort[l] = seen_offset[l][i];
+        if (seen_later[l][i] && seen_verdict[l][i] != VERDICT_ABORTED && seen_offset[l][i] < first_kept[l])
+          first_kept[l] = seen_offset[l][i];
+      end
+      order_broken = 1'b0;
+      for (int i = 0; i < seen_offset[l].size(); i++) begin
+        if (!seen_later[l][i] && ((seen_offset[l][i] < first_abort[l]) == (seen_verdict[l][i] == VERDICT_ABORTED)))
+          order_broken = 1'b1;
+        if (seen_later[l][i] && ((seen_offset[l][i] < first_kept[l]) != (seen_verdict[l][i] == VERDICT_ABORTED)))
+          order_broken = 1'b1;
+      end
+      if (order_broken)
+        report_error($sformatf("lane %0d: verdicts do not change once, at one cycle, over the swept offsets", l));
+      if (first_abort[l] == 1000 || first_abort[l] <= RACE_EARLIEST + l - 1)
+        report_error($sformatf("lane %0d: the swept offsets did not reach across the read of the slot", l));
+      if (first_kept[l] != first_abort[l])
+        report_error($sformatf("lane %0d: a word taken at offset %0d missed the read, but the slot kept words from offset %0d only",
+                        l, first_abort[l], first_kept[l]));
+      $display("lane %0d: the compare reads its slot %0d cycles before the edge that sees the first result beat; a word taken then is missed and kept",
+               l, -first_abort[l]);
+      for (int i = 0; i < seen_offset[l].size(); i++)
+        $display("lane %0d offset %0d %s verdict %0d", l, seen_offset[l][i], seen_later[l][i] ? "later window" : "own window",
+                 seen_verdict[l][i]);
+    end
+  endtask
+
+  // every domain on scan_clk in test mode, a short shift, then func again from a reset
+  bit scan_lanes_running;
+
+  task automatic run_testmode();
+    logic [31:0] value;
+    bit failed;
+    int waits;
+    int reads;
+    run_windows = 40;
+    core_clock_stopped = 1'b1;
+    hclk_stopped = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      lane_clock_stopped[l] = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    ahb_on_scan_clock = 1'b1;
+    scan_clock_running = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0)
+      report_error($sformatf("test mode, hresetn low: hreadyout %b hresp %b hrdata %h irq %b", hreadyout, hresp, hrdata, irq));
+
+    // the functional clocks stay low, so whatever answers runs on scan_clk
+    core_rst_n = 1'b1;
+    rx_rst_n = '1;
+    @(posedge scan_clk);
+    #1 hresetn = 1'b1;
+    ahb(1'b0, ID, 32'h0, value, failed, waits);
+    if (failed || value !== {16'h5852, 8'(LANES), 8'h01} || waits > 2)
+      report_error($sformatf("test mode: ID in the first cycle after hresetn reads %h, error %b, %0d wait states", value, failed, waits));
+    write_register(IRQ_ENABLE, 32'h2);
+    expect_register(IRQ_ENABLE, 32'h3, 32'h2, "test mode: IRQ_ENABLE");
+    reads = 0;
+    do begin
+      ahb(1'b0, STATUS, 32'h0, value, failed, waits);
+      reads++;
+    end while ((failed || value[27:26] != 2'b00) && reads < 40);
+    if (failed || value[27:26] != 2'b00)
+      report_error($sformatf("test mode: STATUS %h, error %b, configuration and status never crossed", value, failed));
+    if (xpos_tready !== 1'b1 || esig_tready !== 1'b1)
+      report_error("test mode: xpos_tready or esig_tready low after the configuration arrived");
+
+    // frames on scan_clk, a marker, sixteen data words and seventeen skip words, so that the core
+    // reads the words as fast as they come
+    scan_lanes_running = 1'b1;
+    fork
+      begin
+        int word;
+        int number;
+        word = 0;
+        number = 16;
+        while (scan_lanes_running) begin
+          @(negedge scan_clk);
+          for (int l = 0; l < LANES; l++)
+            lane_word[l] = (word == 0) ? {MARKER_PATTERN, 8'(number)} : (word <= 16) ? 16'($urandom) : SKIP_WORD;
+          word++;
+          if (word == 34) begin
+            word = 0;
+            number++;
+          end
+        end
+      end
+    join_none
+    reads = 0;
+    do begin
+      repeat (34) @(negedge scan_clk);
+      read_register(STATUS, value);
+      reads++;
+    end while (value[LANES-1:0] != ALL_LANES && reads < 12);
+    if (value[LANES-1:0] != ALL_LANES || value[23:8] != 0)
+      report_error($sformatf("test mode: lanes on scan_clk give STATUS %h", value));
+    scan_lanes_running = 1'b0;
+
+    // a few shift cycles with the resets held high
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    repeat (8) begin
+      scan_in = 16'($urandom);
+      @(negedge scan_clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // func again, every domain reset, since a shift keeps no state
+    rx_rst_n = '0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #100;
+    test_mode = 1'b0;
+    scan_clock_running = 1'b0;
+    ahb_on_scan_clock = 1'b0;
+    core_clock_stopped = 1'b0;
+    hclk_stopped = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      lane_clock_stopped[l] = 1'b0;
+    #200;
+    if (scan_out !== 16'h0)
+      report_error($sformatf("scan_out %h in func", scan_out));
+    start('1);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    if (scan_out !== 16'h0)
+      report_error($sformatf("scan_out %h in func", scan_out));
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "func after test mode");
   endtask
 
 endmodule
