@@ -243,8 +243,11 @@ The status column gives what the RTL, constraints or floorplan script now do.
      - Pointers and toggles pass three flops on the receiving side, one more
        than the reset levels. Each reset is held low for at least 100 ns, so
        the other side has cleared before it ends.
-     - in the RTL for the elastic buffers. The fail-log pointers pass two
-       flops, as the reset levels do, so the case is open for the fail log.
+     - in the RTL for the elastic buffers and the fail log, whose pointers
+       pass the two flops of their synchronizer and a register after the
+       Gray decode, against two flops for the reset levels. The handshake
+       toggles pass two flops, and one seen a cycle early loads only words
+       that the reset has returned to their reset values.
      - reading of the RTL, because zero-delay simulation steps both
        synchronizers in the same cycle
    * - T5

@@ -249,16 +249,15 @@ rules below are applied by the release control.
   whose head is the frame start of W joins and is released with the others.
 - A waiting lane whose head is older than W discards up to its next frame
   start.
-- An enabled waiting lane that is aligned and behind pauses the release at the
-  frame start. It is behind when (W minus its newest frame-start number) modulo
-  256 is between 1 and 127, or when it has no frame start yet. The pause ends
-  when that lane holds the frame start of W, which then joins, or in the cycle
-  in which an active lane's buffer is full, and that cycle releases. Disabled
-  lanes never pause the release.
-- With no active lane, the first waiting lane that holds a frame start (the
-  lowest index on a tie) starts the active set at its window W after a settle
-  time of 32 core cycles. Lanes that present the frame start of W within that
-  time join with it, and the others wait as above.
+- At a frame start of the active set, an enabled waiting lane that is aligned
+  and behind pauses the release. A lane counts as aligned from the first
+  boundary that the core reads from it after a reset or a loss of alignment.
+  It is behind when the frame start of W is not at its head and (W minus the
+  window number of the newest boundary read from it) modulo 256 is between 0
+  and 127, so a lane whose frame start of W has not arrived yet is behind too.
+  The pause ends when that lane holds the frame start of W, which then joins,
+  or in the cycle in which an active lane's buffer is full, and that cycle
+  releases. Disabled lanes never pause the release.
 - An active lane whose head is not the frame start of W at a frame start of the
   active set leaves the active set and is flushed.
 - An active lane whose buffer is full when a slice arrives in a cycle without a
@@ -268,6 +267,29 @@ rules below are applied by the release control.
 - A lane reset, a core reset, a lost-alignment entry, or a configuration that
   clears the lane's enable takes the lane out of the active set. The window in
   progress is aborted for it.
+
+After a core reset, or whenever there is no active lane, the active set is
+started as follows. The pause above applies only at frame starts of an active
+set that exists, never to its start.
+
+- The first waiting lane that presents a frame start (the lowest index on a
+  tie) opens a settle time at its window W. A frame start opens it only in the
+  cycle in which it reaches the head of the lane's buffer.
+- The active set starts 32 core cycles after that cycle, and every enabled
+  waiting lane that presents the frame start of W by then joins it. The start
+  comes earlier, in the cycle in which every enabled lane presents the frame
+  start of W, or in which a lane that presents it has a full buffer. With a
+  slice in every cycle that lane is full 31 cycles after its frame start
+  reached the head.
+- An aligned lane whose frame start of W comes after the settle time does not
+  hold back the start. It waits, its head is then older than W, it discards up
+  to its next frame start and joins at a later frame start of the active set.
+- A waiting lane that presents a window later than W before the start opens
+  the settle time again, at that window and from that cycle. A set started
+  from the older window would keep the leading lanes out for several windows
+  while its backlog drains.
+- When no lane presents the frame start of W any more, the settle time is
+  dropped, and the next frame start that reaches a head opens a new one.
 
 A lane that leaves the active set keeps its X-list ring. Its sequencer follows
 the target rule of the X-list section, so records of windows that pass while it
@@ -578,8 +600,10 @@ its write pointer in the cycle after the write, so the hclk side sees only
 complete records. The hclk side advances its read pointer after the data of a
 popping read has been registered, so the core never writes a record that is
 being read. A record that finds the log full is dropped and sets the sticky
-fail-log overflow bit. A low word is never 0, because its failing-lane field
-has a bit set.
+fail-log overflow bit. The core judges the log full from its view of the read
+pointer, which trails the hclk side as the Gray bus bounds give, so a record
+that arrives up to 35 ns after the Gray read pointer moves can still find the
+log full. A low word is never 0, because its failing-lane field has a bit set.
 
 Clocks and crossings
 --------------------
@@ -641,14 +665,19 @@ crossings are these:
 - the elastic buffer entries, which the core side reads from rx_clk flops once
   the write pointer has shown them.
 
-The rx side takes the elastic read pointer, and the core side the elastic
-overflow toggle, through one flop more (three) than the reset levels (two), so
-that side applies the clear of a reset no later than it sees a pointer or
-toggle that the reset has changed. The core takes the elastic write pointer
-through two flops. An entry that it reads on a pointer changed by a lane reset
-is still in the entry register when the clear arrives, so no slice leaves. The
-fail-log pointers and the handshake toggles pass two flops, as the reset levels
-do.
+A reset clears the pointers and toggles of its own side at once, while the
+other side still runs. Four of them therefore pass one flop more (three) on the
+receiving side than the reset level of the sending domain (two): the elastic
+read pointer on the rx side, the elastic overflow toggle and the fail-log read
+pointer on the core side, and the fail-log write pointer on the hclk side. The
+receiving side then applies the clear of a reset no later than it sees a
+pointer or toggle that the reset has changed, even when its synchronizers catch
+the two a cycle apart. The core takes the elastic write pointer through two
+flops. An entry that it reads on a pointer changed by a lane reset is still in
+the entry register when the clear arrives, so no slice leaves. The handshake
+toggles pass two flops, as the reset levels do. A toggle that a reset has
+changed can then be seen a cycle before the clear, and it loads held words that
+the same reset has already returned to their reset values.
 
 Every crossing is bounded by ``set_max_delay 5.0 -ignore_clock_latency`` with
 a false hold path, the data guarded by a pointer or toggle included. The
@@ -770,28 +799,29 @@ Floorplan
 ---------
 
 The die coordinates start at the south-west corner, x east and y north. The
-floorplan script sizes the lane tiles, the lane bands and the expected store's
-strip from the cell area of the synthesized netlist at 55% utilization, so the
-figures below, which are those of the four-lane placement, move a little with
-each synthesis.
+floorplan script sizes the outline, the lane tiles and the lane bands from the
+cell area of the synthesized netlist at 55% utilization, so the figures below,
+which are those of the four-lane placement, move a little with each synthesis.
 
 Outline
 ~~~~~~~
 
-The outline is 2343.7 x 1953.0 um (4.58 mm2) at 1.2 to 1. Its height is set by
-the east column, which stacks two expected-signature macros of 416.54 um and
-two fail-log macros of 397.5 um with five channels of 60 um. With the top edge
-of every macro on the 6.9 um routing grid and the core in whole rows, the stack
-needs 1952.96 um, and the width follows from the aspect ratio. An outline sized
-by the tiles at 55% would be about 4.45 mm2, so the outline is near, but above,
-the specification's 4.4 mm2 and well under its 7 mm2.
+The outline follows from the whole core at 55%. The cells as placed are 1.338
+times the netlist's cell area (scan flops, taps and repair buffers), about
+1.01 mm2, which need 1.83 mm2 of rows at 55%. The eight macros with their 10 um
+halos take 1.87 mm2, the keep-out 0.12 mm2, and the channels that are kept clear
+of cells 0.27 mm2, so the core needs 4.09 mm2. At 1.2 to 1, with the core in
+whole rows and every macro's top edge on the 6.9 um routing grid, the outline is
+2229.6 x 1857.8 um (4.14 mm2), under the specification's 4.25 mm2.
 
-The width is the rx column (200.1 um), two tile columns (628.4 um each) and the
-east column (886.9 um). The east column holds a 683.1 um expected-signature
-macro with a 60 um channel on each side, and west of them a strip of about
-84 um in which the expected store fits at 55% over the height of the two
-expected-signature macros. The height is the south band (100 um), tile row 0
-(872.4 um), tile row 1 (841.7 um) and the north band (138.9 um).
+The east column is as wide as an expected-signature macro (683.1 um) with its
+channel to the east edge and its halo, 753.4 um. It cannot also stack the two
+fail-log macros under them, because four macros with five channels need
+1930 um of height. The fail-log macros therefore stand on the south edge, the
+high word next to the keep-out and the low word in the south-east corner, with
+lane 1's X-list macro between them at the foot of its tile. The fail log is
+then read beside the AHB-Lite pins, and no macro stands between lane 1's tile
+and the shared logic of the east column.
 
 .. list-table:: Regions
    :header-rows: 1

@@ -173,3 +173,20 @@ def test_lane_framing_with_offset_skips_and_slip():
 def test_join_pairs_equal_window_numbers():
     assert m.join_lanes([[7, 8], [7], [6, 7], [8]]) == [7, 7, 7, 8]
     assert m.join_lanes([[255, 0], [0], [254, 255]], settle_lane=0) == [255, 0, 255]
+
+
+def test_lane_after_the_settle_time_joins_later():
+    # lane 0 opens the settle time at window 40 in cycle 5 and lane 1 presents it within. Lane 2 is
+    # aligned and behind, and presents it only after the start. Lane 3 is aligned and has no frame
+    # start before window 41.
+    presented = [[(5, 40), (39, 41)], [(15, 40), (49, 41)], [(45, 40), (79, 41)], [(60, 41)]]
+    assert m.start_active_set(presented, full_after=None) == (40, 37, [40, 40, 41, 41])
+    assert m.start_active_set(presented) == (40, 36, [40, 40, 41, 41])
+
+
+def test_later_window_opens_the_settle_time_again():
+    # lane 1 presents window 41 while lane 0 settles on window 40, and the set starts once every
+    # enabled lane holds 41
+    presented = [[(5, 40), (39, 41)], [(15, 41)], [(35, 41)], [(25, 41)]]
+    enabled = [True, True, True, False]
+    assert m.start_active_set(presented, enabled) == (41, 39, [41, 41, 41, None])

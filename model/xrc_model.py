@@ -21,6 +21,9 @@ KIND_GOOD = 1
 KIND_MISSING = 2
 KIND_LOST = 3
 
+SETTLE_CYCLES = 32
+DESKEW_SLICES = 32
+
 
 def popcount(value):
     return bin(value).count("1")
@@ -325,3 +328,57 @@ def join_lanes(frame_starts, settle_lane=None):
         else:
             joins.append(min(later, key=lambda w: (w - start) & 0xFF))
     return joins
+
+
+def later(a, b):
+    return 1 <= ((a - b) & 0xFF) <= 127
+
+
+def start_active_set(presented, enabled=None, full_after=DESKEW_SLICES - 1):
+    """Start of a new active set, when no lane is active.
+
+    presented[i] lists (cycle, window) for every frame start that reaches the
+    head of waiting lane i, in order of cycle. The earliest (the lowest lane on
+    a tie) opens the settle time at its window W, and a later window presented
+    before the start opens it again at that window. The set starts SETTLE_CYCLES
+    after the opening, or earlier in the cycle in which every enabled lane
+    presents W, or in which a lane that presents W has been full_after cycles at
+    its head (full, with a slice in every cycle). Lanes that present W by then
+    join at W. No lane holds back the start: every other enabled lane joins at
+    its first frame start of a window later than W, as the pause at the frame
+    starts of the running set waits for it within the skew budget.
+
+    Returns (W, start cycle, window at which each lane joins or None).
+    """
+    lanes = [list(starts) for starts in presented]
+    enabled = enabled if enabled is not None else [True] * len(lanes)
+    events = sorted((cycle, lane, window)
+                    for lane, starts in enumerate(lanes) if enabled[lane]
+                    for cycle, window in starts)
+    opened, _lane, window = events[0]
+    while True:
+        holding = []
+        for lane, starts in enumerate(lanes):
+            cycles = [cycle for cycle, number in starts if number == window and cycle >= opened]
+            holding.append(cycles[0] if cycles and enabled[lane] else None)
+        start = opened + SETTLE_CYCLES
+        if full_after is not None:
+            start = min([start] + [cycle + full_after for cycle in holding if cycle is not None])
+        if all(holding[lane] is not None for lane in range(len(lanes)) if enabled[lane]):
+            start = min(start, max(cycle for cycle in holding if cycle is not None))
+        newer = [(cycle, number) for cycle, _lane, number in events
+                 if opened < cycle < start and later(number, window)]
+        if not newer:
+            break
+        opened, window = newer[0]
+
+    joins = []
+    for lane, starts in enumerate(lanes):
+        if not enabled[lane]:
+            joins.append(None)
+        elif holding[lane] is not None and holding[lane] <= start:
+            joins.append(window)
+        else:
+            after = [number for _cycle, number in starts if later(number, window)]
+            joins.append(after[0] if after else None)
+    return window, start, joins

@@ -118,8 +118,11 @@ module xrc_deskew_control #(
     assign ready = &(~lane_active | head_valid);
     assign settled = settling & ((settle_count == SETTLE_LAST) | |(joining & lane_full) | &(~allowed | head_match));
     assign deciding = any_active ? (frame_start & ready) : settled;
-    assign members_full = any_active ? |(lane_active & lane_full) : |(joining & lane_full);
-    assign pause = |lagging & !members_full;
+    assign members_full = |(lane_active & lane_full);
+
+    // A lane that is behind holds back only the frame starts of a running set. Without one, the
+    // settle time alone decides, and a lane that misses it joins at a later frame start.
+    assign pause = any_active & |lagging & !members_full;
     assign take_start = deciding & !pause;
     assign start_advance = take_start & |(staying | joining);
     assign middle_advance = any_active & !frame_start & ready;

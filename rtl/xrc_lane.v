@@ -108,7 +108,8 @@ module xrc_lane (
     // window the X sequencer prepares
     // An active lane needs the next window. A waiting lane can join no earlier than the active
     // set's next window, so it asks for that one when its own head holds an older frame; else
-    // a map for a frame it will discard keeps the sequencer busy when it joins.
+    // a map for a frame it will discard keeps the sequencer busy when it joins. A lane held in
+    // reset asks for it too, so that records of the windows it misses leave its ring.
     assign set_next = active_window + 8'd1;
     assign head_distance = wait_window - set_next;
     assign head_newer = wait_valid & (~any_active | (head_distance < 8'd128));
@@ -118,7 +119,8 @@ module xrc_lane (
             target_valid <= 1'b0;
             target_window <= 8'd0;
         end else if (lane_clear) begin
-            target_valid <= 1'b0;
+            target_valid <= any_active;
+            target_window <= set_next;
         end else if (window_start) begin
             target_valid <= 1'b1;
             target_window <= rel_window + 8'd1;
