@@ -178,6 +178,8 @@ lane-rate: $(rtl)
 floorplan-check-bad:
 	mkdir -p $(checks_dir)
 	! $(layout_env) XRC_CHECK_DEF=tests/cases/floorplan_bad.def $(call place_and_route,$(floorplan_check),$(checks_dir)/floorplan_bad.log)
+	! $(layout_env) XRC_CHECK_DEF=tests/cases/floorplan_sparse.def $(call place_and_route,$(floorplan_check),$(checks_dir)/floorplan_sparse.log)
+	grep -q '^FAIL  utilisation.core' $(checks_dir)/floorplan_sparse.log
 
 # the reference model's own tests
 model-test:

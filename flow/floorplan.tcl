@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set guide shared
+    if {[name_in $name [list $store_unit]]} {
+        set guide store
+    }
     for {set lane 0} {$lane < $lane_count} {incr lane} {
         foreach kind {rx tile} {
             if {[name_in $name [lane_units $lane $kind]]} {
@@ -135,21 +138,20 @@ foreach kind {rx tile} {
         set placed_area($kind) [expr {max($placed_area($kind), $area)}]
     }
 }
+set placed_area(store) [expr {[dict get $placement_growth store] * [dict get $netlist_area store]}]
 
-# cell area of the expected store, which stands beside its SRAMs
-set store_unit [lindex [split [lindex $expected_macro_patterns 0] .] 0]
-set store_area 0.0
+# cell area of the whole netlist, as placed
+set netlist_total 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [string match $store_unit.* [plain_name $inst]]} {
-        set store_area [expr {$store_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {![$master isBlock]} {
+        set netlist_total [expr {$netlist_total + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
-set placed_area(store) [expr {[dict get $placement_growth store] * $store_area}]
-puts [format "as placed: rx %.0f um2 and tile %.0f um2 in the largest lane, expected store %.0f um2" \
-    $placed_area(rx) $placed_area(tile) $placed_area(store)]
+set placed_area(total) [expr {[dict get $placement_growth total] * $netlist_total}]
+puts [format "as placed: rx %.0f um2 and tile %.0f um2 in the largest lane, expected store %.0f um2, %.0f um2 in all (netlist %.0f um2)" \
+    $placed_area(rx) $placed_area(tile) $placed_area(store) $placed_area(total) $netlist_total]
 
-# region sizes
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -170,102 +172,310 @@ proc sram_bottom {bottom height rounding} {
 # because a routing cell that the blockage cuts a few microns short has no capacity left
 set keepout_blocked [expr {ceil(($keepout_size - $route_grid_offset) / $route_grid_pitch) * $route_grid_pitch + $route_grid_offset}]
 
-# east column, expected signatures down from the north edge with the high lanes on top,
-# and the fail log up from the south edge with the low word at the bottom
-proc east_column_bottoms {die_height} {
-    global expected_height fail_log_height macro_channel
-    set expected {}
-    set top [expr {$die_height - $macro_channel}]
-    foreach half {high low} {
-        set y [sram_bottom [expr {$top - $expected_height}] $expected_height floor]
-        lappend expected $y
-        set top [expr {$y - $macro_channel}]
-    }
-    set fail_log {}
-    set bottom $macro_channel
-    foreach word {low high} {
-        set y [sram_bottom $bottom $fail_log_height ceil]
-        set fail_log [linsert $fail_log 0 $y]
-        set bottom [expr {$y + $fail_log_height + $macro_channel}]
-    }
-    return [list $expected $fail_log]
-}
-
-proc east_column_gap {die_height} {
-    global fail_log_height
-    lassign [east_column_bottoms $die_height] expected fail_log
-    return [expr {[lindex $expected end] - [lindex $fail_log 0] - $fail_log_height}]
-}
-
 proc snap_die_height {height} {
     global core_margin_y row_height
     return [expr {[snap_up [expr {$height - 2 * $core_margin_y}] $row_height] + 2 * $core_margin_y}]
 }
 
-# the east column is as wide as an expected-signature SRAM with its channels and, west of them,
-# the expected store at the target over the height of the two SRAMs
-set store_width [expr {$placed_area(store) / $utilisation_target / (2 * ($expected_height + $macro_channel)) + $macro_halo}]
-set east_column_width [snap_up [expr {$expected_width + 2 * $macro_channel + $store_width}] $site_width]
-set east_column_height [snap_die_height [expr {2 * $expected_height + 2 * $fail_log_height + 5 * $macro_channel}]]
-while {[east_column_gap $east_column_height] < $macro_channel} {
-    set east_column_height [expr {$east_column_height + $row_height}]
+proc blocked_size {width height} {
+    global macro_halo
+    return [expr {($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
 }
 
-# a tile holds its lane's cells at the target beside its X-list SRAM, whose halo and channel
-# to the facing SRAM take no cells
-set xlist_blocked_area [expr {($xlist_width + 2 * $macro_halo) * ($xlist_height + 2 * $macro_halo) + ($macro_channel - $macro_halo) * $xlist_height}]
-set tile_area [expr {$placed_area(tile) / $utilisation_target + $xlist_blocked_area}]
-set tile_rows [expr {($lane_count + 1) / 2}]
+# a tile holds its lane's cells at the target around its X-list SRAM and the SRAM's halo
+set tile_area [expr {$placed_area(tile) / $utilisation_target + [blocked_size $xlist_width $xlist_height]}]
 set rx_band_area [expr {$placed_area(rx) / $utilisation_target}]
 
-# outline at the aspect ratio, as tall as the taller of two stacks: the south band, the rows of
-# tiles between the rx and east columns and the north band, or the SRAMs of the east column
-set rx_column_width $rx_column_least_width
-for {set step 0} {$step < 8} {incr step} {
-    set keepout_corner [expr {max(0.0, $keepout_blocked - $rx_column_width) * ($keepout_blocked - $south_band_height)}]
-    set tiles_area [expr {2 * $tile_rows * $tile_area + $keepout_corner}]
-    set bands [expr {$south_band_height + $north_band_least_height}]
-    set sides [expr {$rx_column_width + $east_column_width}]
-    set linear [expr {$aspect_ratio * $bands + $sides}]
-    set constant [expr {$bands * $sides - $tiles_area}]
-    set tiles_side [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
-    set die_height [expr {max($tiles_side, $east_column_height)}]
-    set tile_width [expr {($aspect_ratio * $die_height - $sides) / 2.0}]
-    set north_band_height [expr {$die_height - $south_band_height - $tiles_area / (2.0 * $tile_width)}]
-    set lane_band_height [expr {($die_height - $keepout_blocked - $north_band_height) / $lane_count}]
-    set rx_column_width [expr {max($rx_column_least_width, $rx_band_area / $lane_band_height + $core_margin_x)}]
-}
-set rx_column_width [snap_up $rx_column_width $site_width]
-set height_from [expr {$tiles_side > $east_column_height ? "tiles" : "east column"}]
-set die_height [snap_die_height $die_height]
-set die_width [snap_up [expr {$aspect_ratio * $die_height}] $site_width]
-set east_column_x [expr {$die_width - $east_column_width}]
+# outline from the area: the cells at the target, the SRAMs with their halos, the keep-out and
+# the channels that stay clear, which are those between facing SRAMs and to the die edge
+set macro_area [expr {$lane_count * [blocked_size $xlist_width $xlist_height] + 2 * [blocked_size $expected_width $expected_height] + 2 * [blocked_size $fail_log_width $fail_log_height]}]
+set channel_area [expr {$macro_channel * (2 * $expected_width + 2 * $expected_height + $macro_channel + 2 * $fail_log_width + $xlist_width + 2 * $fail_log_height)}]
+set core_needed [expr {$placed_area(total) / $utilisation_target + $macro_area + $keepout_blocked ** 2 + $channel_area}]
+set core_height [expr {sqrt($core_needed / $aspect_ratio)}]
 
-# rows of tiles at the final width, where lane 0's tile in row 0 is wider by the keep-out's
-# corner and lane 1's keeps the area of every other tile
-set tile_width [expr {($east_column_x - $rx_column_width) / 2.0}]
-set keepout_corner [expr {max(0.0, $keepout_blocked - $rx_column_width) * ($keepout_blocked - $south_band_height)}]
-set first_row_height [expr {($tile_area + $keepout_corner / 2.0) / $tile_width}]
-set first_tile_width [expr {($tile_area + $keepout_corner) / $first_row_height}]
-set tile_height [expr {$tile_area / $tile_width}]
-set north_band_height [expr {$die_height - $south_band_height - $first_row_height - ($tile_rows - 1) * $tile_height}]
-set lane_band_height [expr {($die_height - $keepout_blocked - $north_band_height) / $lane_count}]
-
-proc tile_box {lane} {
-    global rx_column_width tile_width first_tile_width tile_height first_row_height south_band_height
-    set column [expr {$lane % 2}]
-    set row [expr {$lane / 2}]
-    set split [expr {$rx_column_width + ($row == 0 ? $first_tile_width : $tile_width)}]
-    set x [expr {$column == 0 ? $rx_column_width : $split}]
-    set right [expr {$column == 0 ? $split : $rx_column_width + 2 * $tile_width}]
-    set y [expr {$south_band_height + ($row == 0 ? 0.0 : $first_row_height + ($row - 1) * $tile_height)}]
-    set top [expr {$y + ($row == 0 ? $first_row_height : $tile_height)}]
-    return [list $x $y $right $top]
+# east column: the expected-signature SRAMs stacked down from the north edge, high lanes on top
+proc expected_bottoms {die_height} {
+    global expected_height macro_channel
+    set bottoms {}
+    set top [expr {$die_height - $macro_channel}]
+    foreach half {high low} {
+        set y [sram_bottom [expr {$top - $expected_height}] $expected_height floor]
+        lappend bottoms $y
+        set top [expr {$y - $macro_channel}]
+    }
+    return $bottoms
 }
-puts [format "outline %.2f x %.2f um, %.3f mm2, height set by the %s" \
-    $die_width $die_height [expr {$die_width * $die_height / 1e6}] $height_from]
-puts [format "tiles %.1f x %.1f um, row 0 %.1f um with lane 0 %.1f um wide, rx column %.2f um, lane bands %.2f um, north band %.1f um" \
-    $tile_width $tile_height $first_row_height $first_tile_width $rx_column_width $lane_band_height $north_band_height]
+
+proc box_area {box} {
+    if {[llength $box] != 4} {
+        return 0.0
+    }
+    lassign $box x1 y1 x2 y2
+    return [expr {max(0.0, $x2 - $x1) * max(0.0, $y2 - $y1)}]
+}
+
+proc overlap_box {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]]
+}
+
+# free area of boxes, less the channels that are kept clear, once they are known
+set channel_boxes {}
+proc boxes_area {boxes} {
+    global channel_boxes
+    set area 0.0
+    foreach box $boxes {
+        set area [expr {$area + [box_area $box]}]
+        foreach channel $channel_boxes {
+            set area [expr {$area - [box_area [overlap_box $box $channel]]}]
+        }
+    }
+    return $area
+}
+
+# the lower tile of a column leaves out the keep-out and the high fail-log SRAM with their
+# channels, which the column shares with the shared logic, and the east column's lower tile
+# takes in lane 1's X-list SRAM at its foot
+proc lower_tile_boxes {x1 x2 top} {
+    global keepout_blocked south_band_height fail_log_west fail_log_east fail_log_top foot_east
+    set boxes {}
+    if {$top > $fail_log_top} {
+        lappend boxes [list $x1 $fail_log_top $x2 $top]
+    }
+    set bottom [expr {min($top, $fail_log_top)}]
+    if {$x1 < $fail_log_west} {
+        lappend boxes [list $x1 [expr {min(max($keepout_blocked, $south_band_height), $bottom)}] [expr {min($x2, $fail_log_west)}] $bottom]
+    }
+    if {$x2 > $fail_log_east} {
+        lappend boxes [list [expr {max($x1, $fail_log_east)}] $south_band_height [expr {$x1 >= $fail_log_east ? max($x2, $foot_east) : $x2}] $bottom]
+    }
+    return [lmap box $boxes {if {[box_area $box] > 0} {set box} else continue}]
+}
+
+# the lower tile's top at which it holds one tile's area, with its reach into the shared logic
+proc lower_tile_top {x1 x2 extension} {
+    global south_band_height tiles_top tile_area
+    set low $south_band_height
+    set high $tiles_top
+    for {set step 0} {$step < 40} {incr step} {
+        set middle [expr {($low + $high) / 2.0}]
+        if {[boxes_area [concat [lower_tile_boxes $x1 $x2 $middle] [lmap box [list $extension] {if {[box_area $box] > 0} {set box} else continue}]]] < $tile_area} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    return $high
+}
+
+# the region plan at one die height. The expected-signature SRAMs stand at the north end of
+# the east column, near the expected stream, and the shared logic fills the column below them
+# up to the result pins. The south edge holds the high fail-log SRAM next to the keep-out, lane
+# 1's X-list SRAM at the foot of its tile and the low fail-log SRAM in the south-east corner,
+# so that the fail log is read beside the register port, and no SRAM stands between the lower
+# east tile and the shared logic. Two columns of lane tiles fill the rest, split so that every
+# tile has the same free area.
+proc region_plan {height} {
+    global aspect_ratio site_width macro_channel macro_halo expected_width expected_height \
+        fail_log_width fail_log_height xlist_width keepout_blocked south_band_height north_band_height \
+        lane_count rx_band_area rx_column_least_width core_margin_x row_height \
+        fail_log_west fail_log_east fail_log_top tiles_top foot_east
+    set width [snap_up [expr {$aspect_ratio * $height}] $site_width]
+    set plan [dict create height $height width $width]
+    dict set plan expected_x [snap_down [expr {$width - $macro_channel - $expected_width}] $site_width]
+    dict set plan expected_bottoms [expected_bottoms $height]
+    set bottom [sram_bottom $macro_channel $fail_log_height ceil]
+    set high_x [snap_up [expr {$keepout_blocked + $macro_channel}] $site_width]
+    set low_x [snap_down [expr {$width - $macro_channel - $fail_log_width}] $site_width]
+    set xlist_x [snap_up [expr {$high_x + $fail_log_width + $macro_channel}] $site_width]
+    dict set plan fail_log_places [list [list $high_x $bottom] [list $low_x $bottom]]
+    dict set plan foot_xlist [list $xlist_x $bottom]
+    set fail_log_west [expr {$high_x - $macro_halo}]
+    set fail_log_east [expr {$high_x + $fail_log_width + $macro_halo}]
+    set fail_log_top [expr {$bottom + $fail_log_height + $macro_halo}]
+    set foot_east [expr {$xlist_x + $xlist_width + $macro_halo}]
+    set lane_band [expr {($height - $keepout_blocked - $north_band_height) / $lane_count}]
+    set rx_width [snap_up [expr {max($rx_column_least_width, $rx_band_area / $lane_band + $core_margin_x)}] $site_width]
+    dict set plan lane_band $lane_band
+    dict set plan rx_width $rx_width
+    set east [expr {[dict get $plan expected_x] - $macro_halo}]
+    dict set plan tiles_east $east
+    set tiles_top [expr {$height - $north_band_height}]
+    set column_height [expr {$tiles_top - $south_band_height}]
+
+    # spine where the west column holds two tiles, west of lane 1's SRAM; the east column's
+    # lower tile reaches into the shared logic below the expected-signature SRAMs for what
+    # the column lacks
+    global tile_area
+    set spine_limit [expr {min($xlist_x, [dict get $plan expected_x] - $macro_channel - $xlist_width) - $macro_halo - $site_width}]
+    set low $rx_width
+    set high $spine_limit
+    for {set step 0} {$step < 40} {incr step} {
+        set spine [expr {($low + $high) / 2.0}]
+        if {[boxes_area [lower_tile_boxes $rx_width $spine $tiles_top]] < 2.0 * $tile_area} {
+            set low $spine
+        } else {
+            set high $spine
+        }
+    }
+    set spine $high
+    set west [boxes_area [lower_tile_boxes $rx_width $spine $tiles_top]]
+    set east_free [boxes_area [lower_tile_boxes $spine $east $tiles_top]]
+    # the expected store stands in a strip along the south face of its lower SRAM, at the west
+    # end nearest the tiles, and lane 1's reach lies below it
+    global placed_area utilisation_target
+    set shared_bottom $fail_log_top
+    set store_top [expr {[lindex [dict get $plan expected_bottoms] end] - $macro_halo}]
+    set store_length [expr {$expected_width + $macro_halo}]
+    set store_bottom [expr {$store_top - $placed_area(store) / $utilisation_target / $store_length}]
+    dict set plan store [list $east $store_bottom [expr {$east + $store_length}] $store_top]
+    set shared_top $store_bottom
+    set shared_width [expr {$width - $core_margin_x - $east}]
+    set reach [expr {max(0.0, 2.0 * $tile_area - $east_free) / ($shared_top - $shared_bottom)}]
+    dict set plan spine $spine
+    dict set plan west_free $west
+    dict set plan east_free $east_free
+    dict set plan extension [list $east $shared_bottom [expr {$east + $reach}] $shared_top]
+    # the west column may fall short of two tiles by 1%, which the upper tile takes at about
+    # half a point over the target
+    dict set plan fits [expr {$west >= 0.99 * 2.0 * $tile_area && $reach <= $shared_width / 2.0 && \
+        $foot_east + $macro_channel <= $low_x}]
+    return $plan
+}
+
+# each X-list SRAM stands in a corner of its tile, so that the tile's logic lies in one piece
+# beside it: the lower row's at the foot of the tile, lane 0's on the side of the tile
+# boundary and a channel above the high fail-log SRAM, and the upper row's at the north edge
+# on the west side, mirrored so that their read port faces the tile and their write port the
+# X-list stream pins
+proc xlist_place {lane} {
+    global xlist_width xlist_height macro_channel macro_halo site_width keepout_blocked \
+        fail_log_top plan spine_x rx_column_width die_height head_orientation
+    switch $lane {
+        0 {
+            set x [snap_down [expr {$spine_x - $macro_halo - $xlist_width}] $site_width]
+            set y [expr {max($keepout_blocked, $fail_log_top - $macro_halo) + $macro_channel}]
+            return [list $x [sram_bottom $y $xlist_height ceil] R0]
+        }
+        1 {
+            return [concat [dict get $plan foot_xlist] R0]
+        }
+        default {
+            set x1 [expr {$lane % 2 == 0 ? $rx_column_width : $spine_x}]
+            set x [snap_up [expr {$x1 + $macro_halo}] $site_width]
+            set y [sram_bottom [expr {$die_height - $macro_channel - $xlist_height}] $xlist_height floor]
+            return [list $x $y $head_orientation]
+        }
+    }
+}
+
+# channels between facing SRAMs and from an SRAM to the die edge carry their pins' routes,
+# so they are kept clear of cells
+proc channels_of {boxes} {
+    global core_margin_x core_margin_y die_width die_height macro_channel macro_halo
+    set channels {}
+    set cx1 $core_margin_x
+    set cy1 $core_margin_y
+    set cx2 [expr {$die_width - $core_margin_x}]
+    set cy2 [expr {$die_height - $core_margin_y}]
+    set reach [expr {$macro_channel + $macro_halo}]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach {gap clear} [list \
+            [expr {$x1 - $cx1}] [list $cx1 $y1 $x1 $y2] \
+            [expr {$cx2 - $x2}] [list $x2 $y1 $cx2 $y2] \
+            [expr {$y1 - $cy1}] [list $x1 $cy1 $x2 $y1] \
+            [expr {$cy2 - $y2}] [list $x1 $y2 $x2 $cy2]] {
+            if {$gap <= $reach} {
+                lappend channels $clear
+            }
+        }
+        foreach other $boxes {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$ox1 >= $x2 && $ox1 - $x2 <= $reach && $oy1 < $y2 && $oy2 > $y1} {
+                lappend channels [list $x2 [expr {max($y1, $oy1)}] $ox1 [expr {min($y2, $oy2)}]]
+            }
+            if {$oy1 >= $y2 && $oy1 - $y2 <= $reach && $ox1 < $x2 && $ox2 > $x1} {
+                lappend channels [list [expr {max($x1, $ox1)}] $y2 [expr {min($x2, $ox2)}] $oy1]
+            }
+        }
+    }
+    return $channels
+}
+
+proc planned_boxes {} {
+    global plan lane_count xlist_width xlist_height expected_width expected_height fail_log_width fail_log_height
+    set boxes {}
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        lassign [xlist_place $lane] x y
+        lappend boxes [list $x $y [expr {$x + $xlist_width}] [expr {$y + $xlist_height}]]
+    }
+    foreach y [dict get $plan expected_bottoms] {
+        set x [dict get $plan expected_x]
+        lappend boxes [list $x $y [expr {$x + $expected_width}] [expr {$y + $expected_height}]]
+    }
+    foreach place [dict get $plan fail_log_places] {
+        lassign $place x y
+        lappend boxes [list $x $y [expr {$x + $fail_log_width}] [expr {$y + $fail_log_height}]]
+    }
+    return $boxes
+}
+
+# the plan at one height: the X-list SRAMs follow the tile boundary, and the columns are
+# split again with the channels around them known, until the boundary settles
+proc settle_plan {height} {
+    global die_height die_width channel_boxes plan spine_x rx_column_width site_width
+    set die_height $height
+    set channel_boxes {}
+    set plan [region_plan $height]
+    set die_width [dict get $plan width]
+    set rx_column_width [dict get $plan rx_width]
+    set spine_x [dict get $plan spine]
+    for {set round 0} {$round < 4} {incr round} {
+        set channel_boxes [channels_of [planned_boxes]]
+        set plan [region_plan $height]
+        set moved [expr {abs([dict get $plan spine] - $spine_x)}]
+        set spine_x [dict get $plan spine]
+        if {$moved < $site_width} {
+            break
+        }
+    }
+    return $plan
+}
+
+set die_height [snap_die_height [expr {$core_height + 2 * $core_margin_y}]]
+set plan [settle_plan $die_height]
+while {![dict get $plan fits]} {
+    set plan [settle_plan [expr {$die_height + $row_height}]]
+}
+set die_width [dict get $plan width]
+set rx_column_width [dict get $plan rx_width]
+set lane_band_height [dict get $plan lane_band]
+set tiles_east [dict get $plan tiles_east]
+set spine_x [dict get $plan spine]
+set extension [dict get $plan extension]
+set west_split [lower_tile_top $rx_column_width $spine_x {}]
+set east_split [lower_tile_top $spine_x $tiles_east $extension]
+
+proc tile_boxes {lane} {
+    global rx_column_width spine_x tiles_east tiles_top west_split east_split
+    set x1 [expr {$lane % 2 == 0 ? $rx_column_width : $spine_x}]
+    set x2 [expr {$lane % 2 == 0 ? $spine_x : $tiles_east}]
+    set split [expr {$lane % 2 == 0 ? $west_split : $east_split}]
+    if {$lane == 0} {
+        return [lower_tile_boxes $x1 $x2 $split]
+    }
+    if {$lane == 1} {
+        global extension
+        return [concat [lower_tile_boxes $x1 $x2 $split] [lmap box [list $extension] {if {[box_area $box] > 0} {set box} else continue}]]
+    }
+    return [list [list $x1 $split $x2 $tiles_top]]
+}
+puts [format "outline %.2f x %.2f um, %.3f mm2, core estimate %.3f mm2" \
+    $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$core_needed / 1e6}]]
+puts [format "tile columns split at x %.1f um, lower tiles up to %.1f and %.1f um, lane 1 reaches %.1f um east, rx column %.2f um, lane bands %.2f um" \
+    $spine_x $west_split $east_split [expr {[lindex $extension 2] - [lindex $extension 0]}] $rx_column_width $lane_band_height]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
@@ -298,91 +508,61 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # macros
-proc place_sram {inst x y} {
-    global macro_orientation
-    $inst setOrient $macro_orientation
+proc place_sram {inst x y {orientation R0}} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orientation
     $inst setLocation [database_units $x] [database_units $y]
     $inst setPlacementStatus FIRM
     set master [$inst getMaster]
     return [list $x $y [expr {$x + [microns [$master getWidth]]}] [expr {$y + [microns [$master getHeight]]}]]
 }
 
-# X lists at the facing edges of each row of tiles, lane 0 south-west, and centred in their row,
-# where row 0 counts from the top of the keep-out if lane 0's SRAM is within a channel of it
-proc xlist_x {lane} {
-    global macro_channel xlist_width site_width
-    lassign [tile_box $lane] tile_x - tile_right
-    if {$lane % 2 == 0} {
-        return [snap_down [expr {$tile_right - $macro_channel - $xlist_width}] $site_width]
-    }
-    return [snap_up [expr {$tile_x + $macro_channel}] $site_width]
+set expected_boxes {}
+foreach inst $expected_macros y [dict get $plan expected_bottoms] {
+    lappend expected_boxes [place_sram $inst [dict get $plan expected_x] $y]
 }
+set fail_log_boxes {}
+foreach inst $fail_log_macros place [dict get $plan fail_log_places] {
+    lappend fail_log_boxes [place_sram $inst {*}$place]
+}
+set formatter_bottom [lindex $fail_log_boxes end 3]
+set formatter_top [lindex $expected_boxes end 1]
 
-set first_xlist_x [xlist_x 0]
 set xlist_boxes {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    lassign [tile_box $lane] - tile_y - tile_top
-    set x [xlist_x $lane]
-    set y [sram_bottom [expr {($tile_y + $tile_top - $xlist_height) / 2.0}] $xlist_height round]
-    if {$lane < 2 && $first_xlist_x < $keepout_blocked + $macro_channel} {
-        set bottom [expr {max(($keepout_blocked + $tile_top - $xlist_height) / 2.0, $keepout_blocked + $macro_channel)}]
-        set y [sram_bottom $bottom $xlist_height ceil]
+    lappend xlist_boxes [place_sram [lindex $xlist_macros $lane] {*}[xlist_place $lane]]
+}
+lassign [lindex $xlist_boxes 3] - - x2
+if {[dict get $plan expected_x] - $x2 < $macro_channel} {
+    error "lane 3's X-list SRAM is within a channel of the expected-signature SRAMs"
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set inside 0.0
+    foreach box [tile_boxes $lane] {
+        set inside [expr {$inside + [box_area [overlap_box $box [lindex $xlist_boxes $lane]]]}]
     }
-    lappend xlist_boxes [place_sram [lindex $xlist_macros $lane] $x $y]
+    if {$inside < [box_area [lindex $xlist_boxes $lane]] - 1.0} {
+        error "lane $lane's X-list SRAM is not inside its tile"
+    }
 }
-
-lassign [east_column_bottoms $die_height] expected_bottoms fail_log_bottoms
-set x [snap_down [expr {$die_width - $macro_channel - $expected_width}] $site_width]
-set expected_boxes {}
-foreach inst $expected_macros y $expected_bottoms {
-    lappend expected_boxes [place_sram $inst $x $y]
-}
-set x [snap_down [expr {$die_width - $macro_channel - $fail_log_width}] $site_width]
-set fail_log_boxes {}
-foreach inst $fail_log_macros y $fail_log_bottoms {
-    lappend fail_log_boxes [place_sram $inst $x $y]
-}
-set formatter_bottom [lindex $fail_log_boxes 0 3]
-set formatter_top [lindex $expected_boxes end 1]
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# the placer fills the channels between facing SRAMs, and the router then
-# overflows at the pin faces, so these channels carry soft blockages
-proc soft_blockage {x1 y1 x2 y2} {
+proc soft_blockage {box} {
+    lassign $box x1 y1 x2 y2
+    if {$x2 <= $x1 || $y2 <= $y1} {
+        return
+    }
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [database_units $x1] [database_units $y1] [database_units $x2] [database_units $y2]]
     $blockage setSoft
 }
 
-for {set row 0} {2 * $row + 1 < $lane_count} {incr row} {
-    lassign [lindex $xlist_boxes [expr {2 * $row}]] - y1 x1 y2
-    lassign [lindex $xlist_boxes [expr {2 * $row + 1}]] x2
-    soft_blockage $x1 $y1 $x2 $y2
+foreach box $channel_boxes {
+    soft_blockage $box
 }
-
-# east column, east of each SRAM, between them and at both ends of the stack
-set east_boxes [concat $expected_boxes $fail_log_boxes]
-foreach box $east_boxes {
-    lassign $box x1 y1 x2 y2
-    soft_blockage $x2 $y1 [expr {$die_width - $core_margin_x}] $y2
-}
-foreach upper [lrange $east_boxes 0 end-1] lower [lrange $east_boxes 1 end] {
-    lassign $upper ux1 uy1 ux2
-    lassign $lower lx1 - lx2 ly2
-    soft_blockage [expr {max($ux1, $lx1)}] $ly2 [expr {min($ux2, $lx2)}] $uy1
-}
-lassign [lindex $east_boxes 0] x1 - x2 y2
-soft_blockage $x1 $y2 $x2 [expr {$die_height - $core_margin_y}]
-lassign [lindex $east_boxes end] x1 y1 x2
-soft_blockage $x1 $core_margin_y $x2 $y1
-
-# the channel at the west faces of the expected-signature SRAMs stays clear too, because the
-# result formatter spread into it and the vertical routes beside lane 3's tile overflowed
-lassign [lindex $expected_boxes end] x1 y1
-soft_blockage [expr {$x1 - $macro_channel}] $y1 $x1 [expr {$die_height - $core_margin_y}]
 
 # guides
 proc guide {name boxes} {
@@ -396,20 +576,12 @@ proc guide {name boxes} {
     return [odb::dbGroup_create $region $name]
 }
 
-proc clear_of_keepout {box} {
-    global keepout_blocked
-    lassign $box x1 y1 x2 y2
-    if {$x1 >= $keepout_blocked || $y1 >= $keepout_blocked} {
-        return [list $box]
-    }
-    return [list [list $keepout_blocked $y1 $x2 $keepout_blocked] [list $x1 $keepout_blocked $x2 $y2]]
-}
-
 set groups [dict create]
+dict set groups store [guide store [list [dict get $plan store]]]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set y [expr {$keepout_blocked + $lane * $lane_band_height}]
     dict set groups rx$lane [guide rx$lane [list [list $core_margin_x $y $rx_column_width [expr {$y + $lane_band_height}]]]]
-    dict set groups tile$lane [guide tile$lane [clear_of_keepout [tile_box $lane]]]
+    dict set groups tile$lane [guide tile$lane [tile_boxes $lane]]
 }
 set guided 0
 dict for {inst guide} $guide_of {
@@ -457,14 +629,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 set pins [concat xpos_tvalid xpos_tready xpos_tlast [bus xpos_tdest 3] [bus xpos_tdata 64]]
-place_pin_row $pins north [expr {$rx_column_width + 20}] [expr {$east_column_x - 20}]
+place_pin_row $pins north [expr {$rx_column_width + 20}] [expr {$tiles_east - 20}]
 set pins [concat esig_tvalid esig_tready esig_tlast [bus esig_tdest 3] [bus esig_tdata 32]]
-place_pin_row $pins north [expr {$east_column_x + 20}] [expr {$die_width - 20}]
+place_pin_row $pins north [expr {$tiles_east + 20}] [expr {$die_width - 20}]
 
-# the result pins face the channel between the SRAM stacks and the channels east of the SRAMs
-# on either side of it, through which they reach the formatter
+# the result pins face the shared logic between the expected-signature and fail-log SRAMs
 set pins [concat res_tvalid res_tready res_tlast [bus res_tdata 64]]
-place_pin_row $pins east [expr {$formatter_bottom - $macro_channel}] [expr {$formatter_top + $macro_channel}]
+place_pin_row $pins east $formatter_bottom $formatter_top
 
 set x [expr {$keepout_blocked + $core_pin_offset}]
 place_pin_row {core_clk core_rst_n} south $x [expr {$x + 10}]
@@ -476,7 +647,9 @@ set x [expr {$x + 30}]
 place_pin_row $pins south $x [expr {$x + $scan_pin_span}]
 set pins [concat hclk hresetn hsel hready hwrite [bus htrans 2] [bus hsize 3] [bus hburst 3] [bus hprot 4] \
     [bus haddr 12] [bus hwdata 32] [bus hrdata 32] hreadyout hresp irq]
-place_pin_row $pins south [expr {$x + $scan_pin_span + 40}] [expr {$east_column_x - 20}]
+# the register port's pins face the slave, between lane 1's X-list SRAM and the low fail-log
+# SRAM, so that its wires need not pass along the channels under the SRAMs
+place_pin_row $pins south [expr {[lindex $xlist_boxes 1 2] + $macro_halo}] [expr {[lindex $fail_log_boxes end 0] - $macro_halo}]
 
 foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} {

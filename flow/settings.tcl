@@ -48,23 +48,24 @@ set aspect_ratio 1.2
 set core_margin_x 5.52
 set core_margin_y 5.44
 set rx_column_least_width 200.0
-set south_band_height 100.0
-set north_band_least_height 60.0
+set south_band_height 30.0
+set north_band_height 0.0
 set macro_channel 60.0
 set macro_halo 10.0
 set route_grid_pitch 6.9
 set route_grid_offset 0.8
 
-# placed cell area of a lane's guides and of the expected store over the area of their cells in the
+# placed cell area of a lane's guides and of the whole block over the area of their cells in the
 # netlist, which counts scan flops, taps, repair buffers and shared cells placed among them, as
 # measured at placement
-set placement_growth {rx 1.294 tile 1.323 store 1.16}
+set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338}
 
 set region_members {
     rx   {gen_lane[LANE].u_rx_front gen_lane[LANE].u_elastic_read gen_lane[LANE].u_rx_clock_mux gen_lane[LANE].u_rx_reset_sync}
     tile {gen_lane[LANE].u_deskew_lane gen_lane[LANE].u_lane}
 }
 
+set store_unit u_expected_store
 set xlist_macro_pattern {gen_lane[LANE].u_lane.u_xmap.u_ring.u_macro}
 set expected_macro_patterns {
     u_expected_store.u_sram_high.u_macro
@@ -75,6 +76,8 @@ set fail_log_macro_patterns {
     u_fail_log.u_sram_low.u_macro
 }
 set macro_orientation R0
+# the upper row's X-list SRAMs at the north edge are mirrored so that port 1 faces south
+set head_orientation MX
 
 # floorplan: pins
 set pin_layer_horizontal met3

@@ -1,6 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 set def_file [setting_from_env XRC_CHECK_DEF $build_dir/place/$design_name.def]
+# the whole core is held within 2 points of the target on both sides, and each guide below the
+# same ceiling and above a floor that only an outline not sized from the netlist would miss
 set region_tolerance 0.02
 set region_floor 0.45
 set pin_span_core 50.0
@@ -76,7 +78,7 @@ set die_width [um [expr {$die_x2 - $die_x1}]]
 set die_height [um [expr {$die_y2 - $die_y1}]]
 set ratio [expr {$die_width / $die_height}]
 verdict [expr {abs($ratio - $aspect_ratio) <= 0.01}] outline.aspect [format "%.1f x %.1f um, %.3f : 1" $die_width $die_height $ratio]
-verdict [expr {$die_width * $die_height <= 7.0e6}] outline.area [format "%.2f mm2" [expr {$die_width * $die_height / 1e6}]]
+verdict [expr {$die_width * $die_height <= 4.25e6}] outline.area [format "%.2f mm2" [expr {$die_width * $die_height / 1e6}]]
 
 # keep-out
 set keepout [list $die_x1 $die_y1 [expr {$die_x1 + round($keepout_size * $units)}] [expr {$die_y1 + round($keepout_size * $units)}]]
@@ -155,7 +157,7 @@ set regions {}
 foreach region [$block getRegions] {
     lappend regions [$region getName] [lmap box [$region getBoundaries] {box_of $box}]
 }
-set guides [expr {[llength $regions] / 2}]
+set guides [llength [lsearch -all -regexp [dict keys $regions] {^(rx|tile)[0-9]+$}]]
 set lane_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {rx_clk\[*}]]
 verdict [expr {$lane_count >= 3 && $guides == 2 * $lane_count}] guides.count "$guides guides for $lane_count lanes"
 lappend regions core [list [box_of [$block getCoreArea]]]
@@ -183,7 +185,7 @@ dict for {name boxes} $regions {
     }
     set share [expr {$free > 0 ? $used / $free : 1.0}]
     if {$name eq "core"} {
-        set ok [expr {$share <= $utilisation_target + $region_tolerance}]
+        set ok [expr {abs($share - $utilisation_target) <= $region_tolerance}]
     } else {
         # a guide far under the target means an outline that was not reset from the placed area
         set ok [expr {$share <= $utilisation_target + $region_tolerance && $share >= $region_floor}]
@@ -295,7 +297,7 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $macros] == $lane_count + 4}] macros.count "[llength $macros]"
 set orientations {}
 foreach inst $macros {
-    if {[$inst getOrient] ne $macro_orientation || ![$inst isPlaced]} {
+    if {[$inst getOrient] ni [list $macro_orientation $head_orientation] || ![$inst isPlaced]} {
         lappend orientations "[$inst getName] [$inst getOrient]"
     }
 }
@@ -347,8 +349,8 @@ foreach inst $macros {
     if {[string match u_expected_store.* $name] && ($centre_x < 0.5 || $centre_y < 0.5)} {
         lappend misplaced "$name not north-east"
     }
-    if {[string match u_fail_log.* $name] && ($centre_x < 0.5 || $centre_y > 0.5)} {
-        lappend misplaced "$name not south-east"
+    if {[string match u_fail_log.* $name] && $centre_y > 0.5} {
+        lappend misplaced "$name not on the south side"
     }
     if {[regexp {^gen_lane\[([0-9]+)\]\.} $name - lane]} {
         set region [$block findRegion tile$lane]
