@@ -16,12 +16,15 @@ read_modes
 report_slack $report_dir/before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
 
+# hold at the fast corner is held to the margin that the stages before repaired to, since they
+# repaired on estimated wires and the extracted wires of that corner come out faster
 proc misses {} {
-    global corners
+    global corners hold_corner hold_margin
     set count 0
     foreach corner [dict keys $corners] {
+        set least_hold [expr {$corner eq $hold_corner ? $hold_margin : 0.0}]
         foreach scene [list $corner shift_$corner] {
-            if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+            if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $least_hold} {
                 incr count
             }
         }
