@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/handoff.mk
 
 PYTHON ?= python3
 NUM_LANES ?=
@@ -19,7 +20,7 @@ layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).t
 ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
 last_stage := $(lastword $(layout_stages))
 
-.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff early design-check floorplan-check ci FORCE $(layout_stages)
+.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff early design-check floorplan-check ci handoff FORCE $(layout_stages)
 
 all: synth
 
@@ -47,7 +48,7 @@ $(BUILD)/synth/xrc.v: $(stamps)/synth.md5
 synth: $(BUILD)/synth/xrc.v
 
 # place and route
-flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check),$(wildcard flow/*.tcl flow/*.py) tools/pnr_hooks.tcl)
+flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check) $(filter-out flow/handoff_abstract.tcl,$(wildcard flow/handoff*)),$(wildcard flow/*.tcl flow/*.py) tools/pnr_hooks.tcl)
 layout_env = XRC_BUILD_DIR=$(abspath $(BUILD)) XRC_NETLIST=$(abspath $(BUILD))/synth/xrc.v
 
 define layout_stage
@@ -213,7 +214,7 @@ route-clean: $(BUILD)/route/xrc.def
 	grep -q '^router violations 0$$' $(BUILD)/route/run.rpt
 	grep -q '^antenna violations 0$$' $(BUILD)/route/run.rpt
 
-checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check
+checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check
 
 .PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report
 

@@ -20,43 +20,8 @@ report_slack $report_dir/timing.rpt
 report_stream_outputs $report_dir/stream_outputs.rpt
 
 # abstract
-# every layer in use is blocked over the die but the keep-out, which the abstract leaves open
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMin] == 0 && [$box yMin] == 0} {
-        set keepout_right [microns [$box xMax]]
-        set keepout_top [microns [$box yMax]]
-    }
-}
-write_abstract_lef -bloat_occupied_layers $report_dir/$design_name.full.lef
-set stream [open $report_dir/$design_name.full.lef]
-set lines [split [read $stream] \n]
-close $stream
-set stream [open $report_dir/$design_name.lef w]
-set obstructions 0
-foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-        set obstructions 1
-    } elseif {$obstructions && [regexp {^\s*END\s*$} $line]} {
-        set obstructions 0
-    }
-    if {!$obstructions || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line - indent x1 y1 x2 y2]} {
-        puts $stream $line
-        continue
-    }
-    if {$x1 >= $keepout_right || $y1 >= $keepout_top} {
-        puts $stream $line
-        continue
-    }
-    if {$x2 > $keepout_right && $y1 < min($y2, $keepout_top)} {
-        puts $stream "${indent}RECT  $keepout_right $y1 $x2 [expr {min($y2, $keepout_top)}] ;"
-    }
-    if {$y2 > $keepout_top} {
-        puts $stream "${indent}RECT  $x1 $keepout_top $x2 $y2 ;"
-    }
-}
-close $stream
-file delete $report_dir/$design_name.full.lef
+set abstract_file $report_dir/$design_name.lef
+source $flow_dir/handoff_abstract.tcl
 
 # timing views, each corner in a session of its own, since with several corners loaded
 # a view takes clock-to-output delays of the slow corner
