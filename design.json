@@ -27,7 +27,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload", "+test=xdensity,skipburst", "+test=latency,expectrace", "+test=firstlist,lateahb",
-      "+test=lanelag,lag14", "+test=resets,configfirst", "+test=backpressure,latestart", "+test=slips,stoppedclk",
+      "+test=lanelag,lag14,rejoin", "+test=resets,configfirst", "+test=backpressure,latestart", "+test=slips,stoppedclk",
       "+test=latejoin,registers,testmode", "+test=faillog", "+test=errors", "+test=heldout"
     ]
   },

@@ -1492,6 +1492,7 @@ module xrc_tb;
       "configfirst": run_configfirst();
       "latestart": run_latestart();
       "testmode": run_testmode();
+      "rejoin": run_rejoin();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2356,6 +2357,50 @@ module xrc_tb;
       if (!win_seen[a])
         report_error($sformatf("no record for window %0d, the others did not start without lane 3", a));
     expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lane 3 joined after its late start");
+  endtask
+
+  // extra skip words before the marker of a window, set while the frame before it is sent
+  task automatic skips_before(int lane, int window, int count);
+    while (lane_window[lane] < window - 1 || (lane_window[lane] == window - 1 && lane_position[lane] < 2))
+      @(posedge core_clk);
+    if (lane_window[lane] != window - 1)
+      report_error($sformatf("lane %0d sent window %0d before its skip words", lane, lane_window[lane]));
+    lane_extra_skips[lane] = count;
+  endtask
+
+  // lanes 0 and 2 lead lanes 1 and 3 by 13 words, and before window W of each trial lanes 1 and 3
+  // fall back 7 more, so that both leaders hold all of W well before it starts. One leader sends
+  // its next marker on time and overflows on that frame start, which it keeps and joins with at
+  // W+1. The other sends 7 skip words first, so it is full and receives nothing when W starts.
+  task automatic run_rejoin();
+    int lead;
+    int burst;
+    int window;
+    int overflowing;
+    int staying;
+    run_windows = 56;
+    fail_percent = 5;
+    lead = 13;
+    burst = 7;
+    for (int l = 0; l < LANES; l++)
+      lane_skew[l] = (l % 2 == 1) ? lead : 0;
+    start('1);
+    for (int trial = 0; trial < 4; trial++) begin
+      window = 16 + 10*trial;
+      overflowing = (trial % 2 == 0) ? 0 : 2;
+      staying = 2 - overflowing;
+      mark(1 << overflowing, window, window, MUST_ABORT);
+      skips_before(1, window, burst);
+      skips_before(3, window, burst);
+      skips_before(staying, window + 1, burst);
+      skips_before(overflowing, window + 2, burst);
+      wait_lane_window(window + 4);
+      expect_register(STATUS, 32'h00FF_FF7F, (32'h1 << (16 + overflowing)) | ALL_LANES,
+                      $sformatf("lane %0d overflowed at window %0d and rejoined", overflowing, window + 1));
+      write_register(STATUS_CLEAR, 32'h00FF_FF00);
+    end
+    wait_lane_window(run_windows);
+    wait_cycles(200);
   endtask
 
   // expected words for lanes 1 and 2 sent at swept cycles around the compare's read of their slot
