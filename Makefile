@@ -20,7 +20,7 @@ layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).t
 ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
 last_stage := $(lastword $(layout_stages))
 
-.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff early design-check floorplan-check ci handoff FORCE $(layout_stages)
+.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff release early design-check floorplan-check ci handoff FORCE $(layout_stages)
 
 all: synth
 
@@ -226,7 +226,13 @@ early: $(BUILD)/place/xrc.def
 	signoff run signoff/xrc.toml --early $(BUILD)/place/xrc.def --out $(BUILD)/signoff/xrc.early
 
 signoff: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
-	signoff run signoff/xrc.toml --out $(BUILD)/signoff/xrc; \
+	signoff run signoff/xrc.toml --record --out $(BUILD)/signoff/xrc; \
+	verdict=$$?; $(MAKE) --no-print-directory checks || verdict=1; exit $$verdict
+
+# the release run: every check under the release bars, with nothing open, its figures compared
+# with runs/signoff.csv, which make signoff writes, and the project's own checks
+release: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
+	signoff run signoff/xrc.toml --release --out $(BUILD)/signoff/xrc; \
 	verdict=$$?; $(MAKE) --no-print-directory checks || verdict=1; exit $$verdict
 
 # in CI the clocks are judged on the routed stage's own extraction

@@ -171,8 +171,9 @@ Second review
      - serious
      - The configuration survives a core reset and is sent again by the hclk
        side when it ends. The core accepts nothing until it has arrived.
-     - test=resets, in which a configuration that leaves lane 3 out must
-       survive a core reset and read back
+     - test=configfirst, which writes a configuration before a core reset
+       and checks that it governs the lanes after it and reads back the same,
+       and test=resets, which writes one during a core reset
 
 Later reading of the specification
 ----------------------------------
@@ -202,10 +203,11 @@ The status column gives what the RTL, constraints or floorplan script now do.
        last slice. The lane takes it until 19 cycles after that release, and
        a later or missing one aborts the window.
      - in the RTL, with a sender rule
-     - test=workload and make lane-rate, whose lanes send a skip word
-       between frames now and then and abort no window, and test=slips for
-       missing markers. A burst of skip words before a closing marker has no
-       run.
+     - test=skipburst, in which a lane sends 3 to 11 skip words before the
+       closing marker and that window is aborted for it, never passed or
+       failed. test=workload and make lane-rate send a skip word between
+       frames now and then and abort no window, and test=slips covers missing
+       markers.
    * - T2
      - An expected word for window W that arrives in the cycle in which the
        compare reads its slot reads and writes one address on the macro's two
@@ -215,7 +217,10 @@ The status column gives what the RTL, constraints or floorplan script now do.
      - The read counts as a missing word, so the window is aborted, and the
        write keeps its slot.
      - in the RTL
-     - no run yet (an expected word timed to its slot's read)
+     - test=expectrace, which sweeps the arrival of the word over the cycles
+       around the slot read and shows at the ports that the race cycle gives
+       an aborted verdict, never a false fail, and that the word keeps its
+       slot
    * - T3
      - The X sequencer of a waiting lane targeted the window at its head. A
        lane held in reset, or whose link is down, has nothing at its head, so
@@ -229,8 +234,11 @@ The status column gives what the RTL, constraints or floorplan script now do.
        active set's next window. Records are discarded as their windows
        pass, so its ring drains.
      - in the RTL
-     - no run yet for a lane held out for 40 windows. test=resets holds
-       lane 2 in reset for 30 rx cycles only.
+     - test=heldout, with one lane held in reset and another with its link
+       down for 40 windows while the X-list sender runs 24 windows ahead. It
+       failed on the first RTL, whose lane in reset never drained its ring
+       (xpos_tready low for 928 cycles), and passes since the lane in reset
+       targets the active set's next window.
    * - T4
      - A reset clears its domain's Gray pointers at once. The receiving side
        took pointers and reset levels through two flops each, so it could see
@@ -263,9 +271,8 @@ The status column gives what the RTL, constraints or floorplan script now do.
        every core reset. Only a completed transfer sets config_valid, and an
        hclk reset leaves it set.
      - in the RTL
-     - test=resets, with a core reset and an hclk reset alone. No run
-       releases hresetn after core_rst_n, because every run releases hresetn
-       first.
+     - test=lateahb, which releases hresetn well after core_rst_n at
+       power-up, and test=resets, with a core reset and an hclk reset alone
    * - T6
      - Only the Gray buses had a bound. The elastic entries read on core_clk
        from rx_clk flops, the configuration and status words held under
@@ -287,8 +294,9 @@ The status column gives what the RTL, constraints or floorplan script now do.
        integration rule), and clearing a lane's enable takes it out of the
        active set.
      - integration rule, and the lane enable in the RTL
-     - test=registers, which disables an active lane. The stopped clock has
-       no run.
+     - test=stoppedclk, which stops one lane's rx_clk with its rx_rst_n held
+       low while the others run without an aborted window, and
+       test=registers, which disables an active lane
    * - T8
      - Lane tiles start at x = 200 um, east of the rx column, so lane 0's
        tile reaches 150 um into the 350 x 350 um keep-out. Starting the tiles
@@ -324,8 +332,8 @@ The status column gives what the RTL, constraints or floorplan script now do.
        that cycle releases, and a slice that arrives in a cycle with a
        release is always taken.
      - in the RTL
-     - no run yet (a lane 14 words behind, with no deskew overflow on the
-       others)
+     - test=lag14, a lane 14 words behind, with no deskew overflow on the
+       others
    * - T11
      - hresetn is released through a two-flop synchronizer, so the slave
        stays in reset for two hclk cycles after the pin rises, while
@@ -338,6 +346,22 @@ The status column gives what the RTL, constraints or floorplan script now do.
      - in the RTL
      - the hclk resets of test=resets and test=faillog, which write
        IRQ_ENABLE in the first cycle after hresetn rises and read it back
+   * - T12
+     - After a core reset, a lane that is aligned but has no frame start yet
+       counted as behind, and the pause rule let it hold back the start of
+       the new active set, while the RTL did not pause at a start unless the
+       starting lane's buffer was full. The specification and the RTL
+       disagreed.
+     - minor
+     - The pause applies only at frame starts of a running set. The settle
+       time of 32 cycles alone decides the start, and a lane whose frame start
+       comes later joins at a later frame start. The specification, the
+       reference model and the RTL state the same start rules.
+     - in the RTL and the reference model
+     - test=latestart, with one lane's first frame start beyond the settle
+       time, and the model's tests of the start. The RTL before the change
+       also passes test=latestart, because the starting lane's buffer fills
+       31 cycles after its frame start and ended the pause then.
 
 Architecture changes
 --------------------

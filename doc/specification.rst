@@ -809,19 +809,21 @@ Outline
 The outline follows from the whole core at 55%. The cells as placed are 1.338
 times the netlist's cell area (scan flops, taps and repair buffers), about
 1.01 mm2, which need 1.83 mm2 of rows at 55%. The eight macros with their 10 um
-halos take 1.87 mm2, the keep-out 0.12 mm2, and the channels that are kept clear
-of cells 0.27 mm2, so the core needs 4.09 mm2. At 1.2 to 1, with the core in
-whole rows and every macro's top edge on the 6.9 um routing grid, the outline is
-2229.6 x 1857.8 um (4.14 mm2), under the specification's 4.25 mm2.
+halos, the keep-out and the channels that are kept clear of cells come on top,
+so that the core needs about 4.09 mm2. At 1.2 to 1, with the core in whole rows
+and every macro's top edge 0.8 um above a multiple of the 6.9 um routing grid,
+the outline is 2242.5 x 1868.6 um (4.19 mm2), under the specification's
+4.25 mm2.
 
-The east column is as wide as an expected-signature macro (683.1 um) with its
-channel to the east edge and its halo, 753.4 um. It cannot also stack the two
-fail-log macros under them, because four macros with five channels need
-1930 um of height. The fail-log macros therefore stand on the south edge, the
-high word next to the keep-out and the low word in the south-east corner, with
-lane 1's X-list macro between them at the foot of its tile. The fail log is
-then read beside the AHB-Lite pins, and no macro stands between lane 1's tile
-and the shared logic of the east column.
+An east column that stacks the two expected-signature macros over the two
+fail-log macros needs four macros and five channels, about 1930 um of height,
+which is taller than the outline at 4.25 mm2. The fail-log macros therefore
+stand on the south edge, the high word next to the keep-out and the low word in
+the south-east corner, with lane 1's X-list macro between them at the foot of
+its tile. The fail log is then read beside the AHB-Lite pins, which lie
+between lane 1's X-list macro and the low fail-log macro. The expected-signature
+macros stand in the north-east corner, and the expected store's cells under
+them, next to the result pins.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -837,56 +839,79 @@ and the shared logic of the east column.
        keep-out up to the next routing-grid edge.
      -
    * - rx column
-     - x 0 to 200.1, y 352.7 to 1814.1
-     - four lane bands of 365.3 um in lane order, lane 0 south. Each holds its
+     - x 0 to 200.1, y 352.7 to 1868.6
+     - four lane bands of 379.0 um in lane order, lane 0 south. Each holds its
        lane's rx front end, elastic read, clock multiplexer and reset
        synchronizer.
-     - 52.8 to 54.1%
-   * - tile row 0
-     - y 100 to 972.4
-     - lane 0 at x 200.1 to 850.6 and lane 1 at x 850.6 to 1456.8. Lane 0's
-       tile also takes the strip east of the keep-out down to the south band,
-       and is 650.5 um wide so that it keeps the area of the others.
-     - 55.1 and 55.2%
-   * - tile row 1
-     - y 972.4 to 1814.1
-     - lane 2 at x 200.1 to 828.5 and lane 3 at x 828.5 to 1456.8
-     - 54.8 and 54.9%
-   * - north band
-     - x 200.1 to 1456.8, y 1814.1 to 1953.0
-     - X-list stream pins
+     - 51 to 52%
+   * - tile 0
+     - x 200.1 to 942.7, y 473.1 to 1156.6, with x 200.1 to 403.1 from the
+       keep-out up and x 902.9 to 942.7 down to the south band
+     - lane 0, with its X-list macro in the south-east corner of the tile,
+       a channel above the high fail-log macro
+     - 55.0%
+   * - tile 2
+     - x 200.1 to 942.7, y 1156.6 to 1868.6
+     - lane 2, its X-list macro at the north edge in the north-west corner of
+       the tile
+     - 55.3%
+   * - tile 1
+     - x 942.7 to 1489.1, y 30 to 846.8, and x 1489.1 to 1767.7, y 473.1 to
+       776.5
+     - lane 1, with its X-list macro at the south edge. The tile reaches
+       278.5 um into the shared region under the expected-signature macros for
+       the area that its column lacks.
+     - 54.5%
+   * - tile 3
+     - x 942.7 to 1489.1, y 846.8 to 1868.6
+     - lane 3, its X-list macro at the north edge in the north-west corner of
+       the tile
+     - 54.6%
+   * - expected store
+     - x 1489.1 to 2182.2, y 776.5 to 899.1
+     - the expected store's cells, in a strip under the lower
+       expected-signature macro
+     - 53.6%
+   * - shared region
+     - x 1489.1 to 2242.5, y 30 to 909.1, less tile 1 and the store
+     - the result formatter, fail-log writer, AHB-Lite slave and fail-log
+       reader, placed by their connections between the result and AHB-Lite
+       pins
      -
-   * - east column
-     - x 1456.8 to 2343.7
-     - expected-signature macros in the north-east, lanes 2 and 3 on top,
-       and fail-log macros in the south-east, low word at the bottom. The
-       result formatter, expected store and fail-log writer are placed beside
-       them.
-     -
-   * - south band
-     - x 352.7 to 1456.8, y 0 to 100
-     - core, scan and AHB-Lite pins
+   * - south edge
+     - y 0 to 473.1, east of the keep-out
+     - the high fail-log macro at x 413.1, lane 1's X-list macro at x 953.1,
+       the low fail-log macro at x 1702.5
      -
 
 Each tile holds its lane's deskew buffer and compute (xrc_deskew_lane and
-xrc_lane) with its X-list macro. Only the lane bands and tiles are guides, and
-the shared logic is placed by its connections. The whole core is at 45.7%
-after placement.
+xrc_lane) with its X-list macro. The lane bands, tiles and the expected store
+are guides, and the rest of the shared logic is placed by its connections. The
+tile columns are split at x 942.7 so that the west column holds two tiles, and
+the row split of each column so that every tile has the same free area. The
+floorplan script repeats the split after placing the macros until the west
+column holds its two tiles and lane 1 reaches no further east than half the
+shared region's width. The whole core is at 54.0% after placement, and the
+floorplan check holds it within 2 points of 55% on both sides.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
-Every macro is placed in orientation R0. The macros have pins on all four
-faces. Port 0 has its data on the south face and its address and controls on
-the west face, and port 1 has its data on the north face and its address and
-controls on the east and south faces. Every macro face keeps a channel of at
-least 60 um to the die edge and to any other macro. The two X-list macros of a
-row face each other across the boundary between the row's tiles, 60 um from it
-on either side, and are centred in the row height (in row 0, in the part above
-the keep-out). The channels between facing macros and those of the east column
-carry soft placement blockages, because the placer filled them and the router
-then overflowed at the pin faces. The lane regions are soft guides, so clock
-and repair buffers can be legalized across them.
+The macros of the south edge, lane 0's X-list macro and the expected-signature
+macros are placed in orientation R0. The X-list macros of lanes 2 and 3 stand
+at the north edge mirrored about the x axis (MX), so that their port 1 faces
+south into the tile and the edge side holds only port 0's data, which the
+lane does not use on that face. The macros have pins on all four faces. In R0,
+port 0 has its data on the south face and its address and controls on the west
+face, and port 1 has its data on the north face and its address and controls on
+the east and south faces. Every macro face keeps a channel of at least 60 um to
+the die edge and to any other macro, and a halo of 10 um to the cells. Lane 3's
+X-list macro keeps a channel to the lower expected-signature macro's west face,
+which the floorplan script checks. A channel that lies between two macros, or
+between a macro and the die edge, carries a soft placement blockage, because
+the placer filled such channels and the router then overflowed at the pin
+faces. The lane regions are soft guides, so clock and repair buffers can be
+legalized across them.
 
 Pins
 ~~~~
@@ -903,20 +928,21 @@ Pins
      - lanes in lane order, lane 0 south, each lane's 18 pins in the middle
        of its band
      - 72
-     - 1461 um of lane bands
+     - 1516 um of lane bands
    * - north
      - X-list stream over the tiles, expected stream over the east column
      - 108
-     - 2344 um
+     - 2243 um
    * - east
-     - result stream, facing the channel between the two macro stacks
+     - result stream, between the low fail-log macro and the lower
+       expected-signature macro (y 466 to 905)
      - 67
-     - 1953 um
+     - 446 um
    * - south
      - core_clk at the keep-out's east edge, core_rst_n, scan and test pins,
-       AHB-Lite
+       and AHB-Lite between lane 1's X-list macro and the low fail-log macro
      - 133
-     - 1991 um east of the keep-out
+     - 1890 um east of the keep-out
 
 Power grid
 ~~~~~~~~~~
@@ -933,8 +959,8 @@ Clock structure
 
 core_clk enters on the south edge at the keep-out's east boundary and runs on a
 placed trunk of large clock inverters, on met3 and met4 at double width and
-spacing, to the centre of the tile array near (828, 957), 1.4 mm of wire away.
-The tree is built from there and reaches about 2.5 mm to the far corners of the
+spacing, to the centre of the tile array, about 1.5 mm of wire away.
+The tree is built from there and reaches about 2.2 mm to the far corners of the
 east column. The budget at the slow corner is 1.5 ns for the trunk and 2.5 ns
 for the tree, which is 4.0 ns against the specification's 4.5 ns and leaves
 0.5 ns. The skew limit is 0.6 ns over the whole die. The port budgets count
@@ -943,9 +969,9 @@ registers on port paths must be clocked within 0.5 ns of the mean at every
 corner. The tree is therefore balanced over the whole die, and the port
 registers sit at their pins.
 
-Each rx_clk tree stays inside its lane band of 200 x 365 um, which keeps its
+Each rx_clk tree stays inside its lane band of 200 x 379 um, which keeps its
 insertion well under 3.5 ns and its skew under 0.5 ns. The hclk tree covers the
-south band, the fail-log macros' port 1 and the hclk side of the crossings.
+south edge, the fail-log macros' port 1 and the hclk side of the crossings.
 
 Port budgets
 ~~~~~~~~~~~~

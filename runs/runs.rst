@@ -87,3 +87,14 @@ decision.
      - 0
      - 87,864
      - 4.58
+   * - sign-off at the 4.25 mm2 outline (runs/signoff.rst, runs/floorplan-rework.rst)
+     - 0c6bf8a
+     - 4
+     - SIGNOFF PASS
+     - +0.804
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 89,722
+     - 4.19
