@@ -204,6 +204,13 @@ clock-report-bad: $(CLOCK_LAYOUT)/xrc.def
 		XRC_CLOCK_LIMITS="core_clk 3.0 0.2" XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_tight.txt \
 		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_tight.log)
 
+# paths of the floorplan review on the routed database: pivot step by lane, SRAM paths and port-register distances
+floorplan-paths: $(BUILD)/finish/xrc.def
+	mkdir -p $(checks_dir)
+	$(layout_env) XRC_PATHS_REPORT=$(abspath $(checks_dir))/floorplan_paths.txt \
+		$(call place_and_route,scripts/floorplan_paths.tcl,$(checks_dir)/floorplan_paths.log)
+	cat $(checks_dir)/floorplan_paths.txt
+
 # the small picture of the routed layout that the README shows, drawn by flow/picture.tcl
 layout-picture: $(BUILD)/finish/xrc.def
 	$(layout_env) QT_QPA_PLATFORM=offscreen XRC_PICTURE_STAGE=finish XRC_PICTURE_WIDTH=480 \
@@ -216,7 +223,7 @@ route-clean: $(BUILD)/route/xrc.def
 
 checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report floorplan-paths
 
 # sign-off
 design-check:
