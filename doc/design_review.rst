@@ -363,6 +363,203 @@ The status column gives what the RTL, constraints or floorplan script now do.
        also passes test=latestart, because the starting lane's buffer fills
        31 cycles after its frame start and ended the pause then.
 
+Floorplan review
+----------------
+
+The floorplan of the 4.19 mm2 outline was reviewed afresh against the
+requirements and the specification alone, with the macro sizes and pin faces
+of the kit's SRAM abstracts and the delays of the standard-cell libraries. The
+review was made after the floorplan had been laid out and signed off, so every
+row is judged on that routed database: the sign-off run of the run record
+"Sign-off of the four-lane layout at the 4.25 mm2 outline", the project's own
+checks on it, and ``make floorplan-paths``, which reports the pivot step of
+each lane, the paths into and out of every SRAM and the distance from each
+port to its register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 22 14 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - F1
+     - The X-list macros of lanes 2 and 3 are mirrored (MX), which turns
+       their R0 south face to the north die edge. That face holds din0,
+       wmask0, clk0, one addr0 bit and four addr1 bits, so about 42 used nets
+       per macro wrap round the macro into the 60 um edge channel, where
+       the specification said that the edge side held only unused read data.
+     - moderate
+     - The specification gives the pins of each face. MX stays, because it
+       turns dout1, the read path, into the tile.
+     - text corrected
+     - routing and drc of the sign-off run (no overflow, no router
+       violation). Read address setup at ss is +1.048 and +1.014 ns for
+       lanes 2 and 3, +0.787 and +0.756 ns for lanes 0 and 1
+       (``make floorplan-paths``).
+   * - F2
+     - The high fail-log macro stands beside the keep-out, 0.8 to 1.5 mm
+       from its writer (core_clk) and its reader (hclk) in the shared region.
+       About 90 nets pass the channels beside the keep-out and between the
+       south macros, together with the core_clk trunk.
+     - minor
+     - Accepted. Both ports have far more time than the wire needs.
+     - as laid out
+     - ``make floorplan-paths``: into the macro +6.792 ns setup at ss and
+       +0.273 ns hold at ff, read data to hrdata +4.810 ns (+6.043 ns from the
+       low macro). Routing of the sign-off run.
+   * - F3
+     - core_clk runs 3.0 to 3.7 mm from its pin through the tile centre to
+       the east sinks. An estimate from the library delays gives 3.6 to
+       4.7 ns of insertion at ss against the specification's 4.5 ns.
+     - moderate
+     - The trunk and the tree as the specification gives them.
+     - met
+     - ``make clock-report``: 3.801 ns and 0.258 ns skew at ss, 1.409 and
+       0.111 ns at ff, port registers within 0.064 ns of the mean arrival.
+   * - F4
+     - The port budgets count from the mean clock arrival inside the block.
+       A chip that clocks the block's neighbours at the block's clock pin
+       misses the result outputs by about 0.6 ns at ss. The minimum input
+       delay of the stream and AHB-Lite inputs was not stated.
+     - serious for the chip
+     - The integration notes give the mean arrival at each corner and the
+       clock latency that the chip must balance to. The specification states
+       the 0 ns minimum delay of every input. The hand-off constraints carry
+       the arrivals.
+     - written down
+     - ``make handoff-check``: the hand-off netlist, parasitics and
+       constraints give the block's slack at each corner, and the Liberty
+       views each port's slack within 0.010 ns looser or 0.103 ns tighter.
+   * - F5
+     - The specification said that the port registers sit at their pins.
+       The X-list ingest registers lie a mean 2.1 mm from the xpos pins
+       (farthest 2.76 mm) and the expected store's input registers 1.1 mm
+       from the esig pins, because only about 243 um of the north edge has
+       rows behind it and the logic is placed by its connections.
+     - moderate
+     - The specification says where the port registers are. A placement
+       guide for the X-list ingest at the north edge was not tried.
+     - open
+     - ``make floorplan-paths`` (result registers a mean 162 um and AHB-Lite
+       172 um from their pins). The slack of the sign-off run holds:
+       xpos_tlast to the ingest is the worst path of the block, +0.804 ns at
+       ss.
+   * - F6
+     - Tiles 0 and 2 have only free areas of about 3:1 beside their macros,
+       so their solvers stretch, which could add about 0.3 ns to the pivot
+       step of lanes 0 and 2.
+     - minor
+     - None needed.
+     - met
+     - ``make floorplan-paths``: solver setup at ss +1.124, +1.174, +1.096
+       and +1.137 ns for lanes 0 to 3, no penalty for lanes 0 and 2.
+   * - F7
+     - The specification gives no cell area per region, and the plan's
+       proportions put the tiles at 55 to 65%. A tile above 57% fails the
+       floorplan check.
+     - minor
+     - The floorplan script sizes every region from the netlist's own cell
+       area.
+     - met
+     - ``make floorplan-check``: tiles 54.5 to 55.3%, rx bands 51.0 to
+       52.1%, store 53.6%, whole core 54.0%.
+   * - F8
+     - The block's static drop was held to the whole 2.5%, which the
+       requirements share with the chip grid, and the cell power was not
+       stated.
+     - moderate
+     - The integration notes split the 2.5% of 1.80 V: 0.5% to the block,
+       2.0% to the chip grid up to the block's met5 straps, with the
+       block's power.
+     - written down
+     - ir and power of the sign-off run: 0.249% on VDD and 0.243% on VSS with
+       every strap fed, 179.2 mW. The chip grid's own drop is not modelled.
+   * - F9
+     - The abstract is a rectangle over the keep-out, so a chip placer sees
+       the channel PLL overlap the block. The block's cells start 2.7 um
+       from the keep-out, with no guard band for the PLL.
+     - moderate
+     - The integration notes say how the PLL is placed. The kit's
+       technology abstract has no overlap layer, so the block's abstract
+       cannot carry an L-shaped outline.
+     - open for the chip
+     - ``make handoff-check``: no obstruction over the keep-out, and the
+       floorplan check's keepout.empty (no object of the block in it).
+   * - F10
+     - The Gray buses stay in their lane bands or the shared region, but
+       the bands are soft guides, so a synchronizer may drift out, and the
+       specification did not say whether the 1.0 ns spread counts the
+       launch clock's skew.
+     - minor
+     - The spread is measured from the launching clock's source, so it
+       includes that skew.
+     - met
+     - ``make gray-bus`` on extracted parasitics: worst launch to first stage
+       2.237 ns and spread 0.637 ns at ss, lane 1's elastic write pointer.
+   * - F11
+     - The outline is 0.06 mm2 under the specification's 4.25 mm2, about 3%
+       of cell area at 55%.
+     - note
+     - None. The floorplan check allows 57%, about 5.6% more cells, at the
+       present outline.
+     - met
+     - size and goals of the sign-off run, 4.190 mm2.
+   * - F12
+     - Two channels keep 60.22 um, 0.22 um over the rule, and the
+       specification gave the macros' x positions only.
+     - note
+     - The specification lists each macro's origin and orientation.
+     - text corrected
+     - ``make floorplan-check``: macros.channels, no face under 60 um.
+   * - F13
+     - The die height is not a whole number of rows, the keep-out edge lies
+       off the site grid, and the macro origins are on neither the site nor
+       the met4 track grid, so pins could be off track.
+     - note
+     - None. The rows fill the core in whole rows inside a margin, the
+       blockage reaches the next routing-grid edge, and the macro tops sit
+       0.8 um above the 6.9 um grid.
+     - met
+     - placement, drc and routing of the sign-off run (no router violation,
+       no pin-access fault).
+   * - F14
+     - The text named the lower expected-signature macro beside lane 3's
+       X-list macro (it is the upper one), and left out that tile 0's strip
+       down to the south band lies in a soft-blocked channel. The east
+       column is 753.4 um wide against the 803 um of the first review's R9,
+       and the north band of the plan is gone, neither recorded as a change.
+     - note
+     - Text corrected. The column and the bands follow from the rework to
+       55% over the whole core, recorded in the run record "Floorplan
+       rework to the 4.25 mm2 outline".
+     - text corrected
+     - ``make floorplan-check`` (places and channels of the macros).
+   * - F15
+     - The upper expected-signature macro's read data faces the north edge in
+       R0, so both its data buses wrap round a macro.
+     - note
+     - Accepted.
+     - as laid out
+     - ``make floorplan-paths``: read data to the slot registers +1.864 ns
+       at ss (+1.400 ns from the lower macro). Routing of the sign-off run.
+   * - F16
+     - The 96 AHB-Lite pins lie at 2.8 um pitch in the 269.6 um gap between
+       two south macros, and the 37 other south pins share channels with the
+       trunk.
+     - note
+     - None.
+     - met
+     - floorplan check (pins.sides, pins.layers) and routing of the sign-off
+       run.
+
+The review could not check the track demand in each channel, which needs the
+router's congestion map, nor the PLL's own spacing rule, which the
+requirements do not give.
+
 Architecture changes
 --------------------
 

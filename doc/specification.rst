@@ -897,20 +897,66 @@ floorplan check holds it within 2 points of 55% on both sides.
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
-The macros of the south edge, lane 0's X-list macro and the expected-signature
-macros are placed in orientation R0. The X-list macros of lanes 2 and 3 stand
-at the north edge mirrored about the x axis (MX), so that their port 1 faces
-south into the tile and the edge side holds only port 0's data, which the
-lane does not use on that face. The macros have pins on all four faces. In R0,
-port 0 has its data on the south face and its address and controls on the west
-face, and port 1 has its data on the north face and its address and controls on
-the east and south faces. Every macro face keeps a channel of at least 60 um to
-the die edge and to any other macro, and a halo of 10 um to the cells. Lane 3's
-X-list macro keeps a channel to the lower expected-signature macro's west face,
-which the floorplan script checks. A channel that lies between two macros, or
+The macros have pins on all four faces. In R0 the south face holds din0,
+dout0, wmask0, clk0, one addr0 bit and four addr1 bits, the west face the
+rest of addr0 with csb0 and web0, the north face dout1, clk1 and one addr1
+bit, and the east face three addr1 bits and csb1. The macros of the south
+edge, lane 0's X-list macro and the expected-signature macros are placed in
+R0. The X-list macros of lanes 2 and 3 stand at the north edge mirrored about
+the x axis (MX), so that dout1, the read data, faces south into the tile.
+Their write port (din0, wmask0 and clk0) and four read address bits then face
+the north edge, and those nets run round the macro in the 60 um edge channel.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Origin (um)
+     - Orientation
+   * - lane 0 X-list
+     - 479.78 x 397.5
+     - 452.6, 527.9
+     - R0
+   * - lane 1 X-list
+     - 479.78 x 397.5
+     - 953.1, 65.6
+     - R0
+   * - lane 2 X-list
+     - 479.78 x 397.5
+     - 210.2, 1411.1
+     - MX
+   * - lane 3 X-list
+     - 479.78 x 397.5
+     - 952.7, 1411.1
+     - MX
+   * - expected signatures, high word
+     - 683.1 x 416.54
+     - 1499.1, 1392.1
+     - R0
+   * - expected signatures, low word
+     - 683.1 x 416.54
+     - 1499.1, 909.1
+     - R0
+   * - fail log, high word
+     - 479.78 x 397.5
+     - 413.1, 65.6
+     - R0
+   * - fail log, low word
+     - 479.78 x 397.5
+     - 1702.5, 65.6
+     - R0
+
+The origin is the lower-left corner of the placed macro. Every macro face keeps
+a channel of at least 60 um to the die edge and to any other macro, and a halo
+of 10 um to the cells. Lane 3's X-list macro keeps a channel to the upper
+expected-signature macro's west face, which the floorplan script checks. A channel that lies between two macros, or
 between a macro and the die edge, carries a soft placement blockage, because
 the placer filled such channels and the router then overflowed at the pin
-faces. The lane regions are soft guides, so clock and repair buffers can be
+faces. Tile 0's strip down to the south band lies in the channel between the
+high fail-log macro and lane 1's X-list macro, under its soft blockage, and
+holds few cells (158 after placement, most of them inverters and buffers). The lane regions are soft guides, so clock and repair buffers can be
 legalized across them.
 
 Pins
@@ -966,8 +1012,11 @@ for the tree, which is 4.0 ns against the specification's 4.5 ns and leaves
 0.5 ns. The skew limit is 0.6 ns over the whole die. The port budgets count
 from the mean arrival, so insertion delay does not reduce them, but the
 registers on port paths must be clocked within 0.5 ns of the mean at every
-corner. The tree is therefore balanced over the whole die, and the port
-registers sit at their pins.
+corner. The tree is therefore balanced over the whole die. The result and
+AHB-Lite registers sit near their pins (a mean of 162 and 172 um along x plus
+y). The X-list ingest and the expected store's input registers are placed by
+their connections in the shared region, a mean of 2.1 mm and 1.1 mm from the
+north pins, because the north edge has rows behind it only between the macros.
 
 Each rx_clk tree stays inside its lane band of 200 x 379 um, which keeps its
 insertion well under 3.5 ns and its skew under 0.5 ns. The hclk tree covers the
@@ -1016,8 +1065,9 @@ Port budgets
      - 1.0
      - 28.5 ns
 
-The inside figures allow 0.5 ns for a port register clocked away from the mean,
-except for lane_data, which is timed against rx_clk at the pin. Every stream
+Every input's minimum delay is 0 ns from the same reference, and every
+output's minimum is 0 ns. The inside figures allow 0.5 ns for a port register
+clocked away from the mean, except for lane_data, which is timed against rx_clk at the pin. Every stream
 output is driven from a flop. res_tready and the xpos inputs reach their flops
 through one multiplexer, and the esig inputs reach theirs directly (esig_tvalid
 through one gate). The lane inputs are timed against rx_clk at the pin with a
