@@ -446,7 +446,7 @@ port to its register.
      - open
      - ``make floorplan-paths`` (result registers a mean 162 um and AHB-Lite
        172 um from their pins). The slack of the sign-off run holds:
-       xpos_tlast to the ingest is the worst path of the block, +0.804 ns at
+       xpos_tlast to the ingest is the worst path of the block, +0.803 ns at
        ss.
    * - F6
      - Tiles 0 and 2 have only free areas of about 3:1 beside their macros,

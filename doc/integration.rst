@@ -8,9 +8,9 @@ results on its east edge. Its registers are on the chip fabric's AHB-Lite at its
 south edge. The ports, registers and budgets are listed in the interface
 description. The block is built with NUM_LANES = 4.
 
-The figures in these notes are those of the signed-off layout (run record
-"Sign-off of the four-lane layout at the 4.25 mm2 outline") and of the views
-made from it (run record "Hand-off views read back").
+The figures in these notes are those of the layout of release 1.0 (run record
+"Release 1.0") and of the views made from it (run record "Hand-off views read
+back").
 
 The views are built by ``make handoff`` from the routed database and left in
 ``build/handoff/``. A manifest gives each file's size and checksum, so that two
@@ -96,7 +96,7 @@ edge. ``xrc_pins.txt`` gives each one.
      - 133
      - x 365.0 to 1691.2
 
-core_clk is the first south pin, 12 um east of the keep-out's boundary, so the
+core_clk is the first south pin, 15 um east of the keep-out, so the
 PLL's output leaves the keep-out at its east side.
 
 Power
@@ -113,10 +113,11 @@ signals, so the chip routes over it only on met5.
 The specification's static drop of 2.5% of 1.80 V (45 mV) is shared between
 the block and the chip grid. The block takes 0.5% (9 mV) from its met5 pins to
 its cells, and the chip grid has 2.0% (36 mV) up to those pins. The sign-off
-run gives 0.249% (4.49 mV) on VDD and 0.243% on VSS, with every strap fed and
-179.2 mW for the block. That figure includes 44 mW for the eight SRAMs, taken
-as 5 mW for each 256x32 macro and 7 mW for each 512x32 macro, which is an
-estimate. The chip grid's own drop was not modelled.
+run gives 0.249% (4.49 mV) on VDD and 0.243% on VSS, with every strap fed.
+The block takes 179.2 mW in the testbench's workload, 76.3 mW of it in the
+SRAMs as their typical-only views give it. The drop analysis takes the SRAMs
+at 5 mW for each 256x32 macro and 7 mW for each 512x32 macro. Both SRAM figures
+are estimates. The chip grid's own drop was not modelled.
 
 Clocks
 ------
@@ -279,7 +280,7 @@ block's slack at those corners and the timing views' arcs through them are
 estimates. The read data follows the falling edge of the macro clock. Their
 Liberty sets a 0.04 ns transition limit on address and mask pins that no
 standard cell meets, and those pins are held to the block's 0.75 ns limit
-instead. Their power in the IR figure is the estimate given above.
+instead. Their power is the estimate given above.
 
 Scan
 ----

@@ -47,7 +47,7 @@ Before and after, on the routed and signed-off databases:
      - 54.0%
    * - setup at ss (sign-off)
      - +1.421 ns
-     - +0.804 ns
+     - +0.803 ns
    * - hold at ff (sign-off)
      - +0.090 ns
      - +0.128 ns

@@ -91,7 +91,18 @@ decision.
      - 0c6bf8a
      - 4
      - SIGNOFF PASS
-     - +0.804
+     - +0.803
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 89,722
+     - 4.19
+   * - release 1.0, clean checkout (runs/release-1.0.rst)
+     - f7d8e8d
+     - 4
+     - SIGNOFF PASS, release bars
+     - +0.803
      - 0
      - +0.128
      - 0

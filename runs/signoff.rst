@@ -44,7 +44,7 @@ Figures from the same run:
 
 - die 2242.5 x 1868.6 um, 4.190 mm2 (goal at most 4.25 mm2); core 4.146 mm2;
   standard-cell area 1.035 mm2.
-- setup +0.804 ns (func, ss_100C_1v60; xpos_tlast to the X-list ingest head),
+- setup +0.803 ns (func, ss_100C_1v60; xpos_tlast to the X-list ingest head),
   +14.444 ns in shift at ss; hold +0.128 ns at ff_n40C_1v95 in func and shift
   (was +0.090 ns before the rework), +0.238 ns at tt, +0.511 ns at ss.
 - static drop 0.249% on VDD (4.49 mV) and 0.243% on VSS, fed along the met5
