@@ -142,4 +142,13 @@ Not run
 -------
 
 No chip-level run loaded the hand-off views. The six-lane configuration was
-not built. CI was run separately (see the runs table).
+not built.
+
+CI
+--
+
+``.ci/run`` ran on a clean checkout of cf20532, which differs from the release
+only in the tool notes, with an empty HOME and a plain build folder. All 16
+goals of ``make ci`` passed in 965 s (16.1 min), against the 30 minutes that
+CI aims at. Its clock report on a tightened limit failed, as that goal
+requires.
