@@ -1,9 +1,26 @@
+# configurations: xrc, the four-lane block of release 1.0, and xrc6, its six-lane derivative from the
+# same RTL. CONFIG selects the lane count, the design description, the sign-off configuration and the
+# build folder; make CONFIG=xrc6 GOAL builds the derivative in build/xrc6.
+CONFIG ?= xrc
+config_lanes.xrc :=
+config_lanes.xrc6 := 6
+config_design.xrc := design.json
+config_design.xrc6 := designs/xrc6.json
+config_build.xrc := build
+config_build.xrc6 := build/xrc6
+ifeq ($(origin config_design.$(CONFIG)),undefined)
+$(error CONFIG is xrc or xrc6, not $(CONFIG))
+endif
+NUM_LANES ?= $(config_lanes.$(CONFIG))
+DESIGN := $(config_design.$(CONFIG))
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+BUILD ?= $(config_build.$(CONFIG))
+export XRC_CONFIG := $(CONFIG)
+
 include tools/tools.mk
 include flow/handoff.mk
 
 PYTHON ?= python3
-NUM_LANES ?=
-BUILD ?= build
 
 rtl := $(sort $(wildcard rtl/*.v))
 constraints := $(sort $(wildcard constraints/*.sdc))
@@ -73,11 +90,11 @@ floorplan-check: $(BUILD)/$(ci_stage)/xrc.odb
 	$(layout_env) $(call place_and_route,$(floorplan_check),$(BUILD)/checks/floorplan.log)
 
 # simulation
-# each run of the testbench, with the plusargs that design.json gives it and the first clock's period last
-bench_runs = $(PYTHON) -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+# each run of the testbench, with the plusargs that the design description gives it and the first clock's period last
+bench_runs = $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); b = d["bench"]; \
 	period = d["clocks"][0]["period_ns"]; \
 	[print(words, "+period_ns=%g" % period) for words in (b.get("plusargs") or [""])]'
-bench_files = $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; \
+bench_files = $(PYTHON) -c 'import json; b = json.load(open("$(DESIGN)"))["bench"]; \
 	print(b["top"]); [print(name) for name in b["files"]]'
 
 sim: $(rtl)
@@ -227,19 +244,19 @@ checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff
 
 # sign-off
 design-check:
-	signoff run signoff/xrc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/xrc.design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/$(CONFIG).design
 
 early: $(BUILD)/place/xrc.def
-	signoff run signoff/xrc.toml --early $(BUILD)/place/xrc.def --out $(BUILD)/signoff/xrc.early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/xrc.def --out $(BUILD)/signoff/$(CONFIG).early
 
 signoff: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
-	signoff run signoff/xrc.toml --record --out $(BUILD)/signoff/xrc; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/$(CONFIG); \
 	verdict=$$?; $(MAKE) --no-print-directory checks || verdict=1; exit $$verdict
 
 # the release run: every check under the release bars, with nothing open, its figures compared
 # with runs/signoff.csv, which make signoff writes, and the project's own checks
 release: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
-	signoff run signoff/xrc.toml --release --out $(BUILD)/signoff/xrc; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/$(CONFIG); \
 	verdict=$$?; $(MAKE) --no-print-directory checks || verdict=1; exit $$verdict
 
 # in CI the clocks are judged on the routed stage's own extraction

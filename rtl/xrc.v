@@ -1,5 +1,10 @@
+// lane count of the configuration: four unless the design description defines XRC_NUM_LANES
+`ifndef XRC_NUM_LANES
+`define XRC_NUM_LANES 4
+`endif
+
 module xrc #(
-    parameter NUM_LANES = 4
+    parameter NUM_LANES = `XRC_NUM_LANES
 ) (
     input  wire [NUM_LANES-1:0]    rx_clk,
     input  wire [NUM_LANES-1:0]    rx_rst_n,

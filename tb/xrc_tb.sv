@@ -1,9 +1,14 @@
 `timescale 1ns/1ps
 
+// lane count of the configuration under test, as the design description defines it for the RTL
+`ifndef XRC_NUM_LANES
+`define XRC_NUM_LANES 4
+`endif
+
 module xrc_tb;
   import xrc_tb_model::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = `XRC_NUM_LANES;
   localparam int RECORD_BEATS = LANES + 1;
   localparam int MAX_WINDOWS = 1536;
   localparam real WORD_NS = 20.0;
