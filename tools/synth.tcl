@@ -34,7 +34,7 @@ set_keep_hierarchy -all -across
 # design
 set sources [lsort [glob $root/rtl/*.v]]
 if {$lanes ne ""} {
-    read_rtl -top xrc -parameter NUM_LANES=$lanes $sources
+    read_rtl -top xrc -define XRC_NUM_LANES=$lanes $sources
 } else {
     read_rtl -top xrc $sources
 }

@@ -1,3 +1,6 @@
+# the define that selects the lane count of a configuration, for every tool that reads the RTL
+lane_defines := $(if $(NUM_LANES),XRC_NUM_LANES=$(NUM_LANES))
+
 # synthesis
 SYNTH := gatesyn
 SYNTH_THREADS := 8
@@ -16,7 +19,7 @@ place_and_route = XRC_PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -exit -t
 SIM := poppy
 SIM_THREADS := 4
 # $(call simulate,file list,top,plusargs)
-simulate = $(SIM) sim --threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
+simulate = $(SIM) sim --threads $(SIM_THREADS) $(addprefix -D ,$(lane_defines)) -f $(1) --top $(2) $(3)
 
 # equivalence
 EQUIV := eqcheck
@@ -27,7 +30,7 @@ EQUIV_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 # $(call reference,verilog out,sources,outputs taken off)
-reference = $(SYNTH) ref --top xrc $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(3)) -o $(1) $(2)
+reference = $(SYNTH) ref --top xrc $(addprefix -D ,$(lane_defines)) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(3)) -o $(1) $(2)
 comma := ,
 equiv_quoted = $(subst ' ','$(comma) ',$(foreach word,$(1),'$(word)'))
 equiv_zeros = $(subst $(comma),: 0$(comma),$(call equiv_quoted,$(1))): 0
