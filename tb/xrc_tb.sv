@@ -43,6 +43,9 @@ module xrc_tb;
   localparam logic [11:0] IRQ_STATUS = 12'h028;
   localparam logic [31:0] ALL_LANES = 32'((1 << LANES) - 1);
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0100 | ALL_LANES;
+  localparam logic [31:0] LOG_ENABLE = 32'h0000_0100;
+  localparam logic [31:0] EVEN_LANES = 32'h55 & ALL_LANES;
+  localparam logic [31:0] ODD_LANES = 32'hAA & ALL_LANES;
 
   // extra records and words sent beside a window's own
   localparam int TWIN_NONE = 0;
@@ -276,6 +279,16 @@ module xrc_tb;
 
   function automatic int random_below(int limit);
     return (limit <= 1) ? 0 : int'($urandom % limit);
+  endfunction
+
+  function automatic logic [31:0] lanes_except(logic [31:0] left_out);
+    return ALL_LANES & ~left_out;
+  endfunction
+
+  // destinations at and above the lane count are taken and dropped; each lane has one of its own
+  // while there are enough of them
+  function automatic logic [2:0] absent_lane(int lane);
+    return 3'(LANES + lane % (8 - LANES));
   endfunction
 
   function automatic logic [7:0] wire_number(int window);
@@ -767,8 +780,8 @@ module xrc_tb;
         x_extra_dest.push_back(x_lane);
         x_extra_window.push_back(x_window);
         x_extra_map.push_back(x_map_now);
-        x_lane = x_lane + LANES;
-        x_map_now = other_x_map(x_window, x_lane - LANES);
+        x_map_now = other_x_map(x_window, x_lane);
+        x_lane = absent_lane(x_lane);
       end
     end
     words_count = xlist_words(wire_number(x_window), x_map_now, words);
@@ -895,7 +908,7 @@ module xrc_tb;
             TWIN_ABSENT: begin
               e_extra = 1'b1;
               e_extra_data = {word[31:24], ~word[23:0]};
-              e_extra_dest = 3'(best + LANES);
+              e_extra_dest = absent_lane(best);
             end
             default: begin
             end
@@ -1275,7 +1288,7 @@ module xrc_tb;
 
   // lanes' clocks at the edges of the +/-200 ppm range, and skew up to 12 words
   task automatic spread_lanes(int max_skew);
-    real ppm [LANES] = '{200.0, -200.0, 100.0, -150.0};
+    real ppm [7] = '{200.0, -200.0, 100.0, -150.0, 150.0, -100.0, 50.0};
     for (int l = 0; l < LANES; l++) begin
       lane_period[l] = WORD_NS / (1.0 + ppm[l] * 1.0e-6);
       lane_skew[l] = (l * max_skew + (LANES - 1) / 2) / (LANES - 1);
@@ -1644,8 +1657,8 @@ module xrc_tb;
     at = lane_frontier_low();
     mark(1 << 3, at - 1, at + 47, MAY_ABORT);
     mark(1 << 3, at + 3, at + 42, MUST_ABORT);
-    core_reset(20, 1'b1, 32'h0000_0107);
-    expect_register(CONTROL, 32'h17F, 32'h107, "CONTROL written during core reset");
+    core_reset(20, 1'b1, LOG_ENABLE | lanes_except(1 << 3));
+    expect_register(CONTROL, 32'h17F, LOG_ENABLE | lanes_except(1 << 3), "CONTROL written during core reset");
     wait_lane_window(at + 45);
     write_register(CONTROL, CONTROL_RESET);
     at = lane_frontier_low();
@@ -1659,7 +1672,7 @@ module xrc_tb;
     wait_lane_window(lane_frontier_low() + REJOIN_WINDOWS + 4);
 
     // hclk reset with lane 1 left out, which the reset brings back
-    configuration_writes(3, 32'h0000_010D);
+    configuration_writes(3, LOG_ENABLE | lanes_except(1 << 1));
     make_toggles_odd();
     at = lane_frontier_low();
     mark(1 << 1, at - 1, at + 6, MAY_ABORT);
@@ -1736,13 +1749,13 @@ module xrc_tb;
 
   // one-bit slips: the slipped windows are aborted, never failed
   task automatic run_slips();
-    run_windows = 185;
+    run_windows = 169 + 4 * LANES;
     spread_lanes(4);
     fail_percent = 3;
     ready_percent = 60;
     start('1);
 
-    // every lane locks again at each of the sixteen bit offsets, two lanes at a time
+    // every lane locks again at each of the sixteen bit offsets, half the lanes at a time
     for (int round = 0; round < 16; round++) begin
       for (int pair = 0; pair < 2; pair++) begin
         wait_lane_window(20 + 8*round + 4*pair - 1);
@@ -1782,7 +1795,7 @@ module xrc_tb;
   task automatic run_latejoin();
     run_windows = 70;
     spread_lanes(6);
-    start(4'b0111);
+    start(lanes_except(1 << 3));
     #(2.0 * FRAME_NS);
     @(negedge rx_clk[3]);
     rx_rst_n[3] = 1'b1;
@@ -1923,8 +1936,8 @@ module xrc_tb;
     mark(ALL_LANES, 140, 140 + 255, MUST_ABORT);
     start('1);
     wait_lane_window(40);
-    elastic_overflow(4'b0101);
-    elastic_overflow(4'b1010);
+    elastic_overflow(EVEN_LANES);
+    elastic_overflow(ODD_LANES);
     deskew_overflow(2);
     deskew_overflow(0);
     wait_lane_window(run_windows);
@@ -2012,13 +2025,13 @@ module xrc_tb;
     expect_register(WINDOW, 32'h0, 32'h0, "WINDOW");
 
     // lane 2 left out for twenty windows
-    write_register(CONTROL, 32'h0000_010B);
-    expect_register(CONTROL, 32'h17F, 32'h10B, "CONTROL");
+    write_register(CONTROL, LOG_ENABLE | lanes_except(1 << 2));
+    expect_register(CONTROL, 32'h17F, LOG_ENABLE | lanes_except(1 << 2), "CONTROL");
     at = lane_frontier_low();
     mark(1 << 2, at - 1, at + 22, MAY_ABORT);
     mark(1 << 2, at + 3, at + 17, MUST_ABORT);
     wait_lane_window(at + 8);
-    expect_register(STATUS, 32'h7F, 32'h0B, "lane 2 out of the active set");
+    expect_register(STATUS, 32'h7F, lanes_except(1 << 2), "lane 2 out of the active set");
     wait_lane_window(at + 20);
     write_register(CONTROL, CONTROL_RESET);
     at = lane_frontier_low();
@@ -2098,7 +2111,7 @@ module xrc_tb;
       $display("%0d skip words on lane 2 before the marker that closes window %0d", sizes[b], window);
       while (lane_extra_skips[2] > 0)
         @(posedge core_clk);
-      delay_lanes(4'b1011, sizes[b]);
+      delay_lanes(lanes_except(1 << 2), sizes[b]);
     end
     wait_lane_window(run_windows);
     wait_cycles(200);
@@ -2113,7 +2126,7 @@ module xrc_tb;
     lane_skew[3] = 14;
     mark(1 << 3, 0, 32, MAY_ABORT);
     // lane 3 leaves reset two frames after the others, so it is waiting and behind when it locks
-    start(4'b0111);
+    start(lanes_except(1 << 3));
     #(2.0 * FRAME_NS);
     @(negedge rx_clk[3]);
     rx_rst_n[3] = 1'b1;
@@ -2135,11 +2148,11 @@ module xrc_tb;
     @(negedge rx_clk[3]);
     rx_rst_n[3] = 1'b1;
     wait_lane_window(50);
-    expect_register(STATUS, 32'h00FF_FF7F, 32'h7, "lane 3 out and no overflow with lane 3 eighteen words behind");
+    expect_register(STATUS, 32'h00FF_FF7F, lanes_except(1 << 3), "lane 3 out and no overflow with lane 3 eighteen words behind");
 
     // the others fall back by twelve words, one a frame, and lane 3 joins
     mark(1 << 3, 51, 64 + REJOIN_WINDOWS, MAY_ABORT);
-    delay_lanes(4'b0111, 12);
+    delay_lanes(lanes_except(1 << 3), 12);
     at = lane_frontier_low();
     if (at > 64)
       report_error($sformatf("lane 3 back in the skew budget at window %0d only", at));
@@ -2159,6 +2172,10 @@ module xrc_tb;
     gap_percent = 0;
     for (int l = 0; l < LANES; l++)
       x_lead[l] = 24;
+    // Dense records from reset on take 30 of the 34 beats of a frame with six lanes, which
+    // leaves the lists behind the lanes for more than ten frames, so the first windows carry no X.
+    for (int a = 0; a < first_exact; a++)
+      win_no_x[a] = 1'b1;
     start('1);
     wait_lane_window(first_exact + 2);
     #1;
@@ -2166,12 +2183,12 @@ module xrc_tb;
     at = lane_frontier_low();
     rx_rst_n[1] = 1'b0;
     lane_down[2] = 1'b1;
-    mark(4'b0110, at - 1, at + 1, MAY_ABORT);
-    mark(4'b0110, at + 2, at + 40, MUST_ABORT);
-    mark(4'b0110, at + 41, at + 41 + REJOIN_WINDOWS, MAY_ABORT);
+    mark(32'b0110, at - 1, at + 1, MAY_ABORT);
+    mark(32'b0110, at + 2, at + 40, MUST_ABORT);
+    mark(32'b0110, at + 41, at + 41 + REJOIN_WINDOWS, MAY_ABORT);
     x_wait_longest = 0;
     wait_lane_window(at + 20);
-    expect_register(STATUS, 32'h01FF_FF7F, 32'h9, "lanes 1 and 2 out");
+    expect_register(STATUS, 32'h01FF_FF7F, lanes_except(32'b0110), "lanes 1 and 2 out");
     wait_lane_window(at + 40);
 
     // a beat waits only for its lane's staging buffer while every ring has room, and that frees a
@@ -2209,7 +2226,7 @@ module xrc_tb;
     @(negedge rx_clk[1]);
     lane_clock_stopped[1] = 1'b1;
     wait_lane_window(at + 12);
-    expect_register(STATUS, 32'h01FF_FF7F, 32'hD, "lane 1 out while its clock is stopped");
+    expect_register(STATUS, 32'h01FF_FF7F, lanes_except(1 << 1), "lane 1 out while its clock is stopped");
 
     // the clock runs again with the reset held, and the lane sends the frames of the others
     wait_lane_window(at + 16);
@@ -2264,6 +2281,14 @@ module xrc_tb;
     released = core_cycle;
     core_release_cycle = core_cycle;
     from = lane_frontier_low();
+    // the lists and words of the windows that passed without a configuration are not sent, as
+    // after a core reset, because with six lanes the stream needs more than ten frames to catch up
+    for (int l = 0; l < LANES; l++) begin
+      if (x_next[l] <= from)
+        x_next[l] = from + 1;
+      if (e_next[l] <= from)
+        e_next[l] = from + 1;
+    end
     mark(-1, 0, from + REJOIN_WINDOWS, MAY_ABORT);
     mark_gap(0, from + REJOIN_WINDOWS);
     while ((xpos_tready !== 1'b1 || esig_tready !== 1'b1) && core_cycle < released + 200)
@@ -2292,17 +2317,17 @@ module xrc_tb;
     wait_lane_window(first_exact + 4);
 
     // lane 3 left out and the fail log off, well ahead of the core reset
-    write_register(CONTROL, 32'h0000_0007);
+    write_register(CONTROL, lanes_except(1 << 3));
     at = lane_frontier_low();
     mark(1 << 3, at - 1, at + 2, MAY_ABORT);
     mark(1 << 3, at + 3, at + 34, MUST_ABORT);
     wait_cycles(300);
-    expect_register(STATUS, 32'h0400_007F, 32'h7, "lane 3 out before the core reset");
+    expect_register(STATUS, 32'h0400_007F, lanes_except(1 << 3), "lane 3 out before the core reset");
     core_reset(20);
-    expect_register(CONTROL, 32'h17F, 32'h007, "CONTROL after the core reset");
+    expect_register(CONTROL, 32'h17F, lanes_except(1 << 3), "CONTROL after the core reset");
     failing = fail_low_queue.size();
     wait_lane_window(at + 34);
-    expect_register(STATUS, 32'h0C00_007F, 32'h7, "lane 3 still out after the core reset");
+    expect_register(STATUS, 32'h0C00_007F, lanes_except(1 << 3), "lane 3 still out after the core reset");
     expect_register(FAIL_COUNT, 32'h1FF, 32'h0, "fail log still off after the core reset");
     if (fail_low_queue.size() - failing < 3)
       report_error($sformatf("only %0d failing windows while the fail log was off", fail_low_queue.size() - failing));
@@ -2339,7 +2364,7 @@ module xrc_tb;
     fail_optional_until = at + 3;
     sequence_restart = 1'b1;
     toggles = 0;
-    mark(4'b0111, at - 1, at + 3, MAY_ABORT);
+    mark(lanes_except(1 << 3), at - 1, at + 3, MAY_ABORT);
     mark_gap(at - 1, at + 2);
     mark_no_fail(at - 1, at + 3);
     mark(1 << 3, at - 1, at, MAY_ABORT);
@@ -2353,7 +2378,7 @@ module xrc_tb;
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     wait_lane_window(at + 3);
-    delay_lanes(4'b0111, 24);
+    delay_lanes(lanes_except(1 << 3), 24);
     if (lane_frontier_low() > at + 38 - REJOIN_WINDOWS)
       report_error($sformatf("lane 3 back in the skew budget at window %0d only", lane_frontier_low()));
     wait_lane_window(run_windows);
@@ -2373,16 +2398,16 @@ module xrc_tb;
     lane_extra_skips[lane] = count;
   endtask
 
-  // lanes 0 and 2 lead lanes 1 and 3 by 13 words, and before window W of each trial lanes 1 and 3
-  // fall back 7 more, so that both leaders hold all of W well before it starts. One leader sends
-  // its next marker on time and overflows on that frame start, which it keeps and joins with at
-  // W+1. The other sends 7 skip words first, so it is full and receives nothing when W starts.
+  // the even lanes lead the odd ones by 13 words, and before window W of each trial the odd lanes
+  // fall back 7 more, so that the leaders hold all of W well before it starts. Lane 0 or lane 2
+  // sends its next marker on time and overflows on that frame start, which it keeps and joins with
+  // at W+1. The other leaders send 7 skip words first, so they are full and receive nothing when W
+  // starts.
   task automatic run_rejoin();
     int lead;
     int burst;
     int window;
     int overflowing;
-    int staying;
     run_windows = 56;
     fail_percent = 5;
     lead = 13;
@@ -2393,11 +2418,12 @@ module xrc_tb;
     for (int trial = 0; trial < 4; trial++) begin
       window = 16 + 10*trial;
       overflowing = (trial % 2 == 0) ? 0 : 2;
-      staying = 2 - overflowing;
       mark(1 << overflowing, window, window, MUST_ABORT);
-      skips_before(1, window, burst);
-      skips_before(3, window, burst);
-      skips_before(staying, window + 1, burst);
+      for (int l = 1; l < LANES; l += 2)
+        skips_before(l, window, burst);
+      for (int l = 0; l < LANES; l += 2)
+        if (l != overflowing)
+          skips_before(l, window + 1, burst);
       skips_before(overflowing, window + 2, burst);
       wait_lane_window(window + 4);
       expect_register(STATUS, 32'h00FF_FF7F, (32'h1 << (16 + overflowing)) | ALL_LANES,
@@ -2423,9 +2449,12 @@ module xrc_tb;
     int offset;
     int lane;
     int index;
-    int seen_offset [LANES][$];
-    logic [1:0] seen_verdict [LANES][$];
-    bit seen_later [LANES][$];
+    // one entry per swept word, because Verilator 5.046 lets the queues of an array whose size is
+    // not a power of two take each other's entries
+    int seen_lane [$];
+    int seen_offset [$];
+    logic [1:0] seen_verdict [$];
+    bit seen_later [$];
     int first_abort [LANES];
     int first_kept [LANES];
     bit order_broken;
@@ -2487,9 +2516,10 @@ module xrc_tb;
         continue;
       end
       taken = e_timed_taken_ns[i];
-      seen_offset[lane].push_back(int'($floor((taken - win_beat0_ns[window]) / core_period + 0.5)));
-      seen_verdict[lane].push_back(win_seen_verdict[index][lane]);
-      seen_later[lane].push_back(race_later[i]);
+      seen_lane.push_back(lane);
+      seen_offset.push_back(int'($floor((taken - win_beat0_ns[window]) / core_period + 0.5)));
+      seen_verdict.push_back(win_seen_verdict[index][lane]);
+      seen_later.push_back(race_later[i]);
     end
 
     // a word taken before the read is used, one taken in the read's cycle or later is not, and the
@@ -2497,17 +2527,21 @@ module xrc_tb;
     for (int l = 1; l <= 2; l++) begin
       first_abort[l] = 1000;
       first_kept[l] = 1000;
-      for (int i = 0; i < seen_offset[l].size(); i++) begin
-        if (!seen_later[l][i] && seen_verdict[l][i] == VERDICT_ABORTED && seen_offset[l][i] < first_abort[l])
-          first_abort[l] = seen_offset[l][i];
-        if (seen_later[l][i] && seen_verdict[l][i] != VERDICT_ABORTED && seen_offset[l][i] < first_kept[l])
-          first_kept[l] = seen_offset[l][i];
+      for (int i = 0; i < seen_offset.size(); i++) begin
+        if (seen_lane[i] != l)
+          continue;
+        if (!seen_later[i] && seen_verdict[i] == VERDICT_ABORTED && seen_offset[i] < first_abort[l])
+          first_abort[l] = seen_offset[i];
+        if (seen_later[i] && seen_verdict[i] != VERDICT_ABORTED && seen_offset[i] < first_kept[l])
+          first_kept[l] = seen_offset[i];
       end
       order_broken = 1'b0;
-      for (int i = 0; i < seen_offset[l].size(); i++) begin
-        if (!seen_later[l][i] && ((seen_offset[l][i] < first_abort[l]) == (seen_verdict[l][i] == VERDICT_ABORTED)))
+      for (int i = 0; i < seen_offset.size(); i++) begin
+        if (seen_lane[i] != l)
+          continue;
+        if (!seen_later[i] && ((seen_offset[i] < first_abort[l]) == (seen_verdict[i] == VERDICT_ABORTED)))
           order_broken = 1'b1;
-        if (seen_later[l][i] && ((seen_offset[l][i] < first_kept[l]) != (seen_verdict[l][i] == VERDICT_ABORTED)))
+        if (seen_later[i] && ((seen_offset[i] < first_kept[l]) != (seen_verdict[i] == VERDICT_ABORTED)))
           order_broken = 1'b1;
       end
       if (order_broken)
@@ -2519,9 +2553,10 @@ module xrc_tb;
                         l, first_abort[l], first_kept[l]));
       $display("lane %0d: the compare reads its slot %0d cycles before the edge that sees the first result beat; a word taken then is missed and kept",
                l, -first_abort[l]);
-      for (int i = 0; i < seen_offset[l].size(); i++)
-        $display("lane %0d offset %0d %s verdict %0d", l, seen_offset[l][i], seen_later[l][i] ? "later window" : "own window",
-                 seen_verdict[l][i]);
+      for (int i = 0; i < seen_offset.size(); i++)
+        if (seen_lane[i] == l)
+          $display("lane %0d offset %0d %s verdict %0d", l, seen_offset[i], seen_later[i] ? "later window" : "own window",
+                   seen_verdict[i]);
     end
   endtask
 
