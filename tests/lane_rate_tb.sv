@@ -1,11 +1,15 @@
 `timescale 1ns/1ps
 
+`ifndef XRC_NUM_LANES
+`define XRC_NUM_LANES 4
+`endif
+
 module lane_rate_tb;
   import xrc_tb_model::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = `XRC_NUM_LANES;
   localparam int RECORD_BEATS = LANES + 1;
-  localparam int MAX_WINDOWS = 1700;
+  localparam int MAX_WINDOWS = 1900;
   localparam real CORE_NS = 10.0;
   localparam real HCLK_NS = 20.0;
   localparam real WORD_NS = 20.0;
@@ -15,7 +19,12 @@ module lane_rate_tb;
   localparam int MAX_SKEW = 12;
   localparam int X_LEAD = 24;
   localparam int EXPECTED_LEAD = 120;
-  localparam int JOIN_CYCLES = 3000;
+
+  // Every record has 5 beats, so the X-list stream gains 34 - 5 * LANES beats a frame on the lanes,
+  // and it takes 34 frames with four lanes and 180 with six to put the lists X_LEAD windows ahead.
+  // The lanes must be active and the lists at their lead within this time.
+  localparam int LIST_BEATS = 5 * LANES;
+  localparam int JOIN_CYCLES = 2000 + 34 * X_LEAD * LIST_BEATS / (34 - LIST_BEATS);
   localparam int RECORD_GAP_CYCLES = 200;
   localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] DROPPED = 12'h010;
@@ -72,9 +81,7 @@ module lane_rate_tb;
 
   assign hready = hreadyout;
 
-  xrc #(
-    .NUM_LANES(LANES)
-  ) dut (
+  xrc dut (
     .rx_clk(rx_clk),
     .rx_rst_n(rx_rst_n),
     .lane_data(lane_data),
