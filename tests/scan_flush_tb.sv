@@ -1,8 +1,12 @@
 `timescale 1ns / 1ps
 
+`ifndef XRC_NUM_LANES
+`define XRC_NUM_LANES 4
+`endif
+
 module scan_flush_tb;
 
-    localparam LANES = 4;
+    localparam LANES = `XRC_NUM_LANES;
     localparam CHAINS = 16;
     localparam PERIOD = 40.0;
 

@@ -1,8 +1,12 @@
 `timescale 1ns / 1ps
 
+`ifndef XRC_NUM_LANES
+`define XRC_NUM_LANES 4
+`endif
+
 module xprop_tb;
 
-    localparam LANES = 4;
+    localparam LANES = `XRC_NUM_LANES;
     localparam CONTROLS = 7;
 
     // reset asserted, held for some cycles of every clock, released, then watched
