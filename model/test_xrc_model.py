@@ -131,6 +131,18 @@ def test_record_formats():
     assert m.fail_log_words(0x05, 0x77, [0, 2, 1], [0, 0, 0x0000EF]) == (0x77020405, 0x020000EF)
 
 
+def test_six_lane_records():
+    lanes = [(0, 0x111111, 0xFFFF00, 0x00), (1, 0x0000F0, 0x00FFFF, 0x01), (2, 0, 0, 0),
+             (0, 0x222222, 0xFFFFFF, 0x00), (2, 0, 0, 0), (1, 0x00F00D, 0xFFFF00, 0x81)]
+    record = m.result_beats(0x9C, 0x12, lanes)
+    assert len(record) == 7
+    assert record[0] == 0x1236249C
+    assert record[6] == 0x0581_FFFF00_00F00D
+    verdicts = [lane[0] for lane in lanes]
+    errors = [0, 0x0000F0, 0, 0, 0, 0x00ABCD]
+    assert m.fail_log_words(0x9C, 0x12, verdicts, errors) == (0x1214229C, 0x010000F0)
+
+
 def lane_entries(spec):
     generator = random.Random(spec["first_window"])
     words = []
@@ -173,6 +185,16 @@ def test_lane_framing_with_offset_skips_and_slip():
 def test_join_pairs_equal_window_numbers():
     assert m.join_lanes([[7, 8], [7], [6, 7], [8]]) == [7, 7, 7, 8]
     assert m.join_lanes([[255, 0], [0], [254, 255]], settle_lane=0) == [255, 0, 255]
+
+
+def test_six_lanes_join_at_equal_window_numbers():
+    assert m.join_lanes([[7, 8], [7], [6, 7], [8], [5, 6, 7], [7, 8]]) == [7, 7, 7, 8, 7, 7]
+    # lane 2 presents window 40 only after the start, and lane 3 is disabled
+    presented = [[(5, 40), (39, 41)], [(12, 40), (46, 41)], [(50, 40), (84, 41)], [(20, 40)],
+                 [(18, 40), (52, 41)], [(30, 40), (64, 41)]]
+    enabled = [True, True, True, False, True, True]
+    assert m.start_active_set(presented, enabled) == (40, 36, [40, 40, 41, None, 40, 40])
+    assert m.start_active_set(presented, enabled, full_after=None) == (40, 37, [40, 40, 41, None, 40, 40])
 
 
 def test_lane_after_the_settle_time_joins_later():
