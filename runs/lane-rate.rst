@@ -119,7 +119,7 @@ all of them in windows 0 to 10, whose lists arrived after the windows had
 started (2 on lane 0 rising to 8 on lane 5, because the lists of a window are
 sent in lane order). Lanes 1, 2 and 5 each discarded one frame while waiting.
 Every window from window 11 on passed on every lane, and xpos_tready was high
-in 99.96% of the cycles in which a beat waited.
+in 99.96% of the cycles in which xpos_tvalid was high.
 
 The bad input still fails at six lanes. With ``--fast-lane 0``, lane 0's deskew
 buffer took a slice while full at 17,765 ns, STATUS read 0x0001003E and the run
