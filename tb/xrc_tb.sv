@@ -345,6 +345,7 @@ module xrc_tb;
     int shifts [$];
     int count;
     int chain;
+    int full;
     x_map = '0;
     if (win_no_x[window])
       return x_map;
@@ -365,7 +366,10 @@ module xrc_tb;
         end
       end
       default: begin
-        // sixteen shifts with X, two a chain, and an all-X chain in every other window
+        // Sixteen shifts with X, two a chain, and in every other window an all-X chain, which
+        // takes every chain in turn. The sixteen X then lie on the other seven chains, so that the
+        // mask leaves exactly 16 X and one X more would mask a second chain.
+        full = ((window + lane) % 2 == 1) ? ((window >> 1) + 3*lane) % CHAINS : -1;
         for (int s = 0; s < shift_count; s++)
           shifts.push_back(s);
         for (int s = SHIFTS - 1; s > 0; s--) begin
@@ -374,10 +378,14 @@ module xrc_tb;
           shifts[s] = shifts[chain];
           shifts[chain] = count;
         end
-        for (int i = 0; i < 16; i++)
-          x_map[32*(i % CHAINS) + shifts[i]] = 1'b1;
-        if ((window + lane) % 2 == 1)
-          x_map[32*((window + 3*lane) % CHAINS) +: 32] = 32'hFFFF_FFFF;
+        for (int i = 0; i < 16; i++) begin
+          chain = (full < 0) ? i % CHAINS : i % (CHAINS - 1);
+          if (full >= 0 && chain >= full)
+            chain++;
+          x_map[32*chain + shifts[i]] = 1'b1;
+        end
+        if (full >= 0)
+          x_map[32*full +: 32] = 32'hFFFF_FFFF;
       end
     endcase
     return x_map;
@@ -1644,7 +1652,7 @@ module xrc_tb;
   // each reset alone in mid-traffic, after an odd number of configuration transfers
   task automatic run_resets();
     int at;
-    run_windows = 150;
+    run_windows = 164;
     spread_lanes(8);
     fail_percent = 4;
     start('1);
@@ -1666,9 +1674,12 @@ module xrc_tb;
     wait_lane_window(at + REJOIN_WINDOWS + 4);
     drain_quiet_fail_log();
 
-    // lane 2 reset
+    // lane 2 reset, then lane 0
     make_toggles_odd();
     lane_reset(2, 30);
+    wait_lane_window(lane_frontier_low() + REJOIN_WINDOWS + 4);
+    make_toggles_odd();
+    lane_reset(0, 30);
     wait_lane_window(lane_frontier_low() + REJOIN_WINDOWS + 4);
 
     // hclk reset with lane 1 left out, which the reset brings back
