@@ -5,6 +5,10 @@ read_verilog $netlist_file
 link_design $design_name
 set block [ord::get_db_block]
 set lane_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {rx_clk\[*}]]
+if {$lane_count % 2 != 0} {
+    error "$lane_count lanes: the floorplan has two columns of lane tiles"
+}
+set tile_rows [expr {$lane_count / 2}]
 
 # macros by name
 set macros [dict create]
@@ -78,6 +82,72 @@ foreach inst [$block getInsts] {
     dict set guide_of $inst $guide
 }
 
+# with a north band, the registers that take or drive the X-list and expected streams stand in
+# it next to their pins: the flops behind each input, through at most one gate, and the flop
+# behind each output, through buffers
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc port_registers {bterm} {
+    set registers {}
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                lappend registers $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    foreach sink [[$output getNet] getITerms] {
+                        if {[is_register [$sink getInst]]} {
+                            lappend registers [$sink getInst]
+                        }
+                    }
+                }
+            }
+        }
+        return $registers
+    }
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[is_register $driver]} {
+            return [list $driver]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+if {$north_band_height > 0.0} {
+    foreach {guide pattern} {xpos_ports xpos_* esig_ports esig_*} {
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                foreach inst [port_registers $bterm] {
+                    dict set guide_of $inst $guide
+                }
+            }
+        }
+    }
+}
+
 # cells that synthesis left without a module path take the guide that most of
 # their neighbours have, so that a guide holds whole cones and not only registers
 for {set round 0} {$round < 4} {incr round} {
@@ -139,6 +209,11 @@ foreach kind {rx tile} {
     }
 }
 set placed_area(store) [expr {[dict get $placement_growth store] * [dict get $netlist_area store]}]
+foreach guide {xpos_ports esig_ports} {
+    if {[dict exists $netlist_area $guide]} {
+        set placed_area($guide) [expr {[dict get $placement_growth $guide] * [dict get $netlist_area $guide]}]
+    }
+}
 
 # cell area of the whole netlist, as placed
 set netlist_total 0.0
@@ -195,9 +270,9 @@ set core_height [expr {sqrt($core_needed / $aspect_ratio)}]
 
 # east column: the expected-signature SRAMs stacked down from the north edge, high lanes on top
 proc expected_bottoms {die_height} {
-    global expected_height macro_channel
+    global expected_height macro_channel macro_halo north_band_height
     set bottoms {}
-    set top [expr {$die_height - $macro_channel}]
+    set top [expr {min($die_height - $macro_channel, $die_height - $north_band_height - $macro_halo)}]
     foreach half {high low} {
         set y [sram_bottom [expr {$top - $expected_height}] $expected_height floor]
         lappend bottoms $y
@@ -238,7 +313,8 @@ proc boxes_area {boxes} {
 # channels, which the column shares with the shared logic, and the east column's lower tile
 # takes in lane 1's X-list SRAM at its foot
 proc lower_tile_boxes {x1 x2 top} {
-    global keepout_blocked south_band_height fail_log_west fail_log_east fail_log_top foot_east
+    global keepout_blocked south_band_height fail_log_west fail_log_east fail_log_top foot_east \
+        macro_channel macro_halo
     set boxes {}
     if {$top > $fail_log_top} {
         lappend boxes [list $x1 $fail_log_top $x2 $top]
@@ -246,6 +322,12 @@ proc lower_tile_boxes {x1 x2 top} {
     set bottom [expr {min($top, $fail_log_top)}]
     if {$x1 < $fail_log_west} {
         lappend boxes [list $x1 [expr {min(max($keepout_blocked, $south_band_height), $bottom)}] [expr {min($x2, $fail_log_west)}] $bottom]
+        # rows between the keep-out and a high fail-log SRAM that stands away from it
+        set gap_x1 [expr {max($x1, $keepout_blocked)}]
+        set gap_x2 [expr {min($x2, $fail_log_west)}]
+        if {$gap_x2 - $gap_x1 > $macro_channel + $macro_halo} {
+            lappend boxes [list $gap_x1 $south_band_height $gap_x2 [expr {min($keepout_blocked, $bottom)}]]
+        }
     }
     if {$x2 > $fail_log_east} {
         lappend boxes [list [expr {max($x1, $fail_log_east)}] $south_band_height [expr {$x1 >= $fail_log_east ? max($x2, $foot_east) : $x2}] $bottom]
@@ -254,19 +336,34 @@ proc lower_tile_boxes {x1 x2 top} {
 }
 
 # the lower tile's top at which it holds one tile's area, with its reach into the shared logic
-proc lower_tile_top {x1 x2 extension} {
+proc lower_tile_top {x1 x2 extension {area {}}} {
     global south_band_height tiles_top tile_area
+    if {$area eq ""} {
+        set area $tile_area
+    }
     set low $south_band_height
     set high $tiles_top
     for {set step 0} {$step < 40} {incr step} {
         set middle [expr {($low + $high) / 2.0}]
-        if {[boxes_area [concat [lower_tile_boxes $x1 $x2 $middle] [lmap box [list $extension] {if {[box_area $box] > 0} {set box} else continue}]]] < $tile_area} {
+        if {[boxes_area [concat [lower_tile_boxes $x1 $x2 $middle] [lmap box [list $extension] {if {[box_area $box] > 0} {set box} else continue}]]] < $area} {
             set low $middle
         } else {
             set high $middle
         }
     }
     return $high
+}
+
+# lane 1's SRAM at the west end of its tile, and the high fail-log SRAM a channel west of it
+proc follow_spine {spine xlist_x high_x bottom} {
+    global macro_halo macro_channel site_width fail_log_width xlist_width fail_log_height \
+        fail_log_west fail_log_east foot_east
+    set xlist_x [expr {max($xlist_x, [snap_up [expr {$spine + $macro_halo}] $site_width])}]
+    set high_x [expr {max($high_x, [snap_down [expr {$xlist_x - $macro_channel - $fail_log_width}] $site_width])}]
+    set fail_log_west [expr {$high_x - $macro_halo}]
+    set fail_log_east [expr {$high_x + $fail_log_width + $macro_halo}]
+    set foot_east [expr {$xlist_x + $xlist_width + $macro_halo}]
+    return [list $xlist_x $high_x]
 }
 
 # the region plan at one die height. The expected-signature SRAMs stand at the north end of
@@ -304,22 +401,35 @@ proc region_plan {height} {
     set tiles_top [expr {$height - $north_band_height}]
     set column_height [expr {$tiles_top - $south_band_height}]
 
-    # spine where the west column holds two tiles, west of lane 1's SRAM; the east column's
+    # spine where the west column holds its tiles, west of lane 1's SRAM; the east column's
     # lower tile reaches into the shared logic below the expected-signature SRAMs for what
-    # the column lacks
-    global tile_area
-    set spine_limit [expr {min($xlist_x, [dict get $plan expected_x] - $macro_channel - $xlist_width) - $macro_halo - $site_width}]
+    # the column lacks. Where lane 1's SRAM follows the spine, it stands at the west end of its
+    # tile, at least a channel east of the high fail-log SRAM.
+    global tile_area tile_rows foot_follows_spine lower_west_extra
+    set west_needed [expr {$tile_rows * $tile_area + $lower_west_extra}]
+    set spine_limit [expr {[dict get $plan expected_x] - $macro_channel - $xlist_width - $macro_halo - $site_width}]
+    if {!$foot_follows_spine} {
+        set spine_limit [expr {min($xlist_x - $macro_halo - $site_width, $spine_limit)}]
+    }
     set low $rx_width
     set high $spine_limit
     for {set step 0} {$step < 40} {incr step} {
         set spine [expr {($low + $high) / 2.0}]
-        if {[boxes_area [lower_tile_boxes $rx_width $spine $tiles_top]] < 2.0 * $tile_area} {
+        if {$foot_follows_spine} {
+            follow_spine $spine $xlist_x $high_x $bottom
+        }
+        if {[boxes_area [lower_tile_boxes $rx_width $spine $tiles_top]] < $west_needed} {
             set low $spine
         } else {
             set high $spine
         }
     }
     set spine $high
+    if {$foot_follows_spine} {
+        lassign [follow_spine $spine $xlist_x $high_x $bottom] xlist_x high_x
+        dict set plan foot_xlist [list $xlist_x $bottom]
+        dict set plan fail_log_places [list [list $high_x $bottom] [list $low_x $bottom]]
+    }
     set west [boxes_area [lower_tile_boxes $rx_width $spine $tiles_top]]
     set east_free [boxes_area [lower_tile_boxes $spine $east $tiles_top]]
     # the expected store stands in a strip along the south face of its lower SRAM, at the west
@@ -332,26 +442,78 @@ proc region_plan {height} {
     dict set plan store [list $east $store_bottom [expr {$east + $store_length}] $store_top]
     set shared_top $store_bottom
     set shared_width [expr {$width - $core_margin_x - $east}]
-    set reach [expr {max(0.0, 2.0 * $tile_area - $east_free) / ($shared_top - $shared_bottom)}]
+    set reach [expr {max(0.0, $tile_rows * $tile_area - $east_free) / ($shared_top - $shared_bottom)}]
     dict set plan spine $spine
     dict set plan west_free $west
     dict set plan east_free $east_free
     dict set plan extension [list $east $shared_bottom [expr {$east + $reach}] $shared_top]
     # the west column may fall short of two tiles by 1%, which the upper tile takes at about
     # half a point over the target
-    dict set plan fits [expr {$west >= 0.99 * 2.0 * $tile_area && $reach <= $shared_width / 2.0 && \
+    dict set plan fits [expr {$west >= 0.99 * $west_needed && $reach <= $shared_width / 2.0 && \
         $foot_east + $macro_channel <= $low_x}]
     return $plan
+}
+
+# row boundaries of a tile column: the lower tile's top, then the top of each middle tile, each
+# tile holding one tile's free area
+proc column_splits {column} {
+    global plan rx_column_width spine_x tiles_top tile_rows tile_area lower_west_extra
+    set area $tile_area
+    if {$column == 0} {
+        set x1 $rx_column_width
+        set x2 $spine_x
+        set extension {}
+        set area [expr {$tile_area + $lower_west_extra}]
+    } else {
+        set x1 $spine_x
+        set x2 [dict get $plan tiles_east]
+        set extension [dict get $plan extension]
+    }
+    set splits [list [lower_tile_top $x1 $x2 $extension $area]]
+    for {set row 1} {$row < $tile_rows - 1} {incr row} {
+        set bottom [lindex $splits end]
+        set low $bottom
+        set high $tiles_top
+        for {set step 0} {$step < 40} {incr step} {
+            set middle [expr {($low + $high) / 2.0}]
+            if {[boxes_area [list [list $x1 $bottom $x2 $middle]]] < $tile_area} {
+                set low $middle
+            } else {
+                set high $middle
+            }
+        }
+        lappend splits $high
+    }
+    return $splits
 }
 
 # each X-list SRAM stands in a corner of its tile, so that the tile's logic lies in one piece
 # beside it: the lower row's at the foot of the tile, lane 0's on the side of the tile
 # boundary and a channel above the high fail-log SRAM, and the upper row's at the north edge
 # on the west side, mirrored so that their read port faces the tile and their write port the
-# X-list stream pins
+# X-list stream pins. A middle row's SRAM stands in the north-west corner of its tile in the
+# same orientation, its write port facing the tile above. Where the east column's middle SRAM
+# would close the column split beside lane 0's SRAM, it stands at the foot of its tile instead,
+# a channel east of lane 0's SRAM, and the lanes cross the split above it. An SRAM on the east
+# side of that column would close the way from the tiles to the expected store.
 proc xlist_place {lane} {
     global xlist_width xlist_height macro_channel macro_halo site_width keepout_blocked \
-        fail_log_top plan spine_x rx_column_width die_height head_orientation
+        fail_log_top plan spine_x rx_column_width die_height head_orientation tiles_top tile_rows \
+        east_middle_xlist_foot
+    set row [expr {$lane / 2}]
+    if {$row > 0 && $row < $tile_rows - 1 && $lane % 2 == 1 && $east_middle_xlist_foot} {
+        lassign [xlist_place 0] x0
+        set x [snap_up [expr {max($x0 + $xlist_width + $macro_channel, $spine_x + $macro_halo)}] $site_width]
+        set bottom [expr {[lindex [column_splits 1] [expr {$row - 1}]] + $macro_halo}]
+        return [list $x [sram_bottom $bottom $xlist_height ceil] R0]
+    }
+    if {$row > 0 && $row < $tile_rows - 1} {
+        set x1 [expr {$lane % 2 == 0 ? $rx_column_width : $spine_x}]
+        set x [snap_up [expr {$x1 + $macro_halo}] $site_width]
+        set top [lindex [column_splits [expr {$lane % 2}]] $row]
+        set y [sram_bottom [expr {$top - $macro_halo - $xlist_height}] $xlist_height floor]
+        return [list $x $y $head_orientation]
+    }
     switch $lane {
         0 {
             set x [snap_down [expr {$spine_x - $macro_halo - $xlist_width}] $site_width]
@@ -364,7 +526,8 @@ proc xlist_place {lane} {
         default {
             set x1 [expr {$lane % 2 == 0 ? $rx_column_width : $spine_x}]
             set x [snap_up [expr {$x1 + $macro_halo}] $site_width]
-            set y [sram_bottom [expr {$die_height - $macro_channel - $xlist_height}] $xlist_height floor]
+            set top [expr {min($die_height - $macro_channel, $tiles_top - $macro_halo)}]
+            set y [sram_bottom [expr {$top - $xlist_height}] $xlist_height floor]
             return [list $x $y $head_orientation]
         }
     }
@@ -444,25 +607,50 @@ proc settle_plan {height} {
     return $plan
 }
 
+# lane 0's SRAM, which stands a channel above the high fail-log SRAM, must lie under the top of
+# its tile
+proc lane0_shortfall {} {
+    global xlist_height macro_halo
+    lassign [xlist_place 0] - y
+    return [expr {$y + $xlist_height + $macro_halo - [lindex [column_splits 0] 0]}]
+}
+
+proc plan_fits {} {
+    global plan
+    return [expr {[dict get $plan fits] && [lane0_shortfall] <= 0.0}]
+}
+
+# where lane 1's SRAM follows the spine, the lower west tile takes in the rows up to lane 0's SRAM
+# and the column widens for them, so that the outline stays at the estimate
+set lower_west_extra 0.0
 set die_height [snap_die_height [expr {$core_height + 2 * $core_margin_y}]]
 set plan [settle_plan $die_height]
-while {![dict get $plan fits]} {
-    set plan [settle_plan [expr {$die_height + $row_height}]]
+while {![plan_fits]} {
+    if {$foot_follows_spine && [dict get $plan fits] && $lower_west_extra < $tile_area} {
+        set lower_west_extra [expr {$lower_west_extra + ([lane0_shortfall] + $row_height) * ($spine_x - $rx_column_width)}]
+        set plan [settle_plan $die_height]
+    } else {
+        set plan [settle_plan [expr {$die_height + $row_height}]]
+    }
 }
+puts [format "lower west tile holds %.0f um2 over a tile's area" $lower_west_extra]
 set die_width [dict get $plan width]
 set rx_column_width [dict get $plan rx_width]
 set lane_band_height [dict get $plan lane_band]
 set tiles_east [dict get $plan tiles_east]
 set spine_x [dict get $plan spine]
 set extension [dict get $plan extension]
-set west_split [lower_tile_top $rx_column_width $spine_x {}]
-set east_split [lower_tile_top $spine_x $tiles_east $extension]
+set splits [list [column_splits 0] [column_splits 1]]
+set west_split [lindex $splits 0 0]
+set east_split [lindex $splits 1 0]
 
 proc tile_boxes {lane} {
-    global rx_column_width spine_x tiles_east tiles_top west_split east_split
-    set x1 [expr {$lane % 2 == 0 ? $rx_column_width : $spine_x}]
-    set x2 [expr {$lane % 2 == 0 ? $spine_x : $tiles_east}]
-    set split [expr {$lane % 2 == 0 ? $west_split : $east_split}]
+    global rx_column_width spine_x tiles_east tiles_top splits tile_rows
+    set column [expr {$lane % 2}]
+    set row [expr {$lane / 2}]
+    set x1 [expr {$column == 0 ? $rx_column_width : $spine_x}]
+    set x2 [expr {$column == 0 ? $spine_x : $tiles_east}]
+    set split [lindex $splits $column 0]
     if {$lane == 0} {
         return [lower_tile_boxes $x1 $x2 $split]
     }
@@ -470,7 +658,9 @@ proc tile_boxes {lane} {
         global extension
         return [concat [lower_tile_boxes $x1 $x2 $split] [lmap box [list $extension] {if {[box_area $box] > 0} {set box} else continue}]]
     }
-    return [list [list $x1 $split $x2 $tiles_top]]
+    set bottom [lindex $splits $column [expr {$row - 1}]]
+    set top [expr {$row == $tile_rows - 1 ? $tiles_top : [lindex $splits $column $row]}]
+    return [list [list $x1 $bottom $x2 $top]]
 }
 puts [format "outline %.2f x %.2f um, %.3f mm2, core estimate %.3f mm2" \
     $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$core_needed / 1e6}]]
@@ -532,9 +722,17 @@ set xlist_boxes {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend xlist_boxes [place_sram [lindex $xlist_macros $lane] {*}[xlist_place $lane]]
 }
-lassign [lindex $xlist_boxes 3] - - x2
+# the X-list stream pins span the tile columns, or only the gap between the upper row's SRAMs,
+# where the stream's wires can go south past the SRAMs without running along the band
+set xpos_span [list [expr {$rx_column_width + 20}] [expr {$tiles_east - 20}]]
+if {$xpos_pins_in_gap} {
+    set xpos_span [list [expr {[lindex $xlist_boxes end-1 2] + $macro_halo}] [expr {[lindex $xlist_boxes end 0] - $macro_halo}]]
+}
+set esig_span [list [expr {$tiles_east + 20}] [expr {$die_width - 20}]]
+
+lassign [lindex $xlist_boxes end] - - x2
 if {[dict get $plan expected_x] - $x2 < $macro_channel} {
-    error "lane 3's X-list SRAM is within a channel of the expected-signature SRAMs"
+    error "lane [expr {$lane_count - 1}]'s X-list SRAM is within a channel of the expected-signature SRAMs"
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set inside 0.0
@@ -578,6 +776,37 @@ proc guide {name boxes} {
 
 set groups [dict create]
 dict set groups store [guide store [list [dict get $plan store]]]
+# the stream port registers take a strip along the top of the north band, under their pins
+if {$north_band_height > 0.0} {
+    set band_top [expr {$die_height - $core_margin_y}]
+    set strips {}
+    foreach {name span} [list xpos_ports $xpos_span esig_ports $esig_span] {
+        if {![info exists placed_area($name)]} {
+            continue
+        }
+        # at least two rows, as long as the registers need at the target, in the middle of their pins
+        lassign $span x1 x2
+        set height [expr {2 * $row_height}]
+        set length [expr {min($x2 - $x1, $placed_area($name) / $utilisation_target / $height)}]
+        set height [expr {max($height, [snap_up [expr {$placed_area($name) / $utilisation_target / $length}] $row_height])}]
+        set x1 [expr {($x1 + $x2 - $length) / 2.0}]
+        dict set groups $name [guide $name [list [list $x1 [expr {$band_top - $height}] [expr {$x1 + $length}] $band_top]]]
+        lappend strips [list $x1 [expr {$band_top - $height}] [expr {$x1 + $length}] $band_top]
+        puts [format "%s: %.0f um2 as placed, strip of %.1f x %.2f um" $name $placed_area($name) $length $height]
+    }
+
+    # the rest of the band is kept clear of cells: it lies over the write ports of the upper
+    # row's SRAMs and the read port of the upper expected-signature SRAM, and cells spread into
+    # it would bring back the overflow at those faces
+    set x $core_margin_x
+    foreach strip [lsort -real -index 0 $strips] {
+        lassign $strip x1 y1 x2 y2
+        soft_blockage [list $x $tiles_top $x1 $band_top]
+        soft_blockage [list $x1 $tiles_top $x2 $y1]
+        set x $x2
+    }
+    soft_blockage [list $x $tiles_top [expr {$die_width - $core_margin_x}] $band_top]
+}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set y [expr {$keepout_blocked + $lane * $lane_band_height}]
     dict set groups rx$lane [guide rx$lane [list [list $core_margin_x $y $rx_column_width [expr {$y + $lane_band_height}]]]]
@@ -629,9 +858,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 set pins [concat xpos_tvalid xpos_tready xpos_tlast [bus xpos_tdest 3] [bus xpos_tdata 64]]
-place_pin_row $pins north [expr {$rx_column_width + 20}] [expr {$tiles_east - 20}]
+place_pin_row $pins north {*}$xpos_span
 set pins [concat esig_tvalid esig_tready esig_tlast [bus esig_tdest 3] [bus esig_tdata 32]]
-place_pin_row $pins north [expr {$tiles_east + 20}] [expr {$die_width - 20}]
+place_pin_row $pins north {*}$esig_span
 
 # the result pins face the shared logic between the expected-signature and fail-log SRAMs
 set pins [concat res_tvalid res_tready res_tlast [bus res_tdata 64]]

@@ -49,7 +49,17 @@ set core_margin_x 5.52
 set core_margin_y 5.44
 set rx_column_least_width 200.0
 set south_band_height 30.0
-set north_band_height 0.0
+# configuration
+# xrc6 keeps rows along the north edge for the registers of the X-list and expected stream
+# pins; the band is deeper than an SRAM channel, so that the SRAMs under it keep their 60 um to
+# the edge without a channel blockage
+set configuration [setting_from_env XRC_CONFIG xrc]
+set north_band_height [dict get {xrc 0.0 xrc6 65.28} $configuration]
+# with three rows of tiles the west column is wider than the south edge leaves beside the high
+# fail-log SRAM, so lane 1's SRAM moves east with the column split
+set foot_follows_spine [dict get {xrc 0 xrc6 1} $configuration]
+set east_middle_xlist_foot [dict get {xrc 0 xrc6 1} $configuration]
+set xpos_pins_in_gap [dict get {xrc 0 xrc6 1} $configuration]
 set macro_channel 60.0
 set macro_halo 10.0
 set route_grid_pitch 6.9
@@ -58,7 +68,7 @@ set route_grid_offset 0.8
 # placed cell area of a lane's guides and of the whole block over the area of their cells in the
 # netlist, which counts scan flops, taps, repair buffers and shared cells placed among them, as
 # measured at placement
-set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338}
+set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 2.3 esig_ports 1.85}
 
 set region_members {
     rx   {gen_lane[LANE].u_rx_front gen_lane[LANE].u_elastic_read gen_lane[LANE].u_rx_clock_mux gen_lane[LANE].u_rx_reset_sync}
