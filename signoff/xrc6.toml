@@ -47,8 +47,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[allow]]
 what = "unread_input"
-names = ["esig_tlast", "haddr[0]", "haddr[1]", "hburst*", "hprot*", "hsize*", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "every access is a word access, so the byte address, size, burst and protection of AHB-Lite are not needed and sequential and non-sequential transfers are alike; tlast has no meaning on the expected stream; the write data bits listed fall in no writable field at four lanes"
+names = ["esig_tlast", "haddr[0]", "haddr[1]", "hburst*", "hprot*", "hsize*", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[14]", "hwdata[15]", "hwdata[22]", "hwdata[23]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is a word access, so the byte address, size, burst and protection of AHB-Lite are not needed and sequential and non-sequential transfers are alike; tlast has no meaning on the expected stream; the write data bits listed fall in no writable field at six lanes"
 
 # crossings
 [[crossing]]
