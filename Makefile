@@ -37,7 +37,7 @@ layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).t
 ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
 last_stage := $(lastword $(layout_stages))
 
-.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff release early design-check floorplan-check ci handoff FORCE $(layout_stages)
+.PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff release early design-check floorplan-check ci ci-goals handoff FORCE $(layout_stages)
 
 all: synth
 
@@ -85,7 +85,10 @@ endef
 previous := $(BUILD)/synth/xrc.v
 $(foreach stage,$(layout_stages),$(eval $(call layout_stage,$(stage),$(previous)))$(eval previous := $(BUILD)/$(stage)/xrc.odb))
 
-floorplan-check: $(BUILD)/$(ci_stage)/xrc.odb
+# the check reads the placed DEF; xrc6's CI goes no further than placement
+floorplan_check_after.xrc := $(ci_stage)
+floorplan_check_after.xrc6 := place
+floorplan-check: $(BUILD)/$(floorplan_check_after.$(CONFIG))/xrc.odb
 	mkdir -p $(BUILD)/checks
 	$(layout_env) $(call place_and_route,$(floorplan_check),$(BUILD)/checks/floorplan.log)
 
@@ -263,13 +266,27 @@ release: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
 ci-clock-report:
 	$(MAKE) --no-print-directory clock-report clock-report-bad CLOCK_LAYOUT=$(BUILD)/route
 
-ci:
+# CI: xrc through detailed routing and its checks, and xrc6 beside it through its lock, design
+# and bench checks, synthesis, placement, the early check and the floorplan check
+ci_goals.xrc := model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early \
+	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush ci-clock-report
+ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate
+
+ci-goals:
 	@passed=0; failed=0; \
-	for goal in model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush ci-clock-report; do \
+	for goal in $(ci_goals.$(CONFIG)); do \
 		if $(MAKE) --no-print-directory $$goal; then \
 			passed=$$((passed + 1)); \
 		else \
-			failed=$$((failed + 1)); echo "ci: $$goal failed"; \
+			failed=$$((failed + 1)); echo "ci: $(CONFIG) $$goal failed"; \
 		fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "ci: $(CONFIG) $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci:
+	@mkdir -p build/xrc6
+	@$(MAKE) --no-print-directory CONFIG=xrc6 ci-goals > build/xrc6/ci.log 2>&1 & six=$$!; \
+	$(MAKE) --no-print-directory CONFIG=xrc ci-goals; four=$$?; \
+	wait $$six; six=$$?; \
+	echo "ci: xrc6 log follows"; cat build/xrc6/ci.log; \
+	test $$four -eq 0 && test $$six -eq 0
