@@ -115,6 +115,25 @@ if {$round == 0} {
     write_stage eco
     extract_corners $report_dir
 }
+
+# router violations that a round leaves are routed again on their own, with the cells in place
+proc drc_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+set cleanups 0
+while {[drc_count $report_dir/drc.rpt] > 0 && $cleanups < $route_cleanup_passes} {
+    incr cleanups
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    puts "cleanup $cleanups: [drc_count $report_dir/drc.rpt] router violations"
+    write_stage eco
+    extract_corners $report_dir
+}
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 set faults [check_wiring]
 

@@ -492,10 +492,10 @@ proc column_splits {column} {
 # boundary and a channel above the high fail-log SRAM, and the upper row's at the north edge
 # on the west side, mirrored so that their read port faces the tile and their write port the
 # X-list stream pins. A middle row's SRAM stands in the north-west corner of its tile in the
-# same orientation, its write port facing the tile above. Where the east column's middle SRAM
-# would close the column split beside lane 0's SRAM, it stands at the foot of its tile instead,
-# a channel east of lane 0's SRAM, and the lanes cross the split above it. An SRAM on the east
-# side of that column would close the way from the tiles to the expected store.
+# same orientation, its write port facing the tile above. In the east column that corner would
+# close the column split with lane 0's SRAM, so the SRAM stands at the foot of its tile instead,
+# a channel east of lane 0's, and the lanes cross the split above it. An SRAM on the east side of
+# that column would close the way from the tiles to the expected store.
 proc xlist_place {lane} {
     global xlist_width xlist_height macro_channel macro_halo site_width keepout_blocked \
         fail_log_top plan spine_x rx_column_width die_height head_orientation tiles_top tile_rows \
@@ -763,10 +763,10 @@ foreach box $channel_boxes {
 }
 
 # guides
-proc guide {name boxes} {
+proc guide {name boxes {type SUGGESTED}} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType SUGGESTED
+    $region setRegionType $type
     foreach box $boxes {
         lassign $box x1 y1 x2 y2
         odb::dbBox_create $region [database_units $x1] [database_units $y1] [database_units $x2] [database_units $y2]
@@ -784,11 +784,12 @@ if {$north_band_height > 0.0} {
         if {![info exists placed_area($name)]} {
             continue
         }
-        # at least two rows, as long as the registers need at the target, in the middle of their pins
+        # the fewest rows, at least two, that hold the registers at the target within their pins'
+        # span, in the middle of it
         lassign $span x1 x2
-        set height [expr {2 * $row_height}]
+        set rows_needed [expr {max(2, int(ceil($placed_area($name) / $utilisation_target / ($x2 - $x1) / $row_height)))}]
+        set height [expr {$rows_needed * $row_height}]
         set length [expr {min($x2 - $x1, $placed_area($name) / $utilisation_target / $height)}]
-        set height [expr {max($height, [snap_up [expr {$placed_area($name) / $utilisation_target / $length}] $row_height])}]
         set x1 [expr {($x1 + $x2 - $length) / 2.0}]
         dict set groups $name [guide $name [list [list $x1 [expr {$band_top - $height}] [expr {$x1 + $length}] $band_top]]]
         lappend strips [list $x1 [expr {$band_top - $height}] [expr {$x1 + $length}] $band_top]
@@ -798,11 +799,12 @@ if {$north_band_height > 0.0} {
     # the rest of the band is kept clear of cells: it lies over the write ports of the upper
     # row's SRAMs and the read port of the upper expected-signature SRAM, and cells spread into
     # it would bring back the overflow at those faces
+    # three rows under each strip stay open for the buffers of the port nets
     set x $core_margin_x
     foreach strip [lsort -real -index 0 $strips] {
         lassign $strip x1 y1 x2 y2
         soft_blockage [list $x $tiles_top $x1 $band_top]
-        soft_blockage [list $x1 $tiles_top $x2 $y1]
+        soft_blockage [list $x1 $tiles_top $x2 [expr {$y1 - 3 * $row_height}]]
         set x $x2
     }
     soft_blockage [list $x $tiles_top [expr {$die_width - $core_margin_x}] $band_top]

@@ -73,6 +73,13 @@ foreach region [$block getRegions] {
 }
 set end_x [expr {([tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]] + [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 2}]]) / 2}]
 set end_y [expr {([tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 1}]] + [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 3}]]) / 2}]
+# on a die whose far corner lies well beyond the tiles, the trunk ends at the middle of the core,
+# so that the tree reaches every corner alike
+if {$trunk_end eq "core"} {
+    set core [$block getCoreArea]
+    set end_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set end_y [expr {([$core yMin] + [$core yMax]) / 2}]
+}
 set rise [expr {$end_y - $start_y}]
 set length [expr {$rise + abs($end_x - $start_x)}]
 # the stages invert, so they come in pairs, and the first stands beside the multiplexer,

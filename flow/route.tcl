@@ -17,7 +17,8 @@ dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $report_dir/congestion.rpt
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# with allow_congestion an overflow that global routing leaves is left to detailed routing
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}[expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 
 # repair on the global routes
 set_placement_padding -masters $tie_master -left 1 -right 1

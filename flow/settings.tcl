@@ -68,7 +68,7 @@ set route_grid_offset 0.8
 # placed cell area of a lane's guides and of the whole block over the area of their cells in the
 # netlist, which counts scan flops, taps, repair buffers and shared cells placed among them, as
 # measured at placement
-set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 2.3 esig_ports 1.85}
+set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 2.4 esig_ports 1.9}
 
 set region_members {
     rx   {gen_lane[LANE].u_rx_front gen_lane[LANE].u_elastic_read gen_lane[LANE].u_rx_clock_mux gen_lane[LANE].u_rx_reset_sync}
@@ -140,6 +140,7 @@ set core_clock_mux u_core_clock_mux.u_mux
 # where a clock buffer spent 0.3 ns on 300 um
 set trunk_stage_master sky130_fd_sc_hd__clkinv_16
 set trunk_stage_spacing 600.0
+set trunk_end [dict get {xrc tiles xrc6 core} $configuration]
 
 # clock trees
 # every clock gate drives its registers directly, so that a gated branch is as deep as a
@@ -165,6 +166,7 @@ set hold_margin 0.15
 # routed wires come out slower than their estimates, so repairs on the routes keep a margin
 set slew_margin 30
 set eco_rounds 3
+set route_cleanup_passes 3
 set cap_margin 20
 set route_setup_margin 0.1
 set tie_master sky130_fd_sc_hd__conb_1
@@ -177,6 +179,9 @@ set min_clock_routing_layer met3
 # with a hot spot at 119 % of what detailed routing can fill on met2 and met3; a reserve on
 # met2, met3 or met4 gives overflow, and the pin layer met1 keeps one of 10 %
 set routing_adjustments {met1 0.1}
+# xrc6 leaves the global router's last overflow, a few hundred edges on met1 where its lane
+# tiles cross the column split, to detailed routing, which clears it
+set route_allow_congestion [dict get {xrc 0 xrc6 1} $configuration]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
