@@ -6,6 +6,8 @@ set def_file [setting_from_env XRC_CHECK_DEF $build_dir/place/$design_name.def]
 set region_tolerance 0.02
 set region_floor 0.45
 set pin_span_core 50.0
+# the specification's outline of each configuration, in um2
+set outline_limit [dict get {xrc 4.25e6 xrc6 5.8e6} $configuration]
 
 set passed 0
 set failed 0
@@ -78,7 +80,7 @@ set die_width [um [expr {$die_x2 - $die_x1}]]
 set die_height [um [expr {$die_y2 - $die_y1}]]
 set ratio [expr {$die_width / $die_height}]
 verdict [expr {abs($ratio - $aspect_ratio) <= 0.01}] outline.aspect [format "%.1f x %.1f um, %.3f : 1" $die_width $die_height $ratio]
-verdict [expr {$die_width * $die_height <= 4.25e6}] outline.area [format "%.2f mm2" [expr {$die_width * $die_height / 1e6}]]
+verdict [expr {$die_width * $die_height <= $outline_limit}] outline.area [format "%.2f mm2 of %.2f" [expr {$die_width * $die_height / 1e6}] [expr {$outline_limit / 1e6}]]
 
 # keep-out
 set keepout [list $die_x1 $die_y1 [expr {$die_x1 + round($keepout_size * $units)}] [expr {$die_y1 + round($keepout_size * $units)}]]
