@@ -34,6 +34,44 @@ proc misses {} {
     return [expr {$count + [regexp -all {VIOLATED} [sta::redirect_string_end]]}]
 }
 
+# router violations that a round leaves: the wires of the nets in them are removed and routed
+# again, so that extraction reads no short
+proc violation_nets {file} {
+    set nets {}
+    if {[file exists $file]} {
+        set stream [open $file]
+        foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $stream]] {
+            foreach name $names {
+                if {[string match net:* $name]} {
+                    lappend nets [string range $name 4 end]
+                }
+            }
+        }
+        close $stream
+    }
+    return [lsort -unique $nets]
+}
+
+proc clear_violations {report_dir passes} {
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set names [violation_nets $report_dir/drc.rpt]
+        if {[llength $names] == 0} {
+            return
+        }
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+        puts "cleanup $pass: wires of [llength $names] nets routed again"
+    }
+}
+
 # rounds
 # a round repairs what the last extraction shows and routes the changed nets again; new
 # buffers are routed round what is there, and their wires can come out longer than estimated,
@@ -104,6 +142,7 @@ while {[misses] > 0 && $round < $eco_rounds} {
         detailed_placement
         detailed_route -output_drc $report_dir/drc.rpt -verbose 1
     }
+    clear_violations $report_dir $route_cleanup_passes
     fill_rows
     check_placement -verbose
 
@@ -116,24 +155,6 @@ if {$round == 0} {
     extract_corners $report_dir
 }
 
-# router violations that a round leaves are routed again on their own, with the cells in place
-proc drc_count {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set stream [open $file]
-    set count [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    return $count
-}
-set cleanups 0
-while {[drc_count $report_dir/drc.rpt] > 0 && $cleanups < $route_cleanup_passes} {
-    incr cleanups
-    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-    puts "cleanup $cleanups: [drc_count $report_dir/drc.rpt] router violations"
-    write_stage eco
-    extract_corners $report_dir
-}
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 set faults [check_wiring]
 

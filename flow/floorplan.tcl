@@ -357,8 +357,8 @@ proc lower_tile_top {x1 x2 extension {area {}}} {
 # lane 1's SRAM at the west end of its tile, and the high fail-log SRAM a channel west of it
 proc follow_spine {spine xlist_x high_x bottom} {
     global macro_halo macro_channel site_width fail_log_width xlist_width fail_log_height \
-        fail_log_west fail_log_east foot_east
-    set xlist_x [expr {max($xlist_x, [snap_up [expr {$spine + $macro_halo}] $site_width])}]
+        fail_log_west fail_log_east foot_east foot_clearance
+    set xlist_x [expr {max($xlist_x, [snap_up [expr {$spine + $macro_halo + $foot_clearance}] $site_width])}]
     set high_x [expr {max($high_x, [snap_down [expr {$xlist_x - $macro_channel - $fail_log_width}] $site_width])}]
     set fail_log_west [expr {$high_x - $macro_halo}]
     set fail_log_east [expr {$high_x + $fail_log_width + $macro_halo}]

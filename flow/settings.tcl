@@ -58,6 +58,9 @@ set north_band_height [dict get {xrc 0.0 xrc6 65.28} $configuration]
 # with three rows of tiles the west column is wider than the south edge leaves beside the high
 # fail-log SRAM, so lane 1's SRAM moves east with the column split
 set foot_follows_spine [dict get {xrc 0 xrc6 1} $configuration]
+# lane 1's SRAM stands back from the column split, so that the corners of lane 0's, lane 1's and
+# lane 3's SRAMs leave the router room where the lanes cross it
+set foot_clearance [setting_from_env XRC_TRY_FOOT [dict get {xrc 0.0 xrc6 60.0} $configuration]]
 set east_middle_xlist_foot [dict get {xrc 0 xrc6 1} $configuration]
 set xpos_pins_in_gap [dict get {xrc 0 xrc6 1} $configuration]
 set macro_channel 60.0
