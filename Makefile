@@ -232,9 +232,11 @@ floorplan-paths: $(BUILD)/finish/xrc.def
 	cat $(checks_dir)/floorplan_paths.txt
 
 # the small picture of the routed layout that the README shows, drawn by flow/picture.tcl
-layout-picture: $(BUILD)/finish/xrc.def
-	$(layout_env) QT_QPA_PLATFORM=offscreen XRC_PICTURE_STAGE=finish XRC_PICTURE_WIDTH=480 \
-		XRC_PICTURE=$(CURDIR)/runs/xrc_layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD)/finish/readme_picture.log 2>&1
+# (runs/CONFIG_layout.png)
+PICTURE_STAGE ?= finish
+layout-picture: $(BUILD)/$(PICTURE_STAGE)/xrc.def
+	$(layout_env) QT_QPA_PLATFORM=offscreen XRC_PICTURE_STAGE=$(PICTURE_STAGE) XRC_PICTURE_WIDTH=480 \
+		XRC_PICTURE=$(CURDIR)/runs/$(CONFIG)_layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(PICTURE_STAGE)/readme_picture.log 2>&1
 
 # the router must leave no violation
 route-clean: $(BUILD)/route/xrc.def

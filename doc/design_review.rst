@@ -581,3 +581,87 @@ Architecture changes
        SRAM macros. The RTL still supports 3 to 7 lanes.
      - Trial synthesis and the lane count (run record), with the cells at 3
        to 6 lanes
+
+Six-lane derivative review
+--------------------------
+
+The floorplan and clock plan of xrc6 (the section "Six-lane derivative xrc6"
+of the specification, at its 5.51 mm2 outline) were reviewed afresh against
+the requirements and the specification alone, with the SRAM abstracts, the
+slow-corner Liberty and the technology LEF. The review was made after the
+first placements of the plan and before its layout was signed off, and it read
+no run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 22 14 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - X1
+     - The outline's rows, less the keep-out, the ten SRAMs with halos
+       (2.283 mm2, not the 2.17 mm2 that the plan gave) and the channels,
+       come to 2.86 mm2. With 1.50 mm2 of placed cells the whole core is at
+       52.5%, under the floorplan check's 53%. The surplus is the north band,
+       whose 0.168 mm2 of rows the port strips use only 0.012 mm2 of.
+     - blocking
+     - The band carries a soft blockage outside the port strips, and the
+       outline's derivation gives 2.28 mm2 for the SRAMs.
+     - fixed
+     - Placement utilization of the whole core, 53.1% before and 55.1 to
+       55.8% after in every later floorplan run, and the floorplan check
+       (utilisation.core 55.8% on the placed design of CI's xrc6 build).
+   * - X2
+     - The rows of the band lie over the write ports of lanes 4 and 5 (42
+       pins within 386 um of each face) and over the read port of the upper
+       expected-signature SRAM, which have no channel blockage because the
+       band is deeper than 60 um. Cells spread into those rows would bring
+       back the overflow at the pin faces that made channels blocked.
+     - moderate
+     - The same blockage as X1.
+     - fixed
+     - Global-route congestion (run record "Floorplan of the six-lane
+       derivative"): before the blockage the tightest spot was over lane 4's
+       SRAM in the band (133%), after it no gcell of the band is over 100%.
+   * - X3
+     - The plan gave the core_clk tree a reach of 1.5 mm, but the expected
+       stream's port registers at the east end of the north strip are 2.4 to
+       2.6 mm from the trunk's end, and the result registers and the low
+       fail-log SRAM 2.0 to 2.35 mm. A budget of 1.1 ns of trunk and 3.4 ns
+       of tree uses the whole 4.5 ns and keeps none of the 0.5 ns margin of
+       xrc.
+     - minor
+     - The specification gives the reach of the far sinks and budgets 1.2 ns
+       of trunk and 2.8 ns of tree, with 0.5 ns left. The trunk now ends at
+       the middle of the core, so that the tree reaches every corner within
+       about 2.4 mm.
+     - fixed
+     - Clock report on a routed xrc6 database of the floorplan runs: core_clk
+       4.425 ns of insertion and 0.344 ns of skew at ss, port registers
+       within 0.114 ns of the mean. Insertion keeps only 0.075 ns of the
+       0.5 ns margin.
+   * - X4
+     - Figures of the section disagreed with the rest of the specification:
+       the lane bands (238 x 290 um against the region table's
+       245.6 x 287.6 um), a 5.8 mm2 outline given no derivation, the ingest
+       placed two ways, cell and chain counts of two syntheses without their
+       source, SDC clock names that stop at rx_clk3, no macro power at six
+       lanes (54 mW), and an hclk side of the fail-log pointers "next to" two
+       SRAMs that stand 1.4 mm apart.
+     - minor
+     - Each figure corrected and the outline derived in the section.
+     - fixed in the text
+     - Reading of the specification, and the sign-off run that loads the
+       limits and the clock names.
+
+Cases that the review worked without a fault: pins per edge (108 west,
+108 north, 67 east, 133 south, each side with more than ten times the slots
+it needs), channels (every facing pair at least 60.2 um apart), region areas,
+the trunk length (1.73 to 1.96 mm), the rx_clk trees, the Gray buses, the
+X-list ring with its ingest and staging paths, the paths that join all six
+lanes in one cycle by wire estimate, and the split of the expected-signature
+SRAMs between the lanes.

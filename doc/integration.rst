@@ -329,10 +329,16 @@ Lane count
 
 NUM_LANES is 4 because four lanes place nearest the specification's 86,000
 cells (84,547 placed in the trial synthesis, 89,722 in the signed-off layout).
-The RTL takes 3 to 7 lanes. Six lanes synthesized to 103,760 cells and placed
-at 127,839 (run record "Trial synthesis and the lane count"), which would make
-the block about 5.9 mm2 with ten SRAMs. That size is not laid out or signed
-off. A chip that needs six lanes would need a new floorplan and sign-off.
+The chip's six-lane channel takes the derivative xrc6, built from the same RTL
+with XRC_NUM_LANES=6 (specification, Six-lane derivative xrc6). It has the
+same ports with N = 6, so the west edge carries 96 lane data bits, six rx_clk
+and six rx_rst_n in six bands of 288.5 um, lane 0 south, and the other edges
+carry the pins of xrc in the same order. Its outline is 2578.8 x 2148.8 um
+(5.54 mm2), with the same 350 x 350 um keep-out in the south-west corner, the
+same met5 straps every 180 um from the block origin, and ten SRAMs whose
+typical views take 54 mW in the drop analysis. ``make CONFIG=xrc6 handoff``
+builds its views as for xrc. The state of its sign-off is given in the
+README; views of a layout that has not signed off are for floorplanning only.
 
 Interrupt
 ---------

@@ -6,7 +6,10 @@ Function
 
 Vitreous-XRC is the X-tolerant scan response compactor of the tester channel
 chip. It receives the unload data of a device under test on NUM_LANES lanes (4
-by default, 3 to 7 supported by the RTL). Each lane is a stream of 16-bit words
+by default, and 6 in the derivative xrc6). The RTL elaborates for 3 to 7 lanes,
+but the testbench and the sign-off cover 4 and 6. At seven lanes a window of
+dense X lists needs 35 beats of the X-list stream in a 34-cycle frame, so the
+stream falls behind. Each lane is a stream of 16-bit words
 at 50 MHz from a clock-and-data recovery (CDR) outside the block, and each word
 carries two shifts of eight DUT scan chains. The block aligns the words,
 removes the skew between lanes, masks the chains that carry too many unknown
@@ -627,7 +630,7 @@ Clocks and crossings
      - 4.5
      - 0.6
    * - rx_clk[i]
-     - rx_clk0 to rx_clk3
+     - rx_clk0 to rx_clk(N-1)
      - lane CDR, west edge
      - 19.996
      - 0.6
@@ -1179,3 +1182,227 @@ least front end, is the verdict latency or one more, never less.
 The lane-rate run lasts 50,000 core cycles with the lanes at +200 and -200 ppm
 and 12 words of skew, and records the least and greatest occupancy of every
 elastic and deskew buffer. Neither may overflow or underflow.
+
+Six-lane derivative xrc6
+------------------------
+
+The chip's channel is fed by six recovered-clock lanes, so a second
+configuration, xrc6, builds the same RTL with NUM_LANES set to 6. Its design
+description defines XRC_NUM_LANES=6, which the RTL takes as the default of
+NUM_LANES, and the bench runs at six lanes from the same define. Nothing else
+in the function changes: the rules of the sections above hold with N = 6.
+
+.. list-table:: Configurations
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - xrc (release 1.0)
+     - xrc6
+   * - Lanes
+     - 4
+     - 6
+   * - Slice, one shift of every lane
+     - 32 bits
+     - 48 bits
+   * - Result record
+     - 5 beats
+     - 7 beats
+   * - X-list SRAMs, 256 x 32, one per lane
+     - 4
+     - 6
+   * - Fail-log SRAMs, 256 x 32, high and low word
+     - 2
+     - 2
+   * - Expected-signature SRAMs, 512 x 32, high and low word
+     - 2
+     - 2
+   * - SRAMs in all
+     - 8
+     - 10
+   * - rx_clk trees
+     - 4
+     - 6
+   * - Scan chains
+     - 16 of 1,142 or 1,143 flops
+     - 16 of 1,683 or 1,684 flops
+   * - Cells synthesized, with registers kept
+     - 69,469
+     - 103,510
+   * - Static power of the SRAMs in the drop analysis
+     - 44 mW
+     - 54 mW
+
+The expected-signature SRAMs take lanes 0 to 2 in macro 0 and lanes 3 to 5 in
+macro 1 (ceil(N/2) lanes in macro 0), at the addresses of Expected words. The
+control register's lane_enable field has six bits, so hwdata[5:4] are read at
+the control address as well.
+
+Pins
+~~~~
+
+.. list-table:: Pin sides of xrc6
+   :header-rows: 1
+   :widths: 15 55 15
+
+   * - Side
+     - Ports
+     - Count
+   * - west
+     - six lane bands in lane order, lane 0 south, each with its 16
+       lane_data bits, rx_clk and rx_rst_n in the middle of the band
+     - 108
+   * - north
+     - X-list stream over the tile columns, expected stream over the east
+       column
+     - 108
+   * - east
+     - result stream, between the low fail-log SRAM and the lower
+       expected-signature SRAM
+     - 67
+   * - south
+     - core_clk at the keep-out's east edge, core_rst_n, scan and test pins,
+       and AHB-Lite between lane 1's X-list SRAM and the low fail-log SRAM
+     - 133
+
+Floorplan
+~~~~~~~~~
+
+The same floorplan script builds xrc6. It reads the lane count from the
+netlist and takes the differences from the configuration's settings, so the
+regions follow from the data flow as for xrc.
+
+Lane data enters on the west edge, is aligned and buffered in the lane's band
+of the rx column, and crosses into core_clk at the elastic read. From there a
+lane's slices go to its tile and leave it only as a verdict. The tiles are
+therefore placed in two columns of three rows beside the rx column (a 2 by 3
+array), with lanes 0 and 1 in the lower row, 2 and 3 in the middle and 4 and 5
+at the top. Each pair of lane bands then lies beside its own row of tiles, and
+no lane crosses more than one tile to reach its tile. Three columns of two
+rows would put the third column 1.6 to 1.9 mm east of its lane bands and make
+the outline wider than 1.2 to 1, and its tile array's middle, where the
+core_clk trunk ends, would lie farther from the clock pin. The east column keeps
+the expected-signature SRAMs, the expected store and the shared logic, as in
+xrc.
+
+The two columns must each hold three tiles, so the west column is wider than
+the south edge leaves beside a high fail-log SRAM at the keep-out. Lane 1's
+X-list SRAM therefore stands at the west end of its tile, 60 um back from the
+column split, and the high fail-log SRAM a channel west of it, under lane 0's
+X-list SRAM. Tile 0 reaches down to the south band between the keep-out and the
+high fail-log SRAM. The middle row's X-list SRAMs stand where they leave the
+column split open: lane 2's in the north-west corner of its tile (MX), as in
+the upper row, and lane 3's at the foot of its tile (R0), a channel east of
+lane 0's SRAM. The lanes and the shared logic then cross the column split
+between lane 3's SRAM and lane 5's, over about 670 um, and beside lane 0's
+SRAM under it. An SRAM on the east side of the east column would stand between
+the tiles and the expected store. The upper row's SRAMs stand in the
+north-west corners of their tiles under the north band (MX), with their read
+port facing the tile.
+
+A north band of 65.28 um runs along the whole north edge. The registers that
+take the X-list and expected stream inputs, and those that drive xpos_tready
+and esig_tready, are guided into a strip at its top under their pins, so that
+each stream port reaches its register over tens of microns and not across the
+die (floorplan review F5). The X-list pins stand in the gap between the upper
+row's SRAMs, where the stream's wires can go south without running along the
+band. The rest of the band carries a soft blockage, except three rows under
+each strip for the buffers of the port nets, so that no cell stands over the
+write ports of lanes 4 and 5 or the read port of the upper expected-signature
+SRAM. The rest of the X-list ingest and of the expected store is placed as in
+xrc, by its connections and in the store's strip. The band is deeper than an
+SRAM channel, so the SRAMs under it keep more than 60 um to the edge.
+
+The specification's outline for xrc6 is 5.8 mm2, its 55% utilization at six
+lanes. The four-lane placement holds 0.97 mm2 of standard cells, six lanes place
+1.51 times the cells of four, and the eight 256 x 32 and two 512 x 32 SRAMs take
+2.095 mm2, so the rows for the cells at 55%, the SRAMs, their halos and
+channels and the keep-out come to about 5.8 mm2. The cell count is held to the
+specification's ceiling of 256,000, twice the 128,000 cells that six lanes
+placed at.
+
+The floorplan script sizes the outline from the netlist as for xrc. The cells
+as placed are about 1.50 mm2 (1.338 times the netlist's cell area), which need
+2.72 mm2 of rows at 55%. The ten SRAMs with their 10 um halos take 2.28 mm2,
+and the keep-out and the channels come on top, so that the core needs about
+5.40 mm2. The die then grows in rows until the west column holds its three
+tiles, and tile 0 takes in the rows up to lane 0's X-list SRAM, which stands a
+channel above the high fail-log SRAM. The outline is 2578.8 x 2148.8 um
+(5.54 mm2).
+
+.. list-table:: Regions of xrc6 (floorplan of this synthesis)
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - rx column
+     - x 0 to 244.7, y 352.7 to 2083.5, six bands of 288.5 um
+     - rx front end, elastic read, clock multiplexer and reset synchronizer
+       of each lane
+   * - tile 0
+     - x 244.7 to 1132.7, y 473.1 to 936.0, with x 244.7 to 652.9 down to the
+       keep-out and x 352.7 to 652.9 down to the south band
+     - lane 0, X-list SRAM at (642.6, 527.9) R0
+   * - tile 1
+     - x 1132.7 to 1825.4, y 30 to 589.0, reaching 348.6 um east into the
+       shared region between y 473.1 and 956.0
+     - lane 1, X-list SRAM at the south edge (1202.9, 65.6) R0
+   * - tile 2
+     - x 244.7 to 1132.7, y 936.0 to 1509.7
+     - lane 2, X-list SRAM at (254.8, 1100.6) MX
+   * - tile 3
+     - x 1132.7 to 1825.4, y 589.0 to 1348.0
+     - lane 3, X-list SRAM at (1182.7, 603.8) R0
+   * - tile 4
+     - x 244.7 to 1132.7, y 1509.7 to 2083.5
+     - lane 4, X-list SRAM at (254.8, 1673.3) MX
+   * - tile 5
+     - x 1132.7 to 1825.4, y 1348.0 to 2083.5
+     - lane 5, X-list SRAM at (1143.1, 1673.3) MX
+   * - north band
+     - y 2083.5 to 2148.8, with a strip of 333.8 x 19.0 um (x 772.0 to
+       1105.8) for the X-list port registers and one of 493.4 x 5.4 um (x
+       1955.4 to 2448.8) for the expected stream's
+     - stream port registers
+   * - expected store
+     - x 1825.4 to 2518.5, y 956.0 to 1161.3
+     - the expected store, under the lower expected-signature SRAM
+   * - east column and south edge
+     - expected-signature SRAMs at (1835.4, 1654.3) and (1835.4, 1171.3),
+       high fail-log SRAM at (662.9, 65.6), low fail-log SRAM at
+       (2038.7, 65.6), all R0
+     - shared logic between the result and AHB-Lite pins
+
+Clock plan
+~~~~~~~~~~
+
+core_clk enters on the south edge at the keep-out's east boundary, as in xrc,
+and its placed trunk of clkinv_16 stages, 600 um apart, runs to the middle of
+the core, about 2.0 mm of wire in six stages. The middle of the tile array lies
+west of the middle of the core, and a trunk that ended there left the tree
+1.1 mm farther to the north-east corner than to the south-west one. From the
+middle of the core the tree reaches every corner within about 2.4 mm: the
+expected stream's port registers at the east end of the north band, the result
+registers at the east edge, the low fail-log SRAM and tile 4. The trunk takes
+about 1.2 ns at the slow corner and the tree must stay within about 2.8 ns,
+which leaves 0.5 ns under the specification's 4.5 ns of insertion. Skew must
+stay under 0.6 ns over the die, and the port registers within 0.5 ns of the
+mean. Each rx_clk tree stays inside its lane band of 244.7 x 288.5 um, so its
+insertion stays well under 3.5 ns and its skew under 0.5 ns. The hclk tree
+covers the south edge, the fail-log SRAMs' port 1 and the hclk side of the
+crossings. The two fail-log SRAMs stand 1.4 mm apart on the south edge, so the
+hclk side of the fail-log pointers sits by the AHB-Lite slave between them.
+
+The Gray buses are those of xrc with six lanes: a write and a read pointer of
+5 bits for each lane, both ends in its lane band, and the fail log's two
+9-bit pointers, whose hclk side sits by the AHB-Lite slave. The limits of Gray
+bus bounds hold for each.
+
+Each lane's X-list ring is its own SRAM in its tile. The lane's staging buffer
+writes it through port 0 and its sequencer reads it through port 1, both in
+core_clk. The X-list ingest, placed by its connections between the port
+registers in the north band and the six staging buffers, passes each beat to
+the staging buffer of its lane, so that the long paths of the ring carry
+registered beats with a whole core cycle.

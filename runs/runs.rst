@@ -109,3 +109,36 @@ decision.
      - 0
      - 89,722
      - 4.19
+   * - xrc6 first floorplans (runs/xrc6-floorplan.rst)
+     - 871f691
+     - 6
+     - global route, ten plans
+     - -0.946 at best
+     - -105.7
+     - +0.134
+     - 135 to 41,542
+     - 0 where routed
+     - 127,987 to 128,326 placed
+     - 5.50 to 8.01
+   * - xrc6, lane 3 at its foot, trunk to the core's middle
+     - ab37cca
+     - 6
+     - detailed route; ECO stopped with 13 router violations
+     - -0.667
+     - -32.29
+     - +0.132
+     - 242
+     - 0
+     - 135,288
+     - 5.51
+   * - xrc6, lane 1's SRAM 60 um back from the split
+     - 1643ca6
+     - 6
+     - detailed route
+     - -0.571
+     - -4.31
+     - +0.137
+     - 237
+     - 0
+     - 136,978
+     - 5.54
