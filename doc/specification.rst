@@ -1385,9 +1385,11 @@ west of the middle of the core, and a trunk that ended there left the tree
 1.1 mm farther to the north-east corner than to the south-west one. From the
 middle of the core the tree reaches every corner within about 2.4 mm: the
 expected stream's port registers at the east end of the north band, the result
-registers at the east edge, the low fail-log SRAM and tile 4. The trunk takes
-about 1.2 ns at the slow corner and the tree must stay within about 2.8 ns,
-which leaves 0.5 ns under the specification's 4.5 ns of insertion. Skew must
+registers at the east edge, the low fail-log SRAM and tile 4. The plan gives
+the trunk 1.2 ns and the tree 2.8 ns at the slow corner, 0.5 ns under the
+specification's 4.5 ns of insertion. A routed database of the floorplan runs
+reached 4.425 ns (run record "Floorplan of the six-lane derivative"), so the
+margin is not kept. Skew must
 stay under 0.6 ns over the die, and the port registers within 0.5 ns of the
 mean. Each rx_clk tree stays inside its lane band of 244.7 x 288.5 um, so its
 insertion stays well under 3.5 ns and its skew under 0.5 ns. The hclk tree

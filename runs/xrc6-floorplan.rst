@@ -74,4 +74,19 @@ cannot clear (GRT-0116).
        the split
      - 1,337 and 1,126 overflow, detailed routing near 11,000 and 7,000
        violations, stopped
+   * - lane 1's SRAM and the high fail-log SRAM 60 um further east (kept,
+       commit 1643ca6)
+     - 5.54 mm2, core 55.1%; 237 overflow; routed with no violation, setup
+       -0.571 ns (lanes 3 and 4 into the deskew control), hold +0.137 ns.
+       The ECO's first round added 531 cells and left 19 router violations;
+       three passes that removed and routed again the wires of their nets
+       cleared them, and a second round of 178 cells followed
+
+The kept plan's routed database has no router violation, but its setup is
+negative, and the ECO, whose reroute is slow where the lanes cross the column
+split, had not reached the finish stage when this record was written. xrc6 is
+therefore not signed off. What limits it is the crossing of the column split
+in the lower third of the die, where lane 0's, lane 1's and lane 3's SRAMs and
+the high fail-log SRAM leave the lanes' and the shared logic's wires two
+narrow ways, and the deskew control, which joins all six lanes in one cycle.
 
