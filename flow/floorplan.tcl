@@ -46,8 +46,12 @@ lassign [macro_size [lindex $fail_log_macros 0]] fail_log_width fail_log_height
 
 # guides by module path
 proc lane_units {lane kind} {
-    global region_members
-    return [lmap pattern [dict get $region_members $kind] {string map [list LANE $lane] $pattern}]
+    global region_members lane_reset_members
+    set patterns [dict get $region_members $kind]
+    if {[dict exists $lane_reset_members $kind]} {
+        lappend patterns {*}[dict get $lane_reset_members $kind]
+    }
+    return [lmap pattern $patterns {string map [list LANE $lane] $pattern}]
 }
 
 proc name_in {name units} {
@@ -72,6 +76,9 @@ foreach inst [$block getInsts] {
     if {[name_in $name [list $store_unit]]} {
         set guide store
     }
+    if {$floorplan_kind eq "edge" && [name_in $name [list $join_unit]]} {
+        set guide join
+    }
     for {set lane 0} {$lane < $lane_count} {incr lane} {
         foreach kind {rx tile} {
             if {[name_in $name [lane_units $lane $kind]]} {
@@ -80,6 +87,44 @@ foreach inst [$block getInsts] {
         }
     }
     dict set guide_of $inst $guide
+}
+
+# the scan multiplexer behind a lane's reset synchronizer, which synthesis leaves without a module
+# path, goes with it
+if {[dict size $lane_reset_members] > 0} {
+    dict for {inst guide} $guide_of {
+        if {![regexp {u_(read|tile)_reset_sync\.stage2} [plain_name $inst]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 4} {
+                continue
+            }
+            foreach sink [$net getITerms] {
+                if {![dict exists $guide_of [$sink getInst]]} {
+                    dict set guide_of [$sink getInst] $guide
+                }
+            }
+        }
+    }
+}
+
+# the core reset synchronizer stands by the core_rst_n pin, so that the pin's bound holds
+foreach inst [$block getInsts] {
+    if {$core_reset_guide && [name_in [plain_name $inst] {u_core_reset_sync}]} {
+        dict set guide_of $inst core_reset
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] <= 4} {
+                foreach sink [$net getITerms] {
+                    if {![dict exists $guide_of [$sink getInst]]} {
+                        dict set guide_of [$sink getInst] core_reset
+                    }
+                }
+            }
+        }
+    }
 }
 
 # with a north band, the registers that take or drive the X-list and expected streams stand in
@@ -209,6 +254,9 @@ foreach kind {rx tile} {
     }
 }
 set placed_area(store) [expr {[dict get $placement_growth store] * [dict get $netlist_area store]}]
+if {[dict exists $netlist_area join]} {
+    set placed_area(join) [expr {[dict get $placement_growth tile] * [dict get $netlist_area join]}]
+}
 foreach guide {xpos_ports esig_ports} {
     if {[dict exists $netlist_area $guide]} {
         set placed_area($guide) [expr {[dict get $placement_growth $guide] * [dict get $netlist_area $guide]}]
@@ -374,6 +422,10 @@ proc follow_spine {spine xlist_x high_x bottom} {
 # east tile and the shared logic. Two columns of lane tiles fill the rest, split so that every
 # tile has the same free area.
 proc region_plan {height} {
+    global floorplan_kind
+    if {$floorplan_kind eq "edge"} {
+        return [edge_plan $height]
+    }
     global aspect_ratio site_width macro_channel macro_halo expected_width expected_height \
         fail_log_width fail_log_height xlist_width keepout_blocked south_band_height north_band_height \
         lane_count rx_band_area rx_column_least_width core_margin_x row_height \
@@ -457,6 +509,10 @@ proc region_plan {height} {
 # row boundaries of a tile column: the lower tile's top, then the top of each middle tile, each
 # tile holding one tile's free area
 proc column_splits {column} {
+    global floorplan_kind
+    if {$floorplan_kind eq "edge"} {
+        return [edge_column_splits $column]
+    }
     global plan rx_column_width spine_x tiles_top tile_rows tile_area lower_west_extra
     set area $tile_area
     if {$column == 0} {
@@ -497,6 +553,10 @@ proc column_splits {column} {
 # a channel east of lane 0's, and the lanes cross the split above it. An SRAM on the east side of
 # that column would close the way from the tiles to the expected store.
 proc xlist_place {lane} {
+    global floorplan_kind
+    if {$floorplan_kind eq "edge"} {
+        return [edge_xlist_place $lane]
+    }
     global xlist_width xlist_height macro_channel macro_halo site_width keepout_blocked \
         fail_log_top plan spine_x rx_column_width die_height head_orientation tiles_top tile_rows \
         east_middle_xlist_foot
@@ -616,9 +676,192 @@ proc lane0_shortfall {} {
 }
 
 proc plan_fits {} {
-    global plan
+    global plan floorplan_kind
+    if {$floorplan_kind eq "edge"} {
+        return [dict get $plan fits]
+    }
     return [expr {[dict get $plan fits] && [lane0_shortfall] <= 0.0}]
 }
+
+# edge plan
+# Every SRAM that an edge has room for stands against it, its busier port facing the core. The
+# lower lanes' X-list SRAMs stand on the south edge at the foot of their tiles, the upper lanes'
+# on the north edge, and the middle lanes' on the outer sides of their tiles, so that no SRAM
+# stands at the column split. The fail-log and expected-signature SRAMs are stacked against the
+# east edge, with the result pins in the gap between the pairs, and the shared logic and the
+# expected store fill a column between the stack and the tiles.
+proc edge_column_boxes {column bottom top} {
+    global rx_column_width spine_x tiles_east keepout_blocked
+    set x1 [expr {$column == 0 ? $rx_column_width : $spine_x}]
+    set x2 [expr {$column == 0 ? $spine_x : $tiles_east}]
+    if {$column == 0 && $bottom < $keepout_blocked} {
+        set boxes [list [list $keepout_blocked $bottom $x2 [expr {min($top, $keepout_blocked)}]]]
+        if {$top > $keepout_blocked} {
+            lappend boxes [list $x1 $keepout_blocked $x2 $top]
+        }
+        return $boxes
+    }
+    return [list [list $x1 $bottom $x2 $top]]
+}
+
+proc edge_column_area {column} {
+    global south_band_height tiles_top
+    return [boxes_area [edge_column_boxes $column $south_band_height $tiles_top]]
+}
+
+proc edge_plan {height} {
+    global aspect_ratio site_width macro_channel macro_halo expected_width expected_height \
+        fail_log_width fail_log_height keepout_blocked south_band_height north_band_height lane_count \
+        rx_band_area rx_column_least_width core_margin_x core_margin_y rx_column_width spine_x \
+        tiles_east tiles_top tile_rows tile_area shared_area result_gap
+    set width [snap_up [expr {$aspect_ratio * $height}] $site_width]
+    set plan [dict create height $height width $width]
+    set stack_x [snap_down [expr {$width - $macro_channel - $expected_width}] $site_width]
+    dict set plan expected_x $stack_x
+    dict set plan expected_bottoms [expected_bottoms $height]
+    set fail_log_x [snap_down [expr {$width - $macro_channel - $fail_log_width}] $site_width]
+    set low_bottom [sram_bottom $macro_channel $fail_log_height ceil]
+    set high_bottom [sram_bottom [expr {$low_bottom + $fail_log_height + $macro_channel}] $fail_log_height ceil]
+    dict set plan fail_log_places [list [list $fail_log_x $high_bottom] [list $fail_log_x $low_bottom]]
+    set gap [expr {[lindex [dict get $plan expected_bottoms] end] - $high_bottom - $fail_log_height - 2 * $macro_halo}]
+
+    set tiles_top [expr {$height - $north_band_height}]
+    set lane_band [expr {($tiles_top - $keepout_blocked) / $lane_count}]
+    set rx_column_width [snap_up [expr {max($rx_column_least_width, $rx_band_area / $lane_band + $core_margin_x)}] $site_width]
+    dict set plan lane_band $lane_band
+    dict set plan rx_width $rx_column_width
+
+    # the shared column takes what the stack's own rows leave of the shared logic and the store
+    set stack_free [boxes_area [list [list [expr {$stack_x - $macro_halo}] $south_band_height [expr {$width - $core_margin_x}] $tiles_top]]]
+    set stack_free [expr {$stack_free - 2 * $expected_width * $expected_height - 2 * $fail_log_width * $fail_log_height}]
+    set shared_width [expr {max(0.0, $shared_area - $stack_free) / ($tiles_top - $south_band_height)}]
+    set tiles_east [expr {$stack_x - $macro_halo - $shared_width}]
+    dict set plan tiles_east $tiles_east
+
+    # column split where the west column holds its tiles
+    set low $rx_column_width
+    set high $tiles_east
+    for {set step 0} {$step < 40} {incr step} {
+        set spine_x [expr {($low + $high) / 2.0}]
+        if {[edge_column_area 0] < $tile_rows * $tile_area} {
+            set low $spine_x
+        } else {
+            set high $spine_x
+        }
+    }
+    set spine_x $high
+    dict set plan spine $spine_x
+    dict set plan west_free [edge_column_area 0]
+    dict set plan east_free [edge_column_area 1]
+
+    # the expected store fills the gap under the expected-signature SRAMs, beside the write port
+    # of the lower one
+    global placed_area utilisation_target
+    set store_top [expr {[lindex [dict get $plan expected_bottoms] end] - $macro_halo}]
+    set store_width [expr {$width - $core_margin_x - $stack_x + $macro_halo}]
+    set store_bottom [expr {max($high_bottom + $fail_log_height + $macro_halo, $store_top - $placed_area(store) / $utilisation_target / $store_width)}]
+    set store [list [expr {$stack_x - $macro_halo}] $store_bottom [expr {$width - $core_margin_x}] $store_top]
+    dict set plan store $store
+    dict set plan extension [list $tiles_east $tiles_top $tiles_east $tiles_top]
+    dict set plan shared [list $shared_area $stack_free $shared_width $gap]
+    dict set plan fits [expr {[dict get $plan east_free] >= $tile_rows * $tile_area && $gap >= $result_gap && \
+        [boxes_area [list $store]] >= $placed_area(store) / $utilisation_target}]
+    return $plan
+}
+
+proc edge_column_splits {column} {
+    global south_band_height tiles_top tile_rows tile_area
+    set splits {}
+    set bottom $south_band_height
+    for {set row 0} {$row < $tile_rows - 1} {incr row} {
+        set low $bottom
+        set high $tiles_top
+        for {set step 0} {$step < 40} {incr step} {
+            set middle [expr {($low + $high) / 2.0}]
+            if {[boxes_area [edge_column_boxes $column $bottom $middle]] < $tile_area} {
+                set low $middle
+            } else {
+                set high $middle
+            }
+        }
+        lappend splits $high
+        set bottom $high
+    }
+    return $splits
+}
+
+# the lower row's SRAMs stand a channel from the south edge with their read port facing the
+# tile, lane 0's a channel east of the keep-out and lane 1's at the west end of its tile; the
+# upper row's stand at the north edge, mirrored; in the middle row, lane 2's stands mirrored in
+# the top corner of its tile beside the rx column, and lane 3's at the middle of its tile's top,
+# so that the ways past it to the expected-signature SRAMs and to the tile below stay wide
+proc edge_xlist_place {lane} {
+    global xlist_width xlist_height macro_channel macro_halo site_width keepout_blocked \
+        rx_column_width spine_x tiles_east tiles_top die_height tile_rows head_orientation
+    set row [expr {$lane / 2}]
+    set column [expr {$lane % 2}]
+    if {$row == 0} {
+        set y [sram_bottom $macro_channel $xlist_height ceil]
+        set x [snap_up [expr {max($keepout_blocked + $macro_channel, $rx_column_width + $macro_halo)}] $site_width]
+        if {$column == 1} {
+            set x [snap_up [expr {max($spine_x + $macro_halo, $x + $xlist_width + $macro_channel)}] $site_width]
+        }
+        return [list $x $y R0]
+    }
+    if {$row == $tile_rows - 1} {
+        set x [snap_up [expr {($column == 0 ? $rx_column_width : $spine_x) + $macro_halo}] $site_width]
+        set top [expr {min($die_height - $macro_channel, $tiles_top - $macro_halo)}]
+        return [list $x [sram_bottom [expr {$top - $xlist_height}] $xlist_height floor] $head_orientation]
+    }
+    set x [snap_up [expr {$rx_column_width + $macro_halo}] $site_width]
+    if {$column == 1} {
+        set x [snap_down [expr {($spine_x + $tiles_east - $xlist_width) / 2.0}] $site_width]
+    }
+    set top [expr {[lindex [edge_column_splits $column] $row] - $macro_halo}]
+    return [list $x [sram_bottom [expr {$top - $xlist_height}] $xlist_height floor] $head_orientation]
+}
+
+# a box less a hole, as up to four boxes around it
+proc box_without {box hole} {
+    if {[llength $hole] != 4} {
+        return [list $box]
+    }
+    lassign $box x1 y1 x2 y2
+    lassign [overlap_box $box $hole] hx1 hy1 hx2 hy2
+    if {$hx2 <= $hx1 || $hy2 <= $hy1} {
+        return [list $box]
+    }
+    set parts [list [list $x1 $y1 $x2 $hy1] [list $x1 $hy2 $x2 $y2] [list $x1 $hy1 $hx1 $hy2] [list $hx2 $hy1 $x2 $hy2]]
+    return [lmap part $parts {if {[box_area $part] > 0} {set part} else continue}]
+}
+
+proc edge_tile_boxes {lane} {
+    global splits tile_rows south_band_height tiles_top join_box
+    set column [expr {$lane % 2}]
+    set row [expr {$lane / 2}]
+    set bottom [expr {$row == 0 ? $south_band_height : [lindex $splits $column [expr {$row - 1}]]}]
+    set top [expr {$row == $tile_rows - 1 ? $tiles_top : [lindex $splits $column $row]}]
+    set boxes {}
+    foreach box [edge_column_boxes $column $bottom $top] {
+        lappend boxes {*}[box_without $box $join_box]
+    }
+    return $boxes
+}
+
+# the shared logic's area, store included, as placed, and the least gap between the stacked
+# pairs that leaves the result pins a way to the shared column
+set shared_area 0.0
+if {$floorplan_kind eq "edge"} {
+    set lane_area 0.0
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        foreach kind {rx tile} {
+            set lane_area [expr {$lane_area + [dict get $placement_growth $kind] * [dict get $netlist_area $kind$lane]}]
+        }
+    }
+    set shared_area [expr {($placed_area(total) - $lane_area) / $utilisation_target}]
+}
+set result_gap [expr {2 * $macro_channel}]
+set join_box {}
 
 # where lane 1's SRAM follows the spine, the lower west tile takes in the rows up to lane 0's SRAM
 # and the column widens for them, so that the outline stays at the estimate
@@ -634,6 +877,10 @@ while {![plan_fits]} {
     }
 }
 puts [format "lower west tile holds %.0f um2 over a tile's area" $lower_west_extra]
+if {$floorplan_kind eq "edge"} {
+    puts [format "shared logic %.0f um2 at the target, %.0f um2 free beside the stack, shared column %.1f um, gap %.1f um; tile columns hold %.0f and %.0f um2 for %.0f" \
+        {*}[dict get $plan shared] [dict get $plan west_free] [dict get $plan east_free] [expr {$tile_rows * $tile_area}]]
+}
 set die_width [dict get $plan width]
 set rx_column_width [dict get $plan rx_width]
 set lane_band_height [dict get $plan lane_band]
@@ -641,10 +888,30 @@ set tiles_east [dict get $plan tiles_east]
 set spine_x [dict get $plan spine]
 set extension [dict get $plan extension]
 set splits [list [column_splits 0] [column_splits 1]]
+# the deskew control stands at the middle of the tile array, where the column split crosses the
+# middle row, so that its flags from every tile and its release to every tile take the shortest way
+if {$floorplan_kind eq "edge" && [info exists placed_area(join)]} {
+    set row [expr {$tile_rows / 2}]
+    set centres {}
+    foreach column {0 1} {
+        set bounds [concat $south_band_height [lindex $splits $column] $tiles_top]
+        lappend centres [expr {([lindex $bounds $row] + [lindex $bounds [expr {$row + 1}]]) / 2.0}]
+    }
+    set join_y [expr {([lindex $centres 0] + [lindex $centres 1]) / 2.0}]
+    # the box is somewhat larger than the control's cells need, since the tiles' own cells spill into it
+    set join_side [snap_up [expr {sqrt(1.15 * $placed_area(join) / $utilisation_target)}] $row_height]
+    set join_box [list [expr {$spine_x - $join_side / 2}] [expr {$join_y - $join_side / 2}] \
+        [expr {$spine_x + $join_side / 2}] [expr {$join_y + $join_side / 2}]]
+    puts [format "deskew control guide of %.1f um at %.1f, %.1f um" $join_side $spine_x $join_y]
+}
 set west_split [lindex $splits 0 0]
 set east_split [lindex $splits 1 0]
 
 proc tile_boxes {lane} {
+    global floorplan_kind
+    if {$floorplan_kind eq "edge"} {
+        return [edge_tile_boxes $lane]
+    }
     global rx_column_width spine_x tiles_east tiles_top splits tile_rows
     set column [expr {$lane % 2}]
     set row [expr {$lane / 2}]
@@ -715,7 +982,7 @@ set fail_log_boxes {}
 foreach inst $fail_log_macros place [dict get $plan fail_log_places] {
     lappend fail_log_boxes [place_sram $inst {*}$place]
 }
-set formatter_bottom [lindex $fail_log_boxes end 3]
+set formatter_bottom [tcl::mathfunc::max {*}[lmap box $fail_log_boxes {lindex $box 3}]]
 set formatter_top [lindex $expected_boxes end 1]
 
 set xlist_boxes {}
@@ -776,6 +1043,14 @@ proc guide {name boxes {type SUGGESTED}} {
 
 set groups [dict create]
 dict set groups store [guide store [list [dict get $plan store]]]
+if {[llength $join_box] == 4} {
+    dict set groups join [guide join [list $join_box]]
+}
+if {$core_reset_guide} {
+    set x [expr {$keepout_blocked + $keepout_edge_strip}]
+    set length [expr {[dict get $placement_growth tile] * [dict get $netlist_area core_reset] / $utilisation_target / (2 * $row_height)}]
+    dict set groups core_reset [guide core_reset [list [list $x $core_margin_y [expr {$x + $length}] [expr {$core_margin_y + 2 * $row_height}]]]]
+}
 # the stream port registers take a strip along the top of the north band, under their pins
 if {$north_band_height > 0.0} {
     set band_top [expr {$die_height - $core_margin_y}]

@@ -17,8 +17,7 @@ dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $report_dir/congestion.rpt
-# with allow_congestion an overflow that global routing leaves is left to detailed routing
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}[expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # repair on the global routes
 set_placement_padding -masters $tie_master -left 1 -right 1

@@ -60,9 +60,13 @@ set north_band_height [dict get {xrc 0.0 xrc6 65.28} $configuration]
 set foot_follows_spine [dict get {xrc 0 xrc6 1} $configuration]
 # lane 1's SRAM stands back from the column split, so that the corners of lane 0's, lane 1's and
 # lane 3's SRAMs leave the router room where the lanes cross it
-set foot_clearance [setting_from_env XRC_TRY_FOOT [dict get {xrc 0.0 xrc6 60.0} $configuration]]
+set foot_clearance [dict get {xrc 0.0 xrc6 60.0} $configuration]
 set east_middle_xlist_foot [dict get {xrc 0 xrc6 1} $configuration]
 set xpos_pins_in_gap [dict get {xrc 0 xrc6 1} $configuration]
+# xrc6 stands its SRAMs against the die edges (edge), xrc keeps the plan of two tile columns
+# between the fail-log SRAMs and the expected-signature SRAMs (columns)
+set floorplan_kind [dict get {xrc columns xrc6 edge} $configuration]
+set join_unit u_deskew_control
 set macro_channel 60.0
 set macro_halo 10.0
 set route_grid_pitch 6.9
@@ -71,12 +75,21 @@ set route_grid_offset 0.8
 # placed cell area of a lane's guides and of the whole block over the area of their cells in the
 # netlist, which counts scan flops, taps, repair buffers and shared cells placed among them, as
 # measured at placement
-set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 2.4 esig_ports 1.9}
+set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 1.95 esig_ports 1.9}
 
 set region_members {
     rx   {gen_lane[LANE].u_rx_front gen_lane[LANE].u_elastic_read gen_lane[LANE].u_rx_clock_mux gen_lane[LANE].u_rx_reset_sync}
     tile {gen_lane[LANE].u_deskew_lane gen_lane[LANE].u_lane}
 }
+
+# xrc6 keeps each lane's core-clock reset synchronizers with the logic that they release, the
+# read side's in the lane band and the tile's in the tile, so that the 5 ns bound of the reset pin
+# and the recovery paths do not cross the die
+set lane_reset_members [dict get {
+    xrc {}
+    xrc6 {rx {gen_lane[LANE].u_read_reset_sync} tile {gen_lane[LANE].u_tile_reset_sync}}
+} $configuration]
+set core_reset_guide [dict get {xrc 0 xrc6 1} $configuration]
 
 set store_unit u_expected_store
 set xlist_macro_pattern {gen_lane[LANE].u_lane.u_xmap.u_ring.u_macro}
@@ -143,7 +156,7 @@ set core_clock_mux u_core_clock_mux.u_mux
 # where a clock buffer spent 0.3 ns on 300 um
 set trunk_stage_master sky130_fd_sc_hd__clkinv_16
 set trunk_stage_spacing 600.0
-set trunk_end [dict get {xrc tiles xrc6 core} $configuration]
+set trunk_end [dict get {xrc tiles xrc6 tiles} $configuration]
 
 # clock trees
 # every clock gate drives its registers directly, so that a gated branch is as deep as a
@@ -182,9 +195,6 @@ set min_clock_routing_layer met3
 # with a hot spot at 119 % of what detailed routing can fill on met2 and met3; a reserve on
 # met2, met3 or met4 gives overflow, and the pin layer met1 keeps one of 10 %
 set routing_adjustments {met1 0.1}
-# xrc6 leaves the global router's last overflow, a few hundred edges on met1 where its lane
-# tiles cross the column split, to detailed routing, which clears it
-set route_allow_congestion [dict get {xrc 0 xrc6 1} $configuration]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
