@@ -1233,6 +1233,9 @@ in the function changes: the rules of the sections above hold with N = 6.
      - 44 mW
      - 54 mW
 
+The cell counts are those of the synthesis of each configuration. The Size
+section's 103,760 cells at six lanes came from an earlier trial synthesis.
+
 The expected-signature SRAMs take lanes 0 to 2 in macro 0 and lanes 3 to 5 in
 macro 1 (ceil(N/2) lanes in macro 0), at the addresses of Expected words. The
 control register's lane_enable field has six bits, so hwdata[5:4] are read at
@@ -1257,7 +1260,7 @@ Pins
        column
      - 108
    * - east
-     - result stream, between the low fail-log SRAM and the lower
+     - result stream, in the gap between the upper fail-log SRAM and the lower
        expected-signature SRAM
      - 67
    * - south
@@ -1274,61 +1277,75 @@ regions follow from the data flow as for xrc.
 
 Lane data enters on the west edge, is aligned and buffered in the lane's band
 of the rx column, and crosses into core_clk at the elastic read. From there a
-lane's slices go to its tile and leave it only as a verdict. The tiles are
-therefore placed in two columns of three rows beside the rx column (a 2 by 3
-array), with lanes 0 and 1 in the lower row, 2 and 3 in the middle and 4 and 5
-at the top. Each pair of lane bands then lies beside its own row of tiles, and
-no lane crosses more than one tile to reach its tile. Three columns of two
-rows would put the third column 1.6 to 1.9 mm east of its lane bands and make
-the outline wider than 1.2 to 1, and its tile array's middle, where the
-core_clk trunk ends, would lie farther from the clock pin. The east column keeps
-the expected-signature SRAMs, the expected store and the shared logic, as in
-xrc.
+lane's slices go to its tile and leave it only as a verdict, and every tile
+exchanges its frame-start flags and the release with the deskew control once
+a cycle. The tiles are therefore placed in two columns of three rows beside
+the rx column (a 2 by 3 array), with lanes 0 and 1 in the lower row, 2 and 3
+in the middle and 4 and 5 at the top, and the deskew control is guided into a
+box of 122 um at the middle of the array, where the column split crosses the
+middle row. Each pair of lane bands then lies beside its own row of tiles.
+Three columns of two rows would put the third column 1.6 to 1.9 mm east of its
+lane bands and make the outline wider than 1.2 to 1.
 
-The two columns must each hold three tiles, so the west column is wider than
-the south edge leaves beside a high fail-log SRAM at the keep-out. Lane 1's
-X-list SRAM therefore stands at the west end of its tile, 60 um back from the
-column split, and the high fail-log SRAM a channel west of it, under lane 0's
-X-list SRAM. Tile 0 reaches down to the south band between the keep-out and the
-high fail-log SRAM. The middle row's X-list SRAMs stand where they leave the
-column split open: lane 2's in the north-west corner of its tile (MX), as in
-the upper row, and lane 3's at the foot of its tile (R0), a channel east of
-lane 0's SRAM. The lanes and the shared logic then cross the column split
-between lane 3's SRAM and lane 5's, over about 670 um, and beside lane 0's
-SRAM under it. An SRAM on the east side of the east column would stand between
-the tiles and the expected store. The upper row's SRAMs stand in the
-north-west corners of their tiles under the north band (MX), with their read
-port facing the tile.
+The SRAMs stand against the die edges wherever an edge has room, each with the
+port that its logic uses most facing the core. In R0 an SRAM has port 1's read
+data on its north face and port 0's write data on its south face, and a 60 um
+channel between the SRAM and the edge carries the other port's wires.
+
+* The lower row's X-list SRAMs stand on the south edge at the foot of their
+  tiles (R0), lane 0's a channel east of the keep-out and lane 1's at the west
+  end of its tile. Their read ports face the tiles.
+* The upper row's X-list SRAMs stand under the north band (MX), with their
+  read ports facing the tiles and their write ports the X-list stream pins,
+  which stand in the gap between them.
+* The middle row has no edge, since the rx column holds the west edge and the
+  east edge is full. Lane 2's SRAM stands in the north-west corner of its tile
+  beside the rx column (MX), and lane 3's at the middle of its tile's top
+  (MX), so that the ways past it to the expected-signature SRAMs and to tile 1
+  stay wide. Neither stands at the column split, so the split is free of SRAMs
+  from the south band to the north band.
+* The expected-signature SRAMs and the fail-log SRAMs are stacked against the
+  east edge (R0), the expected pair at the top under the expected stream pins
+  and the fail-log pair at the bottom beside the AHB-Lite pins, each pair 60 um
+  apart. The result pins stand in the gap between the pairs, where the
+  expected store is guided, beside the lower expected SRAM's write port.
+* The shared logic (X-list ingest, fail log, result formatter, AHB-Lite slave
+  and register file) fills the rest of the stack's rows and a column of about
+  50 um between the stack and the tiles.
 
 A north band of 65.28 um runs along the whole north edge. The registers that
 take the X-list and expected stream inputs, and those that drive xpos_tready
 and esig_tready, are guided into a strip at its top under their pins, so that
 each stream port reaches its register over tens of microns and not across the
-die (floorplan review F5). The X-list pins stand in the gap between the upper
-row's SRAMs, where the stream's wires can go south without running along the
-band. The rest of the band carries a soft blockage, except three rows under
-each strip for the buffers of the port nets, so that no cell stands over the
-write ports of lanes 4 and 5 or the read port of the upper expected-signature
-SRAM. The rest of the X-list ingest and of the expected store is placed as in
-xrc, by its connections and in the store's strip. The band is deeper than an
-SRAM channel, so the SRAMs under it keep more than 60 um to the edge.
+die (floorplan review F5). The rest of the band carries a soft blockage, except
+three rows under each strip for the buffers of the port nets, so that no cell
+stands over the write ports of lanes 4 and 5 or the read port of the upper
+expected-signature SRAM.
+
+The tiles and the shared logic leave a south band of 30 um along the south
+edge to the buffers of the south pins.
+
+Each lane's two core_clk reset synchronizers stay with the logic that they
+release, the read side's in the lane band and the tile's in the tile, together
+with the scan multiplexer behind each. The core reset synchronizer is guided
+next to the core_rst_n pin, so that the pin's 5 ns bound holds at placement.
 
 The specification's outline for xrc6 is 5.8 mm2, its 55% utilization at six
-lanes. The four-lane placement holds 0.97 mm2 of standard cells, six lanes place
+lanes. The four-lane placement holds about 1.0 mm2 of standard cells, six lanes place
 1.51 times the cells of four, and the eight 256 x 32 and two 512 x 32 SRAMs take
 2.095 mm2, so the rows for the cells at 55%, the SRAMs, their halos and
 channels and the keep-out come to about 5.8 mm2. The cell count is held to the
 specification's ceiling of 256,000, twice the 128,000 cells that six lanes
 placed at.
 
-The floorplan script sizes the outline from the netlist as for xrc. The cells
-as placed are about 1.50 mm2 (1.338 times the netlist's cell area), which need
-2.72 mm2 of rows at 55%. The ten SRAMs with their 10 um halos take 2.28 mm2,
-and the keep-out and the channels come on top, so that the core needs about
-5.40 mm2. The die then grows in rows until the west column holds its three
-tiles, and tile 0 takes in the rows up to lane 0's X-list SRAM, which stands a
-channel above the high fail-log SRAM. The outline is 2578.8 x 2148.8 um
-(5.54 mm2).
+The floorplan script sizes the outline from the netlist. The cells as placed
+are about 1.50 mm2 (1.338 times the netlist's cell area). Each tile holds its
+lane's cells at 55% and its X-list SRAM with the halo, about 0.51 mm2. The
+shared logic and the store need 0.51 mm2 of rows at 55%, of which the stack's
+rows give 0.40 mm2, so the shared column is about 50 um wide. The die grows at
+1.2 to 1 until each tile column holds three tiles and the gap in the stack
+holds the store, which gives 2582.0 x 2151.5 um (5.555 mm2), 54.0% for the
+whole core at placement.
 
 .. list-table:: Regions of xrc6 (floorplan of this synthesis)
    :header-rows: 1
@@ -1338,64 +1355,61 @@ channel above the high fail-log SRAM. The outline is 2578.8 x 2148.8 um
      - Place (um)
      - Contents
    * - rx column
-     - x 0 to 244.7, y 352.7 to 2083.5, six bands of 288.5 um
-     - rx front end, elastic read, clock multiplexer and reset synchronizer
-       of each lane
+     - x 0 to 245.2, y 352.7 to 2086.2, six bands of 288.9 um
+     - rx front end, elastic read, clock multiplexer and the reset
+       synchronizers of each lane's read side
    * - tile 0
-     - x 244.7 to 1132.7, y 473.1 to 936.0, with x 244.7 to 652.9 down to the
-       keep-out and x 352.7 to 652.9 down to the south band
-     - lane 0, X-list SRAM at (642.6, 527.9) R0
+     - x 245.2 to 1014.0, y 352.7 to 760.3, and x 352.7 to 1014.0 down to the
+       south band
+     - lane 0, X-list SRAM at (413.1, 65.6) R0
    * - tile 1
-     - x 1132.7 to 1825.4, y 30 to 589.0, reaching 348.6 um east into the
-       shared region between y 473.1 and 956.0
-     - lane 1, X-list SRAM at the south edge (1202.9, 65.6) R0
+     - x 1014.0 to 1777.5, y 30 to 719.9
+     - lane 1, X-list SRAM at (1024.0, 65.6) R0
    * - tile 2
-     - x 244.7 to 1132.7, y 936.0 to 1509.7
-     - lane 2, X-list SRAM at (254.8, 1100.6) MX
+     - x 245.2 to 1014.0, y 760.3 to 1423.3, less the deskew control's box
+     - lane 2, X-list SRAM at (255.3, 1010.9) MX
    * - tile 3
-     - x 1132.7 to 1825.4, y 589.0 to 1348.0
-     - lane 3, X-list SRAM at (1182.7, 603.8) R0
+     - x 1014.0 to 1777.5, y 719.9 to 1387.4, less the deskew control's box
+     - lane 3, X-list SRAM at (1155.5, 976.4) MX
    * - tile 4
-     - x 244.7 to 1132.7, y 1509.7 to 2083.5
-     - lane 4, X-list SRAM at (254.8, 1673.3) MX
+     - x 245.2 to 1014.0, y 1423.3 to 2086.2
+     - lane 4, X-list SRAM at (255.3, 1673.3) MX
    * - tile 5
-     - x 1132.7 to 1825.4, y 1348.0 to 2083.5
-     - lane 5, X-list SRAM at (1143.1, 1673.3) MX
+     - x 1014.0 to 1777.5, y 1387.4 to 2086.2
+     - lane 5, X-list SRAM at (1024.0, 1673.3) MX
+   * - deskew control
+     - x 952.8 to 1075.2, y 1011.5 to 1133.9
+     - the deskew control
    * - north band
-     - y 2083.5 to 2148.8, with a strip of 333.8 x 19.0 um (x 772.0 to
-       1105.8) for the X-list port registers and one of 493.4 x 5.4 um (x
-       1955.4 to 2448.8) for the expected stream's
+     - y 2086.2 to 2151.5, with a strip of 237.3 x 21.8 um (x 760.9 to
+       998.2) for the X-list port registers and one of 493.4 x 5.4 um (x
+       1933.0 to 2426.4) for the expected stream's
      - stream port registers
+   * - east stack
+     - expected-signature SRAMs at (1838.6, 1654.3) and (1838.6, 1171.3),
+       fail-log SRAMs at (2041.9, 527.9) and (2041.9, 65.6), all R0
+     - shared logic in the rows between and beside them
    * - expected store
-     - x 1825.4 to 2518.5, y 956.0 to 1161.3
+     - x 1828.6 to 2576.5, y 971.0 to 1161.3
      - the expected store, under the lower expected-signature SRAM
-   * - east column and south edge
-     - expected-signature SRAMs at (1835.4, 1654.3) and (1835.4, 1171.3),
-       high fail-log SRAM at (662.9, 65.6), low fail-log SRAM at
-       (2038.7, 65.6), all R0
-     - shared logic between the result and AHB-Lite pins
 
 Clock plan
 ~~~~~~~~~~
 
 core_clk enters on the south edge at the keep-out's east boundary, as in xrc,
-and its placed trunk of clkinv_16 stages, 600 um apart, runs to the middle of
-the core, about 2.0 mm of wire in six stages. The middle of the tile array lies
-west of the middle of the core, and a trunk that ended there left the tree
-1.1 mm farther to the north-east corner than to the south-west one. From the
-middle of the core the tree reaches every corner within about 2.4 mm: the
-expected stream's port registers at the east end of the north band, the result
-registers at the east edge, the low fail-log SRAM and tile 4. The plan gives
-the trunk 1.2 ns and the tree 2.8 ns at the slow corner, 0.5 ns under the
-specification's 4.5 ns of insertion. A routed database of the floorplan runs
-reached 4.425 ns (run record "Floorplan of the six-lane derivative"), so the
-margin is not kept. Skew must
-stay under 0.6 ns over the die, and the port registers within 0.5 ns of the
-mean. Each rx_clk tree stays inside its lane band of 244.7 x 288.5 um, so its
-insertion stays well under 3.5 ns and its skew under 0.5 ns. The hclk tree
-covers the south edge, the fail-log SRAMs' port 1 and the hclk side of the
-crossings. The two fail-log SRAMs stand 1.4 mm apart on the south edge, so the
-hclk side of the fail-log pointers sits by the AHB-Lite slave between them.
+and its placed trunk of clkinv_16 stages, 600 um apart, runs up the west side
+of tile 0 and east to the middle of the tile array, about 1.7 mm of wire in
+four stages on met3 and met4 at twice the width and spacing. The tree below it
+reaches the corners of the 2 by 3 array over about 1.8 mm of routed wire, and
+the far corners of the east stack over about 2.5 mm. The plan gives the trunk
+and the clock multiplexer about 1.0 ns and the tree at most 3.2 ns at the slow
+corner, so that routed insertion stays at least 0.3 ns under the
+specification's 4.5 ns. Skew must stay under 0.6 ns over the die, and the port registers within
+0.5 ns of the mean. The routed figures are in the run record "Floorplan of the
+six-lane derivative". Each rx_clk tree stays inside its lane band of 245.2 x
+288.9 um, so its insertion stays well under 3.5 ns and its skew under 0.5 ns.
+The hclk tree covers the south edge's AHB-Lite pins, the fail-log SRAMs' port 1
+and the hclk side of the crossings, all at the south end of the east stack.
 
 The Gray buses are those of xrc with six lanes: a write and a read pointer of
 5 bits for each lane, both ends in its lane band, and the fail log's two

@@ -142,3 +142,36 @@ decision.
      - 0
      - 136,978
      - 5.54
+   * - xrc6 edge plan, shared logic in a column of its own (x6-g1)
+     - ad292d1 under work
+     - 6
+     - placement
+     - +0.840
+     - 0
+     - not timed
+     - 4 (placement estimate)
+     - not routed
+     - 126,862
+     - 5.63
+   * - xrc6 edge plan, lane 3's SRAM at the foot of its tile (x6-g4)
+     - ad292d1 under work
+     - 6
+     - global route, stopped
+     - +0.574 after the tree
+     - 0
+     - +0.150
+     - 249
+     - not routed
+     - 126,251
+     - 5.555
+   * - xrc6 edge plan (x6-g5 and build/xrc6)
+     - ad292d1
+     - 6
+     - finish, one ECO round
+     - +0.474
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 132,097
+     - 5.555

@@ -82,11 +82,111 @@ cannot clear (GRT-0116).
        three passes that removed and routed again the wires of their nets
        cleared them, and a second round of 178 cells followed
 
-The kept plan's routed database has no router violation, but its setup is
-negative, and the ECO, whose reroute is slow where the lanes cross the column
-split, had not reached the finish stage when this record was written. xrc6 is
-therefore not signed off. What limits it is the crossing of the column split
-in the lower third of the die, where lane 0's, lane 1's and lane 3's SRAMs and
-the high fail-log SRAM leave the lanes' and the shared logic's wires two
-narrow ways, and the deskew control, which joins all six lanes in one cycle.
+The plan of commit 1643ca6 routed with no router violation, but its setup was
+negative, and its ECO, whose reroute was slow where the lanes cross the column
+split, ended after three rounds (531, 178 and 92 cells, 4,123 s) at -1.590 ns,
+worse than it started. What limits that plan is the crossing of the column
+split in the lower third of the die, where lane 0's, lane 1's and lane 3's
+SRAMs and the high fail-log SRAM leave the lanes' and the shared logic's wires
+two narrow ways, and the deskew control, whose cells the placer spread over
+the array (its own internal path from target_changed to target drove
+0.14 to 0.22 pF wires).
 
+Edge plan
+---------
+
+The floorplan was then designed again from the data flow, as a plan of another
+kind (setting floorplan_kind edge, specification, Six-lane derivative xrc6,
+Floorplan): every SRAM that an edge has room for stands against it with its
+busier port facing the core, the column split carries no SRAM, the fail-log and
+expected-signature SRAMs are stacked against the east edge, and the deskew
+control has a guide at the middle of the tile array. Every run below is the
+same netlist through placement and, where it got that far, the route stage,
+whose global route now runs without the overflow allowance.
+
+.. list-table:: Edge plans tried (build folders /var/cache/x6-g1 to x6-g5)
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Plan
+     - Result
+   * - shared logic and store in a column of their own between the tiles and
+       the stack, fail-log SRAMs under the expected ones (x6-g1)
+     - 5.78 mm2, whole core 50.0%. Setup -1.113 ns at placement: lane 5's
+       read-side reset synchronizer and its scan multiplexer, which had no
+       guide, were placed at the south-east corner 2 mm from the lane
+       (22 buffers). Guiding each lane's reset synchronizers, and the
+       multiplexer behind each, with the lane, and the core reset
+       synchronizer at its pin, gave +0.840 ns, but at 5.63 mm2 the core
+       stayed at 53.0%, under the floorplan check's 53%
+   * - the stack's own rows counted for the shared logic, the fail-log pair
+       flush with the east edge, the store in the gap between the pairs
+       (x6-g2)
+     - 5.54 mm2, core 54.2%, setup +0.428 ns at placement, post-tree global
+       route 3 overflow. Repair on the global routes then left its tightest
+       spot at the lower expected SRAM's south-west corner, 55 um from lane
+       3's SRAM in the north-east corner of its tile. Store guide 43.1% and
+       X-list port strip 40.8%, under the check's 45% floor
+   * - the store guide cut to its area, the X-list strip sized from growth
+       1.95 (x6-g3)
+     - 5.555 mm2, core 53.9%, the deskew control's box at 64.4% (tile cells
+       spill into it), so the box was made 15% larger
+   * - lane 3's SRAM at the foot of its tile, by the shared column (x6-g4)
+     - post-tree global route 249 overflow on met1, tightest 135% between
+       that SRAM's corner and the lower expected SRAM, and along its south
+       face above tile 1, which it squeezed against lane 1's SRAM
+   * - lane 3's SRAM at the middle of its tile's top, MX (x6-g5, kept,
+       commit ad292d1)
+     - 5.555 mm2, core 54.0%; no overflow at the post-tree global route
+       (tightest 119%, 3.1% of the die over 100%), setup +0.425 ns there;
+       detailed routing from 14,336 violations to none in nine passes;
+       routed setup +0.473 ns and hold +0.132 ns; the ECO took one round of
+       159 cells for 104 slew misses, with no router violation
+
+.. list-table:: Plan of commit 1643ca6 against the edge plan (same netlist)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - columns plan (x6-p4)
+     - edge plan (x6-g5)
+   * - Outline
+     - 2578.8 x 2148.8 um, 5.541 mm2
+     - 2582.0 x 2151.5 um, 5.555 mm2
+   * - Whole core at placement
+     - 55.1%
+     - 54.0%
+   * - Setup at placement, ss
+     - +0.087 ns
+     - +0.240 ns (core_rst_n, met)
+   * - Post-tree global route overflow, without the allowance
+     - 237
+     - 0
+   * - Tightest spot of that global route
+     - 140%, 9.2% of the die over 100%
+     - 119%, 3.1% of the die over 100%
+   * - Setup at global route, after repair
+     - -0.705 ns, TNS -35.0 ns
+     - +0.425 ns
+   * - core_clk after the tree, tree builder's report, ss
+     - 3.42 to 4.13 ns
+     - 3.21 to 3.86 ns
+   * - Detailed routing
+     - 29,059 violations at the first pass, none at the 24th
+     - 14,336 at the first pass, none at the ninth
+   * - Routed setup and hold (route stage, extracted)
+     - -0.571 ns, +0.137 ns
+     - +0.473 ns, +0.132 ns
+   * - Worst path into the deskew control, routed
+     - -0.571 ns
+     - +0.971 ns
+   * - core_clk, clock report on the routed stage, ss
+     - 4.425 ns insertion, 0.344 ns skew (x6-p1)
+     - 3.845 ns insertion, 0.233 ns skew
+   * - ECO
+     - three rounds, 801 cells, 4,123 s, ended at -1.590 ns
+     - one round, 159 cells, 50 s, +0.474 ns
+
+The edge plan is kept. The columns plan stays in the script as the plan of
+xrc, whose floorplan, finish DEF and netlist are byte-identical after the
+change.

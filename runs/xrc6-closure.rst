@@ -1,0 +1,121 @@
+Closure of the six-lane derivative
+==================================
+
+The edge plan (run record "Floorplan of the six-lane derivative", commit
+ad292d1) was built through the ECO and finish stages in ``build/xrc6`` by
+``make CONFIG=xrc6 finish``. Its route stage is byte-identical to the trial
+build of the same commit in /var/cache/x6-g5. The figures below are from that
+build unless a row names another run.
+
+The six-lane join
+-----------------
+
+The deskew control takes a frame-start flag and a window comparison from every
+tile and returns the release to every tile in the same core cycle. In the
+columns plan (commit 1643ca6, /var/cache/x6-p4) the routed path from lane 3's
+deskew count into the control failed:
+
+::
+
+    Startpoint: gen_lane[3].u_deskew_lane.count[5]$_DFFE_PP0P_
+    Endpoint: u_deskew_control.target[2]$_DFFE_PP0P_
+         2    0.072    0.345    1.198    7.252 v _4250_/X (sky130_fd_sc_hd__or4_4)
+         1    0.198    0.345    0.448    7.700 ^ rebuffer38454/Y (sky130_fd_sc_hd__clkinv_8)
+         1    0.189    0.789    0.624   13.579 ^ rebuffer57419/Y (sky130_fd_sc_hd__inv_4)
+                                        -0.571   slack (VIOLATED)
+
+The path held 12 logic levels and 10 repeaters. Eight of its stages drove 0.07
+to 0.20 pF of wire and took about 4.1 ns of its 9.0 ns, and its capture clock
+arrived 0.385 ns before its launch clock. The control's own path from
+target_changed to target failed as well (-0.431 ns) with stages at 0.14 to
+0.22 pF, because the placer had spread the control's cells over the array.
+
+The edge plan guides the control into a 122 um box where the column split
+crosses the middle row, within about 0.4 to 1.1 mm of every tile's centre. On
+its routed stage the worst path into the control comes from lane 5 (the
+farthest tile):
+
+::
+
+    Startpoint: gen_lane[5].u_elastic_read.frame_window[1]$_DFFE_PP0P_
+    Endpoint: u_deskew_control.arriving_older[5]$_DFF_PP0_
+         1    0.128    0.380    5.710 ^ rebuffer32950/Y (sky130_fd_sc_hd__inv_6)
+         1    0.004    0.802    7.643 v u_deskew_control._0790_/X (sky130_fd_sc_hd__maj3_1)
+                                0.971   slack (MET)
+
+Four repeaters carry the window 1.35 ns to the box, and ten levels of logic in
+the control (the 8-bit window difference is a chain of five maj3 cells,
+4.1 ns) make up the rest. The worst release path runs from target_changed
+through two buffers (fanout 8, then 3) and 22 logic levels into lane 5's
+deskew count, with no stage above 0.082 pF, at +0.657 ns. The RTL was not
+changed.
+
+.. list-table:: The join, routed stage at ss
+   :header-rows: 1
+
+   * - Path
+     - columns plan (1643ca6)
+     - edge plan (ad292d1)
+   * - worst into the control
+     - -0.571 ns
+     - +0.971 ns
+   * - worst within or out of the control
+     - -0.431 ns
+     - +0.657 ns
+
+core_clk
+--------
+
+The trunk of the edge plan ends at the middle of the tile array, which lies
+next to the deskew control. Four clkinv_16 stages carry it about 1.7 mm on met3
+and met4 at twice the width and spacing, and the tree builder builds below the
+last stage.
+
+.. list-table:: core_clk on extracted parasitics (clock report)
+   :header-rows: 1
+
+   * - Figure
+     - columns plan, routed (x6-p1)
+     - edge plan, routed stage
+   * - insertion at ss
+     - 4.425 ns
+     - 3.845 ns
+   * - skew at ss
+     - 0.344 ns
+     - 0.233 ns
+   * - insertion and skew at ff
+     - not recorded
+     - 1.417 ns and 0.092 ns
+   * - port registers from the mean
+     - 0.114 ns
+     - 0.061 ns
+
+Insertion keeps 0.655 ns under the specification's 4.5 ns, more than the 0.3 ns
+that the clock plan asks.
+
+ECO
+---
+
+The routed stage had setup +0.473 ns and hold +0.132 ns (func and shift at
+ff), under the flow's hold margin of 0.15 ns, and 104 slew misses on the
+routed wires. The ECO took one round.
+
+.. list-table:: ECO of the edge plan
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Nets rerouted
+     - Router violations after
+     - Setup ss
+     - Hold ff
+   * - 1
+     - 159
+     - 101
+     - 0
+     - +0.474 ns
+     - +0.150 ns
+
+The ECO of the columns plan, for comparison, ran three rounds (531, 178 and 92
+cells) for 4,123 s and ended at -1.590 ns, with its reroute working round the
+SRAM corners at the column split.
