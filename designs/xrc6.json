@@ -44,15 +44,15 @@
       "+test=workload",
       "+test=xdensity,skipburst",
       "+test=latency,expectrace",
-      "+test=firstlist,lateahb",
-      "+test=lanelag,lag14,rejoin",
+      "+test=firstlist,lateahb,coreburst",
+      "+test=lanelag,lag14,rejoin,leadreset",
       "+test=resets,configfirst",
       "+test=backpressure,latestart",
       "+test=slips,stoppedclk",
       "+test=latejoin,registers,testmode",
       "+test=faillog",
       "+test=errors",
-      "+test=heldout"
+      "+test=heldout,closerace"
     ]
   },
   "spec": "doc/specification.rst",

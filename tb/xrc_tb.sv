@@ -544,6 +544,8 @@ module xrc_tb;
   bit core_clock_stopped;
   bit hclk_stopped;
   bit scan_clock_running;
+  // a lane clock's next half cycle is lengthened once by its phase shift
+  real lane_phase_shift [LANES];
 
   initial begin
     core_clk = 1'b0;
@@ -570,9 +572,15 @@ module xrc_tb;
     logic clock;
     assign rx_clk[lane] = clock;
     initial begin
+      real half;
       clock = 1'b0;
+      lane_phase_shift[lane] = 0.0;
       #(1.7 * lane + 0.9);
-      forever #(lane_period[lane] / 2.0) clock = !lane_clock_stopped[lane] && !clock;
+      forever begin
+        half = lane_period[lane] / 2.0 + lane_phase_shift[lane];
+        lane_phase_shift[lane] = 0.0;
+        #(half) clock = !lane_clock_stopped[lane] && !clock;
+      end
     end
     assign lane_data[16*lane +: 16] = lane_word[lane];
     always @(clock)
@@ -1519,6 +1527,9 @@ module xrc_tb;
       "latestart": run_latestart();
       "testmode": run_testmode();
       "rejoin": run_rejoin();
+      "leadreset": run_leadreset();
+      "coreburst": run_coreburst();
+      "closerace": run_closerace();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2674,6 +2685,165 @@ module xrc_tb;
     if (scan_out !== 16'h0)
       report_error($sformatf("scan_out %h in func", scan_out));
     expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "func after test mode");
+  endtask
+
+  // reset cases that need one lane in a given place
+
+  // lane 0 leads the others by six words and is reset in the middle of a frame, so that its frames
+  // start at another slot of its deskew buffer after it rejoins
+  task automatic run_leadreset();
+    run_windows = 50;
+    fail_percent = 5;
+    for (int l = 1; l < LANES; l++)
+      lane_skew[l] = 6;
+    start('1);
+    wait_lane_window(first_exact + 4);
+    while (lane_position[0] != 8)
+      @(posedge core_clk);
+    lane_reset(0, 25);
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lane 0 back after its reset while leading");
+  endtask
+
+  // Lane 0 sends two frames back to back at twice the line rate while the core is held in reset.
+  // The rx side writes nothing until the reset has ended, so the lane keeps its alignment and is
+  // judged with the others from the second window after the reset.
+  task automatic run_coreburst();
+    int first;
+    run_windows = 50;
+    fail_percent = 5;
+    start('1);
+    wait_lane_window(first_exact + 4);
+    while (lane_position[0] != 8)
+      @(posedge core_clk);
+
+    // core reset, then the burst from lane 0's next frame boundary
+    first = lane_next[0] + 2;
+    #1;
+    away_from_edges();
+    core_rst_n = 1'b0;
+    mark(-1, first - 6, first, MAY_ABORT);
+    mark_gap(first - 6, first - 1);
+    forget_fail_records();
+    fail_optional_until = first;
+    sequence_restart = 1'b1;
+    toggles = 0;
+    while (lane_position[0] != 0)
+      @(posedge core_clk);
+    lane_period[0] = WORD_NS / 2.0;
+    lane_burst[0] = 2;
+    while (lane_burst[0] > 0 || lane_position[0] != 0)
+      @(posedge core_clk);
+    lane_period[0] = WORD_NS;
+
+    // released as the other lanes start the second of those frames, with no lists or words sent
+    // for the windows that the reset covered
+    while (lane_window[LANES - 1] < first - 1 || lane_position[LANES - 1] < 1)
+      @(posedge core_clk);
+    for (int l = 0; l < LANES; l++) begin
+      x_next[l] = first;
+      e_next[l] = first;
+    end
+    #1;
+    away_from_edges();
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    expect_register(STATUS, 32'h01FF_FF7F, ALL_LANES, "lane 0 aligned through the core reset, no elastic overflow");
+  endtask
+
+  // every lane clock moved to one phase, rising 7 ns after a rising edge of core_clk, while the
+  // lanes are in reset
+  task automatic align_lane_clocks();
+    real target;
+    real shift;
+    @(posedge core_clk);
+    target = $realtime + 7.0;
+    for (int l = 0; l < LANES; l++) begin
+      @(posedge rx_clk[l]);
+      shift = target - $realtime;
+      while (shift < 0.0)
+        shift = shift + lane_period[l];
+      while (shift >= lane_period[l])
+        shift = shift - lane_period[l];
+      #1 lane_phase_shift[l] = shift;
+    end
+    #(3.0 * WORD_NS);
+  endtask
+
+  // The lanes run on one phase and bit offset, and every lane but lane 0 is reset at one instant
+  // around the closing marker of window W, which comes after a skip word. Each trial resets them
+  // one core cycle later. Lanes reset alike must get the same kind of verdict for W, aborted while
+  // the reset catches W or its closing status, and judged after that.
+  localparam int CLOSE_TRIALS = 10;
+  localparam int CLOSE_FIRST_CYCLE = 8;
+
+  task automatic run_closerace();
+    int window;
+    int aborted;
+    int judged;
+    int first_judged;
+    bit order_broken;
+    real at;
+    logic [LANES-1:0] reset_lanes;
+    run_windows = 20 + 8 * CLOSE_TRIALS + 4;
+    fail_percent = 5;
+    reset_lanes = lanes_except(1);
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = 0;
+    align_lane_clocks();
+    start('1);
+
+    for (int trial = 0; trial < CLOSE_TRIALS; trial++) begin
+      window = 20 + 8 * trial;
+      mark(reset_lanes, window, window + REJOIN_WINDOWS, MAY_ABORT);
+      for (int l = 0; l < LANES; l++)
+        skips_before(l, window + 1, 1);
+      while (win_last_ns[window] == 0.0)
+        @(posedge core_clk);
+      // the last word is sampled 7 ns after a rising core edge, so the reset falls 2.5 ns after one
+      at = win_last_ns[window] + 5.5 + (CLOSE_FIRST_CYCLE + trial) * core_period;
+      #(at - $realtime);
+      for (int l = 0; l < LANES; l++)
+        if (reset_lanes[l])
+          rx_rst_n[l] = 1'b0;
+      repeat (15) @(posedge rx_clk[1]);
+      @(negedge rx_clk[1]);
+      for (int l = 0; l < LANES; l++)
+        rx_rst_n[l] = 1'b1;
+    end
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+
+    first_judged = -1;
+    order_broken = 1'b0;
+    for (int trial = 0; trial < CLOSE_TRIALS; trial++) begin
+      window = 20 + 8 * trial;
+      if (!win_seen[window]) begin
+        report_error($sformatf("no record for window %0d, although lane 0 stayed in the active set", window));
+        continue;
+      end
+      aborted = 0;
+      judged = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (reset_lanes[l] && win_seen_verdict[window][l] == VERDICT_ABORTED)
+          aborted++;
+        else if (reset_lanes[l])
+          judged++;
+      end
+      $display("lanes reset %0d cycles after the last word of window %0d: %0d aborted, %0d judged", CLOSE_FIRST_CYCLE + trial, window,
+               aborted, judged);
+      if (aborted != 0 && judged != 0)
+        report_error($sformatf("window %0d: lanes reset alike got different kinds of verdict", window));
+      if (judged != 0 && first_judged < 0)
+        first_judged = trial;
+      if (aborted != 0 && first_judged >= 0)
+        order_broken = 1'b1;
+    end
+    if (first_judged <= 0 || order_broken)
+      report_error($sformatf("the trials did not go from aborted to judged once (first judged %0d)", first_judged));
   endtask
 
 endmodule
