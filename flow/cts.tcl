@@ -160,25 +160,8 @@ puts "$split synchroniser feeds off deep chains"
 # port buffers
 # every port that switches meets a buffer first; the test inputs and the scan outputs, which
 # the constraints hold constant in one mode, are passed over by buffer_ports and get theirs here
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 buffer_ports
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
-        continue
-    }
-    set side [expr {[$bterm getIoType] eq "OUTPUT" ? "isOutputSignal" : "isInputSignal"}]
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm $side] && [$master getType] ne "CORE_ANTENNACELL" && ![regexp {__(clk)?buf_[0-9]+$} [$master getName]]} {
-            set logic 1
-        }
-    }
-    if {$logic} {
-        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
-    }
-}
+buffer_port_nets
 
 # repair with the trees, in both modes
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -187,8 +170,10 @@ estimate_parasitics -placement
 read_modes
 repair_nets
 repair_timing -setup
+buffer_port_nets 1
 detailed_placement
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_nets 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

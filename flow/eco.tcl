@@ -98,6 +98,7 @@ while {[misses] > 0 && $round < $eco_rounds} {
     repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_scope]
+    buffer_port_nets 1
 
     # only new and resized cells move
     set kept {}
@@ -150,7 +151,87 @@ while {[misses] > 0 && $round < $eco_rounds} {
     write_stage eco
     extract_corners $report_dir
 }
-if {$round == 0} {
+
+# a buffer at each listed SRAM input pin, just outside the macro's face, drives the pin over a
+# few microns. The pins are on met4, and the sign-off antenna check counts every met4 wire
+# of the pin's net against the pin's gate without the driver's diffusion, so that a long
+# route into a crowded channel breaks its side-area ratio while the router's check passes.
+if {[llength $antenna_pins] > 0} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $decap_masters} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    global_route -start_incremental
+    set buffer_master [[ord::get_db] findMaster $pin_buffer]
+    set fixed {}
+    set pins {}
+    foreach name $antenna_pins {
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set pattern [string range $name [expr {$split + 1}] end]
+        set matched 0
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                    lappend pins $inst $iterm
+                    incr matched
+                }
+            }
+        }
+        if {$matched == 0} {
+            error "antenna pins $name are not in the design"
+        }
+    }
+    foreach {inst iterm} $pins {
+        set net [$iterm getNet]
+        set box [$inst getBBox]
+        lassign [$iterm getAvgXY] - x y
+        set gap [database_units [expr {$macro_halo + 2 * $row_height}]]
+        set faces [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+            [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]] \
+            [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+            [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]]
+        set nearest [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
+        set count [expr {[llength $fixed] / 2}]
+        set buffer [odb::dbInst_create $block $buffer_master pin_buffer_$count]
+        set pin_net [odb::dbNet_create $block pin_net_$count]
+        $pin_net setSigType SIGNAL
+        $buffer setLocation {*}$nearest
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        $iterm connect $pin_net
+        lappend fixed $net $pin_net
+    }
+    global_connect
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_buffer_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $fixed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    clear_violations $report_dir $route_cleanup_passes
+    fill_rows
+    check_placement -verbose
+    puts "buffers at [expr {[llength $fixed] / 2}] SRAM pins"
+    write_stage eco
+    extract_corners $report_dir
+} elseif {$round == 0} {
     write_stage eco
     extract_corners $report_dir
 }

@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
 # path, goes with it
 if {[dict size $lane_reset_members] > 0} {
     dict for {inst guide} $guide_of {
-        if {![regexp {u_(read|tile)_reset_sync\.stage2} [plain_name $inst]]} {
+        if {![regexp {u_(rx|read|tile)_reset_sync\.stage2} [plain_name $inst]]} {
             continue
         }
         foreach iterm [$inst getITerms] {

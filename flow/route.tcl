@@ -26,6 +26,7 @@ global_route -start_incremental
 repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_nets 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
@@ -34,6 +35,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 global_route -start_incremental
 repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
+buffer_port_nets 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement -verbose

@@ -172,6 +172,7 @@ set clock_max_skew 0.3
 set clock_leaf_slew 0.15
 set clock_cluster_size 20
 set port_buffer sky130_fd_sc_hd__buf_4
+set port_buffers_after_repair [dict get {xrc 0 xrc6 1} $configuration]
 set split_depth 4
 set split_buffer sky130_fd_sc_hd__buf_4
 set split_inverter sky130_fd_sc_hd__inv_4
@@ -198,6 +199,12 @@ set routing_adjustments {met1 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
+# SRAM input pins, as instance/pin patterns, that get a buffer at the pin in the ECO: the
+# sign-off antenna check of routed xrc6 databases found the write data of the upper fail-log
+# SRAM over its met4 side-area ratio (527.6 and 1314.8 against 400), which the router's own
+# check passes, and a diode at the pin did not clear it
+set antenna_pins [dict get {xrc {} xrc6 {u_fail_log.u_sram_high.u_macro/din0*}} $configuration]
+set pin_buffer sky130_fd_sc_hd__buf_2
 set decap_masters {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3
@@ -417,6 +424,35 @@ proc repair_nets {args} {
         set_case_analysis $value [get_ports $test_inputs]
     }
     set_mode func
+}
+
+# a port whose net meets logic gets a buffer of its own; where the configuration asks for it,
+# this is done again after each repair, which can hang a load on the port beside the buffer
+# that placement's repair had put there
+proc buffer_port_nets {{after_repair 0}} {
+    global port_buffer port_buffers_after_repair
+    if {$after_repair && !$port_buffers_after_repair} {
+        return
+    }
+    set block [ord::get_db_block]
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set side [expr {[$bterm getIoType] eq "OUTPUT" ? "isOutputSignal" : "isInputSignal"}]
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm $side] && [$master getType] ne "CORE_ANTENNACELL" && ![regexp {__(clk)?buf_[0-9]+$} [$master getName]]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+        }
+    }
 }
 
 proc read_corner_spef {pattern} {
