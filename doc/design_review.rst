@@ -639,11 +639,11 @@ no run record.
        of trunk and 2.8 ns of tree, with 0.5 ns left. The trunk now ends at
        the middle of the core, so that the tree reaches every corner within
        about 2.4 mm.
-     - fixed
-     - Clock report on a routed xrc6 database of the floorplan runs: core_clk
+     - not fixed by that plan; fixed by the edge plan (C3)
+     - Clock report on a routed xrc6 database of the columns plan: core_clk
        4.425 ns of insertion and 0.344 ns of skew at ss, port registers
-       within 0.114 ns of the mean. Insertion keeps only 0.075 ns of the
-       0.5 ns margin.
+       within 0.114 ns of the mean. Insertion kept only 0.075 ns of the
+       0.5 ns margin, so the row was not fixed by its plan.
    * - X4
      - Figures of the section disagreed with the rest of the specification:
        the lane bands (238 x 290 um against the region table's
@@ -665,3 +665,216 @@ the trunk length (1.73 to 1.96 mm), the rx_clk trees, the Gray buses, the
 X-list ring with its ingest and staging paths, the paths that join all six
 lanes in one cycle by wire estimate, and the split of the expected-signature
 SRAMs between the lanes.
+
+Closure review of xrc6
+----------------------
+
+A review of the landed xrc6 (the columns plan of commit 1643ca6) found what
+kept it from closing. Each finding is answered below. The runs are those of
+the run records "Floorplan of the six-lane derivative" and "Closure of the
+six-lane derivative".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 22 14 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - C1
+     - Congestion was left to the detailed router. The post-tree global
+       route overflowed by 237 and was passed on only by an overflow
+       allowance of xrc6. The interior SRAMs of lanes 0, 1 and 3 and the high
+       fail-log SRAM left two narrow crossings of the column split, the
+       router detoured there, and the ECO's reroute failed in the same spots.
+     - serious
+     - A floorplan of another kind (edge plan): the SRAMs against the die
+       edges, the column split free of SRAMs, the fail-log and expected
+       pairs stacked on the east edge. The allowance is removed.
+     - fixed
+     - Post-tree global route without the allowance: 0 overflow (was 237),
+       tightest 119% (was 140%); detailed routing clean in nine passes.
+   * - C2
+     - The six-lane join failed after routing: -0.571 ns from lane 3's
+       deskew count to the control's target. The path had 12 logic levels
+       and 10 repeaters, of which eight drove 0.07 to 0.20 pF (about 4.1 ns
+       of its 9.0 ns went into driving wire), and its capture clock came
+       0.385 ns before its launch clock. The control's own cells were spread
+       over the array.
+     - serious
+     - The deskew control is guided into a box at the middle of the tile
+       array, where the column split crosses the middle row. The RTL is not
+       changed.
+     - fixed
+     - Routed stage of the edge plan: worst path into the control +0.971 ns
+       (1.35 ns of repeaters, then ten levels in the control), worst release
+       path out of it +0.657 ns (run record "Closure of the six-lane
+       derivative").
+   * - C3
+     - Row X3 was marked fixed, but its plan kept 0.5 ns under 4.5 ns and
+       the routed design kept 0.075 ns (4.425 ns at ss).
+     - moderate
+     - The trunk ends at the middle of the tile array, which the edge plan
+       puts within about 1.3 mm of every tile corner, on met3 and met4 at
+       twice the width and spacing, four clkinv_16 stages 600 um apart.
+       Row X3 is corrected.
+     - fixed
+     - Clock report on the routed stage: core_clk 3.845 ns insertion and
+       0.233 ns skew at ss (0.655 ns under 4.5 ns), 1.417 ns and 0.092 ns at
+       ff; on the signed-off database see the sign-off record.
+   * - C4
+     - core_rst_n missed its 5 ns bound at placement (repaired only by later
+       stages): the core reset synchronizer and the lanes' reset
+       synchronizers had no guide, and the placer put lane 5's at the
+       south-east corner, 2 mm from its lane.
+     - moderate
+     - Each lane's reset synchronizers, with the scan multiplexer behind
+       each, go with the lane's band or tile, and the core reset
+       synchronizer has a guide at the core_rst_n pin.
+     - fixed
+     - Placement timing of the edge plan: core_rst_n is the worst path at
+       +0.240 ns (was -0.753 ns at placement before the guides).
+   * - C5
+     - F5 on xrc6: the north band was built for floorplan review F5, but the
+       stream port paths were not measured on a routed xrc6.
+     - minor
+     - make floorplan-paths on the finished xrc6.
+     - done
+     - Floorplan paths of the signed-off xrc6 (sign-off record of xrc6).
+   * - C6
+     - Mutants 8, 9, 11 and 19, and control mutants 107, 108, 112 and 113,
+       survived at six lanes.
+     - moderate
+     - Tests that kill each, or a reading that shows it equivalent.
+     - see the mutant record
+     - Run record "Mutants at six lanes".
+   * - C7
+     - The floorplan settings kept an environment override (XRC_TRY_FOOT)
+       in a production script.
+     - minor
+     - An ordinary setting of the configuration.
+     - fixed
+     - xrc's floorplan, finish DEF and netlist byte-identical after the
+       change.
+   * - C8
+     - Briefs for generated reviews and tests must carry the Style and Tools
+       paragraphs of the requirements as text.
+     - minor
+     - Pasted as text in every brief since.
+     - fixed
+     - The briefs of the edge-plan review and of the mutant tests.
+
+Review of the edge floorplan
+----------------------------
+
+The edge plan's floorplan and clock plan (the section "Six-lane derivative
+xrc6" of the specification, at its 5.555 mm2 outline) were reviewed afresh
+against the requirements and the specification alone. The review read no run
+record and no script, and its delays are wire-length estimates. Each finding
+was then set against the routed edge plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 22 14 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - Y1
+     - The tile rows are split by area that counts soft-blocked channels, so
+       tile 0 was estimated at about 69% and tile 5 at 51%.
+     - serious
+     - Split on placeable rows.
+     - not a fault
+     - Placement utilization: tile 0 53.8%, tiles 50.9 to 56.5%, whole core
+       54.0%. The split subtracts the channel boxes before it divides.
+   * - Y2
+     - The tree's reach from the trunk end is 1.8 mm to the tile corners and
+       2.5 mm to the stack's far corners, so insertion was estimated at 3.1
+       to 4.7 ns against 4.2 ns, and fast-corner skew at 0.45 to 0.65 ns.
+     - serious
+     - Branches of wide trunk to the stack and the quadrants.
+     - not needed
+     - Clock report on the routed stage: 3.845 ns and 0.233 ns at ss,
+       1.417 ns and 0.092 ns at ff. The specification's reach figure is
+       corrected to 1.8 mm and 2.5 mm.
+   * - Y3
+     - Lanes 2 and 4's SRAMs stand 10 um from the rx column, so lanes 3 and
+       5 leave their bands round them, over 1.3 to 1.5 mm.
+     - moderate
+     - Move both SRAMs about 100 um east.
+     - not needed
+     - Routed timing: the elastic read's crossing paths have +0.518 ns or
+       more, and the slices are registered in the elastic read, so the
+       register depth is the same for every lane (lane-rate test and bench
+       latency 23).
+   * - Y4
+     - The middle row's SRAMs face their write ports into tiles 4 and 5 at
+       about 14 um, with no channel.
+     - moderate
+     - A 60 um channel above each.
+     - not needed
+     - Global route without overflow and detailed routing with no violation
+       at those faces.
+   * - Y5
+     - The join's round trip was estimated at 0.7 to 2.2 mm, with -0.2 to
+       +4.3 ns of slack.
+     - moderate
+     - Guide the deskew lanes next to the control.
+     - not needed
+     - Routed: +0.971 ns into the control and +0.657 ns out of it (C2).
+   * - Y6
+     - The south channels under lanes 0 and 1's SRAMs carry about 42 SRAM
+       nets each beside 37 core, scan and test pins.
+     - moderate
+     - Keep the pins to the gaps.
+     - not needed
+     - Global route tightest spot elsewhere (119% in tile 3); detailed
+       routing with no violation.
+   * - Y7
+     - The expected SRAMs' read data faces soft-blocked channel, so the read
+       registers stand up to 1.1 to 1.6 mm away.
+     - moderate
+     - Put the store between the two SRAMs, or open rows at the read faces.
+     - not needed
+     - Routed timing without a violation; the SRAM paths in the floorplan
+       paths report of the signed-off xrc6.
+   * - Y8
+     - The X-list writes of lanes 0, 1, 4 and 5 travel 2.4 to 2.9 mm, in
+       registered stages of up to 1.1 mm.
+     - minor
+     - Decode the destination in the north strip.
+     - not needed
+     - Every stage fits its cycle in the routed timing.
+   * - Y9
+     - The store's guide reaches within 5.5 um of the east edge, where the
+       result port registers stand.
+     - minor
+     - End the guide short of the edge.
+     - not needed
+     - Port budgets and port-register skew of the signed-off xrc6.
+   * - Y10
+     - The core reset is released from the south-west corner over 4.1 mm.
+     - minor
+     - A retiming flop at the trunk end.
+     - not needed
+     - Recovery paths at +1.405 ns or more on the routed stage; core_rst_n's
+       bound is stated in the constraints' reset group.
+   * - Y11
+     - The expected stream's strip is 5.4 um, which might hold one row.
+     - minor
+     - Three rows.
+     - not a fault
+     - 5.44 um is exactly two rows; the strip is at 53.5% at placement.
+   * - Y12
+     - Some figures of the section disagree or cannot be traced.
+     - minor
+     - Correct them.
+     - fixed in the text
+     - Reading of the specification.

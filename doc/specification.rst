@@ -1314,10 +1314,14 @@ channel between the SRAM and the edge carries the other port's wires.
   50 um between the stack and the tiles.
 
 A north band of 65.28 um runs along the whole north edge. The registers that
-take the X-list and expected stream inputs, and those that drive xpos_tready
-and esig_tready, are guided into a strip at its top under their pins, so that
-each stream port reaches its register over tens of microns and not across the
-die (floorplan review F5). The rest of the band carries a soft blockage, except
+take the X-list and expected stream inputs directly or through one gate, and
+those that drive xpos_tready and esig_tready, are guided into a strip at its
+top under their pins (floorplan review F5). The worst path from each expected
+stream port then ends 218 um from its pin on average. Most X-list inputs also
+feed the ingest's head and spare registers through more logic, and those stay
+with the ingest, which is placed by its connections about 1.3 mm from the pins,
+because an ingest in the band lies too far from the lanes' staging buffers.
+Their paths keep +0.741 ns of setup at ss. The rest of the band carries a soft blockage, except
 three rows under each strip for the buffers of the port nets, so that no cell
 stands over the write ports of lanes 4 and 5 or the read port of the upper
 expected-signature SRAM.
