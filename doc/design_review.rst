@@ -733,7 +733,8 @@ six-lane derivative".
      - moderate
      - Each lane's reset synchronizers, with the scan multiplexer behind
        each, go with the lane's band or tile, and the core reset
-       synchronizer has a guide at the core_rst_n pin.
+       synchronizer and its multiplexer are guided into lane 0's band, the
+       guide nearest the core_rst_n pin.
      - fixed
      - Placement timing of the edge plan: core_rst_n is the worst path at
        +0.240 ns (was -0.753 ns at placement before the guides).

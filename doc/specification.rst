@@ -1329,10 +1329,20 @@ expected-signature SRAM.
 The tiles and the shared logic leave a south band of 30 um along the south
 edge to the buffers of the south pins.
 
+The upper fail-log SRAM's write data pins face the channel between the two
+fail-log SRAMs, whose routes are long. The pins are on met4, and the sign-off
+antenna check counts every met4 wire of such a net against the pin's small gate
+area, so each of the 32 pins is driven by a buffer placed at the pin in the
+ECO. The fail log's write path keeps more than 7 ns of setup.
+
 Each lane's two core_clk reset synchronizers stay with the logic that they
 release, the read side's in the lane band and the tile's in the tile, together
-with the scan multiplexer behind each. The core reset synchronizer is guided
-next to the core_rst_n pin, so that the pin's 5 ns bound holds at placement.
+with the scan multiplexer behind each. The core reset synchronizer and its
+scan multiplexer are guided into lane 0's band, the guide nearest the
+core_rst_n pin, so that the pin's 5 ns bound holds at placement. A guide of
+their own size at the pin held the pins' buffers as well and came out over the
+floorplan check's 57%, and placing them at the pin left the recovery paths
+from them to the east 2.2 mm long.
 
 The specification's outline for xrc6 is 5.8 mm2, its 55% utilization at six
 lanes. The four-lane placement holds about 1.0 mm2 of standard cells, six lanes place

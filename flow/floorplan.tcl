@@ -110,16 +110,17 @@ if {[dict size $lane_reset_members] > 0} {
     }
 }
 
-# the core reset synchronizer stands by the core_rst_n pin, so that the pin's bound holds
+# the core reset synchronizer stands in the guide nearest the core_rst_n pin, lane 0's band
+# above the keep-out, so that the pin's bound holds
 foreach inst [$block getInsts] {
-    if {$core_reset_guide && [name_in [plain_name $inst] {u_core_reset_sync}]} {
-        dict set guide_of $inst core_reset
+    if {$core_reset_guide ne "" && [name_in [plain_name $inst] {u_core_reset_sync}]} {
+        dict set guide_of $inst $core_reset_guide
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] <= 4} {
                 foreach sink [$net getITerms] {
                     if {![dict exists $guide_of [$sink getInst]]} {
-                        dict set guide_of [$sink getInst] core_reset
+                        dict set guide_of [$sink getInst] $core_reset_guide
                     }
                 }
             }
@@ -1045,11 +1046,6 @@ set groups [dict create]
 dict set groups store [guide store [list [dict get $plan store]]]
 if {[llength $join_box] == 4} {
     dict set groups join [guide join [list $join_box]]
-}
-if {$core_reset_guide} {
-    set x [expr {$keepout_blocked + $keepout_edge_strip}]
-    set length [expr {[dict get $placement_growth tile] * [dict get $netlist_area core_reset] / $utilisation_target / (2 * $row_height)}]
-    dict set groups core_reset [guide core_reset [list [list $x $core_margin_y [expr {$x + $length}] [expr {$core_margin_y + 2 * $row_height}]]]]
 }
 # the stream port registers take a strip along the top of the north band, under their pins
 if {$north_band_height > 0.0} {

@@ -89,7 +89,7 @@ set lane_reset_members [dict get {
     xrc {}
     xrc6 {rx {gen_lane[LANE].u_read_reset_sync} tile {gen_lane[LANE].u_tile_reset_sync}}
 } $configuration]
-set core_reset_guide [dict get {xrc 0 xrc6 1} $configuration]
+set core_reset_guide [dict get {xrc {} xrc6 rx0} $configuration]
 
 set store_unit u_expected_store
 set xlist_macro_pattern {gen_lane[LANE].u_lane.u_xmap.u_ring.u_macro}

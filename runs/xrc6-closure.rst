@@ -119,3 +119,38 @@ routed wires. The ECO took one round.
 The ECO of the columns plan, for comparison, ran three rounds (531, 178 and 92
 cells) for 4,123 s and ended at -1.590 ns, with its reroute working round the
 SRAM corners at the column split.
+
+Trial sign-off and its two fixes
+--------------------------------
+
+``make CONFIG=xrc6 signoff`` on the build of commit ad292d1 gave SIGNOFF FAIL
+with 27 checks passed and two failed. Timing, DRC, LVS, IR drop, crossings,
+equivalence, coverage and mutants passed.
+
+::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net7322 on met4 at
+           u_fail_log.u_sram_high.u_macro/din0[16] (ratio 527.60, at most 400.00)
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between:
+           rx_rst_n[4], rx_rst_n[5]
+
+rx_rst_n[4] and rx_rst_n[5] had been buffered by placement's repair, so the tree
+stage gave them no port buffer of their own, and its repair then hung lane 4's
+and lane 5's reset flops back on the pins. xrc6 now runs the port-buffer pass
+again after the repairs of the tree, route and ECO stages. Holding the input
+nets untouched instead left the core_rst_n net with weak buffers and broke its
+5 ns bound (-0.813 ns at route), so that was not kept.
+
+The antenna check counts the met4 of a net into an SRAM pin, which is itself on
+met4, against the pin's gate area of 0.06 um2 without crediting the driver's
+diffusion, where the router's own check credits it (required ratio 3312.8).
+The write data of the upper fail-log SRAM comes from the fail log's writer west
+of the fail-log pair and runs along the channel between them. A second build
+failed on another pin of the same face (din0[17], ratio 1462.4), and with a
+diode at each pin of that face it still failed (ratio 1314.8). The ECO now
+puts a buffer at each of the 32 write-data pins, so that the pin's net is a
+few microns long, and the sign-off's antenna, electrical and routing checks
+pass on that build (commit 049fcbf, /var/cache/x6-g6). The ECO still takes one
+round, with setup +0.195 ns and hold +0.150 ns at the flow's extraction.
