@@ -72,6 +72,33 @@ proc clear_violations {report_dir passes} {
     }
 }
 
+# wiring faults that the router leaves, such as a loop whose stacked contacts break the
+# contact length rule: the wires of their nets are removed and routed again
+proc clear_wiring_faults {report_dir passes} {
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        with_output_to_variable text {check_wiring -verbose}
+        set nets {}
+        foreach {- name} [regexp -all -inline -line -- {^[A-Z][a-z]+ (\S+) \S+ \(} $text] {
+            lappend nets $name
+        }
+        set nets [lsort -unique $nets]
+        if {[llength $nets] == 0} {
+            return
+        }
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+        puts "wiring $pass: wires of [llength $nets] nets routed again"
+    }
+}
+
 # rounds
 # a round repairs what the last extraction shows and routes the changed nets again; new
 # buffers are routed round what is there, and their wires can come out longer than estimated,
@@ -144,6 +171,7 @@ while {[misses] > 0 && $round < $eco_rounds} {
         detailed_route -output_drc $report_dir/drc.rpt -verbose 1
     }
     clear_violations $report_dir $route_cleanup_passes
+    clear_wiring_faults $report_dir $route_cleanup_passes
     fill_rows
     check_placement -verbose
 
@@ -226,6 +254,7 @@ if {[llength $antenna_pins] > 0} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/drc.rpt -verbose 1
     clear_violations $report_dir $route_cleanup_passes
+    clear_wiring_faults $report_dir $route_cleanup_passes
     fill_rows
     check_placement -verbose
     puts "buffers at [expr {[llength $fixed] / 2}] SRAM pins"
