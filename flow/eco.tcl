@@ -75,27 +75,69 @@ proc clear_violations {report_dir passes} {
 # wiring faults that the router leaves, such as a loop whose stacked contacts break the
 # contact length rule: the wires of their nets are removed and routed again
 proc clear_wiring_faults {report_dir passes} {
+    global site_width
     set block [ord::get_db_block]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         with_output_to_variable text {check_wiring -verbose}
-        set nets {}
-        foreach {- name} [regexp -all -inline -line -- {^[A-Z][a-z]+ (\S+) \S+ \(} $text] {
-            lappend nets $name
-        }
-        set nets [lsort -unique $nets]
-        if {[llength $nets] == 0} {
+        set faults [regexp -all -inline -line -- {^[A-Z][a-z]+ (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $text]
+        if {[llength $faults] == 0} {
             return
         }
         global_route -start_incremental
-        foreach name $nets {
+        set nets {}
+        set moved {}
+        foreach {- name x y} $faults {
             set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            if {$net eq "NULL"} {
+                continue
+            }
+            lappend nets $net
+            # a fault that the same routing left again: the cell whose pin is nearest it moves
+            # two sites, so that the router reaches the pin another way
+            if {$pass > 1} {
+                set nearest {}
+                set best 1e12
+                foreach iterm [$net getITerms] {
+                    lassign [$iterm getAvgXY] ok px py
+                    set distance [expr {abs($px - [database_units $x]) + abs($py - [database_units $y])}]
+                    if {$ok && $distance < $best && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+                        set best $distance
+                        set nearest [$iterm getInst]
+                    }
+                }
+                if {$nearest ne ""} {
+                    lappend moved $nearest
+                    lassign [$nearest getLocation] cx cy
+                    $nearest setLocation [expr {$cx + 2 * [database_units $site_width]}] $cy
+                    foreach other [$nearest getITerms] {
+                        if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+                            lappend nets [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $moved] > 0} {
+            set kept {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+                    $inst setPlacementStatus LOCKED
+                    lappend kept $inst
+                }
+            }
+            detailed_placement
+            foreach inst $kept {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
         global_route -end_incremental
         detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-        puts "wiring $pass: wires of [llength $nets] nets routed again"
+        puts "wiring $pass: wires of [llength [lsort -unique $nets]] nets routed again"
     }
 }
 
