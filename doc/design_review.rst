@@ -709,10 +709,11 @@ six-lane derivative".
        array, where the column split crosses the middle row. The RTL is not
        changed.
      - fixed
-     - Routed stage of the edge plan: worst path into the control +0.971 ns
-       (1.35 ns of repeaters, then ten levels in the control), worst release
-       path out of it +0.657 ns (run record "Closure of the six-lane
-       derivative").
+     - Routed stage of the edge plan's first build: worst path into the
+       control +0.971 ns (1.35 ns of repeaters, then ten levels in the
+       control), worst release path out of it +0.657 ns; signed-off database
+       (a4bf6a9): +1.191 ns and +0.904 ns (run record "Closure of the
+       six-lane derivative").
    * - C3
      - Row X3 was marked fixed, but its plan kept 0.5 ns under 4.5 ns and
        the routed design kept 0.075 ns (4.425 ns at ss).
@@ -722,9 +723,12 @@ six-lane derivative".
        twice the width and spacing, four clkinv_16 stages 600 um apart.
        Row X3 is corrected.
      - fixed
-     - Clock report on the routed stage: core_clk 3.845 ns insertion and
-       0.233 ns skew at ss (0.655 ns under 4.5 ns), 1.417 ns and 0.092 ns at
-       ff; on the signed-off database see the sign-off record.
+     - Clock report on the first routed edge plan: core_clk 3.845 ns
+       insertion and 0.233 ns skew at ss; on the release build (a4bf6a9)
+       3.961 ns and 0.372 ns at ss (0.539 ns under 4.5 ns), 1.479 ns and
+       0.149 ns at ff. The tree below the trunk moves by up to 0.5 ns with
+       small placement changes (run record "Closure of the six-lane
+       derivative").
    * - C4
      - core_rst_n missed its 5 ns bound at placement (repaired only by later
        stages): the core reset synchronizer and the lanes' reset
@@ -736,15 +740,24 @@ six-lane derivative".
        synchronizer and its multiplexer are guided into lane 0's band, the
        guide nearest the core_rst_n pin.
      - fixed
-     - Placement timing of the edge plan: core_rst_n is the worst path at
-       +0.240 ns (was -0.753 ns at placement before the guides).
+     - Placement timing: core_rst_n's worst path +1.039 ns on the release
+       build (a4bf6a9), +0.240 ns on the first edge plan, -0.753 ns before
+       the guides. That placement's worst path is a reset crossing bound,
+       -0.139 ns from the east reset synchronizer to the fail-log reader's,
+       which the tree stage repairs.
    * - C5
      - F5 on xrc6: the north band was built for floorplan review F5, but the
        stream port paths were not measured on a routed xrc6.
      - minor
-     - make floorplan-paths on the finished xrc6.
+     - make floorplan-paths on the finished xrc6, with the slack of each
+       stream's port paths.
      - done
-     - Floorplan paths of the signed-off xrc6 (sign-off record of xrc6).
+     - Signed-off database (a4bf6a9): the worst path from each X-list port
+       ends 1,336 um from its pin on average (2,126 um at most, the ingest's
+       head registers), +0.724 ns setup and +0.177 ns hold; expected stream
+       211 um (545 um), +0.936 and +0.195 ns; result stream 196 um (995 um),
+       +1.292 and +0.204 ns. The X-list ingest stays placed by its
+       connections (specification, north band).
    * - C6
      - Mutants 8, 9, 11 and 19, and control mutants 107, 108, 112 and 113,
        survived at six lanes.
@@ -802,9 +815,9 @@ was then set against the routed edge plan.
      - serious
      - Branches of wide trunk to the stack and the quadrants.
      - not needed
-     - Clock report on the routed stage: 3.845 ns and 0.233 ns at ss,
-       1.417 ns and 0.092 ns at ff. The specification's reach figure is
-       corrected to 1.8 mm and 2.5 mm.
+     - Clock report on the release build (a4bf6a9): 3.961 ns and 0.372 ns
+       at ss, 1.479 ns and 0.149 ns at ff. The specification's reach figure
+       is corrected to 1.8 mm and 2.5 mm.
    * - Y3
      - Lanes 2 and 4's SRAMs stand 10 um from the rx column, so lanes 3 and
        5 leave their bands round them, over 1.3 to 1.5 mm.

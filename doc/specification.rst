@@ -1317,11 +1317,11 @@ A north band of 65.28 um runs along the whole north edge. The registers that
 take the X-list and expected stream inputs directly or through one gate, and
 those that drive xpos_tready and esig_tready, are guided into a strip at its
 top under their pins (floorplan review F5). The worst path from each expected
-stream port then ends 218 um from its pin on average. Most X-list inputs also
+stream port then ends 211 um from its pin on average. Most X-list inputs also
 feed the ingest's head and spare registers through more logic, and those stay
 with the ingest, which is placed by its connections about 1.3 mm from the pins,
 because an ingest in the band lies too far from the lanes' staging buffers.
-Their paths keep +0.741 ns of setup at ss. The rest of the band carries a soft blockage, except
+Their paths keep +0.724 ns of setup at ss. The rest of the band carries a soft blockage, except
 three rows under each strip for the buffers of the port nets, so that no cell
 stands over the write ports of lanes 4 and 5 or the read port of the upper
 expected-signature SRAM.
@@ -1415,10 +1415,10 @@ and its placed trunk of clkinv_16 stages, 600 um apart, runs up the west side
 of tile 0 and east to the middle of the tile array, about 1.7 mm of wire in
 four stages on met3 and met4 at twice the width and spacing. The tree below it
 reaches the corners of the 2 by 3 array over about 1.8 mm of routed wire, and
-the far corners of the east stack over about 2.5 mm. The plan gives the trunk
-and the clock multiplexer about 1.0 ns and the tree at most 3.2 ns at the slow
-corner, so that routed insertion stays at least 0.3 ns under the
-specification's 4.5 ns. Skew must stay under 0.6 ns over the die, and the port registers within
+the far corners of the east stack over about 2.5 mm. At the slow corner the
+clock multiplexer's output is at about 0.9 ns and the trunk's end at 1.7 ns,
+and the plan gives the tree at most 2.5 ns, so that routed insertion stays at
+least 0.3 ns under the specification's 4.5 ns. Skew must stay under 0.6 ns over the die, and the port registers within
 0.5 ns of the mean. The routed figures are in the run record "Floorplan of the
 six-lane derivative". Each rx_clk tree stays inside its lane band of 245.2 x
 288.9 um, so its insertion stays well under 3.5 ns and its skew under 0.5 ns.

@@ -63,6 +63,10 @@ changed.
      - -0.431 ns
      - +0.657 ns
 
+On the signed-off database (commit a4bf6a9, finish stage) the worst path into
+the control is +1.191 ns (from lane 4's elastic read) and the worst path out
+of it +0.904 ns (into lane 0's target window).
+
 core_clk
 --------
 
@@ -90,8 +94,58 @@ last stage.
      - 0.114 ns
      - 0.061 ns
 
-Insertion keeps 0.655 ns under the specification's 4.5 ns, more than the 0.3 ns
-that the clock plan asks.
+Insertion kept 0.655 ns under the specification's 4.5 ns in that build. The
+later fixes of the sign-off trial (below) moved cells by little, but the tree
+builder's result moved by much more, as the table of the trees built on them
+shows (the tree builder's own latency report after the tree stage, at ss, and
+the clock report on the routed stage where it was run).
+
+.. list-table:: core_clk trees of the edge plan
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - After the tree, ss
+     - Routed, ss (clock report)
+   * - x6-g5 (ad292d1)
+     - the kept plan
+     - 3.21 to 3.86 ns
+     - 3.845 ns, skew 0.233 ns
+   * - x6-g6 (049fcbf)
+     - rx reset multiplexers with their lanes, port buffers after repair
+     - 3.52 to 4.24 ns
+     - 4.222 ns, skew 0.322 ns
+   * - x6-h0
+     - core reset cells placed at the pin
+     - 3.51 to 4.35 ns
+     - 4.249 ns, skew 0.324 ns; core_rst_n paths -0.230 ns
+   * - x6-hA, x6-hB
+     - the tree builder's skew bound 0.5 ns, and leaf slew 0.2 ns
+     - 3.51 to 4.35 and 3.57 to 4.34 ns
+     - not routed
+   * - x6-hC
+     - trunk to the middle of the core
+     - 3.40 to 4.14 ns
+     - not run; recovery from the core reset synchronizer -0.590 ns
+   * - x6-hD
+     - leaf slew 0.12 ns and clusters of 16
+     - 4.04 to 4.92 ns
+     - not routed
+   * - x6-h1 (a4bf6a9)
+     - core reset synchronizer in lane 0's band
+     - 3.25 to 4.01 ns
+     - 3.961 ns, skew 0.372 ns (1.479 ns and 0.149 ns at ff)
+   * - x6-h1C
+     - as x6-h1 with the trunk to the middle of the core
+     - 3.50 to 4.27 ns
+     - not routed
+
+The trunk itself is steady: the clock multiplexer's output is at 0.87 ns and
+the last trunk stage's at 1.68 to 1.70 ns in every build, so the spread comes
+from the tree below it, 15 levels deep, whose buffering changes with the
+placement. Neither the skew bound nor the leaf slew nor a trunk to the middle
+of the core gave a steady gain, so the trunk stays at the middle of the tile
+array.
 
 ECO
 ---
@@ -154,3 +208,13 @@ puts a buffer at each of the 32 write-data pins, so that the pin's net is a
 few microns long, and the sign-off's antenna, electrical and routing checks
 pass on that build (commit 049fcbf, /var/cache/x6-g6). The ECO still takes one
 round, with setup +0.195 ns and hold +0.150 ns at the flow's extraction.
+
+The release sign-off of a4bf6a9 then failed DRC on two contacts (ct.1_b, an
+mcon longer than 0.17 um) at (1789.75, 148.5), where the ECO's router had left
+a loop on li1 in a reset net (check_wiring: "Loop net29026 li1 (1789.81,
+148.41)"). The router's own report does not count loops. The ECO now reads
+check_wiring's list after each routing pass and routes the faulty nets again
+(commit ef7b380). The loop came back each time, so from the second pass on the
+cell whose pin lies nearest the fault moves two sites and its nets are routed
+again (commit a6a334f); the ECO of that build left no wiring fault, one
+round, setup +0.298 ns and hold +0.150 ns.
