@@ -161,3 +161,40 @@ Not done
 No typical-corner SPEF or view was made, because the flow extracts only the
 slow and fast corners. The SRAM arcs rest on the typical-only models. The
 views were not loaded into a chip-level placement or timing run.
+
+Six-lane derivative
+-------------------
+
+``make CONFIG=xrc6 signoff`` in the clean checkout of release 1.1 (commit
+a6a334f) built the views of xrc6 with ``make CONFIG=xrc6 handoff`` into
+``build/xrc6/handoff/`` and read them back with ``make CONFIG=xrc6
+handoff-check`` against the same database. Files, geometry, pins, netlists and
+the block's timing passed, and one port check failed:
+
+::
+
+   files: 13 views, manifest read
+   geometry: die 2581.980 x 2151.520 um, 416 signal pins, 2 supply pins in the DEF
+        LEF: 14 obstructions on li1 met1 met2 met3 met4 nwell pwell, 0 over the keep-out
+        sides: west 108, north 108, east 67, south 133, lanes 0 1 2 3 4 5 south to north
+        GDS: outline (0.0, 0.0, 2581.98, 2151.52), 0 pin shapes missing, SRAMs sky130_sram_1kbyte_1rw1r_32x256_8 x8, sky130_sram_2kbyte_1rw1r_32x512_8 x2
+   netlists: instances by cell against the DEF
+        xrc_physical.v: 364291 instances, 231075 of them fill, decap or tap cells
+        xrc.v: 133216 instances, 0 of them fill, decap or tap cells
+   timing: worst slack of the hand-off netlist, parasitics and constraints, against the flow's report
+        func  ss_100C_1v60  setup +0.2984 hold +0.5068 ns (flow +0.298 +0.509, output credit up to 0.3791)
+   FAIL func ss_100C_1v60 haddr[2] min: view +1.5788, block without the left-out exceptions +1.7162
+        func  ss_100C_1v60  687 port checks compared, view - block from -0.1374 to +0.0054 ns
+        func  ff_n40C_1v95  687 port checks compared, view - block from -0.0465 to +0.0027 ns
+        shift ss_100C_1v60  742 port checks compared, view - block from -0.0295 to +0.0060 ns
+        shift ff_n40C_1v95  742 port checks compared, view - block from -0.0090 to +0.0020 ns
+   handoff check: 1 failed
+
+The func view at ss reads haddr[2]'s hold 0.137 ns tighter than the block,
+over the check's allowance of 0.100 ns or 5% of the slack (0.086 ns here). A
+tighter view errs on the safe side for the chip, but the check holds views to
+the block within that allowance, so the item stands in signoff/pending. Its
+cause in the view writer's arcs for that input was not found. As for xrc, the
+reset pins (core_rst_n and rx_rst_n[0] to [5]) have no check in the views,
+and the chip must bound them. The xrc6 views were not loaded into a
+chip-level run.

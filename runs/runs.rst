@@ -175,3 +175,14 @@ decision.
      - 0
      - 132,097
      - 5.555
+   * - xrc6 release sign-off
+     - a6a334f
+     - 6
+     - sign-off, SIGNOFF PASS (28)
+     - +0.321
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 133,206
+     - 5.555

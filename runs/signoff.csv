@@ -15,3 +15,19 @@ xrc,setup_slack_ns,0.803498
 xrc,synth_cells,69461
 xrc,timed_endpoints,85991
 xrc,wire_length_um,5.43663e+06
+xrc6,bench_aborted_windows,0
+xrc6,bench_slice_rate,1
+xrc6,bench_verdict_latency,23
+xrc6,cell_area_um2,1.534e+06
+xrc6,core_area_um2,5.50346e+06
+xrc6,die_area_um2,5.55518e+06
+xrc6,excepted_endpoints,756
+xrc6,exceptions,17
+xrc6,hold_slack_ns,0.13531
+xrc6,max_delays_ns,5
+xrc6,period_ns,10
+xrc6,power_mw,245.227
+xrc6,setup_slack_ns,0.321054
+xrc6,synth_cells,103500
+xrc6,timed_endpoints,126451
+xrc6,wire_length_um,7.53524e+06
