@@ -38,14 +38,14 @@ xrc's RTL did not change. In a clean checkout of a6a334f under the project's
 parent folder (/work/rel11x), ``make finish`` rebuilt a floorplan, finish DEF
 and netlist byte-identical to release 1.0's (MD5 4b31d289, 75f513b1 and
 5edee8da). The bench runs that were added for the six-lane mutants run at four
-lanes too: CI's design check on a clean checkout of a4bf6a9 passed the
-design, bench, coverage and mutant checks of xrc (mutants 30 of 30 and 18 of
-20, as before; coverage 99.30% and 99.00%), and its lock check, outside the
-project's parent folder, had nothing to compare. ``make signoff`` for xrc was not run at this commit, because
-the one whole sign-off that the machine runs at a time was taken by xrc6 and
-the session's time ran out; its last full run (commit bdb7b46, after every
-flow change that applies to xrc) gave SIGNOFF PASS with 29 checks, and the
-layout it judged is the one rebuilt here.
+lanes too. ``make signoff`` in that checkout, which lies beside the folder
+that holds the locked limits, then gave SIGNOFF PASS with 29 checks, the lock
+compared, in 30.2 minutes with its own checks from 2026-12-23 08:31, and its figures equal release
+1.0's (setup +0.803 ns, hold +0.128 ns, static drop 0.249%, 4.19 mm2, mutants
+30 of 30 and 18 of 20, coverage 99.30% and 99.00%), so ``runs/signoff.csv``
+is unchanged. Every own check passed on the same database: Gray buses (10), reset
+check, scan flush, lane rate, clock report (core_clk 3.801 ns and 0.258 ns at
+ss), floorplan check (32 of 32) and the hand-off read-back.
 
 CI
 --
@@ -57,6 +57,5 @@ only ``flow/eco.tcl``, which CI does not run.
 Not done
 --------
 
-- ``make signoff`` for xrc at the release commit (see above).
 - The hand-off read-back of xrc6 has one failed item (signoff/pending).
 - The views of xrc6 were not loaded into a chip-level run.

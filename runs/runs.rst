@@ -186,3 +186,14 @@ decision.
      - 0
      - 133,206
      - 5.555
+   * - xrc sign-off at release 1.1
+     - a6a334f
+     - 4
+     - sign-off, SIGNOFF PASS (29)
+     - +0.803
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 89,722
+     - 4.19
