@@ -208,14 +208,31 @@ model-test:
 
 # insertion delay, skew and port-register offset of every clock, on extracted parasitics
 CLOCK_LAYOUT ?= $(BUILD)/finish
+CLOCK_REPORT_DIR ?= $(checks_dir)
 clock-report: $(CLOCK_LAYOUT)/xrc.def
-	mkdir -p $(checks_dir)
+	mkdir -p $(CLOCK_REPORT_DIR)
 	$(layout_env) XRC_CHECK_DEF=$(abspath $(CLOCK_LAYOUT))/xrc.def XRC_SPEF=$(abspath $(CLOCK_LAYOUT))/xrc_CORNER.spef \
-		XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_func.txt \
-		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_func.log)
+		XRC_CLOCK_REPORT=$(abspath $(CLOCK_REPORT_DIR))/clock_report_func.txt \
+		$(call place_and_route,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_func.log)
 	$(layout_env) XRC_CHECK_DEF=$(abspath $(CLOCK_LAYOUT))/xrc.def XRC_SPEF=$(abspath $(CLOCK_LAYOUT))/xrc_CORNER.spef \
-		XRC_SDC=$(abspath constraints/xrc_shift.sdc) XRC_CLOCK_REPORT=$(abspath $(checks_dir))/clock_report_shift.txt \
-		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_shift.log)
+		XRC_SDC=$(abspath constraints/xrc_shift.sdc) XRC_CLOCK_REPORT=$(abspath $(CLOCK_REPORT_DIR))/clock_report_shift.txt \
+		$(call place_and_route,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_shift.log)
+
+# routed core_clk insertion of the build and of two builds whose expected-store guide is moved a
+# row up and a row down, each in a folder of its own; the check must fail on a limit of 1 ps
+variation_dir := $(BUILD)/variation
+variation_shifts := 1 -1
+variation_reports = base=$(variation_dir)/base/clock_report_func.txt \
+	$(foreach shift,$(variation_shifts),shift$(shift)=$(variation_dir)/shift$(shift)/checks/clock_report_func.txt)
+clock-variation: $(BUILD)/route/xrc.def
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(BUILD)/route CLOCK_REPORT_DIR=$(variation_dir)/base
+	for shift in $(variation_shifts); do \
+		XRC_STORE_GUIDE_SHIFT_ROWS=$$shift $(MAKE) --no-print-directory BUILD=$(variation_dir)/shift$$shift \
+			CLOCK_LAYOUT=$(variation_dir)/shift$$shift/route clock-report || exit 1; \
+	done
+	$(PYTHON) scripts/clock_variation.py --limit 0.15 $(variation_reports) > $(variation_dir)/variation.txt; \
+		verdict=$$?; cat $(variation_dir)/variation.txt; exit $$verdict
+	! $(PYTHON) scripts/clock_variation.py --limit 0.001 $(variation_reports) > $(variation_dir)/variation_bad.txt
 
 # the clock report must fail on limits that the layout does not meet
 clock-report-bad: $(CLOCK_LAYOUT)/xrc.def
@@ -245,7 +262,7 @@ route-clean: $(BUILD)/route/xrc.def
 
 checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report floorplan-paths
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths
 
 # sign-off
 design-check:

@@ -1043,7 +1043,9 @@ proc guide {name boxes {type SUGGESTED}} {
 }
 
 set groups [dict create]
-dict set groups store [guide store [list [dict get $plan store]]]
+lassign [dict get $plan store] x1 y1 x2 y2
+set shift [expr {$store_guide_shift_rows * $row_height}]
+dict set groups store [guide store [list [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]]]
 if {[llength $join_box] == 4} {
     dict set groups join [guide join [list $join_box]]
 }

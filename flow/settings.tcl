@@ -49,6 +49,9 @@ set core_margin_x 5.52
 set core_margin_y 5.44
 set rx_column_least_width 200.0
 set south_band_height 30.0
+# rows by which the expected store's guide is moved; only the clock variation study sets it,
+# each value in a build folder of its own
+set store_guide_shift_rows [setting_from_env XRC_STORE_GUIDE_SHIFT_ROWS 0]
 # configuration
 # xrc6 keeps rows along the north edge for the registers of the X-list and expected stream
 # pins; the band is deeper than an SRAM channel, so that the SRAMs under it keep their 60 um to
