@@ -4,24 +4,36 @@ BUILD ?= build
 HANDOFF_SOURCE ?= $(BUILD)/finish
 handoff_dir := $(BUILD)/handoff
 handoff_work := $(BUILD)/handoff_work
-handoff_corners := ss_100C_1v60 ff_n40C_1v95
+# the layout extracts the slow and fast corners, and the hand-off extracts the typical one itself
+layout_corners := ss_100C_1v60 ff_n40C_1v95
+handoff_corners := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 handoff_modes := func shift
 handoff_libraries := $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(handoff_dir)/xrc_$(mode)_$(corner).lib))
-handoff_source_files := $(addprefix $(HANDOFF_SOURCE)/,xrc.odb xrc.def xrc.gds xrc.v $(foreach corner,$(handoff_corners),xrc_$(corner).spef))
+handoff_source_files := $(addprefix $(HANDOFF_SOURCE)/,xrc.odb xrc.def xrc.gds xrc.v $(foreach corner,$(layout_corners),xrc_$(corner).spef))
 handoff_env = $(layout_env) XRC_HANDOFF_SOURCE=$(abspath $(HANDOFF_SOURCE)) XRC_HANDOFF_DIR=$(abspath $(handoff_dir)) \
-	XRC_HANDOFF_WORK=$(abspath $(handoff_work))
+	XRC_HANDOFF_WORK=$(abspath $(handoff_work)) XRC_HANDOFF_HOOKS=$(CURDIR)/tools/handoff_hooks.tcl
 handoff_check_dir := $(BUILD)/checks/handoff
 STA ?= sta
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(BUILD)/stamps/handoff.md5: $(HANDOFF_SOURCE)/xrc.odb FORCE | $(BUILD)/stamps
-	@$(call stamp,$@,$(handoff_source_files) flow/handoff.tcl flow/handoff_abstract.tcl flow/settings.tcl $(constraints) \
-		tools/pnr_hooks.tcl,$(abspath $(HANDOFF_SOURCE)))
+	@$(call stamp,$@,$(handoff_source_files) flow/handoff.tcl flow/handoff_corner.tcl flow/handoff_settings.tcl \
+		flow/handoff_abstract.tcl flow/settings.tcl $(constraints) tools/pnr_hooks.tcl tools/handoff_hooks.tcl,$(abspath $(HANDOFF_SOURCE)))
 
-# abstract, netlists, parasitics and constraints, and the layout as the finish stage streamed it
-$(handoff_dir)/xrc.lef: $(BUILD)/stamps/handoff.md5
+$(handoff_work)/started: $(BUILD)/stamps/handoff.md5
 	rm -rf $(handoff_dir) $(handoff_work)
 	mkdir -p $(handoff_dir) $(handoff_work)
+	touch $@
+
+# parasitics, reference timing and clock arrivals, one session for each corner
+$(handoff_work)/timing_%.rpt: $(handoff_work)/started
+	$(handoff_env) XRC_HANDOFF_CORNER=$* $(call place_and_route,flow/handoff_corner.tcl,$(handoff_work)/corner_$*.log) \
+		> $(handoff_work)/corner_$*.out 2>&1 || { tail -30 $(handoff_work)/corner_$*.out; exit 1; }
+
+handoff_references := $(foreach corner,$(handoff_corners),$(handoff_work)/timing_$(corner).rpt)
+
+# abstract, netlists and constraints, and the layout as the finish stage streamed it
+$(handoff_dir)/xrc.lef: $(handoff_references)
 	$(handoff_env) $(call place_and_route,flow/handoff.tcl,$(handoff_work)/handoff.log) > $(handoff_work)/handoff.out 2>&1 || \
 		{ tail -30 $(handoff_work)/handoff.out; exit 1; }
 
@@ -43,7 +55,7 @@ $(handoff_dir)/manifest.txt: $(handoff_dir)/xrc.lef $(handoff_libraries) $(hando
 handoff: $(handoff_dir)/manifest.txt
 
 handoff_check = $(KLAYOUT_PYTHON) scripts/check_handoff.py --layout-def $(HANDOFF_SOURCE)/xrc.def \
-	--reference-timing $(HANDOFF_SOURCE)/timing.rpt --sta $(STA)
+	--reference-timing $(handoff_references) --sta $(STA)
 
 handoff-check: $(handoff_dir)/manifest.txt
 	mkdir -p $(handoff_check_dir)

@@ -1,14 +1,8 @@
-source [file join [file dirname [info script]] settings.tcl]
-
-set source_dir [setting_from_env XRC_HANDOFF_SOURCE $build_dir/finish]
-set handoff_dir [setting_from_env XRC_HANDOFF_DIR $build_dir/handoff]
-set work_dir [setting_from_env XRC_HANDOFF_WORK $build_dir/handoff_work]
+source [file join [file dirname [info script]] handoff_settings.tcl]
 file mkdir $handoff_dir $work_dir
 
 read_kit
 read_db $source_dir/$design_name.odb
-define_modes
-set_thread_count $thread_count
 
 # physical netlist for LVS, with fill, tap and decap cells and the supply connections
 write_verilog -include_pwr_gnd $handoff_dir/${design_name}_physical.v
@@ -17,33 +11,12 @@ write_verilog -include_pwr_gnd $handoff_dir/${design_name}_physical.v
 set abstract_file $handoff_dir/$design_name.lef
 source $flow_dir/handoff_abstract.tcl
 
-# reference clock arrivals
-# the port budgets count from the register nearest the mean clock arrival, which the sign-off
-# procedure at_mean_arrival picks at each corner; its early and late arrivals are taken here on the routed block
-read_corner_spef $source_dir/${design_name}_CORNER.spef
-read_modes
+# clock arrivals of every corner, from the sessions of flow/handoff_corner.tcl
 set mode_files [dict create func $sdc_file shift $shift_sdc_file]
 set arrivals [dict create]
-dict for {mode file} $mode_files {
-    set_mode $mode
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    foreach {- clock} [regexp -all -inline {\[at_mean_arrival\s+(\S+)\]} $text] {
-        set pin [lindex [at_mean_arrival $clock] end]
-        foreach corner [dict keys $corners] {
-            set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
-            with_output_to_variable report {report_arrival -scene $scene -digits 4 $pin}
-            if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report - early late]} {
-                error "no arrival of $clock at [get_full_name $pin] at $corner"
-            }
-            dict set arrivals $mode $corner $clock [list $early $late]
-            puts [format "%-6s %-14s %-9s early %7.4f late %7.4f ns at %s" $mode $corner $clock \
-                $early $late [get_full_name $pin]]
-        }
-    }
+foreach corner [dict keys $handoff_corners] {
+    source $work_dir/arrivals_$corner.tcl
 }
-set_mode func
 
 # hand-off constraints
 # the flow's constraints, with the reference pins of the sign-off SDC procedures replaced by the arrivals above, so that a
@@ -117,7 +90,6 @@ dict for {mode file} $mode_files {
 }
 
 # views copied as the finish stage wrote them
-foreach name [list $design_name.gds $design_name.v {*}[lmap corner [dict keys $corners] {
-        string cat ${design_name}_$corner.spef}]] {
+foreach name [list $design_name.gds $design_name.v] {
     file copy -force $source_dir/$name $handoff_dir/$name
 }

@@ -10,7 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--layout-def", required=True)
-parser.add_argument("--reference-timing", required=True)
+parser.add_argument("--reference-timing", required=True, nargs="+")
 parser.add_argument("--work", required=True)
 parser.add_argument("--parts", default="files,geometry,netlists,timing")
 parser.add_argument("--sta", default="sta")
@@ -19,7 +19,7 @@ parser.add_argument("--jobs", type=int, default=2)
 arguments = parser.parse_args()
 
 design = "xrc"
-corners = ["ss_100C_1v60", "ff_n40C_1v95"]
+corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 modes = ["func", "shift"]
 keepout = 350.0
 pdk = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
@@ -35,7 +35,7 @@ sram_libraries = [os.path.join(pdk, "sky130_sram_macros", "lib", name + "_TT_1p8
 view_tolerance = 0.010
 view_margin = 0.100
 view_margin_share = 0.05
-# worst slack of the hand-off session against the flow's own report, which gives three decimals
+# worst slack of the hand-off session against the block's reference timing, which gives three decimals
 slack_tolerance = 0.0015
 
 # one port of each interface, with the mode in which it carries paths
@@ -496,10 +496,13 @@ def run_session(mode, corner, kind):
 
 def reference_slack():
     figures = {}
-    for line in open(arguments.reference_timing):
-        match = re.match(r"(\w+)\s+(\S+)\s+setup wns\s+(-?[\d.]+) ns.*hold wns\s+(-?[\d.]+) ns", line)
-        if match:
-            figures[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
+    for file in arguments.reference_timing:
+        for line in open(file):
+            match = re.match(r"(\w+)\s+(\S+)\s+setup wns\s+(-?[\d.]+) ns.*hold wns\s+(-?[\d.]+) ns", line)
+            if match:
+                figures[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
+            elif line.strip():
+                fail("unread line in %s: %s" % (file, line.strip()))
     return figures
 
 
@@ -524,7 +527,7 @@ def check_timing():
             if slacks is None:
                 fail("timing session %s did not finish: see %s" % (name, os.path.join(arguments.work, name + ".log")))
 
-    print("timing: worst slack of the hand-off netlist, parasitics and constraints, against the flow's report")
+    print("timing: worst slack of the hand-off netlist, parasitics and constraints, against the block's reference")
     for mode in modes:
         for corner in corners:
             slacks, text = results["%s_%s_block" % (mode, corner)]
@@ -546,19 +549,19 @@ def check_timing():
             hold = re.findall(r"^worst slack min (\S+)$", text, re.M)
             expected = reference.get((mode, corner))
             if not setup or not hold or expected is None:
-                fail("%s %s: no worst slack, or none in %s" % (mode, corner, arguments.reference_timing))
+                fail("%s %s: no worst slack, or none in %s" % (mode, corner, " ".join(arguments.reference_timing)))
                 continue
             setup, hold = float(setup[0]), float(hold[0])
-            # the block's own report credits an output path with the clock path that its register shares with
+            # the block's reference credits an output path with the clock path that its register shares with
             # the reference register, and a plain output delay can't, so there the hand-off may read lower by
             # up to the spread of early and late arrival at the reference register
             credit = reference_spread(mode, corner)
-            for kind, value, flow in (("setup", setup, expected[0]), ("hold", hold, expected[1])):
-                if not -slack_tolerance <= flow - value <= credit + slack_tolerance:
-                    fail("%s %s: %s %+.4f ns, the flow's report %+.3f, more than %.4f ns apart" % (
-                        mode, corner, kind, value, flow, credit))
+            for kind, value, reference_value in (("setup", setup, expected[0]), ("hold", hold, expected[1])):
+                if not -slack_tolerance <= reference_value - value <= credit + slack_tolerance:
+                    fail("%s %s: %s %+.4f ns, the reference %+.3f, more than %.4f ns apart" % (
+                        mode, corner, kind, value, reference_value, credit))
             unchecked = text.split("SETUP BEGIN", 1)[1].split("SETUP END", 1)[0].strip().splitlines()
-            note("%-5s %-13s setup %+.4f hold %+.4f ns (flow %+.3f %+.3f, output credit up to %.4f), matched %s" % (
+            note("%-5s %-13s setup %+.4f hold %+.4f ns (reference %+.3f %+.3f, output credit up to %.4f), matched %s" % (
                 mode, corner, setup, hold, expected[0], expected[1], credit,
                 " ".join("%s %s" % item for item in sorted(matched.items()))))
             warning = None
