@@ -10,7 +10,8 @@ description. The block is built with NUM_LANES = 4.
 
 The figures in these notes are those of the layout of release 1.0 (run record
 "Release 1.0") and of the views made from it (run record "Hand-off views read
-back").
+back", whose section "Typical-corner views and the hold of haddr[2]" gives the
+typical corner, the arrivals of each corner and the read-back of xrc6).
 
 The views are built by ``make handoff`` from the routed database and left in
 ``build/handoff/``. A manifest gives each file's size and checksum, so that two
@@ -30,9 +31,10 @@ hand-offs can be compared.
      - netlist without fill, tap and decap cells
    * - ``xrc_physical.v``
      - netlist with every cell, for LVS
-   * - ``xrc_ss_100C_1v60.spef``, ``xrc_ff_n40C_1v95.spef``
+   * - ``xrc_ss_100C_1v60.spef``, ``xrc_tt_025C_1v80.spef``,
+       ``xrc_ff_n40C_1v95.spef``
      - extracted parasitics
-   * - ``xrc_func_ss_100C_1v60.lib`` and the three others
+   * - ``xrc_func_ss_100C_1v60.lib`` and the five others
      - timing views, one for each mode and corner
    * - ``xrc_func.sdc``, ``xrc_shift.sdc``
      - the block's constraints, which load with the netlist, the parasitics
@@ -157,34 +159,50 @@ arrivals.
 
 .. list-table:: Clock arrival at the registers, on the routed block
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 18 18 18 30
 
    * - Clock
      - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
      - Limit
    * - core_clk
-     - 3.50 to 3.86
+     - 3.50 to 3.87
+     - 1.92 to 2.13
      - 1.29 to 1.42
      - insertion at most 4.5 ns, skew 0.6 ns
    * - hclk
      - 1.39 to 1.53
+     - 0.75 to 0.83
      - 0.50 to 0.56
      -
    * - scan_clk
      - 3.80 to 4.20
+     - 2.09 to 2.31
      - 1.39 to 1.54
      -
    * - rx_clk[i]
      - at most 2.02
+     - not measured
      - at most 0.74
      - insertion at most 3.5 ns, skew 0.5 ns
 
 The core_clk, hclk and scan_clk figures are the early and late arrival at
-the register nearest the mean, as ``make handoff`` reports them, and the
-rx_clk figures the largest insertion of ``make clock-report``. The lane data is timed against rx_clk at the
-pin, so each CDR must launch data and clock together, valid from 0 to 8 ns
-after the clock edge at the pin, and needs no latency from the chip.
+the register nearest the mean, as ``make handoff`` reports them for each
+corner in a session of its own, and the rx_clk figures the largest insertion
+of ``make clock-report``, which does not time the typical corner. The lane
+data is timed against rx_clk at the pin, so each CDR must launch data and
+clock together, valid from 0 to 8 ns after the clock edge at the pin, and
+needs no latency from the chip.
+
+Clock insertion for the chip's clock budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection is reserved for the insertion delay of each clock from its
+pin to the block's registers, at each corner, that the chip's clock budget
+takes. The core_clk distribution is being redesigned, and its figures will be
+given here once that layout is routed. Until then the arrivals above are those
+of the released layout and are not a budget.
 
 Resets
 ------
@@ -204,10 +222,9 @@ The chip must keep these rules:
 - core_rst_n and rx_rst_n[i] may be asserted at any time and in any order,
   and each must stay low for at least 100 ns. Each is released inside the
   block through a two-flop synchronizer of its own domain.
-- The block bounds the path from core_rst_n and rx_rst_n[i] to their
-  synchronizers with a 5 ns maximum delay from the pin. The timing views
-  cannot carry a bound from a pin alone, so the chip must deliver both edges
-  of these resets cleanly, without glitches, and time their own tree.
+- The chip must deliver both edges of core_rst_n and rx_rst_n[i] cleanly,
+  without glitches, and bound its own reset tree up to the block's pins, as
+  given in Reset pins in the timing views below.
 - hresetn must be released synchronously to hclk, as AHB-Lite requires,
   within the AHB-Lite input budget, because the register port takes it
   directly. It may be asserted at any time. A transfer in the first two hclk
@@ -220,6 +237,27 @@ The chip must keep these rules:
   every lane then waits for it.
 - In shift mode (test_mode 1) the reset pins reach the flops directly and
   must be held high while shifting.
+
+Reset pins in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_rst_n and rx_rst_n[i] are not timed to a clock, since they may be
+asserted at any time and are released through a synchronizer of their own
+domain. The functional constraints give them no input delay and bound every
+path from these pins into the block with
+``set_max_delay 5.0 -ignore_clock_latency -from`` the pin. hresetn is
+different: it is released in step with hclk and is timed as an AHB-Lite input,
+so the views carry its checks.
+
+The timing views carry no check on core_rst_n and rx_rst_n[i]. A Liberty view
+gives each input's checks against a clock pin, and these pins have neither an
+input delay nor a clocked path into the block, so their maximum delay from the
+pin has nothing in the view to stand on. The read-back confirms that the block
+has these checks and the views do not. The chip must therefore bound the resets
+itself. The 5 ns inside the block count from its pins and come on top of the
+chip's own delay to them. In the routed layouts the longest of these paths is
+core_rst_n at ss_100C_1v60, with 0.88 ns left of the 5 ns in xrc and 0.30 ns
+in xrc6.
 
 Senders
 -------
@@ -303,19 +341,66 @@ and were read back against the block's own timing with the hand-off netlist,
 parasitics and constraints (run record "Hand-off views read back"). These
 limits apply:
 
-- The views and the parasitics exist for ss_100C_1v60 and ff_n40C_1v95 only.
-  The flow extracts no typical corner, so there is no tt view.
+- The views and the parasitics exist for ss_100C_1v60, tt_025C_1v80 and
+  ff_n40C_1v95. The layout takes the kit's maximum extraction rules for ss and
+  its minimum rules for ff, and the hand-off extracts tt from the routed
+  database with the nominal rules. The layout is repaired at ss and ff only,
+  and its slack at tt is given below.
+- Each view, and the block's reference timing that the read-back compares
+  against, is made in a session with one corner loaded, because with several
+  corners loaded a view can take another corner's clock delays. The inputs of
+  a gate that carry one signal are timed one by one there, as sign-off times
+  them. Timed as switching together, they made the view of haddr[2] in xrc6
+  read its hold 0.137 ns tighter than the block.
 - The views leave out the exceptions that use -through or -to, which are the
   Gray-bus and clock-crossing bounds inside the block. None of them changes a
   port's check, so no view is looser than the block for that reason.
-- The views carry no check for core_rst_n and rx_rst_n[i], which the block
-  bounds only by a maximum delay from the pin. The chip must bound them.
-- Across all ports a view reads from 0.103 ns tighter to 0.006 ns looser than
-  the block (func, ss). The tighter ports are the AHB-Lite address and
-  controls and a few hold checks.
+- The views carry no check for core_rst_n and rx_rst_n[i] (see Reset pins in
+  the timing views).
+- Across all ports and both modes a view of xrc reads from 0.011 ns tighter to
+  0.006 ns looser than the block at ss, and within 0.005 ns at tt and ff.
+- A view holds a port's net as a pin capacitance, so a driver at the chip sees
+  the whole net at once, and the hold tables are read between their slew
+  points. In xrc6 the net of xpos_tdata[63] runs 0.058 pF to its first buffer,
+  and its view reads that input's hold at ss 0.015 ns looser than the block
+  (+1.582 against +1.567 ns in func). Every other port of xrc6 is within
+  0.014 ns at ss and 0.008 ns at tt and ff.
 - The clock-to-output arcs carry no OCV derate of their own, so the chip's
   timing run must derate them as it derates its own paths.
-- The SRAM arcs rest on the typical-only models.
+- The SRAM arcs rest on the typical-only models. The constraints derate them
+  by 10% at every corner, tt included.
+
+.. list-table:: Worst slack of the block at tt_025C_1v80, ns
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Block and mode
+     - Setup
+     - Hold
+     - Read-back session
+   * - xrc, func
+     - +2.614
+     - +0.278
+     - +2.611, +0.229
+   * - xrc, shift
+     - +16.449
+     - +0.265
+     - +16.447, +0.226
+   * - xrc6, func
+     - +2.399
+     - +0.252
+     - +2.398, +0.251
+   * - xrc6, shift
+     - +16.121
+     - +0.255
+     - +16.121, +0.253
+
+The setup and hold columns are the block's reference timing at tt, from the
+flow's constraints on the routed block. The last column is the read-back's
+session on the hand-off netlist, SPEF and constraints. Its worst hold in xrc
+func is the output res_tdata[44], which the reference credits with the clock
+path that the output's register shares with the register nearest the mean
+arrival.
 
 In func mode the timing session reports six inputs without an input delay:
 core_rst_n and rx_rst_n[0] to [3], bounded as above, and scan_clk, which test
