@@ -243,7 +243,9 @@ SPEF, its arrivals, its reference timing and a Liberty view in each mode. The
 layout stages are unchanged and keep their stamps. Extracted again in the same
 way from the finish database, xrc6's ss SPEF differs from the finish stage's
 only by the rounding of 1,225 of its 8.2 million lines and the numbering of a
-few internal nodes.
+few internal nodes. Its tt SPEF gives the 133,607 nets 1,436 pF in all, between
+the 1,263 pF of the ff file (minimum rules) and the 1,608 pF of the ss file
+(maximum rules).
 
 Runs
 ~~~~
