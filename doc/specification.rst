@@ -1025,6 +1025,30 @@ Each rx_clk tree stays inside its lane band of 200 x 379 um, which keeps its
 insertion well under 3.5 ns and its skew under 0.5 ns. The hclk tree covers the
 south edge, the fail-log macros' port 1 and the hclk side of the crossings.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+A designed distribution was planned for core_clk in both configurations and
+compared with the tree above. From the trunk's end, placed branches of
+clkinv_16 stages, at most 600 um apart on met3 and met4 at twice the width and
+spacing, reach one drive point for each lane tile, each rx band and each
+shared group of about 800 registers, set at the weighted middle of its sinks
+(registers behind a gate count in full). The tree builder then makes only the
+local tree below each drive point, and the early local trees are padded with
+clkbuf_8 stages ahead of their drive point to the latest one.
+
+The plan's insertion at ss follows from the parts. The clock multiplexer's
+output is at about 0.87 ns and the trunk's end at 1.7 ns. A branch of two to
+four stages adds 0.4 to 0.9 ns, so the drive points stand at 2.1 to 2.6 ns. A
+tile's local tree serves about 2,970 registers over 700 by 400 um and takes
+about 1.4 ns, so the latest drive point's registers arrive at about 4.0 ns,
+against 3.8 ns (xrc) and 4.0 ns (xrc6) for the present tree. The plan cannot
+give the 0.5 ns margin below the specification's 4.5 ns unless the tiles'
+local trees are split, and splitting them down to 64 drive points of about 400
+registers made the upper levels later by as much as it took from the local
+trees. The trials are in the run record "Clock distribution". The present
+tree is therefore kept, and the plan is not built.
+
 Port budgets
 ~~~~~~~~~~~~
 

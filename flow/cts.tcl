@@ -162,6 +162,7 @@ puts "$split synchroniser feeds off deep chains"
 # the constraints hold constant in one mode, are passed over by buffer_ports and get theirs here
 buffer_ports
 buffer_port_nets
+port_buffers_at_pins
 
 # repair with the trees, in both modes
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -171,9 +172,11 @@ read_modes
 repair_nets
 repair_timing -setup
 buffer_port_nets 1
+port_buffers_at_pins
 detailed_placement
 repair_timing -hold -hold_margin $hold_margin
 buffer_port_nets 1
+port_buffers_at_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -176,6 +176,7 @@ set clock_leaf_slew 0.15
 set clock_cluster_size 20
 set port_buffer sky130_fd_sc_hd__buf_4
 set port_buffers_after_repair [dict get {xrc 0 xrc6 1} $configuration]
+set port_buffer_reach 20.0
 set split_depth 4
 set split_buffer sky130_fd_sc_hd__buf_4
 set split_inverter sky130_fd_sc_hd__inv_4
@@ -456,6 +457,41 @@ proc buffer_port_nets {{after_repair 0}} {
             insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
         }
     }
+}
+
+# a port's own buffer stands at the pin, so that the pin's net is a short stub: a port net of
+# 0.058 pF to a buffer 400 um inland made the hold tables of the timing view read looser than
+# the block; the caller legalizes
+proc port_buffers_at_pins {} {
+    global port_buffer_reach
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set box [$inst getBBox]
+        if {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) <= [database_units $port_buffer_reach]} {
+            continue
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "$moved port buffers moved to their pins"
 }
 
 proc read_corner_spef {pattern} {
