@@ -150,6 +150,13 @@ set place_density 0.55
 set random_seed 1
 set max_fanout 20
 
+# reset trees
+set reset_tree_synchronizers {
+    u_core_reset_sync u_center_reset_sync u_east_reset_sync
+    gen_lane[LANE].u_rx_reset_sync gen_lane[LANE].u_read_reset_sync gen_lane[LANE].u_tile_reset_sync
+}
+set reset_tree_ports {core_rst_n rx_rst_n*}
+
 # core_clk trunk
 set core_clock_mux u_core_clock_mux.u_mux
 # an inverter stage drives 600 um of the wide trunk wire in about 0.2 ns at the slow corner,
@@ -474,4 +481,97 @@ proc database_units {microns} {
 
 proc microns {units} {
     return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# reset synchronizers
+# every synchronizer of reset_tree_synchronizers, by name: its flops, the scan multiplexer behind
+# the second stage, the multiplexer's output net and the clock pin
+proc reset_synchronizers {lane_count} {
+    global reset_tree_synchronizers
+    set units {}
+    foreach pattern $reset_tree_synchronizers {
+        if {[string first LANE $pattern] < 0} {
+            lappend units $pattern
+            continue
+        }
+        for {set lane 0} {$lane < $lane_count} {incr lane} {
+            lappend units [string map [list LANE $lane] $pattern]
+        }
+    }
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        foreach unit $units {
+            set rest [string range $name [string length $unit.] end]
+            if {[string equal -length [string length $unit.] $unit. $name] && [regexp {^stage(1|2)\$_DFF_[A-Z0-9]+_$} $rest - stage]} {
+                dict set found $unit stage$stage $inst
+            }
+        }
+    }
+    set synchronizers [dict create]
+    foreach unit $units {
+        if {![dict exists $found $unit stage2] || ![dict exists $found $unit stage1]} {
+            error "no flops of the reset synchronizer $unit"
+        }
+        set stage2 [dict get $found $unit stage2]
+        set tree [reset_tree_walk [[$stage2 findITerm Q] getNet]]
+        set muxes [lmap load [dict get $tree loads] {
+            set inst [$load getInst]
+            expr {[string match *mux2* [[$inst getMaster] getName]] ? $inst : [continue]}
+        }]
+        if {[llength $muxes] != 1} {
+            error "the reset synchronizer $unit drives [llength $muxes] multiplexers"
+        }
+        set mux [lindex $muxes 0]
+        set output [lindex [lmap iterm [$mux getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        dict set synchronizers $unit [dict create driver $mux root [$output getNet] \
+            cells [list [dict get $found $unit stage1] $stage2 $mux] \
+            clock_pin [$stage2 getName]/CLK]
+    }
+    return $synchronizers
+}
+
+# the loads of a net through its buffers and inverters, with the parity and depth of each
+proc reset_tree_walk {net} {
+    set loads {}
+    set parities {}
+    set cells {}
+    set nets {}
+    set depth 0
+    set pending [list [list $net 0 0]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending item]
+        lassign $item net parity level
+        lappend nets $net
+        set depth [expr {max($depth, $level)}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {__(clkbuf|bufbuf|buf|clkinv|bufinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName] - kind] && ![$inst isDoNotTouch]} {
+                set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+                if {[$output getNet] ne "NULL"} {
+                    lappend cells $inst
+                    lappend pending [list [$output getNet] [expr {[string match *inv $kind] ? 1 - $parity : $parity}] [expr {$level + 1}]]
+                    continue
+                }
+            }
+            lappend loads $iterm
+            lappend parities $parity
+        }
+    }
+    return [dict create loads $loads parities $parities cells $cells nets $nets depth $depth]
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [expr {max(1, [llength $points])}]
+    return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
