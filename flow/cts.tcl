@@ -130,7 +130,9 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [chain_root $data] root depth inverted
-    if {$depth >= $split_depth} {
+    # a reset net that placement built as a tree is dont_touch and already feeds these stages
+    # from a buffer of their own at its root
+    if {$depth >= $split_depth && ![$root isDoNotTouch]} {
         dict lappend split_groups [list $root $inverted] $data
     }
 }

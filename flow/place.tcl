@@ -38,9 +38,12 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
 
+# reset trees
+source $flow_dir/reset_tree.tcl
+
 # repair
-# a fanout limit has repair build the reset nets, which reach every register, as trees
-# and not as chains of slew buffers, whose depth alone used up the recovery check
+# a fanout limit has repair build the high-fanout nets as trees and not as chains of slew
+# buffers; the reset nets already have theirs
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

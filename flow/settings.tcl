@@ -151,11 +151,24 @@ set random_seed 1
 set max_fanout 20
 
 # reset trees
+# each synchronizer's reset net, and the net of the reset pins that bypass them in scan, is built
+# as a balanced tree from the synchronizer placed toward its loads, before repair, which would
+# string the fan-out into chains of slew buffers
+set reset_tree_enable 1
 set reset_tree_synchronizers {
     u_core_reset_sync u_center_reset_sync u_east_reset_sync
     gen_lane[LANE].u_rx_reset_sync gen_lane[LANE].u_read_reset_sync gen_lane[LANE].u_tile_reset_sync
 }
 set reset_tree_ports {core_rst_n rx_rst_n*}
+set reset_tree_fanout 20
+set reset_tree_buffer sky130_fd_sc_hd__buf_8
+set reset_tree_inverter sky130_fd_sc_hd__inv_8
+# fraction of the way from the placed synchronizer to its loads' centroid
+set reset_tree_pull 1.0
+# the core reset synchronizer stays where placement put it, next to the core_rst_n pin, because
+# the pin's 5 ns bound ends at its flops; its own loads are the other synchronizers, spread over
+# the whole die, whose recovery paths from it have slack to spare
+set reset_tree_kept {u_core_reset_sync}
 
 # core_clk trunk
 set core_clock_mux u_core_clock_mux.u_mux
