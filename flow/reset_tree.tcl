@@ -97,7 +97,7 @@ proc build_tree {net loads x y name} {
 
 # synthesis buffers and inverters come out, and loads that took the inverted reset hang from an
 # inverter at the driver
-proc rebuild_net {net x y name} {
+proc rebuild_net {net x y name {direct 0}} {
     global reset_tree_inverter reset_tree_buffer synchroniser_first_stage reset_tree_nets
     set feed_count 0
     set block [ord::get_db_block]
@@ -107,7 +107,7 @@ proc rebuild_net {net x y name} {
     set feeds {}
     foreach load [dict get $tree loads] parity [dict get $tree parities] {
         $load disconnect
-        if {[string match $synchroniser_first_stage [plain_name [$load getInst]]] && [$load getMTerm] eq [[[$load getInst] getMaster] findMTerm D]} {
+        if {$direct || ([string match $synchroniser_first_stage [plain_name [$load getInst]]] && [$load getMTerm] eq [[[$load getInst] getMaster] findMTerm D])} {
             lappend feeds $load $parity
         } elseif {$parity} {
             lappend odd $load
@@ -135,7 +135,8 @@ proc rebuild_net {net x y name} {
         set depth [expr {max($depth, 1 + [build_tree $inverted $odd $x $y ${name}_inverted])}]
     }
     # first synchronizer stages in other domains take the reset from a buffer of their own at the
-    # driver, since their crossing bound can't carry the depth of the tree
+    # driver, since their crossing bound can't carry the depth of the tree, and so does every load
+    # of a reset pin
     foreach {load parity} $feeds {
         set master [expr {$parity ? $reset_tree_inverter : $reset_tree_buffer}]
         set feed [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_feed_[incr feed_count]]
@@ -183,6 +184,9 @@ dict for {name synchronizer} $synchronizers {
 }
 
 # trees
+# the loads of a reset pin are the synchronizers' flops and multiplexers, few and far apart,
+# and each gets a buffer of its own at the pin: a shared tree routed through all of them
+# took xrc's core_rst_n past its 5 ns bound on the way to the farthest
 set reset_tree_nets {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
@@ -190,7 +194,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     lassign [box_of [[lindex [$bterm getBPins] 0] getBBox]] x1 y1 x2 y2
-    rebuild_net [$bterm getNet] [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [regsub -all {\W} $port _]
+    rebuild_net [$bterm getNet] [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [regsub -all {\W} $port _] 1
 }
 dict for {name synchronizer} $synchronizers {
     rebuild_net [dict get $synchronizer root] {*}[dict get $synchronizer point] [regsub -all {\W} $name _]
