@@ -230,6 +230,15 @@ finish, against +0.758 and +0.688 ns before. Whether the moved read
 synchronizer, which now stands among that lane's read-side registers, or the
 thread count caused this was not found out.
 
+xrc6 was built again at commit 8751995 (4 threads). Its core_rst_n bound is
++0.751 ns at route (arrival 4.249 ns), east recovery +3.145 ns (5.996 ns from
+the clock pin) and the core synchronizer's +1.897 ns. Its whole-layout setup
+slack fell, though, to -0.153 ns at route on lane 3's X-list SRAM input
+(``u_sequencer.read_q[8]`` to ``u_ring.u_macro``), not a reset path, and
++0.045 ns at finish after the ECO, against +0.298 ns before. Hold at ff is
++0.131 ns at route and +0.150 ns at finish. The cause of the setup drop was not
+found out, and the reset report of this build's finish stage was not made.
+
 Checks
 ------
 
@@ -263,10 +272,13 @@ Weaknesses
 Not done
 --------
 
-- xrc6 was not rebuilt at 8751995 in time for this record, so its core_rst_n
-  figures are those of the pin tree of dd7cffd.
-- xrc's drop in setup slack on the lane 0 crossing is not explained.
+- The xrc6 tables above are from dd7cffd. At 8751995 only the route-stage
+  reset report and the flow's slack summaries were read.
+- The setup drops that 8751995 gave away from the reset paths (xrc's lane 0
+  crossing to +0.034 ns and xrc6's lane 3 SRAM input to +0.045 ns at finish)
+  are not explained, so the change must not go to a release until they are.
+- scan-flush and xprop were run on the xrc6 build of dd7cffd only.
 - Sign-off slack was not run to an end on either configuration, and scan-flush,
-  xprop and the crossing check were not run on xrc.
+  xprop and the crossing check were not run on xrc or on 8751995.
 - The specification still describes the core reset synchronizer's guide and not
   the trees.
