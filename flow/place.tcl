@@ -45,7 +45,9 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-detailed_placement
+
+# spare cells, legalized with the repaired placement
+source $flow_dir/spares.tcl
 
 # core_clk trunk
 # large inverters at even steps carry core_clk from the multiplexer at its pin to the

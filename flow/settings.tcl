@@ -150,6 +150,52 @@ set place_density 0.55
 set random_seed 1
 set max_fanout 20
 
+# spare cells
+# each region gets about spare_share of its placed cells as spares, in this mix of kinds and
+# weights, every kind at least once
+set spare_prefix spare_
+set spare_share 0.01
+set spare_mix {
+    nand2 {sky130_fd_sc_hd__nand2_1 3}
+    nor2  {sky130_fd_sc_hd__nor2_1 2}
+    aoi21 {sky130_fd_sc_hd__a21oi_1 1}
+    oai21 {sky130_fd_sc_hd__o21ai_1 1}
+    mux2  {sky130_fd_sc_hd__mux2_1 1}
+    xor2  {sky130_fd_sc_hd__xor2_1 1}
+    buf   {sky130_fd_sc_hd__buf_4 1}
+    inv   {sky130_fd_sc_hd__inv_2 1}
+    flop  {sky130_fd_sc_hd__dfrtp_1 1}
+    tie   {sky130_fd_sc_hd__conb_1 1}
+}
+set spare_tie_fanout 12
+# one spare every 24 sites of every row adds about a quarter to the local density
+set spare_pitch 11.04
+
+# drive point of a region's spare group, in database units
+# until each region has a clock drive point of its own, a region's group stands at the centre of
+# its largest box; the shared logic has no box and takes its cell nearest the median of their
+# places
+proc spare_group_point {region boxes cells} {
+    if {[llength $boxes] > 0} {
+        set largest 0.0
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {double($x2 - $x1) * ($y2 - $y1) > $largest} {
+                set largest [expr {double($x2 - $x1) * ($y2 - $y1)}]
+                set point [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+            }
+        }
+        return $point
+    }
+    set middle [expr {[llength $cells] / 2}]
+    set x [lindex [lsort -integer [lmap cell $cells {lindex $cell 0}]] $middle]
+    set y [lindex [lsort -integer [lmap cell $cells {lindex $cell 1}]] $middle]
+    set nearest [lsort -integer -index 2 [lmap cell $cells {
+        list {*}$cell [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+    }]]
+    return [lrange [lindex $nearest 0] 0 1]
+}
+
 # core_clk trunk
 set core_clock_mux u_core_clock_mux.u_mux
 # an inverter stage drives 600 um of the wide trunk wire in about 0.2 ns at the slow corner,
