@@ -152,7 +152,7 @@ dict for {name counts} $spare_counts {
     set runs {}
     foreach inst $group {
         set inputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}
+            expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} ? $iterm : [continue]}
         }]
         if {[llength $pins] + [llength $inputs] > $spare_tie_fanout} {
             lappend runs $pins
