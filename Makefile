@@ -238,6 +238,23 @@ layout-picture: $(BUILD)/$(PICTURE_STAGE)/xrc.def
 	$(layout_env) QT_QPA_PLATFORM=offscreen XRC_PICTURE_STAGE=$(PICTURE_STAGE) XRC_PICTURE_WIDTH=480 \
 		XRC_PICTURE=$(CURDIR)/runs/$(CONFIG)_layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(PICTURE_STAGE)/readme_picture.log 2>&1
 
+# free spare cells of each kind nearest a place for the next ECO, on the finished database:
+# make spares-near SPARES_AT="X Y" (um)
+SPARES_DEF ?= $(BUILD)/$(last_stage)/xrc.def
+SPARES_AT ?=
+cell_lef := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+spares-near: $(SPARES_DEF)
+	@test -n "$(SPARES_AT)" || { echo 'spares-near: give SPARES_AT="X Y" in um'; exit 1; }
+	$(PYTHON) scripts/spares_near.py --def $(SPARES_DEF) --lef $(cell_lef) --at $(SPARES_AT)
+
+# the spare list must refuse a place outside the die and a layout without spares
+spares-near-bad: $(SPARES_DEF)
+	mkdir -p $(checks_dir)
+	! $(PYTHON) scripts/spares_near.py --def $(SPARES_DEF) --lef $(cell_lef) --at -10 100 > $(checks_dir)/spares_outside.log
+	grep -q 'outside the die' $(checks_dir)/spares_outside.log
+	! $(PYTHON) scripts/spares_near.py --def tests/cases/floorplan_bad.def --lef $(cell_lef) --at 100 100 > $(checks_dir)/spares_none.log
+	grep -q 'has no instance named spare_' $(checks_dir)/spares_none.log
+
 # the router must leave no violation
 route-clean: $(BUILD)/route/xrc.def
 	grep -q '^router violations 0$$' $(BUILD)/route/run.rpt
@@ -245,7 +262,7 @@ route-clean: $(BUILD)/route/xrc.def
 
 checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report floorplan-paths
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report floorplan-paths
 
 # sign-off
 design-check:
