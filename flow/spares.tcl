@@ -180,8 +180,8 @@ dict for {name counts} $spare_counts {
 }
 
 # legalized with the rest, then fixed
-# the flops are left free of dont_touch, which stops the tree builder (ODB-0370); their pins are
-# all on dont_touch tie nets and their outputs open, so no repair reaches them
+# the flops are left free of dont_touch, which stops the tree builder on a register; their pins
+# are all on dont_touch tie nets and their outputs open, so no repair reaches them
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 foreach inst [concat $spares $holders] {
