@@ -1025,6 +1025,145 @@ Each rx_clk tree stays inside its lane band of 200 x 379 um, which keeps its
 insertion well under 3.5 ns and its skew under 0.5 ns. The hclk tree covers the
 south edge, the fail-log macros' port 1 and the hclk side of the crossings.
 
+Spare cells
+~~~~~~~~~~~
+
+Every region carries a group of spare cells, so that a fault found after
+release can be fixed by a change to the metal layers alone. A group holds
+about 1% of the cells placed in its region, in this mix:
+
+.. list-table:: Spare cell mix
+   :header-rows: 1
+   :widths: 12 28 10 50
+
+   * - Kind
+     - Cell
+     - Weight
+     - Use
+   * - nand2
+     - sky130_fd_sc_hd__nand2_1
+     - 3
+     - control fixes
+   * - nor2
+     - sky130_fd_sc_hd__nor2_1
+     - 2
+     - control fixes
+   * - aoi21
+     - sky130_fd_sc_hd__a21oi_1
+     - 1
+     - and-or term in one stage
+   * - oai21
+     - sky130_fd_sc_hd__o21ai_1
+     - 1
+     - or-and term in one stage
+   * - mux2
+     - sky130_fd_sc_hd__mux2_1
+     - 1
+     - datapath select
+   * - xor2
+     - sky130_fd_sc_hd__xor2_1
+     - 1
+     - datapath and parity
+   * - buf
+     - sky130_fd_sc_hd__buf_4
+     - 1
+     - timing, long wires
+   * - inv
+     - sky130_fd_sc_hd__inv_2
+     - 1
+     - polarity and timing
+   * - flop
+     - sky130_fd_sc_hd__dfrtp_1
+     - 1
+     - a register with asynchronous reset
+   * - tie
+     - sky130_fd_sc_hd__conb_1
+     - 1
+     - a constant for a changed input
+
+The regions are the lane bands, the lane tiles and the expected store, as the
+floorplan script creates them, and the shared logic, which takes every cell
+outside them (in xrc6 also the deskew control and the stream port strips). A
+region's spare count is 1% of its cells after placement repair, rounded, and
+is shared out over the kinds by weight, with at least one of each kind. Tap
+cells are not counted. In the four-lane placement this gives:
+
+.. list-table:: Spare cells of xrc
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - Cells placed
+     - 1%
+     - Spares
+     - Input ties
+   * - each lane band
+     - 3236 to 3329
+     - 32 to 33
+     - 28 to 37
+     - 5 to 7
+   * - each lane tile
+     - 13761 to 14641
+     - 138 to 146
+     - 141 to 144
+     - 25 or 26
+   * - expected store
+     - 3939
+     - 39
+     - 39
+     - 7
+   * - shared logic
+     - 11433
+     - 114
+     - 116
+     - 21
+   * - whole block
+     - 85578
+     - 855
+     - 865
+     - 156
+
+The same rule gives xrc6 1287 spares and 234 input ties over its fourteen
+regions.
+
+A group stands beside its region's clock drive point, so that a spare flop's
+clock is a short connection to the nearest leaf of the tree. Until every lane
+tile, lane band and the shared region has a drive point of its own, the point is
+the centre of the region's largest box, and for the shared logic, which has no
+box, its cell nearest the median of their places. The procedure
+spare_group_point in the flow settings gives the point, so that a new clock
+plan moves the groups by a change there alone. The spares take one place in 24
+sites (11.04 um) of each row, nearest the point first and clear of the macros
+with their halos, the blockages and the channels. This adds about a quarter to
+the local density. The kinds are interleaved, so that every kind has members
+near the point. Where the centre falls on a macro, as on the X-list macros of
+tiles 0 to 2 in xrc, the group lies round the macro's halo and spans up to
+300 um.
+
+Every signal input of a spare, the flop's clock, data and reset included, is
+held low by a tie cell of its group, one for each run of at most 12 inputs,
+and every output is left open. A spare flop is therefore held in reset. The
+spares are created after placement repair, legalized with the other cells and
+fixed before the clock tree. The spares, their tie cells and the tie nets are
+dont_touch, so no later repair, buffering, stitching or ECO step changes them.
+The flops are the exception, because the tree builder stops on a dont_touch
+register, but with their pins on dont_touch nets and their outputs open no
+repair reaches them. The spare flops are not scan flops and are added after
+the chains are stitched, so the chains and the scan coverage of the functional
+flops are unchanged.
+
+Spares are named spare_REGION_KIND_N (spare_tile2_mux2_4), their tie cells
+spare_REGION_tieoff_N and the tie nets spare_REGION_low_N. They count in the
+utilization. In xrc they add about 1000 cells and 6500 um2, which raises the
+core from 54.0 to 54.3% after placement. The outline does not change, since
+it is sized from the synthesized netlist.
+
+A spare is free while its outputs are open and its inputs are on its group's
+tie net. An ECO takes a free spare, moves its inputs from the tie net to the
+logic, connects its output and routes the changed nets, so that the base layers
+stay as they are. ``make spares-near SPARES_AT="X Y"`` lists the free spares of
+each kind nearest a place (in um) on the finished layout.
+
 Port budgets
 ~~~~~~~~~~~~
 
