@@ -234,9 +234,9 @@ run before constrained and lvs reported. A second run of
 
    PASS  lvs          11 of 11 items passed, 1102 s
    PASS  routing      5 of 5 items passed, 1879 s
+   PASS  constrained  19 of 19 items passed, 2669 s
 
-The constrained check of that run had not reported when this record was
-written, so it is unchecked.
+No endpoint of a spare flop was reported as unconstrained.
 
 None of these checks needed an entry for the spares, so the sign-off
 configurations are unchanged. The open outputs are not ports, so the structure
