@@ -141,6 +141,88 @@ proc clear_wiring_faults {report_dir passes} {
     }
 }
 
+# a buffer at each SRAM pin found, just outside the macro's face, drives the pin over a few
+# microns, so that the pin's own wire stays far under the limit however the net was routed.
+# A clock pin gets a clock buffer, which adds its delay to that SRAM's clock alone.
+proc buffer_sram_pins {findings} {
+    global block pin_buffer pin_clock_buffer macro_halo row_height decap_masters report_dir route_cleanup_passes
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $decap_masters} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    global_route -start_incremental
+    set fixed {}
+    set buffers {}
+    foreach finding $findings {
+        set name [lindex $finding 0]
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        set master [expr {[$net getSigType] eq "CLOCK" ? $pin_clock_buffer : $pin_buffer}]
+        set box [$inst getBBox]
+        lassign [$iterm getAvgXY] - x y
+        set gap [database_units [expr {$macro_halo + 2 * $row_height}]]
+        set faces [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+            [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]] \
+            [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+            [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]]
+        set nearest [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
+        set count 0
+        while {[$block findInst pin_buffer_$count] ne "NULL"} {
+            incr count
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] pin_buffer_$count]
+        set pin_net [odb::dbNet_create $block pin_net_$count]
+        $pin_net setSigType [$net getSigType]
+        $buffer setLocation {*}$nearest
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        $iterm connect $pin_net
+        lappend fixed $net $pin_net
+        lappend buffers $buffer
+    }
+    global_connect
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $fixed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    clear_violations $report_dir $route_cleanup_passes
+    clear_wiring_faults $report_dir $route_cleanup_passes
+    fill_rows
+    check_placement -verbose
+    puts "buffers at [llength $buffers] SRAM pins"
+}
+
+# SRAM pins of the routed stage
+# the rounds below then repair timing with the buffers in place
+set written 0
+set findings [antenna_findings $report_dir/sram_antenna_route.rpt]
+if {$pin_buffers && [llength $findings] > 0} {
+    buffer_sram_pins $findings
+    write_stage eco
+    extract_corners $report_dir
+    set written 1
+}
+
 # rounds
 # a round repairs what the last extraction shows and routes the changed nets again; new
 # buffers are routed round what is there, and their wires can come out longer than estimated,
@@ -220,89 +302,17 @@ while {[misses] > 0 && $round < $eco_rounds} {
     # the database is written before extraction, which drops the router's patches
     write_stage eco
     extract_corners $report_dir
+    set written 1
 }
 
-# a buffer at each listed SRAM input pin, just outside the macro's face, drives the pin over a
-# few microns. The pins are on met4, and the sign-off antenna check counts every met4 wire
-# of the pin's net against the pin's gate without the driver's diffusion, so that a long
-# route into a crowded channel breaks its side-area ratio while the router's check passes.
-if {[llength $antenna_pins] > 0} {
-    remove_fillers
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $decap_masters} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    global_route -start_incremental
-    set buffer_master [[ord::get_db] findMaster $pin_buffer]
-    set fixed {}
-    set pins {}
-    foreach name $antenna_pins {
-        set split [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-        set pattern [string range $name [expr {$split + 1}] end]
-        set matched 0
-        if {$inst ne "NULL"} {
-            foreach iterm [$inst getITerms] {
-                if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                    lappend pins $inst $iterm
-                    incr matched
-                }
-            }
-        }
-        if {$matched == 0} {
-            error "antenna pins $name are not in the design"
-        }
-    }
-    foreach {inst iterm} $pins {
-        set net [$iterm getNet]
-        set box [$inst getBBox]
-        lassign [$iterm getAvgXY] - x y
-        set gap [database_units [expr {$macro_halo + 2 * $row_height}]]
-        set faces [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
-            [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]] \
-            [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
-            [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]]
-        set nearest [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
-        set count [expr {[llength $fixed] / 2}]
-        set buffer [odb::dbInst_create $block $buffer_master pin_buffer_$count]
-        set pin_net [odb::dbNet_create $block pin_net_$count]
-        $pin_net setSigType SIGNAL
-        $buffer setLocation {*}$nearest
-        $buffer setPlacementStatus PLACED
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $pin_net
-        $iterm connect $pin_net
-        lappend fixed $net $pin_net
-    }
-    global_connect
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_buffer_* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend kept $inst
-        }
-    }
-    detailed_placement
-    foreach inst $kept {
-        $inst setPlacementStatus PLACED
-    }
-    foreach net $fixed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-    clear_violations $report_dir $route_cleanup_passes
-    clear_wiring_faults $report_dir $route_cleanup_passes
-    fill_rows
-    check_placement -verbose
-    puts "buffers at [expr {[llength $fixed] / 2}] SRAM pins"
+# SRAM pins after the rounds, whose repairs can lengthen a pin's net again
+set findings [antenna_findings $report_dir/sram_antenna_eco.rpt]
+if {$pin_buffers && [llength $findings] > 0} {
+    buffer_sram_pins $findings
     write_stage eco
     extract_corners $report_dir
-} elseif {$round == 0} {
+    set findings [antenna_findings $report_dir/sram_antenna_final.rpt]
+} elseif {!$written} {
     write_stage eco
     extract_corners $report_dir
 }
@@ -329,5 +339,12 @@ puts $stream "instances [llength [$block getInsts]]"
 puts $stream "router violations $violations"
 puts $stream "antenna violations $antennas"
 puts $stream "wiring faults $faults"
+puts $stream "sram antenna pins over [llength $findings]"
 puts $stream "run time [expr {[clock seconds] - $started}] s"
 close $stream
+
+# the database is taken back, so that make runs the stage again, and the reports stay
+if {[llength $findings] > 0} {
+    file delete -force $build_dir/eco/$design_name.odb
+    error "[llength $findings] SRAM input pins over the antenna fraction (sram_antenna reports in $report_dir)"
+}

@@ -199,12 +199,18 @@ set routing_adjustments {met1 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
-# SRAM input pins, as instance/pin patterns, that get a buffer at the pin in the ECO: the
-# sign-off antenna check of routed xrc6 databases found the write data of the upper fail-log
-# SRAM over its met4 side-area ratio (527.6 and 1314.8 against 400), which the router's own
-# check passes, and a diode at the pin did not clear it
-set antenna_pins [dict get {xrc {} xrc6 {u_fail_log.u_sram_high.u_macro/din0*}} $configuration]
+# SRAM input pins
+# the sign-off antenna check credits the driver's diffusion to the wire at an SRAM pin only when
+# that wire reaches the driver through the layers below it, so the way that the router enters a
+# pin decides between a side-area limit of 400 and one over 2,600. Every SRAM input pin is
+# therefore read against the limits without diffusion, and the ECO buffers each pin whose
+# reading is over the fraction below. XRC_PIN_BUFFERS=0 reads without buffering.
+set antenna_side_limit 400.0
+set antenna_cut_limit 6.0
+set antenna_pin_fraction 0.75
+set pin_buffers [setting_from_env XRC_PIN_BUFFERS 1]
 set pin_buffer sky130_fd_sc_hd__buf_2
+set pin_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set decap_masters {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3
@@ -453,6 +459,103 @@ proc buffer_port_nets {{after_repair 0}} {
             insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
         }
     }
+}
+
+# antenna reading of every SRAM input pin: for each pin the layer whose ratio is nearest its limit,
+# as {pin net layer ratio limit}, metal layers by side area and cut layers by area. The limit is
+# the one without diffusion, except on the net from one of the ECO's pin buffers, which rises from
+# the buffer to the pin with no other way up, so that its diffusion counts as the router's check
+# reads it.
+proc sram_antenna_readings {} {
+    global sram_masters antenna_side_limit antenna_cut_limit
+    set block [ord::get_db_block]
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "INPUT" && $net ne "NULL"} {
+                dict lappend pins [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set readings {}
+    dict for {name names} $pins {
+        set buffered 0
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal] && [string match pin_buffer_* [[$iterm getInst] getName]]} {
+                set buffered 1
+            }
+        }
+        with_output_to_variable text {check_antennas -verbose -net $name}
+        set worst [dict create]
+        set pin ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*Pin:\s+(\S+)} $line - pin]} {
+                continue
+            }
+            if {[regexp {^\s*Layer:\s+(\S+)} $line - layer]} {
+                set partial ""
+                continue
+            }
+            if {[regexp {^\s*Partial area ratio:\s+([-0-9.]+)} $line - partial]} {
+                continue
+            }
+            if {$pin ni $names || ![regexp {^\s*Required ratio:\s+([-0-9.]+)\s+\((Gate|Side) area\)} $line - required kind]} {
+                continue
+            }
+            if {$partial eq ""} {
+                error "antenna reading of $pin on $layer has no ratio"
+            }
+            set cut [expr {[[[ord::get_db] getTech] findLayer $layer] ne "NULL" &&
+                [[[[ord::get_db] getTech] findLayer $layer] getType] eq "CUT"}]
+            if {$kind eq "Side" || ($cut && $kind eq "Gate")} {
+                set limit [expr {$kind eq "Side" ? $antenna_side_limit : $antenna_cut_limit}]
+                if {$buffered} {
+                    set limit [expr {max($limit, $required)}]
+                }
+                if {![dict exists $worst $pin] || $partial / $limit > [lindex [dict get $worst $pin] 1] / [lindex [dict get $worst $pin] 2]} {
+                    dict set worst $pin [list $layer $partial $limit]
+                }
+            }
+        }
+        foreach pin $names {
+            if {![dict exists $worst $pin]} {
+                error "antenna reading of $name has no entry for $pin"
+            }
+            lappend readings [list $pin $name {*}[dict get $worst $pin]]
+        }
+    }
+    return $readings
+}
+
+# SRAM input pins over the antenna fraction
+# every reading goes to the report, worst first, and the pins over the fraction are returned
+proc antenna_findings {report_file} {
+    global antenna_pin_fraction
+    set readings [lsort -decreasing -command {apply {{a b} {
+        expr {[lindex $a 3] / [lindex $a 4] < [lindex $b 3] / [lindex $b 4] ? -1 : 1}}}} \
+        [sram_antenna_readings]]
+    set findings {}
+    set stream [open $report_file w]
+    puts $stream [format "%-60s %-8s %9s %8s  %s" pin layer ratio limit net]
+    foreach reading $readings {
+        lassign $reading pin net layer ratio limit
+        set over [expr {$ratio > $antenna_pin_fraction * $limit}]
+        if {$over} {
+            lappend findings $reading
+        }
+        puts $stream [format "%-60s %-8s %9.2f %8.2f  %s%s" $pin $layer $ratio $limit $net [expr {$over ? "  over" : ""}]]
+    }
+    puts $stream "pins [llength $readings], over [expr {$antenna_pin_fraction * 100}]% of the limit [llength $findings]"
+    close $stream
+    puts "sram antennas [file tail $report_file]: [llength $findings] of [llength $readings] pins over [expr {$antenna_pin_fraction * 100}]% of the limit"
+    foreach reading $findings {
+        puts "  [lindex $reading 0] [lindex $reading 2] [lindex $reading 3] of [lindex $reading 4]"
+    }
+    return $findings
 }
 
 proc read_corner_spef {pattern} {
