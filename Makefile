@@ -243,9 +243,21 @@ route-clean: $(BUILD)/route/xrc.def
 	grep -q '^router violations 0$$' $(BUILD)/route/run.rpt
 	grep -q '^antenna violations 0$$' $(BUILD)/route/run.rpt
 
-checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check
+# SRAM input pins against the antenna limits without diffusion, on the routed database, and on the
+# routed stage ahead of the ECO's pin buffers, which must fail
+sram-antennas: $(BUILD)/finish/xrc.odb
+	mkdir -p $(checks_dir)
+	$(layout_env) $(call place_and_route,scripts/sram_antennas.tcl,$(checks_dir)/sram_antennas.log)
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report floorplan-paths
+sram-antennas-bad: $(BUILD)/route/xrc.odb
+	mkdir -p $(checks_dir)
+	! $(layout_env) XRC_ANTENNA_STAGE=route $(call place_and_route,scripts/sram_antennas.tcl,$(checks_dir)/sram_antennas_bad.log) \
+		> $(checks_dir)/sram_antennas_bad.out
+	grep -q '^sram_antennas: FAIL' $(checks_dir)/sram_antennas_bad.out
+
+checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas
+
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad model-test checks clock-report clock-report-bad route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
 
 # sign-off
 design-check:
