@@ -962,6 +962,21 @@ high fail-log macro and lane 1's X-list macro, under its soft blockage, and
 holds few cells (158 after placement, most of them inverters and buffers). The lane regions are soft guides, so clock and repair buffers can be
 legalized across them.
 
+Every SRAM input pin lies on met3 or met4, and the flow's copies of the macro
+views give each a gate area of 0.06 um2. The sign-off antenna check credits the
+driver's diffusion to the wire at such a pin only when that wire reaches the
+driver through the layers below it. A route that comes down onto the pin from a
+higher layer, or that climbs back to the pin's layer, is therefore held to the
+kit's limits without diffusion, a side-area ratio of 400 on a metal layer and
+an area ratio of 6 on a via, where a driver's diffusion gives 2,600 and more on
+a metal layer. The ECO reads every SRAM input pin against those limits,
+whatever the route, and places a buffer beside each pin whose worst ratio
+exceeds 75% of its limit (a clock buffer on a clock pin), so that the pin's own
+net is short. The net from such a buffer rises from the buffer to the pin with
+no other way up, so it is read with the buffer's diffusion. The ECO reads the
+pins again after its timing repair, buffers any pin found over, and fails if a
+pin is still over.
+
 Pins
 ~~~~
 
@@ -1328,12 +1343,6 @@ expected-signature SRAM.
 
 The tiles and the shared logic leave a south band of 30 um along the south
 edge to the buffers of the south pins.
-
-The upper fail-log SRAM's write data pins face the channel between the two
-fail-log SRAMs, whose routes are long. The pins are on met4, and the sign-off
-antenna check counts every met4 wire of such a net against the pin's small gate
-area, so each of the 32 pins is driven by a buffer placed at the pin in the
-ECO. The fail log's write path keeps more than 7 ns of setup.
 
 Each lane's two core_clk reset synchronizers stay with the logic that they
 release, the read side's in the lane band and the tile's in the tile, together
