@@ -219,6 +219,10 @@ set picture_width 800
 set extraction_rules [dict create \
     ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     ff_n40C_1v95 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+# resistance of one cut in ohms, the kit's typical contact and via values (rcl1 and rcvia of its
+# resistor models); the platform's values for via3 and via4 are about a ninth and a sixty-fifth
+# of these
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # kit views
 proc kit_copies {} {
@@ -338,12 +342,29 @@ proc fill_rows {} {
     global_connect
 }
 
-# one SPEF for each corner, read back for timing
+# one SPEF for each corner from the DEF in the folder, read back for timing
+# OpenROAD's extractor runs on both corners side by side, since the router's own extraction read
+# met3 and met4 about a tenth lighter with the same rules and put fast-corner hold 0.02 ns above
+# sign-off's (run record "Correlation of hold with sign-off")
 proc extract_corners {folder} {
-    global corners extraction_rules design_name
+    global corners design_name flow_dir
+    set runs {}
     foreach corner [dict keys $corners] {
-        extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-        write_spef $folder/${design_name}_$corner.spef
+        set spef $folder/${design_name}_$corner.spef
+        file delete $spef
+        set ::env(XRC_EXTRACT_DIR) $folder
+        set ::env(XRC_EXTRACT_CORNER) $corner
+        set run [open "|openroad -no_init -no_splash -exit -threads 1 $flow_dir/extract.tcl >& $folder/extract_$corner.log" w]
+        lappend runs $corner $run
+    }
+    set missing {}
+    foreach {corner run} $runs {
+        if {[catch {close $run}] || ![file exists $folder/${design_name}_$corner.spef]} {
+            lappend missing $corner
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "no parasitics for $missing: see $folder/extract_*.log"
     }
     read_corner_spef $folder/${design_name}_CORNER.spef
 }
