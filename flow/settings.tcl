@@ -144,7 +144,8 @@ set scan_clock_mux_pattern {*_mux.u_mux}
 set synchroniser_first_stage {*.stage1*}
 
 # placement
-set thread_count 8
+# as given on the command line, so that the make variable sets every stage's count
+set thread_count [ord::thread_count]
 set keepout_edge_strip 1.38
 set place_density 0.55
 set random_seed 1
