@@ -16,6 +16,10 @@ read_modes
 report_slack $report_dir/before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
 
+# setup repair keeps the slack that routing left, because slew repair can rebuild a long net
+# with a smaller driver and give back 0.5 ns on a path that still meets timing
+set setup_floor [expr {max(0.0, [worst_slack -max -scene $setup_corner])}]
+
 # hold at the fast corner is held to the margin that the stages before repaired to, since they
 # repaired on estimated wires and the extracted wires of that corner come out faster
 proc misses {} {
@@ -165,7 +169,7 @@ while {[misses] > 0 && $round < $eco_rounds} {
     global_route -start_incremental
     set_placement_padding -masters $tie_master -left 1 -right 1
     repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_floor
     repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_scope]
     buffer_port_nets 1
 
