@@ -410,12 +410,13 @@ the release build:
          2    9.0152    0.0405    0.0763    1.6378 v rebuffer14126/X (sky130_fd_sc_hd__clkbuf_1)
                                           0.1497   slack (MET)
 
-With the same SPEF file the flow's timer gives the test-mode multiplexer _2945_
-a falling slew of 0.0462 ns, against 0.0407 ns in OpenSTA, so the next buffer
-is 2 ps slower and the flow reads +0.1518 ns, which the ECO takes as met. The
-two timers differ there in the slew that they carry through a cell with several
-inputs, not in the parasitics. It is listed as a weakness: the ECO's check
-cannot see it, and no margin was added for it.
+OpenSTA keeps an early and a late slew at each pin, and at the falling output
+of the test-mode multiplexer _2945_ these are 0.0407 and 0.0462 ns. With the
+same SPEF file the flow's timer carries the late slew into this early path, so
+the next buffer is 2 ps slower and the flow reads +0.1518 ns, which the ECO
+takes as met. The difference is in the timers, not in the parasitics. It is
+listed as a weakness: the ECO's check cannot see it, and no margin was added
+for it.
 
 The six-lane configuration xrc6 was not rebuilt with the new extraction.
 

@@ -197,3 +197,14 @@ decision.
      - 0
      - 89,722
      - 4.19
+   * - xrc with sign-off's extractor in the flow, 4 threads (runs/correlation.rst)
+     - f280a9b
+     - 4
+     - finish; sign-off's slack check only
+     - +0.862
+     - 0
+     - +0.1497 (removal), +0.1503 (hold)
+     - 0
+     - 0
+     - not counted
+     - 4.19
