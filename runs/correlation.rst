@@ -418,7 +418,11 @@ takes as met. The difference is in the timers, not in the parasitics. It is
 listed as a weakness: the ECO's check cannot see it, and no margin was added
 for it.
 
-The six-lane configuration xrc6 was not rebuilt with the new extraction.
+The six-lane configuration xrc6 was rebuilt from the floorplan at 4 threads
+with these changes, but its detailed routing was killed by the system during
+the router's hard passes (261 violations left, about 4.4 GB in use), so xrc6
+has no figures with the new extraction and its release hold of +0.135 ns stands
+unchecked against the fix.
 
 Not checked
 -----------
