@@ -38,6 +38,78 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
 
+# gray pointer clusters
+# each Gray bus has its launching registers closed up in one block and its first stages in
+# another, both at the middle of where the placer put them. Bits that stood apart got unequal
+# wires and clock leaves, so hold repair for shift mode gave them different delay cells, whose
+# delays part at the slow corner.
+set gray_buses [dict create]
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    foreach pattern $gray_bus_synchronisers {
+        if {[string match $pattern.stage1* $name]} {
+            regsub {\.stage1.*$} $name "" bus
+            dict lappend gray_buses $bus $inst
+        }
+    }
+}
+if {[dict size $gray_buses] == 0} {
+    error "no Gray bus matches $gray_bus_synchronisers"
+}
+
+proc close_up {insts} {
+    global row_height site_width
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set sum_x 0.0
+    set sum_y 0.0
+    set width 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set width [expr {max($width, [[$inst getMaster] getWidth])}]
+    }
+    set count [llength $insts]
+    set columns [expr {int(ceil(sqrt($count)))}]
+    set rows [expr {int(ceil(double($count) / $columns))}]
+    set row [database_units $row_height]
+    set site [database_units $site_width]
+    set x0 [expr {round(($sum_x / $count - $columns * $width / 2.0 - [$core xMin]) / $site) * $site + [$core xMin]}]
+    set y0 [expr {round(($sum_y / $count - $rows * $row / 2.0 - [$core yMin]) / $row) * $row + [$core yMin]}]
+    set x0 [expr {max([$core xMin], min($x0, [$core xMax] - $columns * $width))}]
+    set y0 [expr {max([$core yMin], min($y0, [$core yMax] - $rows * $row))}]
+    set index 0
+    foreach inst $insts {
+        $inst setLocation [expr {$x0 + ($index % $columns) * $width}] [expr {$y0 + ($index / $columns) * $row}]
+        incr index
+    }
+}
+
+dict for {bus stages} $gray_buses {
+    if {[llength $stages] < 2} {
+        error "$bus has [llength $stages] first stage, not a bus"
+    }
+    set stages [lmap pair [lsort -dictionary -index 0 [lmap stage $stages {list [plain_name $stage] $stage}]] {lindex $pair 1}]
+    set launches {}
+    foreach stage $stages {
+        set net [[$stage findITerm D] getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
+            error "[plain_name $stage] of $bus is not driven by a register"
+        }
+        lappend launches $driver
+    }
+    close_up $launches
+    close_up $stages
+}
+puts "[dict size $gray_buses] Gray buses closed up: $gray_bus_synchronisers"
+
 # repair
 # a fanout limit has repair build the reset nets, which reach every register, as trees
 # and not as chains of slew buffers, whose depth alone used up the recovery check

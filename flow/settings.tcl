@@ -149,6 +149,9 @@ set keepout_edge_strip 1.38
 set place_density 0.55
 set random_seed 1
 set max_fanout 20
+# synchronisers of the Gray pointer buses, whose launching registers and first stages are each
+# placed as one block
+set gray_bus_synchronisers {*u_write_pointer_sync *u_read_pointer_sync}
 
 # core_clk trunk
 set core_clock_mux u_core_clock_mux.u_mux
