@@ -16,6 +16,11 @@ dict for {layer ohms} $cut_resistance {
     [$tech findLayer $layer] setResistance $ohms
 }
 
+if {[info exists ::env(XRC_EXTRACT_RULES)]} {
+    set rules $::env(XRC_EXTRACT_RULES)
+} else {
+    set rules [dict get $extraction_rules $corner]
+}
 define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-write_spef $folder/${design_name}_$corner.spef
+extract_parasitics -ext_model_file $rules
+write_spef [setting_from_env XRC_EXTRACT_SPEF $folder/${design_name}_$corner.spef]

@@ -17,7 +17,7 @@ STA ?= sta
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(BUILD)/stamps/handoff.md5: $(HANDOFF_SOURCE)/xrc.odb FORCE | $(BUILD)/stamps
-	@$(call stamp,$@,$(handoff_source_files) flow/handoff.tcl flow/handoff_corner.tcl flow/handoff_settings.tcl \
+	@$(call stamp,$@,$(handoff_source_files) flow/handoff.tcl flow/handoff_corner.tcl flow/handoff_settings.tcl flow/extract.tcl \
 		flow/handoff_abstract.tcl flow/settings.tcl $(constraints) tools/pnr_hooks.tcl tools/handoff_hooks.tcl,$(abspath $(HANDOFF_SOURCE)))
 
 $(handoff_work)/started: $(BUILD)/stamps/handoff.md5

@@ -14,8 +14,15 @@ time_inputs_one_by_one
 # parasitics
 set spef $handoff_dir/${design_name}_$corner.spef
 if {$corner eq $typical_corner} {
-    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-    write_spef $spef
+    # by the layout's own extractor, as for the slow and fast corners
+    set ::env(XRC_EXTRACT_DIR) $source_dir
+    set ::env(XRC_EXTRACT_CORNER) $corner
+    set ::env(XRC_EXTRACT_RULES) [dict get $extraction_rules $corner]
+    set ::env(XRC_EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -exit -threads 1 $flow_dir/extract.tcl >& $work_dir/extract_$corner.log
+    if {![file exists $spef]} {
+        error "no parasitics at $corner: see $work_dir/extract_$corner.log"
+    }
 } else {
     file copy -force $source_dir/${design_name}_$corner.spef $spef
 }
