@@ -1064,6 +1064,22 @@ registers made the upper levels later by as much as it took from the local
 trees. The trials are in the run record "Clock distribution". The present
 tree is therefore kept, and the plan is not built.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Every core_clk reset domain is released by its own synchronizer, whose scan
+multiplexer drives the domain's reset net. After global placement each lane
+and shared synchronizer is moved with its multiplexer to the centroid of its
+registers, inside its guide, and its net is built as a balanced tree: one
+buffer at the driver and buffers at the centroids of groups of at most 20
+loads, found by halving the loads across the wider side. The tree is sized by
+one repair and then kept from later repairs. The core reset synchronizer stays
+next to the core_rst_n pin, because the pin's 5 ns bound ends at its flops and
+at the bypass input of every multiplexer, and every load of core_rst_n and
+rx_rst_n[i] takes the pin from a buffer of its own. A synchronizer's first
+stage in another domain takes the reset from its own buffer at the driver.
+The figures are in the run record "Reset trees".
+
 Spare cells
 ~~~~~~~~~~~
 
