@@ -149,8 +149,9 @@ proc clear_wiring_faults {report_dir passes} {
 # microns, so that the pin's own wire stays far under the limit however the net was routed.
 # A clock pin gets a clock buffer, which adds its delay to that SRAM's clock alone.
 proc buffer_sram_pins {findings} {
-    global block pin_buffer pin_clock_buffer macro_halo row_height decap_masters report_dir route_cleanup_passes
+    global block pin_buffer pin_clock_buffer macro_halo row_height decap_masters report_dir route_cleanup_passes tie_master
     remove_fillers
+    set_placement_padding -masters $tie_master -left 1 -right 1
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $decap_masters} {
             odb::dbInst_destroy $inst

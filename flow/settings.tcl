@@ -247,6 +247,9 @@ set clock_cluster_size 20
 set port_buffer sky130_fd_sc_hd__buf_4
 set port_buffers_after_repair [dict get {xrc 0 xrc6 1} $configuration]
 set port_buffer_reach 20.0
+# xrc keeps its port buffers where repair put them: its X-list ingest stands 2.1 mm from the
+# north pins, and a buffer at the pin took 0.44 ns from xpos_tdata's path to it
+set port_buffers_to_pins [dict get {xrc 0 xrc6 1} $configuration]
 set split_depth 4
 set split_buffer sky130_fd_sc_hd__buf_4
 set split_inverter sky130_fd_sc_hd__inv_4
@@ -560,7 +563,10 @@ proc buffer_port_nets {{after_repair 0}} {
 # 0.058 pF to a buffer 400 um inland made the hold tables of the timing view read looser than
 # the block; the caller legalizes
 proc port_buffers_at_pins {} {
-    global port_buffer_reach
+    global port_buffer_reach port_buffers_to_pins
+    if {!$port_buffers_to_pins} {
+        return
+    }
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
