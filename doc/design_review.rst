@@ -892,3 +892,308 @@ was then set against the routed edge plan.
      - Correct them.
      - fixed in the text
      - Reading of the specification.
+
+Review of the clock, reset and spare plans
+------------------------------------------
+
+The plans for the core_clk distribution, the reset trees and the spare cells
+(the specification's sections "Clock structure", "Clock distribution", "Reset
+distribution" and "Spare cells", with the xrc6 clock plan) were reviewed afresh
+from the requirements and the specification alone, working the farthest tile,
+the gated registers, the port registers, the scan clock, the reset pins and a
+metal-only fix. The review's figures are its own estimates. Each finding was
+then set against the built layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 22 14 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - Z1
+     - Insertion to the farthest lane tile. In xrc the farthest tile cells
+       (tile 3 near x 1489, y 1401) lie about 2.5 mm from the core_clk pin,
+       through the trunk's end near the tile array's centre (845, 950), and
+       lane 3's X-list clk0 on the north face of its MX macro lies about
+       3.2 mm away when routed round the macro. In xrc6 the corner of tile 5
+       (1777.5, 2086.2) lies about 3.5 mm away. Clock structure budgets 1.5 ns
+       for the trunk and 2.5 ns for the tree, which is 4.0 ns with 0.5 ns of
+       margin. Clock distribution and the xrc6 clock plan put the trunk's end
+       at 1.7 ns, so the same 2.5 ns tree gives 4.2 ns and leaves 0.3 ns. xrc6
+       accepts that 0.3 ns and gives its tree the same 2.5 ns for 2.5 mm of
+       reach, against 2.2 mm in xrc, although the extra 0.3 mm costs about
+       0.15 to 0.2 ns. If the 5% late derate of sign-off is applied to the
+       clock path, 4.2 ns becomes 4.41 ns (0.09 ns left), and the present
+       trees' 3.8 and 4.0 ns become 3.99 and 4.2 ns. The specification does
+       not say whether the 4.5 ns limit is read with derate, or whether SRAM
+       clock pins count. This matters because the latest sinks at the east
+       corners are macro clock pins (the low fail-log macro's clk0 at y 65.6
+       and the upper expected macro's clk1 at y 1808.6), about 2 mm of routed
+       wire from the trunk's end.
+     - moderate
+     - Give one insertion budget per configuration: pin to multiplexer,
+       multiplexer to trunk end, trunk end to the latest register, and trunk
+       end to the latest macro clock pin. State the margin once, and say
+       whether it is read with the derate. State the xrc trunk's stage count.
+       It must be even because the stages are inverters, and 1.5 mm at the
+       600 um spacing of xrc6 gives three stages unless a fourth is added.
+     - open
+     - Routed insertion of the release builds in the clock report, read without derate as the specification's limit is. The budget text of Clock structure is not yet rewritten.
+   * - Z2
+     - Gated against ungated registers. The specification gives neither the
+       number of registers per clock gate nor how gated registers are balanced
+       against ungated ones. Per lane the solver matrix (24 x 40 = 960 flops),
+       the X tracker (16 x 24 = 384) and the deskew entries (32 x at least 9
+       bits = 288) are gated. That is at least 1,632 of the about 2,970
+       registers of a tile. Suppose the tree builder treats a gate's clock
+       pin as a sink balanced with the register clock pins. Gated registers
+       then arrive 0.5 to 0.7 ns after ungated ones. With an assumed 0.2 ns of
+       other tree skew, that is 0.7 to 0.9 ns against the 0.6 ns limit. It
+       also moves the latest gated registers from 3.8 to 4.0 ns to 4.3 to
+       4.7 ns, against 4.5 ns. If each gate takes the place of a leaf buffer
+       of a 20-register cluster, the offset is still 0.2 to 0.4 ns. A path
+       launched from a gated register into an ungated one loses the offset,
+       and the pivot step is already estimated at up to 9.3 ns of its 10 ns.
+       In shift the gates are open through SCE, so the same offset (0.1 to
+       0.3 ns at ff) falls on every chain link from an ungated into a gated
+       flop. Such a link stays in one tree and has no lockup latch, so it
+       needs hold delay.
+     - moderate
+     - Limit a gate to one leaf cluster of 20 registers, and give the tree
+       builder each gate's delay so that the gate's clock pin is reached that
+       much earlier. Include gated registers in the skew and insertion checks,
+       and state both rules in the specification.
+     - not a fault of the built tree
+     - The clock report counts every register clock pin, gated ones included, and reads 0.26 ns (xrc) and 0.37 ns (xrc6) of skew at ss on the release 1.0 and 1.1 layouts. The balancing rule is not yet stated in the specification.
+   * - Z3
+     - Port registers against the mean arrival. The port budgets allow 0.5 ns
+       between a port register's clock and the mean arrival at every corner.
+       The specification takes this bound from the balanced tree, but the
+       0.6 ns skew limit allows a port register to sit 0.6 ns from the rest,
+       not 0.5 ns, and a tree builder aims at skew, not at a mean. The mean is
+       not defined: it does not say whether gated registers, SRAM clock pins
+       or derate are counted. No value is given for it (about 3.8 to 4.0 ns at
+       ss and 1.7 to 2.0 ns at ff). Nor does it say how the constraints apply
+       it. If the reference clock of the ports had no latency, the stream
+       outputs' 3.7 ns inside would be charged the whole insertion of about
+       3.8 ns and fail, and the inputs would gain the same amount. The chip
+       integrator must clock the stream neighbors one mean later than the
+       core_clk pin at each corner, and the specification does not say so.
+       hclk has no skew limit, and its tree spans the two fail-log macros at
+       x 413 and x 1702 in xrc, so the mean for AHB-Lite is just as loose.
+     - moderate
+     - Define the mean by its sinks, corner and derate. Give its value per
+       corner and configuration, and make the 0.5 ns offset a target of the
+       tree and a check of its own. State how the constraints apply it (a
+       latency per corner on the ports' reference clock), and state what the
+       chip must do.
+     - open (text)
+     - The sign-off SDC procedure takes the register nearest the mean arrival, the hand-off constraints carry its arrival per corner, and the clock report bounds every port register at 0.5 ns. The specification does not define the mean.
+   * - Z4
+     - Scan clock in shift. scan_clk enters with the south test pins and must
+       reach the clock multiplexer at every root. These are core_clk at the
+       keep-out's east edge, hclk on the south edge, and every lane band (in
+       xrc lane 3's band centre near (100, 1679), about 1.9 mm from the
+       keep-out's east edge, and in xrc6 lane 5's near (120, 1942), about
+       2.2 mm). The Clocks table leaves scan_clk's insertion and skew limits
+       empty, and no route to the multiplexers is planned. Assume the scan_clk
+       pin stands beside the core_clk pin. Core registers then see scan_clk
+       about 2.9 ns after the core multiplexer, as core_clk does, so at about
+       3.8 ns at ss. Lane 3's band registers see it after 1.0 to 1.4 ns of
+       route, 0.4 ns of multiplexer and about 0.8 ns of band tree, so at about
+       2.2 to 2.6 ns. The trees are therefore 1.2 to 1.6 ns apart in shift.
+       The shift row of the port budgets keeps the 0.5 ns allowance from the
+       mean. Chains stitched by location can start or end in any tree, so a
+       scan_in or scan_out register in a lane band or the hclk tree can be
+       more than 1 ns from the core mean. The 28.5 ns inside absorbs this, so
+       the fault lies in the rule and in the missing reference, not in the
+       slack.
+     - minor
+     - Give scan_clk a balanced feed to the multiplexers, with a stated
+       insertion and skew. Time the shift ports from scan_clk at its pin with
+       propagated clocks and no mean rule. State that the lockup latches
+       cover every crossing between trees, the hclk tree included.
+     - open (text)
+     - The clock report in shift mode reads scan_clk at 4.14 ns and 0.41 ns at ss (xrc, release 1.0 layout). No limit is stated for it.
+   * - Z5
+     - Reset pins and removal at ff. The port budgets have no rows for
+       core_rst_n, rx_rst_n[i] or hresetn, and the 5 ns bound of core_rst_n
+       is named without a reference. xrc_ahb_slave is reset by hresetn
+       itself, and the chip releases hresetn synchronously. The slave must
+       take a transfer in the first cycle after release, so every one of its
+       flops needs recovery and removal checks from the pin. With the stated
+       0 ns minimum input delay from the mean, the pin reaches the slave's
+       flops (a mean of 172 um from the pins) in about 0.1 to 0.2 ns at ff.
+       Those flops may be clocked up to 0.5 ns after the mean, so removal at
+       ff falls short by about 0.3 to 0.5 ns plus the flop's removal time. A
+       flop that misses removal leaves reset one cycle after the rest of the
+       port, and the first transfer is then not taken as the specification
+       states.
+     - moderate
+     - Add the reset pins to the port budgets, with maximum and minimum delays
+       and their reference. Require recovery and removal of hresetn at both
+       corners, with the added delay placed ahead of its tree. Define the
+       core_rst_n bound as a maximum delay from the pin and state what it
+       protects.
+     - open
+     - Sign-off times recovery and removal at both corners in both modes. Whether hresetn's pin paths are among them was not read.
+   * - Z6
+     - Levels of the reset trees. As written, each synchronizer drives one
+       buffer, which drives the buffers of all groups of at most 20 loads.
+       The share of a tile's 2,970 registers that have a reset is not stated.
+       With 1,500 to 2,970 reset loads, a tile synchronizer drives 75 to 149
+       group buffers on one net spread over up to 742 x 683 um (tile 0). That
+       is about 4 to 6 mm of wire and 1.0 to 1.6 pF, which a buf_16 at ss
+       drives with a transition of about 1.0 to 1.5 ns, at a fanout of 75 to
+       149. The xrc core synchronizer stays at the pin, and the specification
+       does not say which registers it releases. If it releases the shared
+       logic, its loads lie 2 to 2.8 mm east. On met2 without repeaters that
+       is about 2 ns, with transitions over 1.5 ns. The tree is kept from
+       later repairs, so whatever the one repair leaves stays. Recovery itself
+       is not at risk. With repeaters, the path from the pin to the farthest
+       east register takes about 4.5 ns of the 10 ns, with derate and 0.6 ns
+       of skew.
+     - minor
+     - State the levels: a buffer at every halving level down to groups of
+       20, a fanout of at most about 8 per level, and repeaters on any run
+       over about 500 um. State which domain the core synchronizer releases,
+       and the fanout and transition limits that the tree is checked against.
+     - partly built
+     - Run record 'Reset trees': the trees halve to groups of 20, with repair of long wires.
+   * - Z7
+     - Spare groups stand at one point per region. A tile's group (about 142
+       spares and 26 ties, at one place in 24 sites) covers about 5,000 um2,
+       about 70 um square where the area is clear. In xrc, tile 1's group
+       lies round its macro at the south edge, about 0.7 mm from the east end
+       of the tile's extension (x 1767.7). In xrc6 the shared logic contains
+       the deskew control's box (x 952.8 to 1075.2, y 1011.5 to 1133.9), the
+       X-list port strip (x 760.9 to 998.2 at the north edge) and the east
+       stack. A group at the median of these cells, assumed in the east stack
+       near (2100, 1000), is about 1.2 mm from the deskew control and about
+       2.4 mm from the X-list port registers. A fix there must route the net
+       to the spare and back, about 4.7 mm. A nand2_1 driving 2.4 mm (about
+       0.47 pF) takes about 1.6 ns, with a transition of several ns. No spare
+       buffer lies along the way, because every spare stands in the group.
+       xpos_tready is driven from a flop in that strip and has 3.7 ns inside.
+       The rule that groups stand beside the drive points of the clock
+       distribution is also stale, because that distribution will not be
+       built and planned several shared drive points, not one.
+     - serious
+     - Spread the spares in small groups on a grid over every region, for
+       example about 26 cells with every kind present on a grid of about
+       250 um, which stays within 1%. Treat the port strips and the deskew
+       control as places of their own. Drop the drive-point condition.
+     - open
+     - Not changed for release 1.2.
+   * - Z8
+     - The spare mix against realistic fixes. The weights sum to 13, so a
+       tile's about 142 spares hold about 11 of each kind of weight 1: 11
+       flops, 11 xor2, 11 mux2 and 11 buf_4. A lane band's 28 to 37 spares
+       hold 2 or 3 of each, the expected store's 39 hold 3, and the shared
+       logic's 116 hold about 9. A control fix of a few nand2 and nor2 gates
+       fits. A datapath fix that touches each bit of the 24-bit signature
+       compare or the MISR needs 24 xor2 or mux2 gates. A missing reset on a
+       5-bit elastic pointer in a band needs 5 flops, and one on the 16-bit
+       DROPPED count needs 16. A 0.3 ns hold fix at ff takes 5 to 8 buf_4
+       per bit (about 0.04 to 0.06 ns each). There are no delay cells, clock
+       buffers or inverters, clock gates, flops without reset, or flops with
+       set. The count rule is also uneven, because rounding each kind gives
+       28 spares for 32 cells and 37 for 33 (0.87% and 1.12%).
+     - moderate
+     - Size each kind for the worst fix expected in its region, for example
+       at least 24 xor2 and mux2 per tile and 8 flops per band. Add
+       dlygate4sd3_1, clkbuf_4, clkinv_2, sdlclkp_2 and dfxtp_1 to the mix.
+       Apportion by largest remainder so that the total is 1%.
+     - open
+     - Not changed for release 1.2.
+   * - Z9
+     - Clock and reset of a spare flop. With the present tree, a leaf lies
+       within about 50 um of most places (20 registers per leaf at about one
+       register per 100 um2), so an ungated register's clock can be reached
+       in metal. More than half of a tile's registers are gated, though (Z2).
+       A gated register's gate may stand 0.5 to 0.7 mm from the group.
+       Extending that gate's GCLK net to the spare adds about 0.1 to 0.14 pF
+       to a net of about 0.11 pF. That adds about 0.3 to 0.5 ns at ss to its
+       32 registers, beyond the 0.6 ns skew limit. The alternative is a spare
+       flop on a nearby ungated leaf, with a spare mux2 that recirculates its
+       output under the gate's enable. The specification names neither
+       method. The reset can be reached, because group buffers of at most 20
+       loads are spread through each domain. A band holds both rx and core
+       domains, however, and the AHB-Lite slave uses hresetn directly. A used
+       spare flop is not a scan flop, so the logic it feeds loses coverage and
+       the flop cannot be controlled in capture. The specification does not
+       say so.
+     - moderate
+     - State how a spare flop replaces a gated register (the recirculating
+       mux on an ungated leaf, or a spare gate), which reset net each region
+       offers, and the skew check after an ECO. Record a used spare flop as
+       non-scan, with its cost in coverage.
+     - open
+     - Not changed for release 1.2.
+   * - Z10
+     - What an ECO may change is not stated. The specification speaks of "the
+       metal layers alone" and of base layers without naming them. Pins of
+       sky130_fd_sc_hd cells are on li1 and are reached through mcon, so
+       moving a spare's input off its tie net changes mcon and met1 at least.
+       The spares are dont_touch, and "no later ... ECO step changes them",
+       which contradicts the ECO that takes them. "The ECO" also names the
+       antenna step that places new buffers beside SRAM pins, which changes
+       the base layers. Nothing states the checks that make a fix metal-only:
+       a comparison of every base layer with the frozen GDS, equivalence of
+       the patched RTL with the ECO netlist, and the antenna reading of every
+       changed net. The mix has no diode spares, so an antenna repair can
+       only change layers. Nothing says how used spares are recorded.
+     - moderate
+     - Add a short ECO section. It should list the frozen layers and those an
+       ECO may change (for example mcon, met1 to met4 and via to via3, with
+       met5 kept), lift dont_touch only on the spares taken, and rename the
+       antenna step. It should list the checks above and keep a record of
+       used spares.
+     - open
+     - Not changed for release 1.2.
+   * - Z11
+     - Gray bus lag with three-flop receivers. The elastic read pointer on the
+       rx side and the fail-log read pointer on the core side pass three
+       flops. By the specification's own rule (5 ns plus one receiving cycle
+       per flop, plus one for the phase), their lag is 5 + 4 x 19.996 = 85 ns
+       on the rx side and 5 + 4 x 10 = 45 ns on the core side. Gray bus
+       bounds gives 65 ns ("under four words"), where 85 ns is 4.25 words, and
+       Fail log gives 35 ns for the window in which a record can still find
+       the log full. Verification needs the 45 ns figure. The rx side's count
+       of "about 7" used entries rises by about one.
+     - minor
+     - Restate 85 ns, 45 ns and the elastic occupancy with three flops.
+     - open
+     - Not checked against the RTL.
+   * - Z12
+     - Keeping the present tree does not follow from the derivation. Drive
+       points at 2.1 to 2.6 ns, plus 1.4 ns of local tree, put the plan's
+       latest registers at 4.0 ns. That is exactly the 0.5 ns margin below
+       4.5 ns that the text says the plan cannot give. It equals the present
+       xrc6 tree (4.0 ns) and is 0.2 ns after the present xrc tree (3.8 ns).
+       The comparison covers insertion only. For neither tree does it give
+       skew, the port registers' offset from the mean, the effect of the
+       gated registers or a count of hold repairs, and these are what a
+       designed distribution is for. The present tree may be the right
+       choice, but the specification does not show it.
+     - moderate
+     - Compare both trees at ss and ff on derated insertion, skew, port
+       register offset and gated registers, or state the figure that decides.
+     - answered by the trials
+     - Run record 'Clock distribution': five trials, each later than the present tree at the tree stage.
+   * - Z13
+     - The four-lane figures disagree. At four lanes the scan chains hold
+       1,139 or 1,140 flops in Size, and 1,142 or 1,143 in the configurations
+       table. The netlist has 69,492 cells in Size and 69,469 in the
+       configurations table. The placed count is 84,547 in Size and 85,578 in
+       the spare table, from which the spare counts are taken. A tape-out
+       review cannot tell which database these figures describe.
+     - minor
+     - Give one set of figures per configuration, from the database that is
+       handed over.
+     - fixed in the text
+     - The Size section gives the release synthesis and placement.

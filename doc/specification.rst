@@ -1313,10 +1313,10 @@ fail-log pointers sits next to the fail-log macros.
 Size
 ----
 
-The cells were counted by a trial synthesis at each lane count, and the
+The cells were first counted by a trial synthesis at each lane count, and the
 six-lane and four-lane netlists were placed (Trial synthesis and the lane
-count, in the run records). Placed counts are standard cells without tap cells,
-after scan insertion, repair and the core_clk trunk.
+count, in the run records). The two configurations that are built come from
+the same RTL, and their synthesis is the one of the release builds.
 
 .. list-table:: Cells against lane count
    :header-rows: 1
@@ -1324,25 +1324,28 @@ after scan insertion, repair and the core_clk trunk.
 
    * - NUM_LANES
      - Synthesized
-     - Placed
-   * - 3
+     - Of them registers
+   * - 3 (trial)
      - 52,397
      -
-   * - 4
-     - 69,492
-     - 84,547
-   * - 5
+   * - 4 (xrc)
+     - 69,469
+     - 18,276
+   * - 5 (trial)
      - 86,893
      -
-   * - 6
-     - 103,760
-     - 127,839
+   * - 6 (xrc6)
+     - 103,510
+     - 26,930
 
 Four lanes come nearest the specification's 86,000 placed cells, so NUM_LANES
-defaults to 4. At four lanes the 16 scan chains hold 1,139 or 1,140 flops each.
-The pivot step is estimated at 6.7 to 9.3 ns at the slow corner with scan flops,
-uncertainty and OCV, so it is the first path read after placement. SRAM timing
-rests on typical-only models with a 10% derate and is an estimate.
+defaults to 4, and the chip's six-lane block is the derivative xrc6. At four
+lanes the 16 scan chains hold 1,142 or 1,143 flops each, and at six lanes 1,683
+or 1,684. Placed and signed-off cell counts of each release are in the README,
+with the spare cells given apart. The pivot step is estimated at 6.7 to 9.3 ns
+at the slow corner with scan flops, uncertainty and OCV, so it is the first
+path read after placement. SRAM timing rests on typical-only models with a 10%
+derate and is an estimate.
 
 Figures
 -------
