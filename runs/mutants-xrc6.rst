@@ -138,7 +138,7 @@ Figures
 -------
 
 The runs are sign-off checks from the project's root, with -j 4, each in its
-own folder under /var/cache/h-mut. The "before" runs read the testbench of
+own output folder. The "before" runs read the testbench of
 commit 04139e1, and the "after" runs the testbench with the three new tests
 and the run lists of both design descriptions. The RTL is the same in all four.
 

@@ -34,8 +34,8 @@ item of the hand-off read-back, which stands in signoff/pending.
 Four-lane block
 ---------------
 
-xrc's RTL did not change. In a clean checkout of a6a334f under the project's
-parent folder (/work/rel11x), ``make finish`` rebuilt a floorplan, finish DEF
+xrc's RTL did not change. In a clean checkout of a6a334f beside the folder
+that holds the locked limits, ``make finish`` rebuilt a floorplan, finish DEF
 and netlist byte-identical to release 1.0's (MD5 4b31d289, 75f513b1 and
 5edee8da). The bench runs that were added for the six-lane mutants run at four
 lanes too. ``make signoff`` in that checkout, which lies beside the folder

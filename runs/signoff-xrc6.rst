@@ -2,7 +2,7 @@ Sign-off of the six-lane derivative
 ===================================
 
 The sign-off command ran in full, with --record, on the layout that ``make
-CONFIG=xrc6 finish`` built in a clean checkout (folder /var/cache/rel11, empty
+CONFIG=xrc6 finish`` built in a clean checkout (release build, empty
 build folder, empty HOME) at commit a4bf6a9 and then, after a pull to a6a334f,
 which changes only the ECO script, rebuilt from the ECO stage. It covered both
 modes and all three corners, and gave SIGNOFF PASS. That checkout lay outside the folder that holds

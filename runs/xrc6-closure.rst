@@ -4,7 +4,7 @@ Closure of the six-lane derivative
 The edge plan (run record "Floorplan of the six-lane derivative", commit
 ad292d1) was built through the ECO and finish stages in ``build/xrc6`` by
 ``make CONFIG=xrc6 finish``. Its route stage is byte-identical to the trial
-build of the same commit in /var/cache/x6-g5. The figures below are from that
+build of the same commit (edge plan, trial g5). The figures below are from that
 build unless a row names another run.
 
 The six-lane join
@@ -12,7 +12,7 @@ The six-lane join
 
 The deskew control takes a frame-start flag and a window comparison from every
 tile and returns the release to every tile in the same core cycle. In the
-columns plan (commit 1643ca6, /var/cache/x6-p4) the routed path from lane 3's
+columns plan (commit 1643ca6, trial p4) the routed path from lane 3's
 deskew count into the control failed:
 
 ::
@@ -206,7 +206,7 @@ failed on another pin of the same face (din0[17], ratio 1462.4), and with a
 diode at each pin of that face it still failed (ratio 1314.8). The ECO now
 puts a buffer at each of the 32 write-data pins, so that the pin's net is a
 few microns long, and the sign-off's antenna, electrical and routing checks
-pass on that build (commit 049fcbf, /var/cache/x6-g6). The ECO still takes one
+pass on that build (commit 049fcbf, trial g6). The ECO still takes one
 round, with setup +0.195 ns and hold +0.150 ns at the flow's extraction.
 
 The release sign-off of a4bf6a9 then failed DRC on two contacts (ct.1_b, an

@@ -104,7 +104,7 @@ control has a guide at the middle of the tile array. Every run below is the
 same netlist through placement and, where it got that far, the route stage,
 whose global route now runs without the overflow allowance.
 
-.. list-table:: Edge plans tried (build folders /var/cache/x6-g1 to x6-g5)
+.. list-table:: Edge plans tried (trial builds g1 to g5)
    :header-rows: 1
    :widths: 38 62
 
