@@ -223,12 +223,16 @@ clock-report: $(CLOCK_LAYOUT)/xrc.def
 variation_dir := $(BUILD)/variation
 variation_shifts := 1 -1
 variation_reports = base=$(variation_dir)/base/clock_report_func.txt \
-	$(foreach shift,$(variation_shifts),shift$(shift)=$(variation_dir)/shift$(shift)/checks/clock_report_func.txt)
+	$(foreach shift,$(variation_shifts),shift$(shift)=$(variation_dir)/shift$(shift)/clock_report_func.txt)
+variation_report = $(layout_env) XRC_CHECK_DEF=$(abspath $(1))/xrc.def XRC_SPEF=$(abspath $(1))/xrc_CORNER.spef \
+	XRC_CLOCK_REPORT=$(abspath $(2))/clock_report_func.txt $(call place_and_route,scripts/clock_report.tcl,$(2)/clock_func.log)
 clock-variation: $(BUILD)/route/xrc.def
-	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(BUILD)/route CLOCK_REPORT_DIR=$(variation_dir)/base
+	mkdir -p $(variation_dir)/base
+	$(call variation_report,$(BUILD)/route,$(variation_dir)/base)
 	for shift in $(variation_shifts); do \
 		XRC_STORE_GUIDE_SHIFT_ROWS=$$shift $(MAKE) --no-print-directory BUILD=$(variation_dir)/shift$$shift \
-			CLOCK_LAYOUT=$(variation_dir)/shift$$shift/route clock-report || exit 1; \
+			$(variation_dir)/shift$$shift/route/xrc.def || exit 1; \
+		$(call variation_report,$(variation_dir)/shift$$shift/route,$(variation_dir)/shift$$shift) || exit 1; \
 	done
 	$(PYTHON) scripts/clock_variation.py --limit 0.15 $(variation_reports) > $(variation_dir)/variation.txt; \
 		verdict=$$?; cat $(variation_dir)/variation.txt; exit $$verdict

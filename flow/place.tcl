@@ -93,12 +93,20 @@ dict for {bus stages} $gray_buses {
     set stages [lmap pair [lsort -dictionary -index 0 [lmap stage $stages {list [plain_name $stage] $stage}]] {lindex $pair 1}]
     set launches {}
     foreach stage $stages {
+        # timing-driven placement can put buffers on the bit, which are passed through
         set net [[$stage findITerm D] getNet]
         set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
             }
+            if {$driver eq "NULL" || ![regexp {__(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
         if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
             error "[plain_name $stage] of $bus is not driven by a register"
