@@ -219,7 +219,9 @@ clock-report: $(CLOCK_LAYOUT)/xrc.def
 		$(call place_and_route,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_shift.log)
 
 # routed core_clk insertion of the build and of two builds whose expected-store guide is moved a
-# row up and a row down, each in a folder of its own; the check must fail on a limit of 1 ps
+# row up and a row down, each in a folder of its own; the check must fail on a limit of 1 ps. A
+# build whose clock report misses a limit is still compared, and a report that is missing or
+# cannot be read fails the comparison
 variation_dir := $(BUILD)/variation
 variation_shifts := 1 -1
 variation_reports = base=$(variation_dir)/base/clock_report_func.txt \
@@ -228,11 +230,12 @@ variation_report = $(layout_env) XRC_CHECK_DEF=$(abspath $(1))/xrc.def XRC_SPEF=
 	XRC_CLOCK_REPORT=$(abspath $(2))/clock_report_func.txt $(call place_and_route,scripts/clock_report.tcl,$(2)/clock_func.log)
 clock-variation: $(BUILD)/route/xrc.def
 	mkdir -p $(variation_dir)/base
-	$(call variation_report,$(BUILD)/route,$(variation_dir)/base)
+	rm -f $(variation_dir)/*/clock_report_func.txt
+	$(call variation_report,$(BUILD)/route,$(variation_dir)/base) || true
 	for shift in $(variation_shifts); do \
 		XRC_STORE_GUIDE_SHIFT_ROWS=$$shift $(MAKE) --no-print-directory BUILD=$(variation_dir)/shift$$shift \
 			$(variation_dir)/shift$$shift/route/xrc.def || exit 1; \
-		$(call variation_report,$(variation_dir)/shift$$shift/route,$(variation_dir)/shift$$shift) || exit 1; \
+		$(call variation_report,$(variation_dir)/shift$$shift/route,$(variation_dir)/shift$$shift) || true; \
 	done
 	$(PYTHON) scripts/clock_variation.py --limit 0.15 $(variation_reports) > $(variation_dir)/variation.txt; \
 		verdict=$$?; cat $(variation_dir)/variation.txt; exit $$verdict
