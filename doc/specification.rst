@@ -1141,7 +1141,7 @@ floorplan script creates them, and the shared logic, which takes every cell
 outside them (in xrc6 also the deskew control and the stream port strips). A
 region's spare count is 1% of its cells after placement repair, rounded, and
 is shared out over the kinds by weight, with at least one of each kind. Tap
-cells are not counted. In the four-lane placement this gives:
+cells are not counted. In the four-lane placement of release 1.2 this gives:
 
 .. list-table:: Spare cells of xrc
    :header-rows: 1
@@ -1153,41 +1153,41 @@ cells are not counted. In the four-lane placement this gives:
      - Spares
      - Input ties
    * - each lane band
-     - 3236 to 3329
-     - 32 to 33
-     - 28 to 37
-     - 5 to 7
+     - 3257 to 3351
+     - 33 or 34
+     - 37
+     - 7
    * - each lane tile
-     - 13761 to 14641
-     - 138 to 146
-     - 141 to 144
+     - 13916 to 14825
+     - 139 to 148
+     - 141 to 145
      - 25 or 26
    * - expected store
-     - 3939
-     - 39
+     - 3984
+     - 40
      - 39
      - 7
    * - shared logic
-     - 11433
-     - 114
+     - 11645
      - 116
+     - 117
      - 21
    * - whole block
-     - 85578
-     - 855
+     - 86460
      - 865
-     - 156
+     - 876
+     - 158
 
-The same rule gives xrc6 1287 spares and 234 input ties over its fourteen
-regions.
+The same rule gives xrc6 1,288 spares and 234 input ties over its fourteen
+regions, beside 126,100 placed cells.
 
-A group stands beside its region's clock drive point, so that a spare flop's
-clock is a short connection to the nearest leaf of the tree. Until every lane
-tile, lane band and the shared region has a drive point of its own, the point is
-the centre of the region's largest box, and for the shared logic, which has no
+A group stands in its region, where the core_clk tree has leaves nearby, so
+that a spare flop's clock is a short connection to the nearest leaf. The tree
+has no placed drive point for each region, so the point is the centre of the
+region's largest box, and for the shared logic, which has no
 box, its cell nearest the median of their places. The procedure
-spare_group_point in the flow settings gives the point, so that a new clock
-plan moves the groups by a change there alone. The spares take one place in 24
+spare_group_point in the flow settings gives the point, so that a new plan
+moves the groups by a change there alone. The spares take one place in 24
 sites (11.04 um) of each row, nearest the point first and clear of the macros
 with their halos, the blockages and the channels. This adds about a quarter to
 the local density. The kinds are interleaved, so that every kind has members

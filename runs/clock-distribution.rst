@@ -138,3 +138,45 @@ and a later tree (4.15 ns, setup +0.066 ns).
 None of the trials beat the present tree on insertion, skew or setup, so the
 present tree is kept in both configurations. The trial scripts are not in the
 flow.
+
+Variation with small placement changes
+--------------------------------------
+
+``make clock-variation`` builds the layout again with the expected store's
+guide moved one row up and one row down, each in a folder of its own, and
+compares routed core_clk insertion at ss with the build itself, on the flow's
+extraction (sign-off's extractor since release 1.2). The builds are of main at
+57075d2 with the Gray-bus fix of the commit after it, which changes nothing
+where a bus bit is driven by its register directly, as in the base builds.
+
+.. list-table:: Routed core_clk at ss (route stage)
+   :header-rows: 1
+
+   * - Build
+     - xrc insertion
+     - xrc skew
+     - xrc6 insertion
+     - xrc6 skew
+   * - release 1.2 (base)
+     - 4.024 ns
+     - 0.422 ns
+     - 4.168 ns
+     - 0.390 ns
+   * - store guide one row up
+     - 3.821 ns
+     - 0.296 ns
+     - XRC6_UP_INS
+     - XRC6_UP_SKEW
+   * - store guide one row down
+     - 4.506 ns
+     - 0.718 ns
+     - XRC6_DOWN_INS
+     - XRC6_DOWN_SKEW
+
+In xrc the three builds spread over 0.685 ns of insertion, and the build with
+the guide a row down misses the specification's 4.5 ns and 0.6 ns limits
+(clock report FAIL). The tree builder's topology above the leaves changes with
+such moves, and nothing in the flow bounds it, so the 0.15 ns the tree should
+hold between such builds is not met. The release builds themselves meet the
+specification's limits, but not the 0.5 ns margin under 4.5 ns that a designed
+distribution was to give. This stays open (``signoff/pending``).
