@@ -62,16 +62,20 @@ sample_ports = [
 # warnings that the timing sessions may print while reading the hand-off constraints
 explained_warnings = {}
 
-# ports that check_setup lists in each mode
+# ports and pins that check_setup lists in each mode
+spare_flop = r"spare_\w+_flop_\d+/CLK"
+spare_reason = "a spare flop, whose clock is tied low until an ECO takes it"
 explained_unchecked = {
     "func": {
         r"core_rst_n|rx_rst_n\[\d+\]": "reset pins, bounded by set_max_delay from the pin since they are released "
         "through the synchronizer of their own domain",
         r"scan_clk": "the scan clock, which stops in func",
+        spare_flop: spare_reason,
     },
     "shift": {
         r"core_clk|hclk|rx_clk\[\d+\]": "the functional clocks, which stop in shift, where every clock multiplexer "
         "selects scan_clk",
+        spare_flop: spare_reason,
     },
 }
 
