@@ -9,11 +9,12 @@ modes and all three corners, and gave SIGNOFF PASS. That checkout lay outside th
 the locked limits, so its lock check had nothing to compare (N/A); ``signoff
 run signoff/xrc6.toml --only lock`` in the working checkout, whose limits
 files are the same, passed 2 of 2. The run wrote its figures to
-``runs/signoff.csv`` under the name xrc6. The checks as printed:
+``runs/signoff.csv`` under the name xrc6. The checks as printed, with the
+lock check's reason shortened:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the checkout, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 23 s
    PASS  bench        23 of 23 items passed, 92 s
