@@ -165,15 +165,16 @@ where a bus bit is driven by its register directly, as in the base builds.
    * - store guide one row up
      - 3.821 ns
      - 0.296 ns
-     - XRC6_UP_INS
-     - XRC6_UP_SKEW
+     - 4.070 ns
+     - 0.346 ns
    * - store guide one row down
      - 4.506 ns
      - 0.718 ns
-     - XRC6_DOWN_INS
-     - XRC6_DOWN_SKEW
+     - 4.043 ns
+     - 0.313 ns
 
-In xrc the three builds spread over 0.685 ns of insertion, and the build with
+In xrc6 the three builds spread over 0.125 ns of insertion, inside the 0.15 ns
+that the tree should hold. In xrc the three builds spread over 0.685 ns of insertion, and the build with
 the guide a row down misses the specification's 4.5 ns and 0.6 ns limits
 (clock report FAIL). The tree builder's topology above the leaves changes with
 such moves, and nothing in the flow bounds it, so the 0.15 ns the tree should
