@@ -208,3 +208,25 @@ decision.
      - 0
      - not counted
      - 4.19
+   * - xrc6 sign-off at release 1.2 (runs/release-1.2.rst)
+     - 57075d2
+     - 6
+     - sign-off, SIGNOFF PASS (29)
+     - +0.556
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 134,678 at sign-off (126,100 placed, 1,288 spares, 234 ties)
+     - 5.555
+   * - xrc sign-off at release 1.2 (runs/release-1.2.rst)
+     - 57075d2
+     - 4
+     - sign-off, SIGNOFF PASS (29)
+     - +0.788
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 92,219 at sign-off (86,460 placed, 876 spares, 158 ties)
+     - 4.19
