@@ -691,6 +691,18 @@ proc plan_fits {} {
 # stands at the column split. The fail-log and expected-signature SRAMs are stacked against the
 # east edge, with the result pins in the gap between the pairs, and the shared logic and the
 # expected store fill a column between the stack and the tiles.
+# the deskew control's guide, a square centred on the column split, once its place is known
+set join_side 0.0
+set join_y 0.0
+proc join_hole {} {
+    global join_side join_y spine_x
+    if {$join_side <= 0.0} {
+        return {}
+    }
+    return [list [expr {$spine_x - $join_side / 2}] [expr {$join_y - $join_side / 2}] \
+        [expr {$spine_x + $join_side / 2}] [expr {$join_y + $join_side / 2}]]
+}
+
 proc edge_column_boxes {column bottom top} {
     global rx_column_width spine_x tiles_east keepout_blocked
     set x1 [expr {$column == 0 ? $rx_column_width : $spine_x}]
@@ -700,9 +712,16 @@ proc edge_column_boxes {column bottom top} {
         if {$top > $keepout_blocked} {
             lappend boxes [list $x1 $keepout_blocked $x2 $top]
         }
-        return $boxes
+    } else {
+        set boxes [list [list $x1 $bottom $x2 $top]]
     }
-    return [list [list $x1 $bottom $x2 $top]]
+    # the deskew control's guide is cut out of the middle tiles, so the splits leave them its area
+    set hole [join_hole]
+    set parts {}
+    foreach box $boxes {
+        lappend parts {*}[box_without $box $hole]
+    }
+    return $parts
 }
 
 proc edge_column_area {column} {
@@ -837,16 +856,12 @@ proc box_without {box hole} {
 }
 
 proc edge_tile_boxes {lane} {
-    global splits tile_rows south_band_height tiles_top join_box
+    global splits tile_rows south_band_height tiles_top
     set column [expr {$lane % 2}]
     set row [expr {$lane / 2}]
     set bottom [expr {$row == 0 ? $south_band_height : [lindex $splits $column [expr {$row - 1}]]}]
     set top [expr {$row == $tile_rows - 1 ? $tiles_top : [lindex $splits $column $row]}]
-    set boxes {}
-    foreach box [edge_column_boxes $column $bottom $top] {
-        lappend boxes {*}[box_without $box $join_box]
-    }
-    return $boxes
+    return [edge_column_boxes $column $bottom $top]
 }
 
 # the shared logic's area, store included, as placed, and the least gap between the stacked
@@ -862,47 +877,61 @@ if {$floorplan_kind eq "edge"} {
     set shared_area [expr {($placed_area(total) - $lane_area) / $utilisation_target}]
 }
 set result_gap [expr {2 * $macro_channel}]
-set join_box {}
 
-# where lane 1's SRAM follows the spine, the lower west tile takes in the rows up to lane 0's SRAM
-# and the column widens for them, so that the outline stays at the estimate
-set lower_west_extra 0.0
-set die_height [snap_die_height [expr {$core_height + 2 * $core_margin_y}]]
-set plan [settle_plan $die_height]
-while {![plan_fits]} {
-    if {$foot_follows_spine && [dict get $plan fits] && $lower_west_extra < $tile_area} {
-        set lower_west_extra [expr {$lower_west_extra + ([lane0_shortfall] + $row_height) * ($spine_x - $rx_column_width)}]
-        set plan [settle_plan $die_height]
-    } else {
-        set plan [settle_plan [expr {$die_height + $row_height}]]
+# the plan is settled once without the deskew control's guide, which then stands where the column
+# split crosses the middle row, and settled again with the guide cut out of the middle tiles,
+# until the guide's place holds: cut out after the splits, it left the middle tiles 2.5% short
+# of a tile's free area
+for {set pass 0} {$pass < 4} {incr pass} {
+    # where lane 1's SRAM follows the spine, the lower west tile takes in the rows up to lane 0's SRAM
+    # and the column widens for them, so that the outline stays at the estimate
+    set lower_west_extra 0.0
+    set die_height [snap_die_height [expr {$core_height + 2 * $core_margin_y}]]
+    set plan [settle_plan $die_height]
+    while {![plan_fits]} {
+        if {$foot_follows_spine && [dict get $plan fits] && $lower_west_extra < $tile_area} {
+            set lower_west_extra [expr {$lower_west_extra + ([lane0_shortfall] + $row_height) * ($spine_x - $rx_column_width)}]
+            set plan [settle_plan $die_height]
+        } else {
+            set plan [settle_plan [expr {$die_height + $row_height}]]
+        }
     }
-}
-puts [format "lower west tile holds %.0f um2 over a tile's area" $lower_west_extra]
-if {$floorplan_kind eq "edge"} {
-    puts [format "shared logic %.0f um2 at the target, %.0f um2 free beside the stack, shared column %.1f um, gap %.1f um; tile columns hold %.0f and %.0f um2 for %.0f" \
-        {*}[dict get $plan shared] [dict get $plan west_free] [dict get $plan east_free] [expr {$tile_rows * $tile_area}]]
-}
-set die_width [dict get $plan width]
-set rx_column_width [dict get $plan rx_width]
-set lane_band_height [dict get $plan lane_band]
-set tiles_east [dict get $plan tiles_east]
-set spine_x [dict get $plan spine]
-set extension [dict get $plan extension]
-set splits [list [column_splits 0] [column_splits 1]]
-# the deskew control stands at the middle of the tile array, where the column split crosses the
-# middle row, so that its flags from every tile and its release to every tile take the shortest way
-if {$floorplan_kind eq "edge" && [info exists placed_area(join)]} {
+    puts [format "lower west tile holds %.0f um2 over a tile's area" $lower_west_extra]
+    if {$floorplan_kind eq "edge"} {
+        puts [format "shared logic %.0f um2 at the target, %.0f um2 free beside the stack, shared column %.1f um, gap %.1f um; tile columns hold %.0f and %.0f um2 for %.0f" \
+            {*}[dict get $plan shared] [dict get $plan west_free] [dict get $plan east_free] [expr {$tile_rows * $tile_area}]]
+    }
+    set die_width [dict get $plan width]
+    set rx_column_width [dict get $plan rx_width]
+    set lane_band_height [dict get $plan lane_band]
+    set tiles_east [dict get $plan tiles_east]
+    set spine_x [dict get $plan spine]
+    set extension [dict get $plan extension]
+    set splits [list [column_splits 0] [column_splits 1]]
+    # the deskew control stands at the middle of the tile array, where the column split crosses the
+    # middle row, so that its flags from every tile and its release to every tile take the shortest way
+    if {$floorplan_kind ne "edge" || ![info exists placed_area(join)]} {
+        break
+    }
     set row [expr {$tile_rows / 2}]
     set centres {}
     foreach column {0 1} {
         set bounds [concat $south_band_height [lindex $splits $column] $tiles_top]
         lappend centres [expr {([lindex $bounds $row] + [lindex $bounds [expr {$row + 1}]]) / 2.0}]
     }
+    set last_y $join_y
+    set last_side $join_side
     set join_y [expr {([lindex $centres 0] + [lindex $centres 1]) / 2.0}]
     # the box is somewhat larger than the control's cells need, since the tiles' own cells spill into it
     set join_side [snap_up [expr {sqrt(1.15 * $placed_area(join) / $utilisation_target)}] $row_height]
-    set join_box [list [expr {$spine_x - $join_side / 2}] [expr {$join_y - $join_side / 2}] \
-        [expr {$spine_x + $join_side / 2}] [expr {$join_y + $join_side / 2}]]
+    if {$last_side > 0.0 && abs($join_y - $last_y) < $row_height} {
+        # the splits were settled with the guide at its former place, less than a row away
+        set join_y $last_y
+        break
+    }
+}
+set join_box [join_hole]
+if {[llength $join_box] == 4} {
     puts [format "deskew control guide of %.1f um at %.1f, %.1f um" $join_side $spine_x $join_y]
 }
 set west_split [lindex $splits 0 0]

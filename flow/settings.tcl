@@ -77,8 +77,10 @@ set route_grid_offset 0.8
 
 # placed cell area of a lane's guides and of the whole block over the area of their cells in the
 # netlist, which counts scan flops, taps, repair buffers and shared cells placed among them, as
-# measured at placement
-set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 1.95 esig_ports 1.9}
+# measured at placement. The X-list port strip's, 2.07, is from xrc6's release 1.2 build, whose 71
+# port registers of 1,456 um2 in the netlist took 3,015 um2 in the strip with the repair buffers
+# on their nets (1.95 had read 58.4%)
+set placement_growth {rx 1.294 tile 1.323 store 1.40 total 1.338 xpos_ports 2.07 esig_ports 1.9}
 
 set region_members {
     rx   {gen_lane[LANE].u_rx_front gen_lane[LANE].u_elastic_read gen_lane[LANE].u_rx_clock_mux gen_lane[LANE].u_rx_reset_sync}
