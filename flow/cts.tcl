@@ -33,7 +33,10 @@ proc groups_by_place {iterms size} {
 }
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
-set gates [lmap inst [$block getInsts] {expr {[$inst findITerm GCLK] ne "NULL" ? $inst : [continue]}}]
+# spare gates, whose outputs are open, are left as they are
+set gates [lmap inst [$block getInsts] {
+    expr {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL" ? $inst : [continue]}
+}]
 set copies 0
 foreach gate $gates {
     $gate swapMaster $gate_master

@@ -180,49 +180,138 @@ set reset_tree_pull 1.0
 set reset_tree_kept {u_core_reset_sync}
 
 # spare cells
-# each region gets about spare_share of its placed cells as spares, in this mix of kinds and
-# weights, every kind at least once
+# each region gets about spare_share of its placed cells as spares, in groups of about
+# spare_group_size, one group for each cluster of the region's cells, and every group holds every
+# kind once and the rest by these weights. The port strips hold only their registers, which they
+# are sized for, so their groups stand beside them.
 set spare_prefix spare_
 set spare_share 0.01
+set spare_group_size 24
+set spare_regions_pattern {^(rx[0-9]+|tile[0-9]+|store|join|xpos_ports|esig_ports)$}
+set spare_clear_regions {xpos_ports esig_ports}
 set spare_mix {
-    nand2 {sky130_fd_sc_hd__nand2_1 3}
-    nor2  {sky130_fd_sc_hd__nor2_1 2}
-    aoi21 {sky130_fd_sc_hd__a21oi_1 1}
-    oai21 {sky130_fd_sc_hd__o21ai_1 1}
-    mux2  {sky130_fd_sc_hd__mux2_1 1}
-    xor2  {sky130_fd_sc_hd__xor2_1 1}
-    buf   {sky130_fd_sc_hd__buf_4 1}
-    inv   {sky130_fd_sc_hd__inv_2 1}
-    flop  {sky130_fd_sc_hd__dfrtp_1 1}
-    tie   {sky130_fd_sc_hd__conb_1 1}
+    nand2  {sky130_fd_sc_hd__nand2_1 3}
+    nor2   {sky130_fd_sc_hd__nor2_1 2}
+    aoi21  {sky130_fd_sc_hd__a21oi_1 1}
+    oai21  {sky130_fd_sc_hd__o21ai_1 1}
+    mux2   {sky130_fd_sc_hd__mux2_1 2}
+    xor2   {sky130_fd_sc_hd__xor2_1 2}
+    buf    {sky130_fd_sc_hd__buf_4 1}
+    inv    {sky130_fd_sc_hd__inv_2 1}
+    delay  {sky130_fd_sc_hd__dlygate4sd3_1 1}
+    clkbuf {sky130_fd_sc_hd__clkbuf_4 1}
+    clkinv {sky130_fd_sc_hd__clkinv_2 1}
+    gate   {sky130_fd_sc_hd__sdlclkp_2 1}
+    flop   {sky130_fd_sc_hd__dfrtp_1 1}
+    flopnr {sky130_fd_sc_hd__dfxtp_1 1}
+    tie    {sky130_fd_sc_hd__conb_1 1}
 }
+# the kinds that the tree builder takes for registers stay free of dont_touch
+set spare_free_kinds {flop flopnr gate}
 set spare_tie_fanout 12
 # one spare every 24 sites of every row adds about a quarter to the local density
 set spare_pitch 11.04
 
-# place of a region's spare group, in database units
-# the core_clk tree has no placed drive point for each region, so a region's group stands at the
-# centre of its largest box; the shared logic has no box and takes its cell nearest the median of
-# their places
-proc spare_group_point {region boxes cells} {
-    if {[llength $boxes] > 0} {
-        set largest 0.0
-        foreach box $boxes {
-            lassign $box x1 y1 x2 y2
-            if {double($x2 - $x1) * ($y2 - $y1) > $largest} {
-                set largest [expr {double($x2 - $x1) * ($y2 - $y1)}]
-                set point [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
-            }
-        }
-        return $point
+# places of a region's spare groups, in database units, as {x y} of the cell nearest each cluster's
+# centre, with the cells of each cluster. The clusters come from k-means over the cells' places,
+# started from equal shares of the cells along the longer side of their extent, so that the
+# groups follow where the region's logic is, round its macros, and the result does not depend on
+# a seed.
+proc spare_group_points {cells count} {
+    set xs [lmap cell $cells {lindex $cell 0}]
+    set ys [lmap cell $cells {lindex $cell 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $cells]
+    set total [llength $sorted]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        set part [lrange $sorted [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        lappend centres [cluster_centre $part]
     }
-    set middle [expr {[llength $cells] / 2}]
-    set x [lindex [lsort -integer [lmap cell $cells {lindex $cell 0}]] $middle]
-    set y [lindex [lsort -integer [lmap cell $cells {lindex $cell 1}]] $middle]
-    set nearest [lsort -integer -index 2 [lmap cell $cells {
-        list {*}$cell [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
-    }]]
-    return [lrange [lindex $nearest 0] 0 1]
+    for {set round 0} {$round < 12} {incr round} {
+        array unset part_of
+        for {set k 0} {$k < $count} {incr k} {
+            set part_of($k) {}
+        }
+        foreach cell $cells {
+            lassign $cell x y
+            set best 0
+            set best_distance Inf
+            set k 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+                incr k
+            }
+            lappend part_of($best) $cell
+        }
+        set members [lmap k [lsort -integer [array names part_of]] {set part_of($k)}]
+        set moved 0
+        set next {}
+        foreach centre $centres part $members {
+            if {[llength $part] == 0} {
+                lappend next $centre
+                continue
+            }
+            set new [cluster_centre $part]
+            if {$new ne $centre} {
+                set moved 1
+            }
+            lappend next $new
+        }
+        set centres $next
+        if {!$moved} {
+            break
+        }
+    }
+    set points {}
+    foreach centre $centres part $members {
+        if {[llength $part] == 0} {
+            continue
+        }
+        lassign $centre cx cy
+        set nearest [lindex [lsort -real -index 2 [lmap cell $part {
+            list {*}[lrange $cell 0 1] [expr {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy)}]
+        }]] 0]
+        lappend points [list [lrange $nearest 0 1] $part]
+    }
+    return $points
+}
+
+proc cluster_centre {cells} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach cell $cells {
+        set sum_x [expr {$sum_x + [lindex $cell 0]}]
+        set sum_y [expr {$sum_y + [lindex $cell 1]}]
+    }
+    return [list [expr {round($sum_x / [llength $cells])}] [expr {round($sum_y / [llength $cells])}]]
+}
+
+# shares of a whole, in proportion to weights, by largest remainder, so that they add up to it
+proc largest_remainder {whole weights} {
+    set total [tcl::mathop::+ {*}$weights]
+    set shares {}
+    set remainders {}
+    set given 0
+    set index 0
+    foreach weight $weights {
+        set quota [expr {double($whole) * $weight / $total}]
+        lappend shares [expr {int(floor($quota))}]
+        lappend remainders [list $index [expr {$quota - floor($quota)}]]
+        incr given [expr {int(floor($quota))}]
+        incr index
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 [lsort -integer -index 0 $remainders]] 0 [expr {$whole - $given - 1}]] {
+        set index [lindex $entry 0]
+        lset shares $index [expr {[lindex $shares $index] + 1}]
+    }
+    return $shares
 }
 
 # core_clk trunk

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 # regions and their cells
 set spare_regions [dict create]
 foreach region [$block getRegions] {
-    if {[regexp {^(rx[0-9]+|tile[0-9]+|store)$} [$region getName]]} {
+    if {[regexp $spare_regions_pattern [$region getName]]} {
         dict set spare_regions [$region getName] [lmap box [$region getBoundaries] {
             list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }]
@@ -57,6 +57,11 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+foreach name $spare_clear_regions {
+    if {[dict exists $spare_regions $name]} {
+        lappend obstacles {*}[dict get $spare_regions $name]
+    }
+}
 set spare_rows [lmap row [$block getRows] {
     set box [$row getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -98,17 +103,31 @@ proc spare_places {point count} {
     }
 }
 
-# counts by region and kind
-set weight_total 0
-dict for {kind entry} $spare_mix {
-    incr weight_total [lindex $entry 1]
-}
-set spare_counts [dict create]
+# groups and their counts
+# a region's count is spare_share of its cells, rounded, and is shared out over its groups by
+# their cells; every group holds every kind once, and the rest of its count by weight, each by
+# largest remainder
+set kinds [dict keys $spare_mix]
+set weights [lmap kind $kinds {lindex [dict get $spare_mix $kind] 1}]
+set spare_groups [dict create]
 dict for {name cells} $region_cells {
-    set planned [expr {round($spare_share * [llength $cells])}]
-    dict for {kind entry} $spare_mix {
-        dict set spare_counts $name $kind [expr {max(1, round(double($planned) * [lindex $entry 1] / $weight_total))}]
+    if {[llength $cells] == 0} {
+        continue
     }
+    set planned [expr {round($spare_share * [llength $cells])}]
+    set count [expr {max(1, min([llength $cells], int(round(double($planned) / $spare_group_size))))}]
+    set points [spare_group_points $cells $count]
+    set shares [largest_remainder $planned [lmap point $points {llength [lindex $point 1]}]]
+    set groups {}
+    foreach point $points share $shares {
+        set extra [largest_remainder [expr {max(0, $share - [llength $kinds])}] $weights]
+        set group_counts [dict create]
+        foreach kind $kinds more $extra {
+            dict set group_counts $kind [expr {1 + $more}]
+        }
+        lappend groups [list [lindex $point 0] $group_counts]
+    }
+    dict set spare_groups $name $groups
 }
 
 # spares
@@ -116,77 +135,85 @@ dict for {name cells} $region_cells {
 # left open in spare ties and the inputs of the others are held low
 set spares {}
 set holders {}
-dict for {name counts} $spare_counts {
-    set order {}
-    set left $counts
-    while {[tcl::mathop::+ {*}[dict values $left]] > 0} {
-        dict for {kind count} $left {
-            if {$count > 0} {
-                lappend order $kind
-                dict incr left $kind -1
+set occupied [dict create]
+dict for {name groups} $spare_groups {
+    set number [dict create]
+    set count 0
+    foreach entry $groups {
+        lassign $entry point counts
+        set order {}
+        set left $counts
+        while {[tcl::mathop::+ {*}[dict values $left]] > 0} {
+            dict for {kind kind_count} $left {
+                if {$kind_count > 0} {
+                    lappend order $kind
+                    dict incr left $kind -1
+                }
             }
         }
-    }
-    set point [spare_group_point $name [dict get $spare_regions $name] [dict get $region_cells $name]]
-    set places [spare_places $point [llength $order]]
-    set group {}
-    set number [dict create]
-    foreach kind $order place $places {
-        set master [[ord::get_db] findMaster [lindex [dict get $spare_mix $kind] 0]]
-        dict incr number $kind
-        set inst [odb::dbInst_create $block $master ${spare_prefix}${name}_${kind}_[dict get $number $kind]]
-        $inst setLocation [lindex $place 0] [lindex $place 1]
-        $inst setPlacementStatus PLACED
-        lappend group $inst
-    }
-    lappend spares {*}$group
+        set places [spare_places $point [llength $order]]
+        set group {}
+        foreach kind $order place $places {
+            set master [[ord::get_db] findMaster [lindex [dict get $spare_mix $kind] 0]]
+            dict incr number $kind
+            set inst [odb::dbInst_create $block $master ${spare_prefix}${name}_${kind}_[dict get $number $kind]]
+            $inst setLocation [lindex $place 0] [lindex $place 1]
+            $inst setPlacementStatus PLACED
+            lappend group $inst
+            # a place taken by one group is closed to the next
+            lappend obstacles [list [lindex $place 0] [lindex $place 1] \
+                [expr {[lindex $place 0] + [database_units $spare_pitch]}] [expr {[lindex $place 1] + 1}]]
+        }
+        lappend spares {*}$group
 
-    # input ties, each for a run of neighbouring spares
-    set group [lsort -command {apply {{a b} {
-        lassign [$a getLocation] ax ay
-        lassign [$b getLocation] bx by
-        expr {$ay != $by ? $ay - $by : $ax - $bx}
-    }}} $group]
-    set tie_master_cell [[ord::get_db] findMaster $tie_master]
-    set pins {}
-    set runs {}
-    foreach inst $group {
-        set inputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} ? $iterm : [continue]}
-        }]
-        if {[llength $pins] + [llength $inputs] > $spare_tie_fanout} {
+        # input ties, each for a run of neighbouring spares
+        set group [lsort -command {apply {{a b} {
+            lassign [$a getLocation] ax ay
+            lassign [$b getLocation] bx by
+            expr {$ay != $by ? $ay - $by : $ax - $bx}
+        }}} $group]
+        set tie_master_cell [[ord::get_db] findMaster $tie_master]
+        set pins {}
+        set runs {}
+        foreach inst $group {
+            set inputs [lmap iterm [$inst getITerms] {
+                expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} ? $iterm : [continue]}
+            }]
+            if {[llength $pins] + [llength $inputs] > $spare_tie_fanout} {
+                lappend runs $pins
+                set pins {}
+            }
+            lappend pins {*}$inputs
+        }
+        if {[llength $pins] > 0} {
             lappend runs $pins
-            set pins {}
         }
-        lappend pins {*}$inputs
-    }
-    if {[llength $pins] > 0} {
-        lappend runs $pins
-    }
-    set count 0
-    foreach pins $runs {
-        set holder [odb::dbInst_create $block $tie_master_cell ${spare_prefix}${name}_tieoff_[incr count]]
-        $holder setLocation {*}[[[lindex $pins [expr {[llength $pins] / 2}]] getInst] getLocation]
-        $holder setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${spare_prefix}${name}_low_$count]
-        $net setSigType SIGNAL
-        [$holder findITerm LO] connect $net
-        foreach iterm $pins {
-            $iterm connect $net
+        foreach pins $runs {
+            set holder [odb::dbInst_create $block $tie_master_cell ${spare_prefix}${name}_tieoff_[incr count]]
+            $holder setLocation {*}[[[lindex $pins [expr {[llength $pins] / 2}]] getInst] getLocation]
+            $holder setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${spare_prefix}${name}_low_$count]
+            $net setSigType SIGNAL
+            [$holder findITerm LO] connect $net
+            foreach iterm $pins {
+                $iterm connect $net
+            }
+            $net setDoNotTouch 1
+            lappend holders $holder
         }
-        $net setDoNotTouch 1
-        lappend holders $holder
     }
 }
 
 # legalized with the rest, then fixed
-# the flops are left free of dont_touch, which stops the tree builder on a register; their pins
-# are all on dont_touch tie nets and their outputs open, so no repair reaches them
+# the flops and clock gates are left free of dont_touch, which stops the tree builder on a
+# register; their pins are all on dont_touch tie nets and their outputs open, so no repair
+# reaches them
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
+set free_masters [lmap kind $spare_free_kinds {lindex [dict get $spare_mix $kind] 0}]
 foreach inst [concat $spares $holders] {
     $inst setPlacementStatus FIRM
-    if {[[$inst getMaster] getName] ne [lindex [dict get $spare_mix flop] 0]} {
+    if {[[$inst getMaster] getName] ni $free_masters} {
         $inst setDoNotTouch 1
     }
 }
@@ -194,14 +221,14 @@ foreach inst [concat $spares $holders] {
 # report
 set stream [open $report_dir/spares.rpt w]
 set kinds [dict keys $spare_mix]
-puts $stream [format "%-8s %7s %5s %6s %s %7s" region cells plan spares [join [lmap kind $kinds {format %5s $kind}]] ties]
+puts $stream [format "%-10s %7s %5s %6s %6s %s %5s" region cells plan spares groups [join [lmap kind $kinds {format %6s $kind}]] ties]
 set totals [dict create cells 0 plan 0 spares 0 ties 0]
 set area 0.0
 foreach inst [concat $spares $holders] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-dict for {name counts} $spare_counts {
+dict for {name groups} $spare_groups {
     set placed [dict create]
     set ties 0
     foreach inst [concat $spares $holders] {
@@ -216,8 +243,8 @@ dict for {name counts} $spare_counts {
     set cells [llength [dict get $region_cells $name]]
     set plan [expr {round($spare_share * $cells)}]
     set count [tcl::mathop::+ {*}[dict values $placed]]
-    puts $stream [format "%-8s %7d %5d %6d %s %7d" $name $cells $plan $count \
-        [join [lmap kind $kinds {format %5d [dict get $placed $kind]}]] $ties]
+    puts $stream [format "%-10s %7d %5d %6d %6d %s %5d" $name $cells $plan $count [llength [dict get $spare_groups $name]] \
+        [join [lmap kind $kinds {format %6d [dict get $placed $kind]}]] $ties]
     dict incr totals cells $cells
     dict incr totals plan $plan
     dict incr totals spares $count

@@ -63,8 +63,8 @@ sample_ports = [
 explained_warnings = {}
 
 # ports and pins that check_setup lists in each mode
-spare_flop = r"spare_\w+_flop_\d+/CLK"
-spare_reason = "a spare flop, whose clock is tied low until an ECO takes it"
+spare_flop = r"spare_\w+_(flop|flopnr|gate)_\d+/CLK"
+spare_reason = "a spare flop or clock gate, whose clock is tied low until an ECO takes it"
 explained_unchecked = {
     "func": {
         r"core_rst_n|rx_rst_n\[\d+\]": "reset pins, bounded by set_max_delay from the pin since they are released "
