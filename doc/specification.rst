@@ -1083,13 +1083,14 @@ The figures are in the run record "Reset trees".
 Spare cells
 ~~~~~~~~~~~
 
-Every region carries a group of spare cells, so that a fault found after
-release can be fixed by a change to the metal layers alone. A group holds
-about 1% of the cells placed in its region, in this mix:
+Every region carries spare cells in small groups spread over its logic, so
+that a fault found after release can be fixed in the metal layers alone (see
+Engineering changes). The mix covers control and datapath logic, timing,
+clocks and registers:
 
 .. list-table:: Spare cell mix
    :header-rows: 1
-   :widths: 12 28 10 50
+   :widths: 12 30 10 48
 
    * - Kind
      - Cell
@@ -1113,11 +1114,11 @@ about 1% of the cells placed in its region, in this mix:
      - or-and term in one stage
    * - mux2
      - sky130_fd_sc_hd__mux2_1
-     - 1
-     - datapath select
+     - 2
+     - datapath select, and the hold path of a spare flop behind an enable
    * - xor2
      - sky130_fd_sc_hd__xor2_1
-     - 1
+     - 2
      - datapath and parity
    * - buf
      - sky130_fd_sc_hd__buf_4
@@ -1127,97 +1128,271 @@ about 1% of the cells placed in its region, in this mix:
      - sky130_fd_sc_hd__inv_2
      - 1
      - polarity and timing
+   * - delay
+     - sky130_fd_sc_hd__dlygate4sd3_1
+     - 1
+     - hold fixes
+   * - clkbuf
+     - sky130_fd_sc_hd__clkbuf_4
+     - 1
+     - clock buffer
+   * - clkinv
+     - sky130_fd_sc_hd__clkinv_2
+     - 1
+     - clock inversion
+   * - gate
+     - sky130_fd_sc_hd__sdlclkp_2
+     - 1
+     - clock gate for a spare flop
    * - flop
      - sky130_fd_sc_hd__dfrtp_1
      - 1
      - a register with asynchronous reset
+   * - flopnr
+     - sky130_fd_sc_hd__dfxtp_1
+     - 1
+     - a register without reset
    * - tie
      - sky130_fd_sc_hd__conb_1
      - 1
      - a constant for a changed input
 
-The regions are the lane bands, the lane tiles and the expected store, as the
-floorplan script creates them, and the shared logic, which takes every cell
-outside them (in xrc6 also the deskew control and the stream port strips). A
-region's spare count is 1% of its cells after placement repair, rounded, and
-is shared out over the kinds by weight, with at least one of each kind. Tap
-cells are not counted. In the four-lane placement of release 1.2 this gives:
+A region plans 1% of its cells as spares, rounded, and gets one group for
+every 24 spares of its plan, rounded and at least one. The groups follow the
+region's logic. The region's cells are split into that many clusters by k-means
+over their places, started from equal shares of the cells in order along the
+longer side of their extent and run for at most 12 rounds. The start needs no
+seed, so the same placement always gives the same groups. Each group stands at
+the region's cell nearest its cluster's centre, so no group falls on a macro.
+The plan is shared over the groups in proportion to their clusters' cells, and
+each group holds every kind once and the rest of its share by weight, both by
+largest remainder. A group whose share is below the 15 kinds still holds one
+of each, so small clusters raise a region's count slightly above 1%. Cells are
+counted after placement repair, without tap cells, and a cell belongs to the
+region whose guide holds its centre.
+
+The regions are the lane bands (rx0 to rx(N-1)), the lane tiles (tile0 to
+tile(N-1)) and the expected store (store), and in xrc6 also the deskew control
+(join) and the two stream port strips of the north band (xpos_ports and
+esig_ports). The shared logic (shared) takes every cell outside them, in xrc
+the deskew control included. Each port strip is sized for its port registers,
+so the strips are closed to spares and their groups stand beside them.
+
+The spares of a group take one place in 24 sites (11.04 um) of each row,
+nearest the group's cell first and clear of the macros with their halos, every
+blockage and the port strips. A place taken by one group is closed to the next.
+This adds about a quarter to the local density. The kinds are interleaved, so
+that the places nearest the group's cell hold one of every kind.
+
+Every signal input of a spare, the clock, data and reset of a flop and the
+inputs of the clock gate included, is held low by a tie cell of its group, one
+for each run of at most 12 inputs in row order, and every output is left open.
+A spare flop with reset is therefore held in reset. The spares are created
+after placement repair, legalized with the other cells and fixed before the
+clock tree. The spares, their tie cells and the tie nets are dont_touch, so no
+later repair, buffering or stitching step changes them. The two kinds of flop
+and the clock gate are left free of dont_touch, because the tree builder stops
+on a dont_touch register. Their pins are all on dont_touch tie nets and their
+outputs are open, so no repair reaches them, and the clock-gate copying step
+of the tree stage passes over a gate whose GCLK is open. The spare flops are not
+scan flops and are added after the chains are stitched, so the chains and the
+scan coverage of the functional flops are unchanged.
+
+Spares are named spare_REGION_KIND_N (spare_tile2_mux2_4), with N counted over
+the region's groups, their tie cells spare_REGION_tieoff_N and the tie nets
+spare_REGION_low_N.
+
+Release 1.2 was built with one group per region. The counts below come from
+the placement of commit e050d89, and Flops counts flop and flopnr together.
 
 .. list-table:: Spare cells of xrc
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 12 9 8 9 8 8 8 9
 
    * - Region
      - Cells placed
      - 1%
+     - Groups
      - Spares
+     - mux2
+     - xor2
+     - Flops
      - Input ties
    * - each lane band
      - 3257 to 3351
      - 33 or 34
-     - 37
-     - 7
+     - 1
+     - 33 or 34
+     - 3
+     - 2 or 3
+     - 4
+     - 6
    * - each lane tile
      - 13916 to 14825
      - 139 to 148
-     - 141 to 145
-     - 25 or 26
+     - 6
+     - 139 to 148
+     - 12
+     - 12
+     - 12 to 14
+     - 26 or 27
    * - expected store
      - 3984
      - 40
-     - 39
-     - 7
+     - 2
+     - 40
+     - 4
+     - 4
+     - 4
+     - 8
    * - shared logic
      - 11645
      - 116
-     - 117
-     - 21
+     - 5
+     - 136
+     - 10
+     - 10
+     - 16
+     - 26
    * - whole block
      - 86460
      - 865
-     - 876
-     - 158
+     - 35
+     - 885
+     - 74
+     - 71
+     - 89
+     - 165
 
-The same rule gives xrc6 1,288 spares and 234 input ties over its fourteen
-regions, beside 126,100 placed cells.
+.. list-table:: Spare cells of xrc6
+   :header-rows: 1
+   :widths: 20 12 9 8 9 8 8 8 9
 
-A group stands in its region, where the core_clk tree has leaves nearby, so
-that a spare flop's clock is a short connection to the nearest leaf. The tree
-has no placed drive point for each region, so the point is the centre of the
-region's largest box, and for the shared logic, which has no
-box, its cell nearest the median of their places. The procedure
-spare_group_point in the flow settings gives the point, so that a new plan
-moves the groups by a change there alone. The spares take one place in 24
-sites (11.04 um) of each row, nearest the point first and clear of the macros
-with their halos, the blockages and the channels. This adds about a quarter to
-the local density. The kinds are interleaved, so that every kind has members
-near the point. Where the centre falls on a macro, as on the X-list macros of
-tiles 0 to 2 in xrc, the group lies round the macro's halo and spans up to
-300 um.
+   * - Region
+     - Cells placed
+     - 1%
+     - Groups
+     - Spares
+     - mux2
+     - xor2
+     - Flops
+     - Input ties
+   * - each lane band
+     - 3252 to 3290
+     - 33
+     - 1
+     - 33
+     - 3
+     - 2
+     - 4
+     - 6
+   * - each lane tile
+     - 13750 to 14100
+     - 138 to 141
+     - 6
+     - 138 to 141
+     - 10 to 12
+     - 9 to 12
+     - 12 to 16
+     - 24 to 27
+   * - expected store
+     - 6944
+     - 69
+     - 3
+     - 69
+     - 6
+     - 5
+     - 6
+     - 13
+   * - deskew control
+     - 731
+     - 7
+     - 1
+     - 15
+     - 1
+     - 1
+     - 2
+     - 3
+   * - each port strip
+     - 133 and 103
+     - 1
+     - 1
+     - 15
+     - 1
+     - 1
+     - 2
+     - 3
+   * - shared logic
+     - 15340
+     - 153
+     - 6
+     - 160
+     - 13
+     - 13
+     - 17
+     - 29
+   * - whole block
+     - 126185
+     - 1263
+     - 54
+     - 1306
+     - 108
+     - 97
+     - 135
+     - 240
 
-Every signal input of a spare, the flop's clock, data and reset included, is
-held low by a tie cell of its group, one for each run of at most 12 inputs,
-and every output is left open. A spare flop is therefore held in reset. The
-spares are created after placement repair, legalized with the other cells and
-fixed before the clock tree. The spares, their tie cells and the tie nets are
-dont_touch, so no later repair, buffering, stitching or ECO step changes them.
-The flops are the exception, because the tree builder stops on a dont_touch
-register, but with their pins on dont_touch nets and their outputs open no
-repair reaches them. The spare flops are not scan flops and are added after
-the chains are stitched, so the chains and the scan coverage of the functional
-flops are unchanged.
+The spares are 1.02% of the placed cells in xrc and 1.03% in xrc6. With their
+ties they add 1,050 cells and 8,228 um2 in xrc, and 1,546 cells and
+12,223 um2 in xrc6. They count in the utilization, and the outline does not
+change, since it is sized from the synthesized netlist.
 
-Spares are named spare_REGION_KIND_N (spare_tile2_mux2_4), their tie cells
-spare_REGION_tieoff_N and the tie nets spare_REGION_low_N. They count in the
-utilization. In xrc they add about 1000 cells and 6500 um2, which raises the
-core from 54.0 to 54.3% after placement. The outline does not change, since
-it is sized from the synthesized netlist.
+In the same placement of xrc, 3,000 sampled cells have their nearest spare of
+each kind at these distances. The figures with one group per region come from
+a placement of the same netlist.
+
+.. list-table:: Distance from a placed cell to its nearest spare of a kind, xrc (um)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Kind
+     - Median
+     - 90th percentile
+     - Largest
+     - Median, one group per region
+     - 90th percentile, one group per region
+     - Largest, one group per region
+   * - nand2
+     - 106
+     - 174
+     - 756
+     - 213
+     - 414
+     - 1369
+   * - xor2
+     - 107
+     - 175
+     - 759
+     - 225
+     - 431
+     - 1369
+   * - buf
+     - 110
+     - 181
+     - 768
+     - 226
+     - 427
+     - 1378
+   * - flop
+     - 111
+     - 182
+     - 785
+     - 223
+     - 424
+     - 1374
 
 A spare is free while its outputs are open and its inputs are on its group's
-tie net. An ECO takes a free spare, moves its inputs from the tie net to the
-logic, connects its output and routes the changed nets, so that the base layers
-stay as they are. ``make spares-near SPARES_AT="X Y"`` lists the free spares of
-each kind nearest a place (in um) on the finished layout.
+tie net. ``make spares-near SPARES_AT="X Y"`` lists the free spares of each
+kind nearest a place (in um) on the finished layout.
 
 Port budgets
 ~~~~~~~~~~~~
