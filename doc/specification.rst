@@ -1394,6 +1394,65 @@ A spare is free while its outputs are open and its inputs are on its group's
 tie net. ``make spares-near SPARES_AT="X Y"`` lists the free spares of each
 kind nearest a place (in um) on the finished layout.
 
+A spare flop joins the domain of the logic that it serves. Its clock pin is
+connected to a nearby leaf net of that domain's tree, the output of a clock
+buffer that drives registers directly. A register behind a clock gate is
+replaced in one of two ways rather than by extending the gate's GCLK net to the
+spare, because that net clocks up to 32 registers and the added wire would
+delay every one of them:
+
+- a spare flop on a nearby ungated leaf, with a spare mux2 ahead of its D input
+  that selects the flop's own output while the gate's enable is low, or
+- a spare flop clocked by the group's spare clock gate (sdlclkp_2), which takes
+  the leaf's clock on CLK and the enable on GATE. Its SCE input stays on its
+  tie, because the flop that it clocks is not scanned.
+
+A spare flop with reset takes RESET_B from the nearest buffer of its domain's
+reset net. A lane band holds two domains, so a spare flop there takes the clock
+and the reset of the side that it joins. The spare flop without reset replaces
+a register without reset.
+
+.. list-table:: Reset nets for spare flops
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Region
+     - Clock
+     - Reset net (synchronizer)
+   * - lane band i
+     - rx_clk[i]
+     - rx_reset_n[i] (gen_lane[i].u_rx_reset_sync)
+   * - lane band i
+     - core_clk
+     - read_reset_n (gen_lane[i].u_read_reset_sync)
+   * - lane tile i
+     - core_clk
+     - tile_reset_n (gen_lane[i].u_tile_reset_sync)
+   * - deskew control, X-list port strip
+     - core_clk
+     - center_reset_n (u_center_reset_sync)
+   * - expected store, expected port strip
+     - core_clk
+     - east_reset_n (u_east_reset_sync)
+   * - shared logic
+     - core_clk
+     - center_reset_n for the X-list ingest, the core side of the configuration
+       and status handshakes and, in xrc, the deskew control. east_reset_n for
+       the result formatter and the fail-log writer.
+   * - shared logic
+     - hclk
+     - hclk_reset_n (u_hreset_sync), and hresetn itself in the AHB-Lite slave
+
+A used spare flop is not a scan flop. The logic that it captures is not
+observed in scan test and the logic that it drives is not controlled, so a fix
+that moves a register's function to a spare flop loses that register's scan
+coverage. The replaced register stays in its chain with only its functional
+loads moved, so the chains still shift. After a fix that clocks a spare flop or
+gate, the clock report (``make clock-report``, with CLOCK_LAYOUT set to the
+fixed layout's folder) must still meet the insertion and skew limits of the
+Clocks table and the port-register offset of Clock structure. The report counts
+every register clock pin, so the new sinks are among them.
+
 Port budgets
 ~~~~~~~~~~~~
 
