@@ -969,13 +969,13 @@ driver through the layers below it. A route that comes down onto the pin from a
 higher layer, or that climbs back to the pin's layer, is therefore held to the
 kit's limits without diffusion, a side-area ratio of 400 on a metal layer and
 an area ratio of 6 on a via, where a driver's diffusion gives 2,600 and more on
-a metal layer. The ECO reads every SRAM input pin against those limits,
-whatever the route, and places a buffer beside each pin whose worst ratio
-exceeds 75% of its limit (a clock buffer on a clock pin), so that the pin's own
-net is short. The net from such a buffer rises from the buffer to the pin with
-no other way up, so it is read with the buffer's diffusion. The ECO reads the
-pins again after its timing repair, buffers any pin found over, and fails if a
-pin is still over.
+a metal layer. The ECO stage of the flow reads every SRAM input pin against
+those limits, whatever the route, and places a buffer beside each pin whose
+worst ratio exceeds 75% of its limit (a clock buffer on a clock pin), so that
+the pin's own net is short. The net from such a buffer rises from the buffer to
+the pin with no other way up, so it is read with the buffer's diffusion. The
+stage reads the pins again after its timing repair, buffers any pin found over,
+and fails if a pin is still over.
 
 Pins
 ~~~~
@@ -1190,13 +1190,14 @@ for each run of at most 12 inputs in row order, and every output is left open.
 A spare flop with reset is therefore held in reset. The spares are created
 after placement repair, legalized with the other cells and fixed before the
 clock tree. The spares, their tie cells and the tie nets are dont_touch, so no
-later repair, buffering or stitching step changes them. The two kinds of flop
-and the clock gate are left free of dont_touch, because the tree builder stops
-on a dont_touch register. Their pins are all on dont_touch tie nets and their
-outputs are open, so no repair reaches them, and the clock-gate copying step
-of the tree stage passes over a gate whose GCLK is open. The spare flops are not
-scan flops and are added after the chains are stitched, so the chains and the
-scan coverage of the functional flops are unchanged.
+later repair, buffering or stitching step, the flow's ECO stage included,
+changes them. A fix lifts dont_touch on the spares that it takes. The two kinds
+of flop and the clock gate are left free of dont_touch, because the tree
+builder stops on a dont_touch register. Their pins are all on dont_touch tie
+nets and their outputs are open, so no repair reaches them, and the clock-gate
+copying step of the tree stage passes over a gate whose GCLK is open. The spare
+flops are not scan flops and are added after the chains are stitched, so the
+chains and the scan coverage of the functional flops are unchanged.
 
 Spares are named spare_REGION_KIND_N (spare_tile2_mux2_4), with N counted over
 the region's groups, their tie cells spare_REGION_tieoff_N and the tie nets
@@ -1452,6 +1453,72 @@ gate, the clock report (``make clock-report``, with CLOCK_LAYOUT set to the
 fixed layout's folder) must still meet the insertion and skew limits of the
 Clocks table and the port-register offset of Clock structure. The report counts
 every register clock pin, so the new sinks are among them.
+
+Engineering changes
+~~~~~~~~~~~~~~~~~~~
+
+A fault found after release is fixed by an ECO on the frozen layout that
+changes the metal layers alone. The frozen design's RTL and scripts stay as
+they are, so that make rebuilds its database, and the fix is a script on that
+database. Any RTL or test change goes with it as a patch in eco/, which make
+applies to a copy, and the fix has a sign-off configuration of its own with
+the same limits, a [frozen] table and its own targets.
+
+The pins of the sky130_fd_sc_hd cells are on li1 and are reached through mcon,
+so even a fix that only moves a spare's input off its tie net changes mcon and
+met1. A fix may change mcon, met1 to met4 and the vias between them (via, via2
+and via3). The base layers, which are every layer up to and including li1 and
+licon, are frozen. met5 carries the supply grid and no signal, so a fix leaves
+it and via4 as they are.
+
+A fix takes free spares near the fault, lifts dont_touch on the spares that it
+takes and on nothing else, moves their inputs from the tie nets to the logic,
+connects their outputs and routes the changed nets again. It adds, removes,
+moves or resizes no cell. The mix holds no antenna diode, so a changed net that
+breaks an antenna rule is routed again or broken by a spare buffer near the
+input.
+
+The ECO stage of the flow is a different step. It runs after routing and before
+tape-out, repairs timing, slew and antennas and buffers SRAM input pins, and in
+doing so adds, resizes and moves cells, inserts antenna diodes and fills the
+rows again. It changes the base layers, so it is not a metal-only change, and a
+fix after release does not run it.
+
+.. list-table:: Checks of a fix
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Check
+     - Must show
+     - Run by
+   * - base layers
+     - every layer up to and including li1 and licon, and via4 and met5, the
+       same in the fixed GDS as in the frozen GDS
+     - not scripted. The sign-off's frozen check compares the databases (the
+       same cells in the same places), not the GDS layers.
+   * - equivalence
+     - the patched RTL equal to the netlist of the fixed database
+     - ``make equiv-layout``, which proves a routed netlist against the RTL of
+       the checkout. For a fix it must take the patched copy as its reference,
+       which the Makefile does not do yet.
+   * - antennas
+     - every changed net within the kit's antenna rules, and every SRAM input
+       pin on a changed net within the limits of Macros and channels
+     - the sign-off's antenna check, which reads every routed net, and ``make
+       sram-antennas``, which reads the SRAM input pins of a finished database
+   * - clock
+     - the limits of the Clocks table and the port-register offset, with the
+       new sinks
+     - ``make clock-report``
+   * - sign-off
+     - every check of the fix's configuration in both modes at every corner
+     - the sign-off command
+
+Each fix keeps a record of the spares that it used in its run record: every
+spare taken, by instance name and kind, the nets now on its pins, and for a
+flop its clock and reset nets and the register whose function and coverage it
+took over. ``make spares-near`` on the fixed layout then reads those spares as
+in use, and its count must equal the record's.
 
 Port budgets
 ~~~~~~~~~~~~
