@@ -605,7 +605,7 @@ popping read has been registered, so the core never writes a record that is
 being read. A record that finds the log full is dropped and sets the sticky
 fail-log overflow bit. The core judges the log full from its view of the read
 pointer, which trails the hclk side as the Gray bus bounds give, so a record
-that arrives up to 35 ns after the Gray read pointer moves can still find the
+that arrives up to 45 ns after the Gray read pointer moves can still find the
 log full. A low word is never 0, because its failing-lane field has a bit set.
 
 Clocks and crossings
@@ -1578,38 +1578,52 @@ Gray bus bounds
 
 .. list-table:: Gray buses
    :header-rows: 1
-   :widths: 30 15 20 35
+   :widths: 26 8 14 16 16 20
 
    * - Bus
      - Bits
      - Launch clock
      - Least time between changes
+     - Flops at the receiver
+     - Greatest lag of the receiver's view
    * - elastic write pointer, per lane
      - 5
      - rx_clk[i]
      - 19.996 ns
+     - 2 (core_clk)
+     - 35 ns
    * - elastic read pointer, per lane
      - 5
      - core_clk
      - 10 ns
+     - 3 (rx_clk[i])
+     - 85 ns
    * - fail-log write pointer
      - 9
      - core_clk
      - 10 ns
+     - 3 (hclk)
+     - 85 ns
    * - fail-log read pointer
      - 9
      - hclk
      - 20 ns
+     - 3 (core_clk)
+     - 45 ns
 
 A receiver catches at most one pointer bit in transition while the spread
 between the bits is below the time between two changes, so the spread limit of
-1.0 ns leaves at least 9 ns. The delay limit of 5 ns keeps the receiver's view
-no more than 5 ns plus three receiving cycles behind the sender. The core
+1.0 ns leaves at least 9 ns. With the delay limit of 5 ns, the receiver's view
+trails the sender by at most 5 ns plus one receiving cycle for each flop that
+the pointer passes and one more for the phase. The elastic write pointer passes
+two flops, and the other pointers pass three (Clocks and crossings), which
+gives the lags of the table, for example 5 + 4 x 19.996 = 85 ns for the elastic
+read pointer and 5 + 4 x 10 = 45 ns for the fail-log read pointer. The core
 therefore sees an elastic entry at most 35 ns after it is written, and the rx
-side sees a freed entry at most 65 ns after it is read, which is under four
-words. The rx side then counts at most about 7 of the 16 entries as used. Both
-ends of each elastic pointer lie in its lane band, and the hclk side of the
-fail-log pointers sits next to the fail-log macros.
+side sees a freed entry at most 85 ns after it is read, which is 4.25 words.
+The rx side then counts at most about 8 of the 16 entries as used. Both ends of
+each elastic pointer lie in its lane band, and the hclk side of the fail-log
+pointers sits next to the fail-log macros.
 
 Size
 ----
