@@ -1087,8 +1087,15 @@ then set against the built layouts.
        example about 26 cells with every kind present on a grid of about
        250 um, which stays within 1%. Treat the port strips and the deskew
        control as places of their own. Drop the drive-point condition.
-     - open
-     - Not changed for release 1.2.
+     - fixed in the flow
+     - Placement of commit e050d89: a group for every 24 planned spares at the
+       cell nearest each k-means cluster centre, xrc6's deskew control and port
+       strips as regions of their own, and no drive-point rule (Spare cells).
+       In xrc a sampled cell's nearest spare xor2 lies 107 um away at the
+       median and 175 um at the 90th percentile, against 225 and 431 um with
+       one group per region, and the farthest sampled cell lies 759 um from
+       one. These builds were only placed, so the effect on routing and timing
+       is not known, and release 1.2 keeps one group per region.
    * - Z8
      - The spare mix against realistic fixes. The weights sum to 13, so a
        tile's about 142 spares hold about 11 of each kind of weight 1: 11
@@ -1108,8 +1115,14 @@ then set against the built layouts.
        at least 24 xor2 and mux2 per tile and 8 flops per band. Add
        dlygate4sd3_1, clkbuf_4, clkinv_2, sdlclkp_2 and dfxtp_1 to the mix.
        Apportion by largest remainder so that the total is 1%.
-     - open
-     - Not changed for release 1.2.
+     - partly fixed
+     - The mix holds dlygate4sd3_1, clkbuf_4, clkinv_2, sdlclkp_2 and dfxtp_1,
+       mux2 and xor2 weigh 2, and counts go by largest remainder. The worst-fix
+       counts are not met within 1%: in the placement of commit e050d89 a tile
+       holds 9 to 12 xor2 and 10 to 12 mux2 against 24 each, and a lane band 2
+       flops with reset and 2 without against 8. Every group holds every kind,
+       so the totals are 1.02% (xrc, 885 for a plan of 865) and 1.03% (xrc6,
+       1,306 for 1,263). The mix has no flop with set.
    * - Z9
      - Clock and reset of a spare flop. With the present tree, a leaf lies
        within about 50 um of most places (20 registers per leaf at about one
@@ -1132,8 +1145,11 @@ then set against the built layouts.
        mux on an ungated leaf, or a spare gate), which reset net each region
        offers, and the skew check after an ECO. Record a used spare flop as
        non-scan, with its cost in coverage.
-     - open
-     - Not changed for release 1.2.
+     - fixed in the text
+     - Spare cells gives both ways for a gated register, the reset net of each
+       region and clock, the coverage that a used spare flop loses, and the
+       clock report after a fix. No fix has been made, so neither way has been
+       tried.
    * - Z10
      - What an ECO may change is not stated. The specification speaks of "the
        metal layers alone" and of base layers without naming them. Pins of
@@ -1153,8 +1169,10 @@ then set against the built layouts.
        met5 kept), lift dont_touch only on the spares taken, and rename the
        antenna step. It should list the checks above and keep a record of
        used spares.
-     - open
-     - Not changed for release 1.2.
+     - fixed in the text
+     - Engineering changes. The base-layer comparison of the GDS is not
+       scripted, make equiv-layout does not yet take a patched RTL, and no fix
+       or sign-off configuration of one exists.
    * - Z11
      - Gray bus lag with three-flop receivers. The elastic read pointer on the
        rx side and the fail-log read pointer on the core side pass three
@@ -1167,8 +1185,13 @@ then set against the built layouts.
        of "about 7" used entries rises by about one.
      - minor
      - Restate 85 ns, 45 ns and the elastic occupancy with three flops.
-     - open
-     - Not checked against the RTL.
+     - fixed in the text
+     - Read in the RTL: xrc_elastic_buffer takes the read pointer through
+       u_read_pointer_sync and the register read_binary, and
+       xrc_fail_log_writer takes it through u_read_pointer_sync and
+       read_binary, three flops each. Gray bus bounds now gives 85 ns and about
+       8 used entries, and Fail log 45 ns. No testbench run checks the 45 ns
+       window.
    * - Z12
      - Keeping the present tree does not follow from the derivation. Drive
        points at 2.1 to 2.6 ns, plus 1.4 ns of local tree, put the plan's
