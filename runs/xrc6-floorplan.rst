@@ -190,3 +190,60 @@ whose global route now runs without the overflow allowance.
 The edge plan is kept. The columns plan stays in the script as the plan of
 xrc, whose floorplan, finish DEF and netlist are byte-identical after the
 change.
+
+Deskew control guide and the port strip
+---------------------------------------
+
+The floorplan check of the release 1.2 build failed two regions at placement:
+tile 3 at 57.0% and the X-list port strip at 58.4%, over the check's 57%. A
+read of the placed database (free row area and placed cell area of each
+guide) gave the causes.
+
+The column splits gave each tile a tile's free area, and the deskew control's
+guide, a 122.4 um square on the column split in the middle row, was cut out of
+tiles 2 and 3 afterwards. Those two tiles kept 291.4k and 292.7k um2 of free
+rows against 300.2k to 305.6k um2 in the others, while every tile placed 163.6k
+to 166.9k um2 of cells. The plan is now settled once without the guide, the
+guide is placed, and the plan is settled again with the guide cut out of the
+columns, until the guide moves less than a row (two passes). The outline is
+unchanged.
+
+The X-list port strip held its 71 port registers (1,903 um2 placed) with 99
+repair buffers (778 um2) on their nets, so its growth over the netlist area
+was 2.07, where the strip had been sized from 1.95. It is now sized from 2.07.
+The next build placed only 36 repair buffers in the strip and read 45.6%, just
+over the check's 45% floor, so the strip's share moves by about ten points
+with the repair buffers that placement puts there. This is a weakness of a
+strip that small.
+
+.. list-table:: xrc6 floorplan check at placement
+   :header-rows: 1
+
+   * - Region
+     - release 1.2 (57075d2, this session's rebuild of it)
+     - guide cut out first, strip from 2.07 (f65e4df)
+     - with clustered spares (e050d89)
+   * - X-list port strip
+     - 58.4% FAIL
+     - 45.6%
+     - 46.3%
+   * - tile 2
+     - 56.1%
+     - 54.8%
+     - 54.9%
+   * - tile 3
+     - 57.0% FAIL
+     - 55.7%
+     - 55.7%
+   * - other tiles
+     - 51.6 to 54.6%
+     - 53.8 to 54.8%
+     - 53.9 to 54.8%
+   * - whole core
+     - 54.5%
+     - 54.4%
+     - 54.5%
+   * - items passed
+     - 37 of 39
+     - 39 of 39
+     - 39 of 39
