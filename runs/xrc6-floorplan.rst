@@ -220,7 +220,7 @@ strip that small.
    :header-rows: 1
 
    * - Region
-     - release 1.2 (57075d2, this session's rebuild of it)
+     - main at 76a0e16, which reads as release 1.2
      - guide cut out first, strip from 2.07 (f65e4df)
      - with clustered spares (e050d89)
    * - X-list port strip
