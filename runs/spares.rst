@@ -255,3 +255,79 @@ without a partner, its report lists 256, among them 23 spare flops, each with
 the cause "dead", as it gives for registers of the reference that drive
 nothing. Whether the same proof finishes on
 the release build under such load was not tried, so this result is open.
+
+Groups over each region's cell clusters
+---------------------------------------
+
+A region's spares stood in one group at one point, so a fix far from it had to
+route to the group and back (design review Z7). The place stage now gives a
+region one group for every 24 spares it plans, each at the cell nearest the
+centre of a k-means cluster of the region's cells, with every kind in every
+group. The deskew control and the port strips of xrc6 are regions of their
+own, and the strips' groups stand beside them. The mix gained a delay cell, a
+clock buffer, a clock inverter, a clock gate and a flop without reset (Z8).
+The specification's section "Spare cells" gives the rule and the counts.
+
+The distances below are from 3,000 placed cells sampled at random on xrc's
+placement (same netlist, same seed), Manhattan, to the nearest spare of the
+kind:
+
+.. list-table:: Nearest spare, xrc at placement
+   :header-rows: 1
+
+   * - Kind
+     - one group a region (f65e4df), median, 90th percentile, farthest
+     - clustered groups (e050d89)
+   * - xor2
+     - 225, 431, 1,369 um
+     - 107, 175, 759 um
+   * - flop
+     - 223, 424, 1,374 um
+     - 111, 182, 785 um
+   * - buf
+     - 226, 427, 1,378 um
+     - 110, 181, 768 um
+
+The farthest cells are shared logic near the south pins, which the shared
+region's five groups, placed where its cells are densest, do not reach within
+250 um.
+
+Both configurations were built at commit e050d89 from an empty build folder
+in a clean checkout (8 threads). The clock-gate step of the tree stage first
+stopped on the spare gate, whose GCLK is open, and now passes over such gates.
+
+.. list-table:: Clustered spares, e050d89
+   :header-rows: 1
+
+   * - Figure
+     - xrc
+     - xrc6
+   * - spares, groups and input ties
+     - 885 in 35 groups, 165 ties (plan 865)
+     - 1,306 in 54 groups, 240 ties (plan 1,263)
+   * - spare area
+     - 8,228 um2
+     - 12,223 um2
+   * - core utilization after placement
+     - 54.7%
+     - 54.5%
+   * - floorplan check
+     - 32 of 32 (route stage)
+     - 39 of 39 (placement)
+   * - ECO rounds, router violations, antenna, wiring faults
+     - 1, 0, 0, 0
+     - 2, 0, 0, 0
+   * - setup and hold at finish, flow's extraction (func ss, ff)
+     - +0.608 ns, +0.150 ns
+     - +0.655 ns, +0.150 ns
+   * - instances at finish
+     - 254,429
+     - 367,608
+
+The sign-off command ran on the xrc build with ``--only
+structure,crossings,clocks,electrical,placement,slack,equiv`` and passed all
+seven, with the spare gate and clock cells in place. Its worst setup path is
+the X-list SRAM address of lane 1 (+0.608 ns), and removal and recovery kept
+their margins. ``make spares-near SPARES_AT="1250 1300"`` on that layout, a
+place in tile 3 beside its X-list macro, lists every kind within 155 um (885
+free, 0 in use), and ``make spares-near-bad`` passed.
