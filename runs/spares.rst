@@ -327,7 +327,7 @@ stopped on the spare gate, whose GCLK is open, and now passes over such gates.
 The sign-off command ran on the xrc build with ``--only
 structure,crossings,clocks,electrical,placement,slack,equiv`` and passed all
 seven, with the spare gate and clock cells in place. Its worst setup path is
-the X-list SRAM address of lane 1 (+0.608 ns), and removal and recovery kept
-their margins. ``make spares-near SPARES_AT="1250 1300"`` on that layout, a
+the X-list SRAM address of lane 1 (+0.608 ns), and recovery and removal read
++2.127 and +0.389 ns at ss. ``make spares-near SPARES_AT="1250 1300"`` on that layout, a
 place in tile 3 beside its X-list macro, lists every kind within 155 um (885
 free, 0 in use), and ``make spares-near-bad`` passed.
