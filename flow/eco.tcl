@@ -228,12 +228,18 @@ if {$pin_buffers && [llength $findings] > 0} {
     set written 1
 }
 
+# scan_clk at the routed trees
+# the chains were balanced on the tree stage's estimates, and the routed trees read with the
+# extracted parasitics differ by build, so the early multiplexers get delay cells here and the
+# first round routes them, whether or not timing asks for repair
+source $flow_dir/scan_clock_eco.tcl
+
 # rounds
 # a round repairs what the last extraction shows and routes the changed nets again; new
 # buffers are routed round what is there, and their wires can come out longer than estimated,
 # so the extraction after each round decides whether another follows
 set round 0
-while {[misses] > 0 && $round < $eco_rounds} {
+while {([misses] > 0 || ($round == 0 && $scan_clock_changed > 0)) && $round < $eco_rounds} {
     incr round
 
     # room in the rows

@@ -351,6 +351,16 @@ set hold_margin 0.15
 # routed wires come out slower than their estimates, so repairs on the routes keep a margin
 set slew_margin 30
 set eco_rounds 3
+# scan_clk at the routed trees: delay cells in front of the early multiplexers, largest first,
+# until every tree's total is within the aim of the latest one. The smallest cell, clkbuf_1, adds
+# about 0.14 ns at ss, so a tree can stay up to that far behind; the bound is 0.15 ns.
+set scan_clock_delay_masters {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+}
+set scan_clock_aim 0.05
+set scan_clock_delay_limit 4
+set scan_clock_passes 3
 set route_cleanup_passes 3
 set cap_margin 20
 set route_setup_margin 0.1
