@@ -230,3 +230,14 @@ decision.
      - 0
      - 92,219 at sign-off (86,460 placed, 876 spares, 158 ties)
      - 4.19
+   * - xrc6 ECO with scan_clk balance, f65e4df layout (runs/scan-clock-eco.rst)
+     - 46d4d16
+     - 6
+     - ECO
+     - +0.652
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 5.555
