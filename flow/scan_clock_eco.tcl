@@ -158,6 +158,11 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 set scan_clock_changed [llength $added]
+
+# no round need follow when no cell was added, so the rows are filled again here
+if {$scan_clock_changed == 0} {
+    fill_rows
+}
 puts "scan_clk: [llength $added] delay cells added"
 report_scan_clock_totals after
 set_mode func
