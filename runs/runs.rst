@@ -241,3 +241,14 @@ decision.
      - 0
      - not counted
      - 5.555
+   * - xrc ECO with scan_clk balance (runs/scan-clock-eco.rst)
+     - 247c915
+     - 4
+     - ECO
+     - +0.603
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.19

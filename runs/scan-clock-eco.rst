@@ -8,15 +8,15 @@ between its tree and the slowest one. The chains are sized on placement
 estimates, while the clock report reads the routed trees with the extracted
 parasitics. The release 1.2 build of xrc6 read scan_clk skew 0.929 ns at ss and
 a port-register offset of 0.595 ns from the mean arrival, over the 0.5 ns
-bound. The build of f65e4df's layout read 0.500 ns and 0.254 ns. The chains
-come out right or wrong with the routing of each build.
+bound. The build of f65e4df's layout read 0.500 ns and 0.254 ns. How far the
+chains miss depends on the routing of each build.
 
 Cause
 -----
 
-The ECO of the f65e4df build read each tree's total in shift mode at ss (the
-mean late arrival of scan_clk at its registers, macros and clock gates left
-out) on the route stage's extraction. The totals were 0.454 ns apart, with
+Each tree's total in shift mode at ss is the mean late arrival of scan_clk at
+its registers, macros and clock gates left out. Read on the route stage's
+extraction of the f65e4df build, the totals were 0.454 ns apart, with
 lane 3 at 4.396 ns and lane 5 at 4.849 ns. The chains had been sized to meet
 within about one stage (0.3 ns) on the estimates, and the routed chains and
 trees, as extracted, added the rest.
@@ -112,7 +112,7 @@ Results
 -------
 
 The ECO stage of the f65e4df build was run again at 46d4d16 from that build's
-route stage, and the shift clock report was run alone on the ECO stage's
+route stage (247c915 changes only the case in which no cell is added), and the shift clock report was run alone on the ECO stage's
 database and extraction. The figures before are the clock report and ECO
 reports of the f65e4df build, whose finish stage carries the ECO's extraction
 unchanged.
@@ -160,16 +160,67 @@ unchanged.
      - 0, 0, 0
      - 0, 0, 0
 
-Shift hold at ff stays at the ECO's 0.15 ns margin, and the totals at ff close
-up as they do at ss (0.084 ns apart), so no corner needs cells of its own. The
-insertion goes up by 0.16 ns at ss, which scan_clk's 40 ns period takes
-without effect (shift setup is unchanged).
+xrc was built from synthesis to the ECO stage at 247c915, whose layout stages
+up to routing are those of e050d89. The figures before are the route stage's
+own extraction, since no ECO without the step was run on this build. The ECO
+gave five trees one cell each (clkdlybuf4s25_1 at lanes 0 and 2 and hclk,
+clkdlybuf4s18_1 at lane 1 and core_clk), and the totals went from 0.539 to
+0.074 ns apart at ss and from 0.204 to 0.086 ns at ff.
+
+.. list-table:: xrc, 247c915
+   :header-rows: 1
+
+   * - Figure
+     - Route stage
+     - ECO stage
+   * - scan_clk insertion, ss
+     - 4.476 ns
+     - 4.627 ns
+   * - scan_clk skew, ss
+     - 0.594 ns
+     - 0.360 ns
+   * - port-register offset, ss
+     - 0.398 ns
+     - 0.214 ns
+   * - scan_clk insertion, ff
+     - 1.633 ns
+     - 1.725 ns
+   * - scan_clk skew, ff
+     - 0.234 ns
+     - 0.176 ns
+   * - port-register offset, ff
+     - 0.119 ns
+     - 0.084 ns
+   * - func setup WNS, ss
+     - +0.646 ns
+     - +0.603 ns
+   * - func hold WNS, ff
+     - +0.125 ns
+     - +0.150 ns
+   * - shift setup WNS, ss
+     - +14.429 ns
+     - +14.143 ns
+   * - shift hold WNS, ff
+     - +0.125 ns
+     - +0.150 ns
+   * - ECO rounds, instances
+     - (253,971 routed)
+     - 1, 254,441
+   * - router violations, antenna violations, wiring faults
+     - 0, 0, 0
+     - 0, 0, 0
+
+In both configurations shift hold at ff ends at the ECO's 0.15 ns margin, and
+the totals at ff close up as they do at ss, so the fast corner needs no cells
+of its own. The insertion goes up by 0.15 to 0.16 ns at ss, which scan_clk's
+40 ns period takes with 14 ns of setup slack to spare.
 
 Not run
 -------
 
 The finish stage, the func clock report, sign-off and the project's other
-checks were not run on the new ECO stage. The release 1.2 build, whose totals
-are further apart, was not rebuilt, so the step is not yet shown on a layout
-that fails the bound. CI runs the layout only up to routing, so it does not
+checks were not run on either new ECO stage. The release 1.2 build of xrc6,
+whose totals are further apart, was not rebuilt, so the step is not yet shown
+on a layout that fails the bound. The case in which no tree needs a cell was
+not met in either build. CI runs the layout only up to routing, so it does not
 run this step.
