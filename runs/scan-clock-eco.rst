@@ -221,6 +221,8 @@ Not run
 The finish stage, the func clock report, sign-off and the project's other
 checks were not run on either new ECO stage. The release 1.2 build of xrc6,
 whose totals are further apart, was not rebuilt, so the step is not yet shown
-on a layout that fails the bound. The case in which no tree needs a cell was
-not met in either build. CI runs the layout only up to routing, so it does not
-run this step.
+on a layout that fails the bound. In neither build were the trees already
+within the aim. That case was tried once on xrc's route stage with the aim
+raised to 10 ns, without writing the database: no cell was added, the rows held
+the same 133,087 fill and decap cells afterwards, and check_placement passed.
+CI runs the layout only up to routing, so it does not run this step.
