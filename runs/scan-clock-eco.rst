@@ -32,10 +32,10 @@ clkdlybuf4s50_1 down to clkbuf_1, and the largest one that does not pass the
 latest total is kept. The cells are dont_touch, like the chain stages. The
 wires of the chain's last net are removed, and the first repair round routes
 both nets, so that round runs even when timing asks for no repair. clkbuf_1
-adds about 0.14 ns at ss, which bounds what a tree can be left behind by. Each
-tree must end within 0.15 ns of the latest one.
+adds about 0.14 ns at ss, so a tree can be left up to about that far behind.
+The aim is every tree within 0.15 ns of the latest one.
 
-On xrc6 seven trees got one cell and lane 1 got two:
+On xrc6 six trees got one cell and lane 1 got two:
 
 .. list-table:: Cells at A1, xrc6
    :header-rows: 1
