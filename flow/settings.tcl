@@ -336,11 +336,12 @@ set clock_max_skew 0.3
 set clock_leaf_slew 0.15
 set clock_cluster_size 20
 set port_buffer sky130_fd_sc_hd__buf_4
-set port_buffers_after_repair [dict get {xrc 0 xrc6 1} $configuration]
+set port_buffers_after_repair 1
 set port_buffer_reach 20.0
-# xrc keeps its port buffers where repair put them: its X-list ingest stands 2.1 mm from the
-# north pins, and a buffer at the pin took 0.44 ns from xpos_tdata's path to it
-set port_buffers_to_pins [dict get {xrc 0 xrc6 1} $configuration]
+# every port buffer stands at its pin, in xrc too: a port net of 560 um to xrc's buffer of
+# xpos_tdata[62] made the hold tables of its timing view read up to 0.035 ns looser than the
+# block. In xrc this costs the X-list port paths about 0.44 ns of their 1.1 to 1.4 ns.
+set port_buffers_to_pins 1
 set split_depth 4
 set split_buffer sky130_fd_sc_hd__buf_4
 set split_inverter sky130_fd_sc_hd__inv_4
