@@ -100,7 +100,7 @@ for {set pass 1} {$pass <= $scan_clock_passes} {incr pass} {
             dict incr counts $mux
             set count [dict get $counts $mux]
             set cell [odb::dbInst_create $block [lindex $masters 0] scan_clk_delay_${name}_$count]
-            set output [odb::dbNet_create $block scan_clk_delay_${name}_$count]
+            set output [odb::dbNet_create $block scan_clk_delayed_${name}_$count]
             $cell setLocation {*}[$mux getLocation]
             $cell setPlacementStatus PLACED
             $pin disconnect

@@ -722,9 +722,17 @@ proc sram_antenna_readings {} {
     set readings {}
     dict for {name names} $pins {
         set buffered 0
+        set gate_area 0.0
+        set own_area [dict create]
         foreach iterm [[$block findNet $name] getITerms] {
             if {[$iterm isOutputSignal] && [string match pin_buffer_* [[$iterm getInst] getName]]} {
                 set buffered 1
+            }
+            set model [[$iterm getMTerm] getDefaultAntennaModel]
+            if {[$iterm isInputSignal] && $model ne "NULL"} {
+                set area [tcl::mathop::+ 0.0 {*}[lmap entry [$model getGateArea] {lindex $entry 0}]]
+                set gate_area [expr {$gate_area + $area}]
+                dict set own_area "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $area
             }
         }
         with_output_to_variable text {check_antennas -verbose -net $name}
@@ -747,6 +755,13 @@ proc sram_antenna_readings {} {
             if {$partial eq ""} {
                 error "antenna reading of $pin on $layer has no ratio"
             }
+            # this reader divides a layer's wire by every gate on the net, where sign-off's reader
+            # divided it by the SRAM pin's gate alone (561 against 156 on met4 for a data pin whose
+            # net also feeds a scan flop), so the ratio is scaled to the pin's own gate area
+            if {![dict exists $own_area $pin] || [dict get $own_area $pin] <= 0.0} {
+                error "antenna reading of $pin: the pin has no gate area"
+            }
+            set partial [expr {$partial * $gate_area / [dict get $own_area $pin]}]
             set cut [expr {[[[ord::get_db] getTech] findLayer $layer] ne "NULL" &&
                 [[[[ord::get_db] getTech] findLayer $layer] getType] eq "CUT"}]
             if {$kind eq "Side" || ($cut && $kind eq "Gate")} {
