@@ -230,3 +230,25 @@ Not run or not closed
 - The exact condition under which the sign-off credits diffusion was not
   derived, so the rule reads every other pin without it and buffers more pins
   than any one build fails on.
+
+A pin that the rule under-read
+------------------------------
+
+The sign-off of xrc6 on commit 342a940 failed the antenna check on one pin:
+
+::
+
+   FAIL  antenna      0 of 1 items passed, 210 s
+           fail nets: 1 nets break an antenna rule: net22084 on met4 at u_fail_log.u_sram_high.u_macro/din0[4] (ratio 561.20, at most 400.00)
+
+The ECO's last reading had put that pin at 155.65 on met4, under 75% of 400,
+so it had no buffer. The net runs from a repair buffer to the SRAM's din0[4]
+and to the scan data input of u_result.slot[5][149]. The two readers agree on
+the wire and differ on the gate area: the flow's check_antennas divided met4's
+side area by both gates on the net (0.06 um2 on the SRAM pin, 0.159 um2 on the
+flop), and sign-off's by the SRAM pin's 0.06 um2 alone (155.65 x 0.219 / 0.06
+= 568). The reading is now scaled by the net's gate area over the pin's own,
+which reads that pin at 568.12 and buffers it. The scaling is conservative
+where the flow's reader already used the pin's own gate. On that finished
+layout the scaled reading puts 41 pins over 75%, against none unscaled, so the
+rule now buffers more pins again, and the setup of SRAM paths pays for it.
