@@ -2,32 +2,32 @@ name,figure,value
 xrc,bench_aborted_windows,0
 xrc,bench_slice_rate,1
 xrc,bench_verdict_latency,23
-xrc,cell_area_um2,1.04437e+06
+xrc,cell_area_um2,1.04937e+06
 xrc,core_area_um2,4.14552e+06
 xrc,die_area_um2,4.19043e+06
 xrc,excepted_endpoints,557
 xrc,exceptions,17
-xrc,hold_slack_ns,0.150136
+xrc,hold_slack_ns,0.14953
 xrc,max_delays_ns,5
 xrc,period_ns,10
-xrc,power_mw,179.764
-xrc,setup_slack_ns,0.787814
+xrc,power_mw,179.37
+xrc,setup_slack_ns,0.616708
 xrc,synth_cells,69461
 xrc,timed_endpoints,85990
-xrc,wire_length_um,5.52119e+06
+xrc,wire_length_um,5.54959e+06
 xrc6,bench_aborted_windows,0
 xrc6,bench_slice_rate,1
 xrc6,bench_verdict_latency,23
-xrc6,cell_area_um2,1.54235e+06
+xrc6,cell_area_um2,1.55118e+06
 xrc6,core_area_um2,5.50346e+06
 xrc6,die_area_um2,5.55518e+06
 xrc6,excepted_endpoints,755
 xrc6,exceptions,17
-xrc6,hold_slack_ns,0.150435
+xrc6,hold_slack_ns,0.15034
 xrc6,max_delays_ns,5
 xrc6,period_ns,10
-xrc6,power_mw,244.331
-xrc6,setup_slack_ns,0.556052
+xrc6,power_mw,245.918
+xrc6,setup_slack_ns,0.645697
 xrc6,synth_cells,103500
 xrc6,timed_endpoints,126450
-xrc6,wire_length_um,7.62802e+06
+xrc6,wire_length_um,7.93555e+06
