@@ -118,8 +118,9 @@ Results
      - not finished
      - 18 items (xpos_tdata[59] to [62] hold)
 
-xrc's setup fell by 0.17 ns: the rule buffers 210 SRAM pins where it
-buffered 166, and the worst path now ends at lane 1's X-list SRAM address.
+xrc's setup fell by 0.17 ns. Its worst path now ends at lane 1's X-list SRAM
+address (addr1[4]), and the antenna rule buffers 210 SRAM pins where it
+buffered 166, but the cause was not isolated.
 The clock reports are those of the project checks on the same builds.
 
 Hand-off read-back
