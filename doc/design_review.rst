@@ -1094,8 +1094,8 @@ then set against the built layouts.
        In xrc a sampled cell's nearest spare xor2 lies 107 um away at the
        median and 175 um at the 90th percentile, against 225 and 431 um with
        one group per region, and the farthest sampled cell lies 759 um from
-       one. These builds were only placed, so the effect on routing and timing
-       is not known, and release 1.2 keeps one group per region.
+       one. Release 1.3 (d4bc093) has the same groups, and both configurations
+       are signed off with them.
    * - Z8
      - The spare mix against realistic fixes. The weights sum to 13, so a
        tile's about 142 spares hold about 11 of each kind of weight 1: 11

@@ -1203,8 +1203,9 @@ Spares are named spare_REGION_KIND_N (spare_tile2_mux2_4), with N counted over
 the region's groups, their tie cells spare_REGION_tieoff_N and the tie nets
 spare_REGION_low_N.
 
-Release 1.2 was built with one group per region. The counts below come from
-the placement of commit e050d89, and Flops counts flop and flopnr together.
+The counts below come from the placement of commit e050d89, which release
+1.3 repeats, and Flops counts flop and flopnr together. Release 1.2 was built
+with one group per region.
 
 .. list-table:: Spare cells of xrc
    :header-rows: 1

@@ -252,3 +252,25 @@ decision.
      - 0
      - not counted
      - 4.19
+   * - xrc6 sign-off at release 1.3 (runs/release-1.3.rst)
+     - d4bc093
+     - 6
+     - sign-off, SIGNOFF PASS (29)
+     - +0.646
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 136,136 at sign-off (126,185 placed, 1,306 spares, 240 ties)
+     - 5.555
+   * - xrc sign-off at release 1.3 (runs/release-1.3.rst)
+     - d4bc093
+     - 4
+     - sign-off, SIGNOFF PASS (29)
+     - +0.617
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 92,580 at sign-off (86,460 placed, 885 spares, 165 ties)
+     - 4.19

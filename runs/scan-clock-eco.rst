@@ -225,4 +225,16 @@ on a layout that fails the bound. In neither build were the trees already
 within the aim. That case was tried once on xrc's route stage with the aim
 raised to 10 ns, without writing the database: no cell was added, the rows held
 the same 133,087 fill and decap cells afterwards, and check_placement passed.
-CI runs the layout only up to routing, so it does not run this step.
+CI runs this step, since its scan flush reads the finished xrc layout.
+
+Sign-off
+--------
+
+The first whole sign-off with the step (xrc6, commit 342a940) ended in an
+error in every check that reads the routed netlist: each delay cell's output
+net had the cell's own name, which the netlist reader refused (``Cannot add
+cell ... because a signal with the same name was already created``). The nets
+are now named scan_clk_delayed_*. On release 1.3 (d4bc093) the step added 8
+cells in xrc6 and 5 in xrc, both sign-offs passed, and the shift-mode clock
+reports read scan_clk skew 0.393 and 0.317 ns and port offset 0.175 and
+0.183 ns at ss (xrc6, xrc).
