@@ -199,11 +199,11 @@ Clock insertion for the chip's clock budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core_clk tree is the tree builder's below a placed trunk. On the release
-1.2 builds (commit 57075d2, the flow's extraction, which is sign-off's), the
-latest register arrival from the core_clk pin is 4.168 ns at ss and 1.571 ns
-at ff in xrc6, with 0.392 and 0.180 ns of skew, and 4.022 ns and 1.503 ns in
-xrc, with 0.422 and 0.169 ns. The sign-off reads the mean arrival at xrc6's
-registers as 3.958, 2.206 and 1.481 ns at ss, tt and ff. The port budgets
+1.3 builds (commit d4bc093, the flow's extraction, which is sign-off's), the
+latest register arrival from the core_clk pin is 4.269 ns at ss and 1.589 ns
+at ff in xrc6, with 0.393 and 0.147 ns of skew, and 3.894 ns and 1.462 ns in
+xrc, with 0.317 and 0.118 ns. The sign-off reads the mean arrival at xrc6's
+port registers' clock as 4.015, 2.231 and 1.502 ns at ss, tt and ff. The port budgets
 count from the mean, so the chip's clock budget takes the mean, and it must
 allow for the tree moving by up to about 0.5 ns with a new placement of the
 block (run record "Clock distribution").
