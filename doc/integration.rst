@@ -203,7 +203,7 @@ The core_clk tree is the tree builder's below a placed trunk. On the release
 latest register arrival from the core_clk pin is 4.269 ns at ss and 1.589 ns
 at ff in xrc6, with 0.393 and 0.147 ns of skew, and 3.894 ns and 1.462 ns in
 xrc, with 0.317 and 0.118 ns. The sign-off reads the mean arrival at xrc6's
-port registers' clock as 4.015, 2.231 and 1.502 ns at ss, tt and ff. The port budgets
+registers as 4.015, 2.231 and 1.502 ns at ss, tt and ff. The port budgets
 count from the mean, so the chip's clock budget takes the mean, and it must
 allow for the tree moving by up to about 0.5 ns with a new placement of the
 block (run record "Clock distribution").
