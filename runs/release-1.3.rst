@@ -146,7 +146,9 @@ ECO and antenna changes) 16 of 16 goals for xrc and 7 of 7 for xrc6 passed;
 on d4bc093 16 of 16 for xrc and 6 of 7 for xrc6, where the seventh, xrc6's
 design-check, was ended by a stray kill of this work's own (exit 143) while
 it ran. That goal run alone on the same checkout passed (lock, design, bench,
-coverage, mutants).
+coverage, mutants). On e665baa, which adds only documents, the pending rows
+and a comment of the flow settings to d4bc093, all 16 and 7 goals passed in
+about 26 minutes.
 
 Not done
 --------
