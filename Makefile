@@ -29,7 +29,8 @@ stamps := $(BUILD)/stamps
 # layout stages in order, kept in step with the layout scripts
 # each stage runs flow/STAGE.tcl on the result of the stage before and leaves BUILD/STAGE/xrc.odb and
 # xrc.def, a stage whose script is not written yet is left out, and CI runs the flow up to placement.
-layout_order := floorplan scan_insert pdn place cts route eco finish
+# change is the metal-only engineering change on the finished layout, driven by the edit list
+layout_order := floorplan scan_insert pdn place cts route eco finish change
 ci_order := floorplan scan_insert pdn place cts route
 floorplan_check := scripts/check_floorplan.tcl
 
@@ -68,13 +69,18 @@ synth: $(BUILD)/synth/xrc.v
 flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check) $(filter-out flow/handoff_abstract.tcl,$(wildcard flow/handoff*)),$(wildcard flow/*.tcl flow/*.py) tools/pnr_hooks.tcl)
 layout_env = XRC_BUILD_DIR=$(abspath $(BUILD)) XRC_NETLIST=$(abspath $(BUILD))/synth/xrc.v
 
+# the engineering change's edit list
+EDITS ?= eco/$(CONFIG).edits
+stage_inputs.change = $(EDITS)
+stage_env.change = XRC_EDITS=$(abspath $(EDITS))
+
 define layout_stage
-$(stamps)/$(1).md5: $(2) flow/$(1).tcl $$(flow_common) $(constraints) FORCE | $(stamps)
-	@$$(call stamp,$$@,$(2) flow/$(1).tcl $$(flow_common) $(constraints),$$(call place_and_route,flow/$(1).tcl,$(1).log))
+$(stamps)/$(1).md5: $(2) flow/$(1).tcl $$(flow_common) $(constraints) $$(stage_inputs.$(1)) FORCE | $(stamps)
+	@$$(call stamp,$$@,$(2) flow/$(1).tcl $$(flow_common) $(constraints) $$(stage_inputs.$(1)),$$(call place_and_route,flow/$(1).tcl,$(1).log))
 
 $(BUILD)/$(1)/xrc.odb: $(stamps)/$(1).md5
 	mkdir -p $(BUILD)/$(1)
-	$$(layout_env) $$(call place_and_route,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > $(BUILD)/$(1)/$(1).out 2>&1 || \
+	$$(layout_env) $$(stage_env.$(1)) $$(call place_and_route,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > $(BUILD)/$(1)/$(1).out 2>&1 || \
 		{ tail -30 $(BUILD)/$(1)/$(1).out; exit 1; }
 
 $(BUILD)/$(1)/xrc.def: $(BUILD)/$(1)/xrc.odb
@@ -167,20 +173,20 @@ checks_dir := $(BUILD)/checks
 
 # the Gray buses are judged on the final layout's extracted parasitics once it has them, and on the
 # estimate of the last stage until then
-final_spef := $(wildcard $(BUILD)/finish/xrc_ss_100C_1v60.spef)
-GRAY_LAYOUT ?= $(if $(final_spef),$(BUILD)/finish/xrc.def,$(BUILD)/$(last_stage)/xrc.def)
+final_spef := $(wildcard $(BUILD)/$(last_stage)/xrc_ss_100C_1v60.spef)
+GRAY_LAYOUT ?= $(BUILD)/$(last_stage)/xrc.def
 GRAY_SDC ?= constraints/xrc_func.sdc
 
 gray-bus: $(GRAY_LAYOUT)
 	mkdir -p $(checks_dir)
-	$(layout_env) XRC_CHECK_DEF=$(GRAY_LAYOUT) XRC_SDC=$(GRAY_SDC) $(if $(final_spef),XRC_SPEF=$(BUILD)/finish/xrc_CORNER.spef) \
+	$(layout_env) XRC_CHECK_DEF=$(GRAY_LAYOUT) XRC_SDC=$(GRAY_SDC) $(if $(final_spef),XRC_SPEF=$(BUILD)/$(last_stage)/xrc_CORNER.spef) \
 		$(call place_and_route,scripts/gray_bus_report.tcl,$(checks_dir)/gray_bus.log)
 
 xprop: $(BUILD)/synth/xrc.v
 	$(PYTHON) scripts/xprop_check --work $(checks_dir)/xprop --netlist $(BUILD)/synth/xrc.v $(XPROP_OPTIONS) \
 		--simulate '$(call simulate,{files},{top},)'
 
-SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/finish/xrc.v) $(checks_dir)/scan/xrc.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(last_stage)/xrc.v) $(checks_dir)/scan/xrc.v)
 SCAN_CHAINS ?= $(BUILD)/place/chains.rpt
 
 $(checks_dir)/scan/xrc.v: $(BUILD)/$(last_stage)/xrc.def
@@ -207,7 +213,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # insertion delay, skew and port-register offset of every clock, on extracted parasitics
-CLOCK_LAYOUT ?= $(BUILD)/finish
+CLOCK_LAYOUT ?= $(BUILD)/$(last_stage)
 CLOCK_REPORT_DIR ?= $(checks_dir)
 clock-report: $(CLOCK_LAYOUT)/xrc.def
 	mkdir -p $(CLOCK_REPORT_DIR)
@@ -249,15 +255,15 @@ clock-report-bad: $(CLOCK_LAYOUT)/xrc.def
 		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_tight.log)
 
 # paths of the floorplan review on the routed database: pivot step by lane, SRAM paths and port-register distances
-floorplan-paths: $(BUILD)/finish/xrc.def
+floorplan-paths: $(BUILD)/$(last_stage)/xrc.def
 	mkdir -p $(checks_dir)
-	$(layout_env) XRC_PATHS_REPORT=$(abspath $(checks_dir))/floorplan_paths.txt \
+	$(layout_env) XRC_CHECK_DEF=$(abspath $<) XRC_SPEF=$(abspath $(BUILD)/$(last_stage))/xrc_CORNER.spef XRC_PATHS_REPORT=$(abspath $(checks_dir))/floorplan_paths.txt \
 		$(call place_and_route,scripts/floorplan_paths.tcl,$(checks_dir)/floorplan_paths.log)
 	cat $(checks_dir)/floorplan_paths.txt
 
 # the small picture of the routed layout that the README shows, drawn by flow/picture.tcl
 # (runs/CONFIG_layout.png)
-PICTURE_STAGE ?= finish
+PICTURE_STAGE ?= $(last_stage)
 layout-picture: $(BUILD)/$(PICTURE_STAGE)/xrc.def
 	$(layout_env) QT_QPA_PLATFORM=offscreen XRC_PICTURE_STAGE=$(PICTURE_STAGE) XRC_PICTURE_WIDTH=480 \
 		XRC_PICTURE=$(CURDIR)/runs/$(CONFIG)_layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(PICTURE_STAGE)/readme_picture.log 2>&1
@@ -279,6 +285,37 @@ spares-near-bad: $(SPARES_DEF)
 	! $(PYTHON) scripts/spares_near.py --def tests/cases/floorplan_bad.def --lef $(cell_lef) --at 100 100 > $(checks_dir)/spares_none.log
 	grep -q 'has no instance named spare_' $(checks_dir)/spares_none.log
 
+# free spares of each kind left in each region after the engineering change
+spares-left: $(SPARES_DEF)
+	$(PYTHON) scripts/spares_near.py --def $(SPARES_DEF) --lef $(cell_lef) --regions
+
+# the engineering change must refuse an edit list that moves or adds a cell, or that takes a cell
+# that is not a free spare; each list is refused before anything is written
+change_bad_lists := $(sort $(wildcard tests/cases/change_bad_*.edits))
+change-bad: $(BUILD)/finish/xrc.odb
+	mkdir -p $(checks_dir)
+	@for list in $(change_bad_lists); do \
+		name=$$(basename $$list .edits); \
+		if $(layout_env) XRC_EDITS=$(abspath .)/$$list $(call place_and_route,flow/change.tcl,$(checks_dir)/$$name.log) \
+			> $(checks_dir)/$$name.out 2>&1; then echo "change-bad: $$list was taken"; exit 1; fi; \
+		grep -q '^change: REFUSED' $(checks_dir)/$$name.out || { echo "change-bad: $$list failed without a refusal"; exit 1; }; \
+		grep '^change: REFUSED' $(checks_dir)/$$name.out; \
+	done
+
+# distance from every port's pin to the farthest cell on its net, on the last layout, within the
+# bound of the hand-off; release 1.3's finished layout must fail it
+PORT_REACH_BOUND ?= 200
+port_reach = $(PYTHON) scripts/port_reach.py --lef $(cell_lef) --rows 12 --detail $(PORT_REACH_BOUND) --bound $(PORT_REACH_BOUND)
+port-reach: $(BUILD)/$(last_stage)/xrc.def
+	mkdir -p $(checks_dir)
+	$(port_reach) --def $< --stage $(foreach stage,$(layout_stages),$(stage)=$(BUILD)/$(stage)/xrc.def) \
+		> $(checks_dir)/port_reach.txt; verdict=$$?; cat $(checks_dir)/port_reach.txt; exit $$verdict
+
+port-reach-bad: $(BUILD)/finish/xrc.def
+	mkdir -p $(checks_dir)
+	! $(port_reach) --def $< > $(checks_dir)/port_reach_bad.txt
+	grep -q '^port_reach: FAIL' $(checks_dir)/port_reach_bad.txt
+
 # the router must leave no violation
 route-clean: $(BUILD)/route/xrc.def
 	grep -q '^router violations 0$$' $(BUILD)/route/run.rpt
@@ -286,9 +323,9 @@ route-clean: $(BUILD)/route/xrc.def
 
 # SRAM input pins against the antenna limits without diffusion, on the routed database, and on the
 # routed stage ahead of the ECO's pin buffers, which must fail
-sram-antennas: $(BUILD)/finish/xrc.odb
+sram-antennas: $(BUILD)/$(last_stage)/xrc.odb
 	mkdir -p $(checks_dir)
-	$(layout_env) $(call place_and_route,scripts/sram_antennas.tcl,$(checks_dir)/sram_antennas.log)
+	$(layout_env) XRC_ANTENNA_STAGE=$(last_stage) $(call place_and_route,scripts/sram_antennas.tcl,$(checks_dir)/sram_antennas.log)
 
 sram-antennas-bad: $(BUILD)/route/xrc.odb
 	mkdir -p $(checks_dir)
@@ -296,9 +333,9 @@ sram-antennas-bad: $(BUILD)/route/xrc.odb
 		> $(checks_dir)/sram_antennas_bad.out
 	grep -q '^sram_antennas: FAIL' $(checks_dir)/sram_antennas_bad.out
 
-checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas
+checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left change-bad port-reach port-reach-bad model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
 
 # sign-off
 design-check:
@@ -324,7 +361,7 @@ ci-clock-report:
 # CI: xrc through detailed routing and its checks, and xrc6 beside it through its lock, design
 # and bench checks, synthesis, placement, the early check and the floorplan check
 ci_goals.xrc := model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early \
-	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush ci-clock-report
+	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush change-bad port-reach-bad ci-clock-report
 ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate
 
 ci-goals:

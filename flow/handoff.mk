@@ -1,7 +1,7 @@
-# hand-off views of the hard block, from the finish stage's database
+# hand-off views of the hard block, from the database of the engineering change stage
 # this file is read ahead of the main Makefile's own settings, so it names the build folder itself
 BUILD ?= build
-HANDOFF_SOURCE ?= $(BUILD)/finish
+HANDOFF_SOURCE ?= $(BUILD)/change
 handoff_dir := $(BUILD)/handoff
 handoff_work := $(BUILD)/handoff_work
 # the layout extracts the slow and fast corners, and the hand-off extracts the typical one itself

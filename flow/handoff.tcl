@@ -89,7 +89,7 @@ dict for {mode file} $mode_files {
     close $stream
 }
 
-# views copied as the finish stage wrote them
+# layout and netlist copied as the last stage wrote them
 foreach name [list $design_name.gds $design_name.v] {
     file copy -force $source_dir/$name $handoff_dir/$name
 }

@@ -101,13 +101,16 @@ def read_def(path):
 parser = argparse.ArgumentParser(description="free spare cells of each kind nearest a location")
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--lef", required=True, help="cell LEF, for pin directions and sizes")
-parser.add_argument("--at", nargs=2, type=float, required=True, metavar=("X", "Y"), help="location in um")
+parser.add_argument("--at", nargs=2, type=float, metavar=("X", "Y"), help="location in um")
+parser.add_argument("--regions", action="store_true", help="count the free spares of each kind in each region instead")
 parser.add_argument("--count", type=int, default=3, help="spares listed of each kind")
 arguments = parser.parse_args()
 
 size, directions = read_lef(arguments.lef)
 units, die, components, connections = read_def(arguments.def_file)
-x, y = arguments.at
+if arguments.at is None and not arguments.regions:
+    fail("give --at X Y or --regions")
+x, y = arguments.at or (die[0] / units, die[1] / units)
 if not (die[0] / units <= x <= die[2] / units and die[1] / units <= y <= die[3] / units):
     fail(f"location {x:g} {y:g} um is outside the die {die[0] / units:g} {die[1] / units:g} to {die[2] / units:g} {die[3] / units:g} um")
 
@@ -124,6 +127,7 @@ for name, (master, _) in spares.items():
 
 free = defaultdict(list)
 used = 0
+taken = []
 for name, (master, place) in spares.items():
     match = re.match(rf"{PREFIX}(\w+?)_([a-z0-9]+)_(\d+)$", name)
     if not match:
@@ -140,12 +144,24 @@ for name, (master, place) in spares.items():
     outputs = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
     if any(pin in pins for pin in outputs) or any(pins.get(pin) not in tie_nets for pin in inputs):
         used += 1
+        taken.append((name, master, region))
         continue
     width, height = size[master]
     centre_x = int(place.group(2)) / units + width / 2
     centre_y = int(place.group(3)) / units + height / 2
     distance = abs(centre_x - x) + abs(centre_y - y)
     free[kind].append((distance, name, master, centre_x, centre_y, region))
+
+if arguments.regions:
+    regions = sorted({entry[5] for entries in free.values() for entry in entries} | {entry[2] for entry in taken})
+    kinds = sorted(free)
+    print(f"free spares by region in {arguments.def_file}: {sum(map(len, free.values()))} free, {used} in use")
+    print(f"{'region':12}" + "".join(f"{kind:>7}" for kind in kinds))
+    for region in regions:
+        print(f"{region:12}" + "".join(f"{sum(1 for entry in free[kind] if entry[5] == region):7}" for kind in kinds))
+    for name, master, region in sorted(taken):
+        print(f"in use: {name} ({master})")
+    sys.exit(0)
 
 print(f"free spares nearest {x:g} {y:g} um in {arguments.def_file}: {sum(map(len, free.values()))} free, {used} in use")
 print(f"{'kind':6} {'instance':28} {'cell':26} {'x um':>8} {'y um':>8} {'distance':>9}")

@@ -3,8 +3,32 @@ design = "design.json"
 
 [files]
 synth = "build/synth/xrc.v"
-def = "build/finish/xrc.def"
-gds = "build/finish/xrc.gds"
+def = "build/change/xrc.def"
+gds = "build/change/xrc.gds"
+
+# engineering change
+# the layout is release 1.3's finished database with a metal-only change made from eco/xrc.edits
+[frozen]
+start = "build/finish/xrc.def"
+keep = ["base_layers", "placement", "logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal-only change on the released base layers: spares that stand in their places take over port nets, and only the nets of the edits are routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# no edit, so no net is routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # modes
 [[mode]]
