@@ -289,6 +289,20 @@ spares-near-bad: $(SPARES_DEF)
 spares-left: $(SPARES_DEF)
 	$(PYTHON) scripts/spares_near.py --def $(SPARES_DEF) --lef $(cell_lef) --regions
 
+# no stage after placement changes a spare or its tie: cell, place, status and pins of the placed
+# layout against the finished one, and the check must fail on a copy with one spare moved a site
+spares-kept: $(BUILD)/place/xrc.def $(BUILD)/finish/xrc.def
+	$(PYTHON) scripts/spares_kept.py --before $(BUILD)/place/xrc.def --after $(BUILD)/finish/xrc.def
+
+spares-kept-bad: $(BUILD)/place/xrc.def $(BUILD)/finish/xrc.def
+	mkdir -p $(checks_dir)
+	awk '$$2 == "spare_shared_buf_1" && $$5 == "FIXED" { $$7 += 460; $$0 = "    " $$0 } { print }' $(BUILD)/finish/xrc.def \
+		> $(checks_dir)/spares_moved.def
+	! cmp -s $(BUILD)/finish/xrc.def $(checks_dir)/spares_moved.def
+	! $(PYTHON) scripts/spares_kept.py --before $(BUILD)/place/xrc.def --after $(checks_dir)/spares_moved.def \
+		> $(checks_dir)/spares_moved.log
+	grep -q '^  spare_shared_buf_1: ' $(checks_dir)/spares_moved.log
+
 # the engineering change must refuse an edit list that moves or adds a cell, or that takes a cell
 # that is not a free spare; each list is refused before anything is written
 change_bad_lists := $(sort $(wildcard tests/cases/change_bad_*.edits))
@@ -333,9 +347,9 @@ sram-antennas-bad: $(BUILD)/route/xrc.odb
 		> $(checks_dir)/sram_antennas_bad.out
 	grep -q '^sram_antennas: FAIL' $(checks_dir)/sram_antennas_bad.out
 
-checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach
+checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left change-bad port-reach port-reach-bad model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad change-bad port-reach port-reach-bad model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
 
 # sign-off
 design-check:
@@ -361,7 +375,7 @@ ci-clock-report:
 # CI: xrc through detailed routing and its checks, and xrc6 beside it through its lock, design
 # and bench checks, synthesis, placement, the early check and the floorplan check
 ci_goals.xrc := model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early \
-	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush change-bad port-reach-bad ci-clock-report
+	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush change-bad port-reach-bad spares-kept-bad ci-clock-report
 ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate
 
 ci-goals:

@@ -63,11 +63,16 @@ lies round the macro's halo: tiles 0, 1 and 2 of xrc span 222 x 201, 303 x
 These groups will move when the drive points of the new clock plan replace
 the box centres in spare_group_point.
 
-A comparison of the placed and the finished DEF, made by a short script
-outside the project, found every spare and tie instance (1021 in xrc, 1521 in
-xrc6) with the same cell, place and FIXED status, and their pin connections
-(1886 and 2808) unchanged. No repair, tree, routing or ECO step had touched
-them.
+``make spares-kept`` compares the placed and the finished DEF with
+``scripts/spares_kept.py``. On a build of d4bc093 (release 1.3) it found every
+spare and tie instance (1050 in xrc, 1546 in xrc6) with the same cell, place
+and FIXED status, and their pin connections (1876 and 2738) unchanged, so no
+repair, tree, routing or ECO step had touched them. An earlier build had been
+compared by a script that was not kept, and its counts (1021 and 1521
+instances) are not repeated here. ``make spares-kept-bad`` moves one spare by
+a site in a copy of the finished DEF, which the comparison must reject, and
+the xrc6 engineering change's DEF fails it on the four spares that the change
+takes.
 
 .. list-table:: Before and after
    :header-rows: 1
