@@ -57,10 +57,12 @@ proc spare_pin {inst direction} {
 }
 
 # edit list
-# each edit puts free spares, one buffer or a pair of inverters, between a port's pin and the
-# rest of its net; the change takes only spares and the listed nets, and moves and adds no cell
+# an insert puts free spares, one buffer or a pair of inverters, between a port's pin and the
+# rest of its net, and a layers edit routes a port's net again between two layers; the change
+# takes only spares and the listed nets, and moves and adds no cell
 set edits {}
 set taken {}
+set layer_range {}
 set number 0
 set stream [open $edits_file]
 foreach line [split [read $stream] "\n"] {
@@ -70,12 +72,34 @@ foreach line [split [read $stream] "\n"] {
         continue
     }
     set words [lassign $words verb port]
-    if {$verb ne "insert" || $port eq "" || [llength $words] ni {1 2}} {
-        refuse $number "an edit reads 'insert PORT SPARE' or 'insert PORT SPARE SPARE', and the change moves and adds no cell"
+    if {!($verb eq "insert" && [llength $words] in {1 2}) && !($verb eq "layers" && [llength $words] == 2)} {
+        refuse $number "an edit reads 'insert PORT SPARE', 'insert PORT SPARE SPARE' or 'layers PORT BOTTOM TOP', and the change moves and adds no cell"
     }
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ni {SIGNAL}} {
         refuse $number "$port is not a signal port of the block"
+    }
+
+    # the route takes one layer range, so a list routes either all its nets between the same two
+    # layers or all of them on every signal layer
+    if {$verb eq "layers"} {
+        lassign $words bottom top
+        set levels [lmap name $words {
+            set layer [[ord::get_db_tech] findLayer $name]
+            expr {$layer eq "NULL" || [$layer getType] ne "ROUTING" ? [continue] : [$layer getRoutingLevel]}
+        }]
+        if {[llength $levels] != 2 || [lindex $levels 0] > [lindex $levels 1]} {
+            refuse $number "$bottom and $top are not two routing layers, the lower first"
+        }
+        if {([llength $edits] > 0 && $layer_range eq {}) || ($layer_range ne {} && $layer_range ne $words)} {
+            refuse $number "a list routes every net between the same two layers or none"
+        }
+        set layer_range $words
+        lappend edits [list $port {}]
+        continue
+    }
+    if {$layer_range ne {}} {
+        refuse $number "a list routes every net between the same two layers or none"
     }
     set cells {}
     foreach name $words {
@@ -132,6 +156,9 @@ foreach edit $edits {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
     lappend touched $port_net
+    if {$cells eq {}} {
+        continue
+    }
     foreach inst $cells {
         $inst setDoNotTouch 0
         # the group's tie net stays dont_touch once the spare's input is off it
@@ -236,8 +263,13 @@ foreach net [$block getNets] {
 puts "change: [llength $touched] nets routed again, [llength $held] nets held"
 
 set cells [llength [$block getInsts]]
+set route_options {}
+if {$layer_range ne {}} {
+    set_routing_layers -signal [join $layer_range -] -clock [join $layer_range -]
+    set route_options [list -bottom_routing_layer [lindex $layer_range 0]]
+}
 global_route -end_incremental
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1 {*}$route_options
 if {[llength [$block getInsts]] != $cells} {
     error "the route added [expr {[llength [$block getInsts]] - $cells}] cells"
 }
