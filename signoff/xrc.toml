@@ -11,7 +11,7 @@ gds = "build/change/xrc.gds"
 [frozen]
 start = "build/finish/xrc.def"
 keep = ["base_layers", "placement", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only change on the released base layers: spares that stand in their places take over port nets, and only the nets of the edits are routed again"
+reason = "a metal-only change on the released base layers, in which only the nets of the edits are routed again"
 
 [[goal]]
 figure = "cells_added"
@@ -25,10 +25,10 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# no edit, so no net is routed again
+# the five port nets of the edits, routed again on met3 and met4
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 5
 
 # modes
 [[mode]]

@@ -12,7 +12,7 @@ gds = "build/xrc6/change/xrc.gds"
 [frozen]
 start = "build/xrc6/finish/xrc.def"
 keep = ["base_layers", "placement", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only change on the released base layers: spares that stand in their places take over port nets, and only the nets of the edits are routed again"
+reason = "a metal-only change on the released base layers: spares in their places take over port nets, and only the nets of the edits are routed again"
 
 [[goal]]
 figure = "cells_added"
