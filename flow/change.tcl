@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set report_dir $build_dir/change
-file mkdir $report_dir
 set edits_file [setting_from_env XRC_EDITS $root_dir/eco/$configuration.edits]
 set hold_margin 30.0
+set buffer_masters {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set started [clock seconds]
 
 # the edit list is judged on the database alone, before the views are read
@@ -38,6 +38,24 @@ proc free_spare {inst} {
     return 1
 }
 
+proc signal_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm is${direction}Signal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc expand_box {box add} {
     if {$box eq {}} {
         return $add
@@ -47,19 +65,11 @@ proc expand_box {box add} {
     return [list [expr {min($x_min, $a_min)}] [expr {min($y_min, $b_min)}] [expr {max($x_max, $a_max)}] [expr {max($y_max, $b_max)}]]
 }
 
-proc spare_pin {inst direction} {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm is${direction}Signal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # edit list
-# an insert puts free spares, one buffer or a pair of inverters, between a port's pin and the
-# rest of its net, and a layers edit routes a port's net again between two layers; the change
-# takes only spares and the listed nets, and moves and adds no cell
+# insert puts free spares, one buffer or a pair of inverters, between a port's pin and the rest of
+# its net; bypass takes a cell's input to a net that drives its present net through buffers
+# alone; layers routes a net again between two layers. The change takes only spares and cells of
+# the listed nets, and moves and adds no cell.
 set edits {}
 set taken {}
 set layer_range {}
@@ -71,38 +81,68 @@ foreach line [split [read $stream] "\n"] {
     if {[llength $words] == 0} {
         continue
     }
-    set words [lassign $words verb port]
-    if {!($verb eq "insert" && [llength $words] in {1 2}) && !($verb eq "layers" && [llength $words] == 2)} {
-        refuse $number "an edit reads 'insert PORT SPARE', 'insert PORT SPARE SPARE' or 'layers PORT BOTTOM TOP', and the change moves and adds no cell"
+    set words [lassign $words verb]
+    if {!($verb eq "insert" && [llength $words] in {2 3}) && !($verb in {bypass layers} && [llength $words] == 3)} {
+        refuse $number "an edit reads 'insert PORT SPARE [SPARE]', 'bypass CELL PIN NET' or 'layers NET BOTTOM TOP', and the change moves and adds no cell"
     }
+
+    # a cell's input moves up its own buffer chain
+    if {$verb eq "bypass"} {
+        lassign $words name pin net_name
+        set inst [$block findInst $name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        set target [$block findNet $net_name]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $target eq "NULL"} {
+            refuse $number "$name/$pin is not an input of a cell on a net, or $net_name is no net"
+        }
+        set net [$iterm getNet]
+        set chain {}
+        while {$net ne $target} {
+            set source [driver $net]
+            set master [expr {$source eq "NULL" ? "" : [[[$source getInst] getMaster] getName]}]
+            if {[llength $chain] == 8 || [lsearch -glob [lmap pattern $buffer_masters {string match $pattern $master}] 1] < 0} {
+                refuse $number "$net_name does not drive $name/$pin through buffers alone, so $name is not a cell on the listed net"
+            }
+            lappend chain [$source getInst]
+            set net [[signal_pin [$source getInst] Input] getNet]
+        }
+        if {$chain eq {}} {
+            refuse $number "$name/$pin is on $net_name already"
+        }
+        lappend edits [list bypass $iterm $target $chain]
+        continue
+    }
+
+    # the second route takes one layer range, so every layers edit of a list names the same two
+    if {$verb eq "layers"} {
+        set net [$block findNet [lindex $words 0]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            refuse $number "[lindex $words 0] is not a signal net of the block"
+        }
+        set range [lrange $words 1 2]
+        set levels [lmap name $range {
+            set layer [[ord::get_db_tech] findLayer $name]
+            expr {$layer eq "NULL" || [$layer getType] ne "ROUTING" ? [continue] : [$layer getRoutingLevel]}
+        }]
+        if {[llength $levels] != 2 || [lindex $levels 0] > [lindex $levels 1]} {
+            refuse $number "[join $range { and }] are not two routing layers, the lower first"
+        }
+        if {$layer_range ne {} && $layer_range ne $range} {
+            refuse $number "every layers edit of a list names the same two layers"
+        }
+        set layer_range $range
+        lappend edits [list layers $net]
+        continue
+    }
+
+    set port [lindex $words 0]
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ni {SIGNAL}} {
         refuse $number "$port is not a signal port of the block"
     }
 
-    # the route takes one layer range, so a list routes either all its nets between the same two
-    # layers or all of them on every signal layer
-    if {$verb eq "layers"} {
-        lassign $words bottom top
-        set levels [lmap name $words {
-            set layer [[ord::get_db_tech] findLayer $name]
-            expr {$layer eq "NULL" || [$layer getType] ne "ROUTING" ? [continue] : [$layer getRoutingLevel]}
-        }]
-        if {[llength $levels] != 2 || [lindex $levels 0] > [lindex $levels 1]} {
-            refuse $number "$bottom and $top are not two routing layers, the lower first"
-        }
-        if {([llength $edits] > 0 && $layer_range eq {}) || ($layer_range ne {} && $layer_range ne $words)} {
-            refuse $number "a list routes every net between the same two layers or none"
-        }
-        set layer_range $words
-        lappend edits [list $port {}]
-        continue
-    }
-    if {$layer_range ne {}} {
-        refuse $number "a list routes every net between the same two layers or none"
-    }
     set cells {}
-    foreach name $words {
+    foreach name [lrange $words 1 end] {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![free_spare $inst] || $name in $taken} {
             refuse $number "$name is not a free spare or a cell on the net of $port"
@@ -115,16 +155,17 @@ foreach line [split [read $stream] "\n"] {
         !([llength $kinds] == 2 && [lindex $kinds 0] in {inv clkinv} && [lindex $kinds 1] in {inv clkinv})} {
         refuse $number "$port takes one spare buffer or two spare inverters, not [join $kinds { and }]"
     }
-    lappend edits [list $port $cells]
+    lappend edits [list insert $bterm $cells]
 }
 close $stream
 puts "change: [llength $edits] edits from $edits_file"
+file mkdir $report_dir
+file delete {*}[glob -nocomplain $report_dir/drc_*.rpt]
 
 # an empty list leaves the finished layout as it is
-set outputs [list $design_name.odb $design_name.def $design_name.v $design_name.gds \
-    {*}[lmap corner [dict keys $corners] {string cat ${design_name}_$corner.spef}]]
 if {[llength $edits] == 0} {
-    foreach name $outputs {
+    foreach name [list $design_name.odb $design_name.def $design_name.v $design_name.gds \
+        {*}[lmap corner [dict keys $corners] {string cat ${design_name}_$corner.spef}]] {
         file copy -force $build_dir/finish/$name $report_dir/$name
     }
     set stream [open $report_dir/run.rpt w]
@@ -146,19 +187,98 @@ dict for {corner lib} $corners {
 define_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# edits
+# the router moves wires of other nets to make way, so every wire near the nets to be routed is
+# taken off its net and stands in as special wiring until the route is done
+proc route_again {nets options drc_file} {
+    global block hold_margin
+    set region {}
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            set region [expand_box $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+    set margin [database_units $hold_margin]
+    lassign $region x_min y_min x_max y_max
+    set held {}
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || $net in $nets} {
+            continue
+        }
+        set box [$wire getBBox]
+        if {[$box xMax] < $x_min - $margin || [$box yMax] < $y_min - $margin ||
+            [$box xMin] > $x_max + $margin || [$box yMin] > $y_max + $margin} {
+            continue
+        }
+        set stand_in [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $stand_in $via $x $y NONE
+            } else {
+                odb::dbSBox_create $stand_in [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire]
+    }
+    puts "change: [llength $nets] nets routed again, [llength $held] nets held"
+
+    set cells [llength [$block getInsts]]
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file -verbose 1 {*}$options
+    if {[llength [$block getInsts]] != $cells} {
+        error "the route added [expr {[llength [$block getInsts]] - $cells}] cells"
+    }
+    foreach entry $held {
+        lassign $entry net wire
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+# connections
 global_route -start_incremental
 set touched {}
-set record [open $report_dir/spares_used.rpt w]
-puts $record [format "%-28s %-28s %9s %9s %-24s %s" spare cell "x um" "y um" port "net driven"]
+set layered {}
+set record [open $report_dir/edits.rpt w]
+puts $record [format "%-8s %-36s %-30s %9s %9s %s" edit cell kind "x um" "y um" "pins"]
 foreach edit $edits {
-    lassign $edit port cells
-    set bterm [$block findBTerm $port]
-    set port_net [$bterm getNet]
-    lappend touched $port_net
-    if {$cells eq {}} {
+    set kind [lindex $edit 0]
+    if {$kind eq "layers"} {
+        lappend layered [lindex $edit 1]
         continue
     }
+    if {$kind eq "bypass"} {
+        lassign $edit kind iterm target chain
+        lappend touched [$iterm getNet] $target
+        $iterm disconnect
+        $iterm connect $target
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        puts $record [format "%-8s %-36s %-30s %9.2f %9.2f %s" bypass [$inst getName] [[$inst getMaster] getName] \
+            [microns $x] [microns $y] "[[$iterm getMTerm] getName] [$target getName], past [join [lmap cell $chain {$cell getName}] {, }]"]
+        continue
+    }
+
+    # the pin keeps its net, which now ends at the first spare
+    lassign $edit kind bterm cells
+    set port [$bterm getName]
+    set port_net [$bterm getNet]
+    lappend touched $port_net
     foreach inst $cells {
         $inst setDoNotTouch 0
         # the group's tie net stays dont_touch once the spare's input is off it
@@ -172,8 +292,6 @@ foreach edit $edits {
             }
         }
     }
-
-    # the pin keeps its net, which now ends at the first spare
     set base eco_[string map {[ _ ] {}} $port]
     set inner [odb::dbNet_create $block $base]
     $inner setSigType SIGNAL
@@ -183,103 +301,41 @@ foreach edit $edits {
             $iterm disconnect
             $iterm connect $inner
         }
-        set first_net $port_net
-        set last_net $inner
     } else {
         $bterm disconnect
         $bterm connect $inner
-        set first_net $port_net
-        set last_net $inner
     }
-    [spare_pin [lindex $cells 0] Input] connect $first_net
+    [signal_pin [lindex $cells 0] Input] connect $port_net
     if {[llength $cells] == 2} {
         set middle [odb::dbNet_create $block ${base}_inverted]
         $middle setSigType SIGNAL
         lappend touched $middle
-        [spare_pin [lindex $cells 0] Output] connect $middle
-        [spare_pin [lindex $cells 1] Input] connect $middle
-        [spare_pin [lindex $cells 1] Output] connect $last_net
+        [signal_pin [lindex $cells 0] Output] connect $middle
+        [signal_pin [lindex $cells 1] Input] connect $middle
+        [signal_pin [lindex $cells 1] Output] connect $inner
     } else {
-        [spare_pin [lindex $cells 0] Output] connect $last_net
+        [signal_pin [lindex $cells 0] Output] connect $inner
     }
     foreach inst $cells {
         lassign [$inst getLocation] x y
-        set driven [[[spare_pin $inst Output] getNet] getName]
-        puts $record [format "%-28s %-28s %9.2f %9.2f %-24s %s" [$inst getName] [[$inst getMaster] getName] \
-            [microns $x] [microns $y] $port $driven]
+        puts $record [format "%-8s %-36s %-30s %9.2f %9.2f %s" insert [$inst getName] [[$inst getMaster] getName] \
+            [microns $x] [microns $y] "$port: [[[signal_pin $inst Input] getNet] getName] to [[[signal_pin $inst Output] getNet] getName]"]
     }
 }
 close $record
 
-# only the touched nets are routed again
+# routes
+# nets between two layers go last, because the router keeps its lowest layer once given
 set touched [lsort -unique $touched]
-set region {}
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set box [$term getBBox]
-        set region [expand_box $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
+set first [lmap net $touched {expr {$net in $layered ? [continue] : $net}}]
+if {[llength $first] > 0} {
+    route_again $first {} $report_dir/drc_connections.rpt
 }
-
-# the router moves wires of other nets to make way, so every wire near the touched nets is
-# taken off its net and stands in as special wiring until the route is done
-set margin [database_units $hold_margin]
-lassign $region x_min y_min x_max y_max
-set region [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
-set held {}
-set shape [odb::new_dbShape]
-set shapes [odb::new_dbWireShapeItr]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || $net in $touched} {
-        continue
-    }
-    set box [$wire getBBox]
-    if {[$box xMax] < [lindex $region 0] || [$box yMax] < [lindex $region 1] ||
-        [$box xMin] > [lindex $region 2] || [$box yMin] > [lindex $region 3]} {
-        continue
-    }
-    set stand_in [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            odb::dbSBox_create $stand_in $via $x $y NONE
-        } else {
-            odb::dbSBox_create $stand_in [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire]
-}
-puts "change: [llength $touched] nets routed again, [llength $held] nets held"
-
-set cells [llength [$block getInsts]]
-set route_options {}
-if {$layer_range ne {}} {
+if {[llength $layered] > 0} {
+    global_route -start_incremental
     set_routing_layers -signal [join $layer_range -] -clock [join $layer_range -]
-    set route_options [list -bottom_routing_layer [lindex $layer_range 0]]
-}
-global_route -end_incremental
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1 {*}$route_options
-if {[llength [$block getInsts]] != $cells} {
-    error "the route added [expr {[llength [$block getInsts]] - $cells}] cells"
-}
-
-# held wires back on their nets
-foreach entry $held {
-    lassign $entry net wire
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
+    route_again $layered [list -bottom_routing_layer [lindex $layer_range 0]] $report_dir/drc_layers.rpt
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 }
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 set faults [check_wiring]
@@ -305,15 +361,16 @@ exec klayout -zz -r $flow_dir/stream_gds.py -rd layout_def=$report_dir/$design_n
 
 # report
 set violations 0
-if {[file exists $report_dir/drc.rpt]} {
-    set stream [open $report_dir/drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $stream]]
+foreach file [glob -nocomplain $report_dir/drc_*.rpt] {
+    set stream [open $file]
+    incr violations [regexp -all -line {^violation type:} [read $stream]]
     close $stream
 }
+set routed [lsort -unique [concat $touched $layered]]
 set stream [open $report_dir/run.rpt w]
 puts $stream "edits [llength $edits]"
-puts $stream "nets routed [llength $touched]"
-foreach net $touched {
+puts $stream "nets routed [llength $routed]"
+foreach net $routed {
     puts $stream "  [$net getName]"
 }
 puts $stream "router violations $violations"
