@@ -120,7 +120,8 @@ Results
 
 xrc's setup fell by 0.17 ns. Its worst path now ends at lane 1's X-list SRAM
 address (addr1[4]), and the antenna rule buffers 210 SRAM pins where it
-buffered 166, but the cause was not isolated.
+buffered 166. The run record "Setup of xrc at release 1.3" traces the loss to
+the routing of lane 1's address nets, not to the antenna rule.
 The clock reports are those of the project checks on the same builds.
 
 Hand-off read-back

@@ -274,3 +274,25 @@ decision.
      - 0
      - 92,580 at sign-off (86,460 placed, 885 spares, 165 ties)
      - 4.19
+   * - xrc at release 1.2 built again for the setup comparison (runs/xrc-setup-1.3.rst)
+     - 57075d2
+     - 4
+     - finish
+     - +0.787
+     - 0
+     - +0.150
+     - 1 before repair
+     - 0
+     - not counted
+     - 4.19
+   * - xrc metal-only trial on the release 1.3 layout (runs/xrc-setup-1.3.rst)
+     - d4bc093
+     - 4
+     - finish, four connections moved
+     - +0.795
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.19
