@@ -296,3 +296,14 @@ decision.
      - 0
      - not counted
      - 4.19
+   * - xrc 57075d2 tree stage routed with met3 and met4 held to their tracks (runs/xrc-setup-1.3.rst)
+     - 57075d2
+     - 4
+     - route
+     - +0.313
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - not counted
+     - 4.19

@@ -18,7 +18,10 @@ func mode at ss as the stage itself does: placement estimates with ideal clocks
 at place, the tree stage's estimates at cts, and the stage's extracted SPEF from
 route on. The same scripts walked the worst path to each of lane 1's addr1 pins
 with the place of every cell, and read net wires, global route guides and SRAM
-pin antennas.
+pin antennas. A scratch copy of ``flow/route.tcl`` with one option of the first
+global route changed routed the tree stage of 57075d2 again, and a short script
+moved connections on the finished d4bc093 layout in memory and timed it without
+routing.
 
 Stage by stage
 --------------
@@ -87,14 +90,12 @@ are alike (launch 3.891 against 3.954 ns, capture 3.580 against 3.562 ns), so
 the path lost 0.288 ns at routing. Repair on the global routes worked much
 harder in d4bc093 as a whole. From each build's ``route.log``, 57075d2 first::
 
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
    [INFO RSZ-0034] Found 350 slew violations.
    [INFO RSZ-0036] Found 1 capacitance violations.
    [INFO RSZ-0038] Inserted 154 buffers in 144 nets.
 
 and d4bc093::
 
-   [INFO GRT-9038] Overflow: 19 tracks on 18 gcell edges, 0 edges short of tracks.
    [INFO RSZ-0034] Found 932 slew violations.
    [INFO RSZ-0036] Found 16 capacitance violations.
    [INFO RSZ-0038] Inserted 425 buffers in 404 nets.
@@ -129,14 +130,97 @@ above. The ECO logs read 172 and 210 pins, then one and two more after the
 repair rounds. The release 1.3 record gives 166 for release 1.2. That build was
 not available, and the rebuild buffered 172.
 
-Which change put the extra nets into the column beside the macro's east face
-was not isolated. Release 1.3 changed the spare groups and their kinds, the
-tree stage's handling of spare clock gates, and the place of xrc's port buffers
-before routing, and all three reach the tree stage. The first global route was
-repeated on d4bc093's tree stage twice, once without tile1's spare group at the
-macro's north-east corner (24 spares) and once without a group 230 um north of
-it. Each cleared the overflow (18 edges to 1), so the overflow is not tied to
-the corner group, and the net stayed at 1,242.0 and 1,297.2 um.
+The two first global routes differ in the capacity of met3 and met4. The route
+of d4bc093 kept them on their tracks, and that of 57075d2 did not. In 57075d2
+the first global route still left 55 tracks of overflow after eight rounds, and
+the router then routed met3 and met4 on closer tracks off the track grid, which
+it does only as a last resort. Their capacity rose from 468,517 and 341,433
+tracks to 521,223 and 498,267, and the route ended without overflow. The route
+of d4bc093 ended with 19 tracks over on 18 edges, which the router accepted, so
+it stayed on the tracks, and its global routes came out 2.2% longer. The
+router's own lines are kept in ``tools/logs/global_route_upper_tracks.txt``.
+
+The tree stage of 57075d2 was then routed again with the first global route
+held to the tracks (the router's option is named in that file). On the same
+placement and trees, the lane 1 address nets took the long way too, and the
+path lost more than in d4bc093:
+
+.. list-table:: Route stage, first global route and the repair on it
+   :header-rows: 1
+
+   * - Figure
+     - 57075d2 rebuilt
+     - 57075d2 tree stage, upper layers on their tracks
+     - d4bc093 release build
+   * - met3 and met4 tracks
+     - 521,223 and 498,267
+     - 468,517 and 341,433
+     - 468,517 and 341,433
+   * - global route length
+     - 7,448,809 um
+     - 7,611,967 um
+     - 7,609,428 um
+   * - slew and capacitance violations found, buffers added
+     - 350, 1, 154
+     - 497, 1, 282
+     - 932, 16, 425
+   * - routed wire from addr1[4]'s last gate to the pin
+     - 725 um, no buffer
+     - 1,133 um, two buf_4
+     - 988 um, two buf_12
+   * - lane 1 addr1[4] setup at route
+     - +1.146 ns
+     - +0.313 ns
+     - +0.858 ns
+   * - setup WNS at route
+     - +0.787 ns
+     - +0.313 ns (addr1[4])
+     - +0.711 ns
+
+So the loss at routing comes from no change of release 1.3. The margin of
+release 1.2 on these nets rested on the router's last resort, which it takes
+only when its first rounds leave overflow. The spare groups, the tree stage's
+spare gates and the port buffers of d4bc093 change the congestion, but the lane
+1 paths lose their margin without any of them. Two trial routes of d4bc093's
+tree stage, once without tile1's spare group at the macro's north-east corner
+(24 spares) and once without a group 230 um north of it, each cleared the
+overflow (18 edges to 1) and left the net at 1,242.0 and 1,297.2 um.
+
+The capture clock of the read port rests on the same chance. The ECO buffers an
+SRAM clock pin when its routed leaf reads over the antenna fraction, and which
+X-list clk1 does so changes with the route. Each lane's worst read-address path
+at the ECO stage:
+
+.. list-table:: X-list read address at the ECO stage, setup at ss
+   :header-rows: 1
+
+   * - Lane
+     - 57075d2 rebuilt, clk1 buffered
+     - 57075d2 rebuilt, slack
+     - d4bc093, clk1 buffered
+     - d4bc093, slack
+   * - 0
+     - no
+     - +0.817 ns
+     - yes
+     - +0.985 ns
+   * - 1
+     - yes
+     - +0.948 ns
+     - no
+     - +0.616 ns
+   * - 2
+     - no
+     - +0.844 ns
+     - no
+     - +0.922 ns
+   * - 3
+     - yes
+     - +1.001 ns
+     - yes
+     - +1.169 ns
+
+Lanes 0 and 1 trade places between the builds with their buffers.
 
 Fix
 ---
@@ -207,6 +291,53 @@ Without the fourth move the WNS would stay at the crossing's +0.711 ns. Without
 hold34061, entry_kind[0] keeps +0.202 ns of hold in shift at ff, above the
 flow's 0.15 ns margin.
 
+A spare clock buffer at lane 1's clk1 is another way to the same figure. With
+spare_tile1_clkbuf_5 (clkbuf_4, 67 um from the pin) put between
+clknet_leaf_488_core_clk_trunk_4 and clk1, as release 1.2's pin_buffer_110
+stood, and the same move of entry_kind[0]'s pin, the timer gave +0.795 ns with
+the two new clock nets estimated and every other net on the extracted SPEF.
+That trial was not routed.
+
+For the next base-layer build
+-----------------------------
+
+The read clock of the X-list SRAMs should not wait for the antenna rule. The
+ECO should buffer the clk1 pin of every X-list SRAM: ``flow/eco.tcl`` adds them
+to the findings of the routed stage, where it runs ``set findings
+[antenna_findings $report_dir/sram_antenna_route.rpt]``, from a list that
+``flow/settings.tcl`` keeps beside ``pin_clock_buffer``. Each read port then
+gets the clkbuf_4 that lanes 1 and 3 had by chance in 57075d2 and lanes 0 and 3
+in d4bc093. The read data pays for it, since lane 1's paths from dout1 have
+3.019 ns of setup at ss. The spare clock buffer above, alone and estimated in
+the same way, gave:
+
+.. list-table:: Clock buffer at lane 1's clk1 on the finished d4bc093 layout, estimate
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - lane 1 read address setup at ss
+     - +0.616 ns
+     - +0.839 ns
+   * - setup WNS at ss
+     - +0.616 ns
+     - +0.711 ns (entry_kind[0])
+   * - setup from lane 1's dout1 at ss
+     - +3.019 ns
+     - +2.764 ns
+   * - hold into lane 1's SRAM at ff
+     - +0.341 ns
+     - +0.341 ns
+   * - hold WNS at ff, func and shift
+     - +0.150 ns
+     - +0.150 ns
+
+This takes back the part of the margin that 57075d2 owed to its clock buffer.
+It does not take the read-address nets out of the router's reach, since on the
+tracks 57075d2's addr1[4] lost 0.83 ns at routing, more than a buffer gives.
+The change was not built.
+
 Not checked
 -----------
 
@@ -217,12 +348,19 @@ Not checked
 - The rebuilt 57075d2 layout is not the release 1.2 layout (172 buffered pins
   against the 166 of the release 1.3 record), although its setup agrees with
   the release sign-off within 1 ps.
-- The source of the 35 extra nets in the gcell column beside lane 1's macro was
-  not traced past the list of nets. They are lane 1 MISR and solver nets, clock
-  nets, and long repair and scan nets that cross the column.
+- The 35 extra nets in the gcell column beside lane 1's macro were not traced
+  past the list of nets. They are lane 1 MISR and solver nets, clock nets, and
+  long repair and scan nets that cross the column. The column was not read on
+  the route of 57075d2's tree stage on the tracks.
 - The tree stage's estimates use the platform's wire RC, not the slow corner's
   extraction rules as its comment says, because ``define_modes`` sources the
   platform's ``setRC.tcl`` after ``use_extraction_rules``. Read with the rules
   last, d4bc093's tree stage gives +0.630 ns against its report's +1.243 ns.
   The cts row above follows the stage's own order.
 - Only xrc was studied, and the edit was tried on the release build alone.
+- The route of 57075d2's tree stage on the tracks went no further than the
+  route stage. No setting of the flow makes the router take the closer tracks,
+  and none was looked for.
+- The clock buffer trials were timed on estimates of the changed nets. They
+  were not routed, and the antenna reading of the new pin net and the clock
+  report were not run.
