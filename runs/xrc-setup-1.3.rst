@@ -298,6 +298,21 @@ stood, and the same move of entry_kind[0]'s pin, the timer gave +0.795 ns with
 the two new clock nets estimated and every other net on the extracted SPEF.
 That trial was not routed.
 
+Within the engineering change
+-----------------------------
+
+The trial above let the router move wires of other nets to make way. The
+engineering change of release 1.4 routes only the nets of its edits and holds
+every other wire within 30 um of them (``flow/change.tcl``), so the same four
+moves were made again as ``bypass`` edits on a build of d4bc093. With the
+other wires held, the three address nets took longer ways round them (1,343,
+806 and 1,155 um from the inverters), and setup at ss came out at +0.502 ns,
+on addr1[6] (addr1[4] +0.67, addr1[5] +0.81 ns). Routed again on met3 and met4
+alone, the nets grew to 1,543 to 1,661 um, setup fell to +0.305 ns and hold
+at ff to +0.147 ns. Both trials are below release 1.3's +0.616 ns, so the edit
+does not recover the slack within the change's frozen table, and release 1.4
+leaves it out. The fix is the flow change below.
+
 For the next base-layer build
 -----------------------------
 
