@@ -56,6 +56,23 @@ proc driver {net} {
     return NULL
 }
 
+# buffers from net up to source, nearest first, or nothing if other cells or more than eight
+# buffers lie between them
+proc buffer_chain {net source} {
+    global buffer_masters
+    set chain {}
+    while {$net ne $source} {
+        set driving [driver $net]
+        set master [expr {$driving eq "NULL" ? "" : [[[$driving getInst] getMaster] getName]}]
+        if {[llength $chain] == 8 || [lsearch [lmap pattern $buffer_masters {string match $pattern $master}] 1] < 0} {
+            return {}
+        }
+        lappend chain [$driving getInst]
+        set net [[signal_pin [$driving getInst] Input] getNet]
+    }
+    return $chain
+}
+
 proc expand_box {box add} {
     if {$box eq {}} {
         return $add
@@ -67,9 +84,10 @@ proc expand_box {box add} {
 
 # edit list
 # insert puts free spares, one buffer or a pair of inverters, between a port's pin and the rest of
-# its net; bypass takes a cell's input to a net that drives its present net through buffers
-# alone; layers routes a net again between two layers. The change takes only spares and cells of
-# the listed nets, and moves and adds no cell.
+# its net; bypass takes a cell's input to a net that carries the same signal through buffers
+# alone, up or down the chain; layers routes a net again between two layers, with a non-default rule of the block if
+# one is named. The change takes only spares and cells of the listed nets, and moves and adds no
+# cell.
 set edits {}
 set taken {}
 set layer_range {}
@@ -82,11 +100,12 @@ foreach line [split [read $stream] "\n"] {
         continue
     }
     set words [lassign $words verb]
-    if {!($verb eq "insert" && [llength $words] in {2 3}) && !($verb in {bypass layers} && [llength $words] == 3)} {
-        refuse $number "an edit reads 'insert PORT SPARE [SPARE]', 'bypass CELL PIN NET' or 'layers NET BOTTOM TOP', and the change moves and adds no cell"
+    if {!($verb eq "insert" && [llength $words] in {2 3}) && !($verb eq "bypass" && [llength $words] == 3) &&
+        !($verb eq "layers" && [llength $words] in {3 4})} {
+        refuse $number "an edit reads 'insert PORT SPARE [SPARE]', 'bypass CELL PIN NET' or 'layers NET BOTTOM TOP [RULE]', and the change moves and adds no cell"
     }
 
-    # a cell's input moves up its own buffer chain
+    # a cell's input moves along its own buffer chain
     if {$verb eq "bypass"} {
         lassign $words name pin net_name
         set inst [$block findInst $name]
@@ -95,19 +114,12 @@ foreach line [split [read $stream] "\n"] {
         if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $target eq "NULL"} {
             refuse $number "$name/$pin is not an input of a cell on a net, or $net_name is no net"
         }
-        set net [$iterm getNet]
-        set chain {}
-        while {$net ne $target} {
-            set source [driver $net]
-            set master [expr {$source eq "NULL" ? "" : [[[$source getInst] getMaster] getName]}]
-            if {[llength $chain] == 8 || [lsearch -glob [lmap pattern $buffer_masters {string match $pattern $master}] 1] < 0} {
-                refuse $number "$net_name does not drive $name/$pin through buffers alone, so $name is not a cell on the listed net"
-            }
-            lappend chain [$source getInst]
-            set net [[signal_pin [$source getInst] Input] getNet]
+        set chain [buffer_chain [$iterm getNet] $target]
+        if {$chain eq {}} {
+            set chain [buffer_chain $target [$iterm getNet]]
         }
         if {$chain eq {}} {
-            refuse $number "$name/$pin is on $net_name already"
+            refuse $number "$net_name and the net of $name/$pin are not one signal through buffers alone, so $name is not a cell on the listed net"
         }
         lappend edits [list bypass $iterm $target $chain]
         continue
@@ -120,6 +132,13 @@ foreach line [split [read $stream] "\n"] {
             refuse $number "[lindex $words 0] is not a signal net of the block"
         }
         set range [lrange $words 1 2]
+        set rule NULL
+        if {[llength $words] == 4} {
+            set rule [$block findNonDefaultRule [lindex $words 3]]
+            if {$rule eq "NULL"} {
+                refuse $number "[lindex $words 3] is not a non-default rule of the block"
+            }
+        }
         set levels [lmap name $range {
             set layer [[ord::get_db_tech] findLayer $name]
             expr {$layer eq "NULL" || [$layer getType] ne "ROUTING" ? [continue] : [$layer getRoutingLevel]}
@@ -131,7 +150,7 @@ foreach line [split [read $stream] "\n"] {
             refuse $number "every layers edit of a list names the same two layers"
         }
         set layer_range $range
-        lappend edits [list layers $net]
+        lappend edits [list layers $net $rule]
         continue
     }
 
@@ -188,7 +207,8 @@ define_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # the router moves wires of other nets to make way, so every wire near the nets to be routed is
-# taken off its net and stands in as special wiring until the route is done
+# taken off its net and stands in as special wiring until the route is done. The router's antenna
+# cure can add or take away cells, which the change refuses, so the cell count is checked after it.
 proc route_again {nets options drc_file} {
     global block hold_margin
     set region {}
@@ -259,7 +279,11 @@ puts $record [format "%-8s %-36s %-30s %9s %9s %s" edit cell kind "x um" "y um" 
 foreach edit $edits {
     set kind [lindex $edit 0]
     if {$kind eq "layers"} {
-        lappend layered [lindex $edit 1]
+        lassign $edit kind net rule
+        lappend layered $net
+        if {$rule ne "NULL"} {
+            $net setNonDefaultRule $rule
+        }
         continue
     }
     if {$kind eq "bypass"} {
@@ -270,7 +294,7 @@ foreach edit $edits {
         set inst [$iterm getInst]
         lassign [$inst getLocation] x y
         puts $record [format "%-8s %-36s %-30s %9.2f %9.2f %s" bypass [$inst getName] [[$inst getMaster] getName] \
-            [microns $x] [microns $y] "[[$iterm getMTerm] getName] [$target getName], past [join [lmap cell $chain {$cell getName}] {, }]"]
+            [microns $x] [microns $y] "[[$iterm getMTerm] getName] [$target getName], across [join [lmap cell $chain {$cell getName}] {, }]"]
         continue
     }
 
@@ -328,6 +352,11 @@ close $record
 # nets between two layers go last, because the router keeps its lowest layer once given
 set touched [lsort -unique $touched]
 set first [lmap net $touched {expr {$net in $layered ? [continue] : $net}}]
+foreach net $layered {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 if {[llength $first] > 0} {
     route_again $first {} $report_dir/drc_connections.rpt
 }
