@@ -1148,8 +1148,9 @@ then set against the built layouts.
      - fixed in the text
      - Spare cells gives both ways for a gated register, the reset net of each
        region and clock, the coverage that a used spare flop loses, and the
-       clock report after a fix. No fix has been made, so neither way has been
-       tried.
+       clock report after a fix. The first change, release 1.4, took spare
+       buffers and inverters at three xrc6 ports and no spare flop, so neither
+       way has been tried.
    * - Z10
      - What an ECO may change is not stated. The specification speaks of "the
        metal layers alone" and of base layers without naming them. Pins of
@@ -1170,9 +1171,19 @@ then set against the built layouts.
        antenna step. It should list the checks above and keep a record of
        used spares.
      - fixed in the text
-     - Engineering changes. The base-layer comparison of the GDS is not
-       scripted, make equiv-layout does not yet take a patched RTL, and no fix
-       or sign-off configuration of one exists.
+     - Engineering changes, as built for release 1.4: the change stage and
+       its edit list, its refusal of four bad lists, the sign-off's frozen
+       check against the finished layout (base layers, placement, logic, pins,
+       pin order, outline and clock tree) as the base-layer comparison, on the
+       database rather than the GDS layers, equiv-layout on the changed
+       netlist, and edits.rpt as the record of spares taken. The change tried
+       spares at xrc6's xpos_tlast, xpos_tdata[59] and [60], routing xrc's
+       xpos_tdata[59] to [63] again on met3 and met4 with their antenna-load
+       gates moved past their buffers, and a bypass of lane 1's read-address
+       buffers for xrc's setup, which lost slack with the other wires held and
+       was left out (run records "Engineering change of release 1.4" and
+       "Setup of xrc at release 1.3"). make equiv-layout does not take a
+       patched RTL.
    * - Z11
      - Gray bus lag with three-flop receivers. The elastic read pointer on the
        rx side and the fail-log read pointer on the core side pass three

@@ -1458,34 +1458,67 @@ every register clock pin, so the new sinks are among them.
 Engineering changes
 ~~~~~~~~~~~~~~~~~~~
 
-A fault found after release is fixed by an ECO on the frozen layout that
-changes the metal layers alone. The frozen design's RTL and scripts stay as
-they are, so that make rebuilds its database, and the fix is a script on that
-database. Any RTL or test change goes with it as a patch in eco/, which make
-applies to a copy, and the fix has a sign-off configuration of its own with
-the same limits, a [frozen] table and its own targets.
+A fault found after release is fixed by a change on the released layout that
+touches the metal layers alone. The base stages are rebuilt by make from the
+release's scripts, unchanged, and the change is the stage ``change`` after
+``finish``. It reads the finished database, makes the edits of a committed list
+(``eco/xrc.edits``, ``eco/xrc6.edits``), routes only the nets that the edits
+touch, and writes the changed database, DEF, GDS, netlist and parasitics to
+``build/change``. The hand-off, the checks and sign-off read that folder. An
+empty list leaves the finished layout as it is.
 
 The pins of the sky130_fd_sc_hd cells are on li1 and are reached through mcon,
-so even a fix that only moves a spare's input off its tie net changes mcon and
-met1. A fix may change mcon, met1 to met4 and the vias between them (via, via2
-and via3). The base layers, which are every layer up to and including li1 and
-licon, are frozen. met5 carries the supply grid and no signal, so a fix leaves
-it and via4 as they are.
+so even a change that only moves a spare's input off its tie net changes mcon
+and met1. A change may alter mcon, met1 to met4 and the vias between them
+(via, via2 and via3). The base layers, which are every layer up to and
+including li1 and licon, stay as released. met5 carries the supply grid and no
+signal, so a change leaves it and via4 as they are.
 
-A fix takes free spares near the fault, lifts dont_touch on the spares that it
-takes and on nothing else, moves their inputs from the tie nets to the logic,
-connects their outputs and routes the changed nets again. It adds, removes,
-moves or resizes no cell. The mix holds no antenna diode, so a changed net that
-breaks an antenna rule is routed again or broken by a spare buffer near the
-input.
+.. list-table:: Edits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edit
+     - Effect
+   * - ``insert PORT SPARE``
+     - A free spare buffer (buf or clkbuf kind) takes the port's pin, and the
+       rest of the port's net hangs on its output. Two spare inverters (inv or
+       clkinv kind) in a row serve as well.
+   * - ``bypass CELL PIN NET``
+     - The input pin of a cell goes to a net that carries the same signal
+       through buffers alone, up or down the pin's own buffer chain. The cells
+       passed keep their inputs and are left with open outputs.
+   * - ``layers NET BOTTOM TOP [RULE]``
+     - The net is routed again between the two layers, with a non-default rule
+       of the block if one is named. Every layers edit of a list names the same
+       two layers, and these nets are routed after the others.
+
+The stage refuses a list that names any other edit, a cell that is not a free
+spare or a cell of the listed net's buffer chain, a spare taken twice, or a
+layer range that differs from the list's. It judges the list on the database
+before anything is read or written, and ``make change-bad`` must see four bad
+lists refused (``tests/cases/change_bad_*.edits``). A free spare is one whose
+outputs are open and whose inputs are on a tie net of its group. The stage
+lifts dont_touch on the spares that it takes and on nothing else, and the tie
+nets stay dont_touch.
+
+The router loads the wires already in a database but moves wires of other nets
+to make way for new ones. Every wire within 30 um of the nets to be routed is
+therefore taken off its net for the route and stands in as special wiring,
+which the router keeps, and goes back on its net afterwards. The router's
+antenna cure can add or take away cells, so the stage stops if the count of
+cells has changed, and also if a router violation, an antenna violation or a
+wiring fault is left. The mix holds no antenna diode, so a changed net that
+breaks an antenna rule must be routed another way or broken by a spare buffer
+near the input.
 
 The ECO stage of the flow is a different step. It runs after routing and before
-tape-out, repairs timing, slew and antennas and buffers SRAM input pins, and in
+release, repairs timing, slew and antennas and buffers SRAM input pins, and in
 doing so adds, resizes and moves cells, inserts antenna diodes and fills the
 rows again. It changes the base layers, so it is not a metal-only change, and a
-fix after release does not run it.
+change after release does not run it.
 
-.. list-table:: Checks of a fix
+.. list-table:: Checks of a change
    :header-rows: 1
    :widths: 14 44 42
 
@@ -1493,33 +1526,48 @@ fix after release does not run it.
      - Must show
      - Run by
    * - base layers
-     - every layer up to and including li1 and licon, and via4 and met5, the
-       same in the fixed GDS as in the frozen GDS
-     - not scripted. The sign-off's frozen check compares the databases (the
-       same cells in the same places), not the GDS layers.
+     - the same cells in the same places, fill too, and the same pins, pin
+       order, outline, logic and clock tree as the finished layout
+     - the sign-off's frozen check, with the finished DEF as its start. Each
+       configuration's sign-off configuration holds the [frozen] table and
+       goals of no cell added, moved or removed and of the rerouted nets that
+       its list gives.
    * - equivalence
-     - the patched RTL equal to the netlist of the fixed database
-     - ``make equiv-layout``, which proves a routed netlist against the RTL of
-       the checkout. For a fix it must take the patched copy as its reference,
-       which the Makefile does not do yet.
+     - the changed netlist equal to the RTL
+     - the sign-off's equiv and rtl checks, and ``make equiv-layout
+       EQUIV_LAYOUT_DEF=build/change/xrc.def``. A change with an RTL patch
+       would need the patched RTL as the reference, which the Makefile does
+       not provide.
    * - antennas
      - every changed net within the kit's antenna rules, and every SRAM input
-       pin on a changed net within the limits of Macros and channels
-     - the sign-off's antenna check, which reads every routed net, and ``make
-       sram-antennas``, which reads the SRAM input pins of a finished database
+       pin within the limits of Macros and channels
+     - the stage's own antenna reading, the sign-off's antenna check and
+       ``make sram-antennas``
    * - clock
-     - the limits of the Clocks table and the port-register offset, with the
+     - the limits of the Clocks table and the port-register offset, with any
        new sinks
      - ``make clock-report``
+   * - ports
+     - every port's pin within 200 um of each cell on its net
+     - ``make port-reach`` (``port-reach-bad`` must fail on release 1.3's
+       finished layout)
    * - sign-off
-     - every check of the fix's configuration in both modes at every corner
+     - every check of the configuration in both modes at every corner
      - the sign-off command
 
-Each fix keeps a record of the spares that it used in its run record: every
-spare taken, by instance name and kind, the nets now on its pins, and for a
-flop its clock and reset nets and the register whose function and coverage it
-took over. ``make spares-near`` on the fixed layout then reads those spares as
-in use, and its count must equal the record's.
+The stage writes ``edits.rpt``, the record of every spare taken or cell
+reconnected (instance, kind, place and the nets now on its pins), and
+``run.rpt`` with the nets routed. ``make spares-left`` counts the free spares
+of each kind in each region of the changed layout and names those in use, and
+``make spares-near`` reads the taken spares as in use. A change that takes a
+spare flop also records its clock and reset nets and the register whose
+function and scan coverage it took over.
+
+Release 1.4 is the first change. It puts spares at the three X-list stream
+ports of xrc6 whose pins drove a long wire to their first cell, and routes
+xrc's five such port nets again on met3 and met4, with the antenna-load gates
+of two of them moved past their buffers. The run record "Engineering change of
+release 1.4" gives the edits, the spares used and the free spares left.
 
 Port budgets
 ~~~~~~~~~~~~
