@@ -37,6 +37,9 @@ floorplan_check := scripts/check_floorplan.tcl
 layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
 last_stage := $(lastword $(layout_stages))
+# the layout that the project checks read; CI stops at finish and runs only the change's refusals
+CHECK_STAGE ?= $(last_stage)
+check_stage := $(CHECK_STAGE)
 
 .PHONY: all synth sim equiv equiv-layout equiv-layout-bad signoff release early design-check floorplan-check ci ci-goals handoff FORCE $(layout_stages)
 
@@ -173,23 +176,23 @@ checks_dir := $(BUILD)/checks
 
 # the Gray buses are judged on the final layout's extracted parasitics once it has them, and on the
 # estimate of the last stage until then
-final_spef := $(wildcard $(BUILD)/$(last_stage)/xrc_ss_100C_1v60.spef)
-GRAY_LAYOUT ?= $(BUILD)/$(last_stage)/xrc.def
+final_spef := $(wildcard $(BUILD)/$(check_stage)/xrc_ss_100C_1v60.spef)
+GRAY_LAYOUT ?= $(BUILD)/$(check_stage)/xrc.def
 GRAY_SDC ?= constraints/xrc_func.sdc
 
 gray-bus: $(GRAY_LAYOUT)
 	mkdir -p $(checks_dir)
-	$(layout_env) XRC_CHECK_DEF=$(GRAY_LAYOUT) XRC_SDC=$(GRAY_SDC) $(if $(final_spef),XRC_SPEF=$(BUILD)/$(last_stage)/xrc_CORNER.spef) \
+	$(layout_env) XRC_CHECK_DEF=$(GRAY_LAYOUT) XRC_SDC=$(GRAY_SDC) $(if $(final_spef),XRC_SPEF=$(BUILD)/$(check_stage)/xrc_CORNER.spef) \
 		$(call place_and_route,scripts/gray_bus_report.tcl,$(checks_dir)/gray_bus.log)
 
 xprop: $(BUILD)/synth/xrc.v
 	$(PYTHON) scripts/xprop_check --work $(checks_dir)/xprop --netlist $(BUILD)/synth/xrc.v $(XPROP_OPTIONS) \
 		--simulate '$(call simulate,{files},{top},)'
 
-SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(last_stage)/xrc.v) $(checks_dir)/scan/xrc.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(check_stage)/xrc.v) $(checks_dir)/scan/xrc.v)
 SCAN_CHAINS ?= $(BUILD)/place/chains.rpt
 
-$(checks_dir)/scan/xrc.v: $(BUILD)/$(last_stage)/xrc.def
+$(checks_dir)/scan/xrc.v: $(BUILD)/$(check_stage)/xrc.def
 	mkdir -p $(@D)
 	$(layout_env) XRC_CHECK_DEF=$< XRC_SCAN_NETLIST=$@ $(call place_and_route,scripts/scan_netlist.tcl,$(@D)/netlist.log)
 
@@ -213,7 +216,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # insertion delay, skew and port-register offset of every clock, on extracted parasitics
-CLOCK_LAYOUT ?= $(BUILD)/$(last_stage)
+CLOCK_LAYOUT ?= $(BUILD)/$(check_stage)
 CLOCK_REPORT_DIR ?= $(checks_dir)
 clock-report: $(CLOCK_LAYOUT)/xrc.def
 	mkdir -p $(CLOCK_REPORT_DIR)
@@ -255,9 +258,9 @@ clock-report-bad: $(CLOCK_LAYOUT)/xrc.def
 		$(call place_and_route,scripts/clock_report.tcl,$(checks_dir)/clock_tight.log)
 
 # paths of the floorplan review on the routed database: pivot step by lane, SRAM paths and port-register distances
-floorplan-paths: $(BUILD)/$(last_stage)/xrc.def
+floorplan-paths: $(BUILD)/$(check_stage)/xrc.def
 	mkdir -p $(checks_dir)
-	$(layout_env) XRC_CHECK_DEF=$(abspath $<) XRC_SPEF=$(abspath $(BUILD)/$(last_stage))/xrc_CORNER.spef XRC_PATHS_REPORT=$(abspath $(checks_dir))/floorplan_paths.txt \
+	$(layout_env) XRC_CHECK_DEF=$(abspath $<) XRC_SPEF=$(abspath $(BUILD)/$(check_stage))/xrc_CORNER.spef XRC_PATHS_REPORT=$(abspath $(checks_dir))/floorplan_paths.txt \
 		$(call place_and_route,scripts/floorplan_paths.tcl,$(checks_dir)/floorplan_paths.log)
 	cat $(checks_dir)/floorplan_paths.txt
 
@@ -320,7 +323,7 @@ change-bad: $(BUILD)/finish/xrc.odb
 # bound of the hand-off; release 1.3's finished layout must fail it
 PORT_REACH_BOUND ?= 200
 port_reach = $(PYTHON) scripts/port_reach.py --lef $(cell_lef) --rows 12 --detail $(PORT_REACH_BOUND) --bound $(PORT_REACH_BOUND)
-port-reach: $(BUILD)/$(last_stage)/xrc.def
+port-reach: $(BUILD)/$(check_stage)/xrc.def
 	mkdir -p $(checks_dir)
 	$(port_reach) --def $< --stage $(foreach stage,$(layout_stages),$(stage)=$(BUILD)/$(stage)/xrc.def) \
 		> $(checks_dir)/port_reach.txt; verdict=$$?; cat $(checks_dir)/port_reach.txt; exit $$verdict
@@ -337,9 +340,9 @@ route-clean: $(BUILD)/route/xrc.def
 
 # SRAM input pins against the antenna limits without diffusion, on the routed database, and on the
 # routed stage ahead of the ECO's pin buffers, which must fail
-sram-antennas: $(BUILD)/$(last_stage)/xrc.odb
+sram-antennas: $(BUILD)/$(check_stage)/xrc.odb
 	mkdir -p $(checks_dir)
-	$(layout_env) XRC_ANTENNA_STAGE=$(last_stage) $(call place_and_route,scripts/sram_antennas.tcl,$(checks_dir)/sram_antennas.log)
+	$(layout_env) XRC_ANTENNA_STAGE=$(check_stage) $(call place_and_route,scripts/sram_antennas.tcl,$(checks_dir)/sram_antennas.log)
 
 sram-antennas-bad: $(BUILD)/route/xrc.odb
 	mkdir -p $(checks_dir)
@@ -347,9 +350,14 @@ sram-antennas-bad: $(BUILD)/route/xrc.odb
 		> $(checks_dir)/sram_antennas_bad.out
 	grep -q '^sram_antennas: FAIL' $(checks_dir)/sram_antennas_bad.out
 
-checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept
+# the layout's netlist against the RTL
+equiv-change: $(BUILD)/$(check_stage)/xrc.def
+	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_DEF=$<
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad change-bad port-reach port-reach-bad model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
+checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept \
+	equiv-change
+
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad change-bad port-reach port-reach-bad equiv-change model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
 
 # sign-off
 design-check:
@@ -372,8 +380,9 @@ release: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
 ci-clock-report:
 	$(MAKE) --no-print-directory clock-report clock-report-bad CLOCK_LAYOUT=$(BUILD)/route
 
-# CI: xrc through detailed routing and its checks, and xrc6 beside it through its lock, design
-# and bench checks, synthesis, placement, the early check and the floorplan check
+# CI: xrc through detailed routing and its checks, the finished layout for the Gray buses and the
+# scan flush, and the change stage's refusal of bad edit lists on it, and xrc6 beside it through
+# its lock, design and bench checks, synthesis, placement, the early check and the floorplan check
 ci_goals.xrc := model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early \
 	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush change-bad port-reach-bad spares-kept-bad ci-clock-report
 ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate
@@ -391,8 +400,8 @@ ci-goals:
 
 ci:
 	@mkdir -p build/xrc6
-	@$(MAKE) --no-print-directory CONFIG=xrc6 ci-goals > build/xrc6/ci.log 2>&1 & six=$$!; \
-	$(MAKE) --no-print-directory CONFIG=xrc ci-goals; four=$$?; \
+	@$(MAKE) --no-print-directory CONFIG=xrc6 CHECK_STAGE=finish ci-goals > build/xrc6/ci.log 2>&1 & six=$$!; \
+	$(MAKE) --no-print-directory CONFIG=xrc CHECK_STAGE=finish ci-goals; four=$$?; \
 	wait $$six; six=$$?; \
 	echo "ci: xrc6 log follows"; cat build/xrc6/ci.log; \
 	test $$four -eq 0 && test $$six -eq 0
