@@ -338,9 +338,9 @@ set clock_cluster_size 20
 set port_buffer sky130_fd_sc_hd__buf_4
 set port_buffers_after_repair 1
 set port_buffer_reach 20.0
-# a port's buffer is moved to its pin in xrc too, since a port net of 560 um to xrc's buffer of
+# every port buffer stands at its pin, in xrc too: a port net of 560 um to xrc's buffer of
 # xpos_tdata[62] made the hold tables of its timing view read up to 0.035 ns looser than the
-# block. Only buf cells are moved, so a clkbuf that repair chose for a port stays where it is.
+# block. In xrc this costs the X-list port paths about 0.44 ns of their 1.1 to 1.4 ns.
 set port_buffers_to_pins 1
 set split_depth 4
 set split_buffer sky130_fd_sc_hd__buf_4
