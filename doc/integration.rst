@@ -361,14 +361,16 @@ limits apply:
   port's check, so no view is looser than the block for that reason.
 - The views carry no check for core_rst_n and rx_rst_n[i] (see Reset pins in
   the timing views).
-- Across all ports and both modes a view of xrc reads from 0.011 ns tighter to
-  0.006 ns looser than the block at ss, and within 0.005 ns at tt and ff.
 - A view holds a port's net as a pin capacitance, so a driver at the chip sees
   the whole net at once, and the hold tables are read between their slew
-  points. In xrc6 the net of xpos_tdata[63] runs 0.058 pF to its first buffer,
-  and its view reads that input's hold at ss 0.015 ns looser than the block
-  (+1.582 against +1.567 ns in func). Every other port of xrc6 is within
-  0.014 ns at ss and 0.008 ns at tt and ff.
+  points. A port whose pin drives a long wire to its first cell therefore
+  reads looser in the view than in the block. In the views of release 1.4,
+  across all ports and both modes, xrc6 reads from 0.008 ns tighter to
+  0.009 ns looser than the block at ss, and within 0.005 ns at tt and 0.003 ns
+  at ff. xrc reads from 0.010 ns tighter to 0.011 ns looser at ss, and within
+  0.008 ns at tt and 0.006 ns at ff. Its hold of xpos_tdata[59] and [63] at ss
+  reads 0.0100 and 0.0108 ns looser, just over the read-back's 0.010 ns (see
+  Release 1.4 below).
 - The clock-to-output arcs carry no OCV derate of their own, so the chip's
   timing run must derate them as it derates its own paths.
 - The SRAM arcs rest on the typical-only models. The constraints derate them
@@ -412,6 +414,50 @@ mode holds off. In shift mode the six are the functional clock pins, which the
 multiplexers hold off. Unused AHB-Lite bits (haddr[1:0], hburst, hprot, hsize,
 htrans[0] and the write-data bits of no register) reach no register and have
 no check.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on the base layers of release 1.3: every
+cell, its place and the fill are those of release 1.3, and so are the pins,
+the outline, the clock trees and the logic. What changed for the chip is the
+net behind a few X-list stream pins on the north edge:
+
+.. list-table:: Ports changed in release 1.4
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Port
+     - Change
+     - Pin capacitance at ss, 1.3
+     - Pin capacitance at ss, 1.4
+   * - xrc6 xpos_tlast
+     - a pair of spare inverters 171 um from the pin, where a buffer stood
+       349 um inland
+     - 0.0531 pF
+     - 0.0311 pF
+   * - xrc6 xpos_tdata[59]
+     - a spare clkbuf_4 87 um from the pin, where a buffer stood 282 um inland
+     - 0.0637 pF
+     - 0.0217 pF
+   * - xrc6 xpos_tdata[60]
+     - a spare buf_4 131 um from the pin, where a buffer stood 289 um inland
+     - 0.0734 pF
+     - 0.0344 pF
+   * - xrc xpos_tdata[59] to [63]
+     - the net routed again on met3 and met4 to the same buffers, 561 to
+       636 um inland
+     - 0.0701 to 0.1003 pF
+     - 0.0957 to 0.1223 pF
+
+The xrc6 views, SPEF, GDS, abstract and netlists change with these nets, and
+the pins' antenna areas in the abstract change with them. xrc's netlists and
+constraints are those of release 1.3. In xrc6 the scan_clk early arrival at ss
+that the shift constraints give moves by 0.1 ps. The pin capacitance of xrc's
+five ports rose because met3 and met4 run longer round the SRAMs than met2 did,
+while their resistance fell to about a quarter, which is what brought the
+read-back from 0.040 to 0.011 ns. A driver at the chip for those ports sees up
+to 0.122 pF at ss.
 
 Lane count
 ----------
