@@ -455,8 +455,9 @@ the pins' antenna areas in the abstract change with them. xrc's netlists and
 constraints are those of release 1.3. In xrc6 the scan_clk early arrival at ss
 that the shift constraints give moves by 0.1 ps. The pin capacitance of xrc's
 five ports rose because met3 and met4 run longer round the SRAMs than met2 did,
-while their resistance fell to about a quarter, which is what brought the
-read-back from 0.040 to 0.011 ns. A driver at the chip for those ports sees up
+while the resistance of the nets that had run on met2 fell to about a quarter
+(by the platform's sheet resistances), which is what brought the read-back
+from 0.040 to 0.011 ns. A driver at the chip for those ports sees up
 to 0.122 pF at ss.
 
 Lane count
