@@ -10,11 +10,11 @@ xrc,exceptions,17
 xrc,hold_slack_ns,0.14953
 xrc,max_delays_ns,5
 xrc,period_ns,10
-xrc,power_mw,179.37
+xrc,power_mw,179.371
 xrc,setup_slack_ns,0.616708
 xrc,synth_cells,69461
 xrc,timed_endpoints,85990
-xrc,wire_length_um,5.54959e+06
+xrc,wire_length_um,5.54976e+06
 xrc6,bench_aborted_windows,0
 xrc6,bench_slice_rate,1
 xrc6,bench_verdict_latency,23
@@ -26,8 +26,8 @@ xrc6,exceptions,17
 xrc6,hold_slack_ns,0.15034
 xrc6,max_delays_ns,5
 xrc6,period_ns,10
-xrc6,power_mw,245.918
+xrc6,power_mw,245.927
 xrc6,setup_slack_ns,0.645697
 xrc6,synth_cells,103500
 xrc6,timed_endpoints,126450
-xrc6,wire_length_um,7.93555e+06
+xrc6,wire_length_um,7.93603e+06
