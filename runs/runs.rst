@@ -307,3 +307,47 @@ decision.
      - 0
      - not counted
      - 4.19
+   * - xrc read-address bypass within the change, other wires held (runs/xrc-setup-1.3.rst)
+     - 12ebddf
+     - 4
+     - change, trial list
+     - +0.502
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - 92,580
+     - 4.19
+   * - the same with the bypassed nets on met3 and met4 (runs/xrc-setup-1.3.rst)
+     - 12ebddf
+     - 4
+     - change, trial list
+     - +0.305
+     - 0
+     - +0.147
+     - not read
+     - 0
+     - 92,580
+     - 4.19
+   * - xrc sign-off at release 1.4, metal-only change (runs/release-1.4.rst)
+     - 916b5fb
+     - 4
+     - sign-off, SIGNOFF PASS (30), 5 nets rerouted
+     - +0.617
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 92,580 at sign-off, no cell added or moved
+     - 4.19
+   * - xrc6 sign-off at release 1.4, metal-only change (runs/release-1.4.rst)
+     - 916b5fb
+     - 6
+     - sign-off, SIGNOFF PASS (30), 10 nets rerouted
+     - +0.646
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 136,136 at sign-off, 4 spares taken, no cell added or moved
+     - 5.555
