@@ -408,3 +408,18 @@ shorten the net, but that is a change to the layout, which was not made.
 Not run: a whole sign-off, and a chip-level run with the views. The tt views
 were read back only against the hand-off's own tt reference, since the flow
 times no tt corner; the sign-off's tt figures were not compared with them.
+
+Release 1.4
+-----------
+
+The views of release 1.4 are built from the engineering change's layouts
+(``build/change``). In xrc6 every item passes, in both modes at ss, tt and
+ff, and the views read from 0.008 ns tighter to 0.009 ns looser than the block
+at ss, within 0.005 ns at tt and 0.003 ns at ff (2 items failed in release
+1.3, up to 0.016 ns). Spares now take xpos_tlast, xpos_tdata[59] and [60] 87
+to 171 um from their pins. In xrc the five X-list port nets routed on met3 and
+met4 bring the read-back from 18 items to 2, the hold of xpos_tdata[59] and
+[63] in func at ss, 0.0100 and 0.0108 ns looser than the block
+(``make handoff-check`` on the release 1.4 checkout of 916b5fb). The run
+record "Engineering change of release 1.4" gives the attempts and the fix for
+the next base-layer build.
