@@ -226,3 +226,7 @@ Not checked
 - The error model of the bound rests on five ports of two builds.
 - The 30 um hold margin was not varied. A wire farther out that the router
   wanted to move would be moved and counted by the frozen check.
+- The stage's insert edit was run on input ports only; its branch for an
+  output port has not been run. The bypass edit was run only in the trials of
+  the run record "Setup of xrc at release 1.3" and this record, and no list of
+  release 1.4 holds one.
