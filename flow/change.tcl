@@ -102,7 +102,7 @@ foreach line [split [read $stream] "\n"] {
     set words [lassign $words verb]
     if {!($verb eq "insert" && [llength $words] in {2 3}) && !($verb eq "bypass" && [llength $words] == 3) &&
         !($verb eq "layers" && [llength $words] in {3 4})} {
-        refuse $number "an edit reads 'insert PORT SPARE [SPARE]', 'bypass CELL PIN NET' or 'layers NET BOTTOM TOP [RULE]', and the change moves and adds no cell"
+        refuse $number "an edit reads 'insert PORT SPARE', 'insert PORT SPARE SPARE', 'bypass CELL PIN NET' or 'layers NET BOTTOM TOP', with a rule's name after TOP if wanted, and the change moves and adds no cell"
     }
 
     # a cell's input moves along its own buffer chain
