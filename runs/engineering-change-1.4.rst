@@ -14,7 +14,7 @@ Base layers
 
 A clean build of d4bc093's stages reproduces release 1.3's finished layouts.
 The release 1.3 sign-off build, a second build of d4bc093 and the release 1.4
-build of 916b5fb give the same finished DEF and netlist, byte for byte, and
+builds of 916b5fb and e37a14b give the same finished DEF and netlist, byte for byte, and
 the same GDS apart from the stream's dates (``scripts/gds_digest.py`` blanks
 them):
 

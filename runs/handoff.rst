@@ -420,6 +420,6 @@ at ss, within 0.005 ns at tt and 0.003 ns at ff (2 items failed in release
 to 171 um from their pins. In xrc the five X-list port nets routed on met3 and
 met4 bring the read-back from 18 items to 2, the hold of xpos_tdata[59] and
 [63] in func at ss, 0.0100 and 0.0108 ns looser than the block
-(``make handoff-check`` on the release 1.4 checkout of 916b5fb). The run
+(``make handoff-check`` on the release 1.4 checkout of e37a14b). The run
 record "Engineering change of release 1.4" gives the attempts and the fix for
 the next base-layer build.

@@ -1,17 +1,17 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit 916b5fb (tag v1.4). It is a metal-only engineering
+Release 1.4 is commit e37a14b (tag v1.4). It is a metal-only engineering
 change on release 1.3's base layers (run record "Engineering change of release
 1.4"): xrc6 takes four spares at three X-list stream ports, and xrc routes five
 X-list port nets again on met3 and met4. The RTL and the base stages' scripts
-are those of d4bc093. The commits after 916b5fb change documents only.
+are those of d4bc093. The commits after e37a14b change documents only.
 
 Steps
 -----
 
 Both configurations were built and signed off in one clean checkout of
-916b5fb beside the folder that holds the locked limits, with an empty build
+e37a14b beside the folder that holds the locked limits, with an empty build
 folder and an empty HOME, so that the lock check compared the limits. Sign-off
 ran with ``--record``, one configuration at a time, and the project's checks
 with ``make -k [CONFIG=xrc6] checks`` beside the other configuration's
@@ -24,19 +24,28 @@ sign-off.
      - xrc6
      - xrc
    * - ``make [CONFIG=xrc6] finish``
-     - 04:02 to 04:19, beside the other build
-     - 04:02 to 04:13
+     - 06:11 to 06:28, beside the other build
+     - 06:11 to 06:22
    * - ``make [CONFIG=xrc6] change``
-     - 04:19 to 04:22, 3 edits, 10 nets routed, no router, antenna or wiring
+     - 06:28 to 06:30, 3 edits, 10 nets routed, no router, antenna or wiring
        fault
-     - 04:13 to 04:14, 5 edits, 5 nets routed, no fault
+     - 06:22 to 06:23, 5 edits, 5 nets routed, no fault
    * - sign-off, ``--record``
-     - 04:46 to 05:41, SIGNOFF PASS, 30 passed, lock compared
-     - 04:14 to 04:46, SIGNOFF PASS, 30 passed, lock compared
+     - 06:53 to 07:40, SIGNOFF PASS, 30 passed, lock compared
+     - 06:23 to 06:53, SIGNOFF PASS, 30 passed, lock compared
    * - project checks
-     - 04:46 to 05:18, every check passes
-     - 04:46 to 05:10, every check passes but the hand-off read-back (2
+     - 06:53 to 07:22, every check passes
+     - 06:53 to 07:15, every check passes but the hand-off read-back (2
        items) and the port reach (6 ports)
+
+The same steps had run on 916b5fb from 04:02 to 05:41, with SIGNOFF PASS (30)
+for both, the same checks and the same figures. CI on the commit after it
+then failed one goal: the change stage met an edit list with an unknown edit
+by a script error, since its refusal's text held bracketed words that Tcl took
+for a command, so ``make change-bad`` found no refusal. e37a14b mends the
+text. Its changed layouts are byte-identical to those of 916b5fb (DEF and
+netlist, and GDS with its dates blanked), and the release was built and signed
+off again on it.
 
 The finished DEF and netlist of both configurations are byte-identical to
 those of the release 1.3 sign-off build, and so is the GDS with its stream
@@ -148,13 +157,13 @@ the open xrc items, and ``signoff/pending`` holds them.
 
 From the xrc6 sign-off::
 
-   PASS  frozen       7 of 7 items passed, 841 s
+   PASS  frozen       7 of 7 items passed, 786 s
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS xrc6: 30 passed; not applicable: rebuilt, levels, faults, record
 
 and from xrc's::
 
-   PASS  frozen       7 of 7 items passed, 597 s
+   PASS  frozen       7 of 7 items passed, 519 s
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS xrc: 30 passed; not applicable: rebuilt, levels, faults, record
 

@@ -330,7 +330,7 @@ decision.
      - 92,580
      - 4.19
    * - xrc sign-off at release 1.4, metal-only change (runs/release-1.4.rst)
-     - 916b5fb
+     - e37a14b
      - 4
      - sign-off, SIGNOFF PASS (30), 5 nets rerouted
      - +0.617
@@ -341,7 +341,7 @@ decision.
      - 92,580 at sign-off, no cell added or moved
      - 4.19
    * - xrc6 sign-off at release 1.4, metal-only change (runs/release-1.4.rst)
-     - 916b5fb
+     - e37a14b
      - 6
      - sign-off, SIGNOFF PASS (30), 10 nets rerouted
      - +0.646
