@@ -167,6 +167,15 @@ and from xrc's::
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS xrc: 30 passed; not applicable: rebuilt, levels, faults, record
 
+CI
+--
+
+``.ci/run`` ran on clean checkouts with an empty HOME. On 4653626 it passed
+18 of 19 goals for xrc and 7 of 7 for xrc6 in 28 minutes, and failed
+change-bad as told above. On b0def5c, which adds only documents to e37a14b,
+all 19 and 7 goals passed in 22 minutes (07:43 to 08:05), the four bad edit
+lists each refused with its message on CI's finished xrc database.
+
 Clock variation
 ---------------
 
