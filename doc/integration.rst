@@ -278,7 +278,8 @@ Lane senders (the CDRs and the DUT channel behind them):
 - The lanes keep one frame rate. A lane whose line clock is fast inserts a
   skip word between two frames when it is one word ahead, and never more than
   one skip word between two frames. Several skip words before a closing
-  marker abort the window.
+  marker delay it, and the window is aborted when its closing status comes
+  later than the specification allows (Compare and verdict).
 - The frame start of the latest lane may follow that of the earliest by at most
   12 words, skip words included.
 

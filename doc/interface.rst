@@ -443,7 +443,8 @@ with OKAY.
      - RO*
      - [31:0]
      - high word of the oldest record, which the read removes from the log.
-       0 when the log is empty, and nothing is removed.
+       0, and nothing is removed, when the log is empty or when the last
+       fail-log read before it was a FAIL_LOW read of an empty log.
      - 0
    * - 0x024
      - IRQ_ENABLE
@@ -546,6 +547,8 @@ either order.
    * - FAIL_HIGH read and a new record at the same time
      - independent, the order is free. FAIL_COUNT shows both within 5 hclk
        cycles.
+   * - FAIL_LOW read of an empty log, a new record, then FAIL_HIGH
+     - FAIL_HIGH returns 0 and removes nothing, and the next FAIL_HIGH pops
    * - fail log full
      - the record is dropped and STATUS[25] is set
    * - FAIL_HIGH read after FAIL_LOW with a reset of either domain between

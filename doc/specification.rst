@@ -64,13 +64,15 @@ Word alignment
 ~~~~~~~~~~~~~~
 
 The aligner keeps the previous word and forms, for each offset k from 0 to 15,
-the word ``({current, previous} >> k)[15:0]``. While the lane is hunting, the
-lowest offset whose word has the marker pattern in bits [15:8] starts a
-candidate, with window number n taken from bits [7:0]. Sixteen words later, at
-the same offset, skip words are passed over and the next word must be a marker
-numbered n+1. Otherwise the candidate is dropped and hunting resumes with that
-word. A third marker, numbered n+2, locks the lane. Window n+2 follows it and is
-the first window that the lane delivers.
+the word ``({current, previous} >> k)[15:0]``. While the lane is hunting, each
+offset has a candidate of its own. A word with the marker pattern in bits
+[15:8] starts a candidate at its offset, with window number n taken from bits
+[7:0], and replaces a candidate there that has seen one marker only. Sixteen
+words later, at the same offset, skip words are passed over and the next word
+must be a marker numbered n+1. Otherwise the candidate is dropped and that word
+is hunted again. A third marker, numbered n+2, locks the lane, at the lowest
+offset when several lock in the same word. Window n+2 follows it and is the
+first window that the lane delivers.
 
 A locked lane expects a frame boundary after every 16 data words. Skip words at
 a boundary are removed. A marker with the expected number is a good boundary
@@ -194,12 +196,15 @@ column to the lane tiles on registered buses, which adds latency only ahead of
 the deskew buffer.
 
 The front end takes 11 or 12 core cycles from the rx_clk edge that samples the
-last data word of a window at the pins of the latest lane to the core edge that
+last data word of a window at the pins of the latest lane (with a bit offset,
+the edge of the CDR word that holds its first bit) to the core edge that
 releases the window's last slice. The aligner and the elastic buffer write take
 two rx_clk cycles (four core edges), the Gray write pointer two synchronizer
 edges, and the entry register, the two slice registers, the deskew buffer and
-the release register one edge each, which is 11. The phase of the crossing
-adds one edge or none. Skip words and bit offsets do not change this.
+the release register one edge each, which is 11. A backlog that the start of
+the active set leaves in the latest lane's deskew buffer adds its slices, and
+drains by two slices a frame. The phase of the crossing adds one edge or none.
+Skip words and bit offsets do not change this.
 
 Whenever every lane of the active set holds a slice at the head of its deskew
 buffer, one slice of each of those lanes is released in that cycle, unless a
@@ -493,6 +498,8 @@ ways:
 - It is kept when t is later than T. Window T then has no X map and is
   aborted.
 - It is discarded in every other case, and the next record is read.
+
+Each discarded record takes the sequencer two core cycles.
 
 The record is expanded into a 256-bit X map (32 shifts by 8 chains), which is
 double buffered, and the mask is selected from it. During the window the map
@@ -1717,9 +1724,11 @@ Figures
 The workload run of the testbench prints these figures, which the locked limits
 hold. The testbench cannot see the release, so it counts core edges from the
 rx_clk edge that samples the last data word of a window at the pins of the
-latest lane to the edge that samples res_tvalid with the record's first beat.
-Counted this way the front end is 12 or 13 edges, and the count less 12, the
-least front end, is the verdict latency or one more, never less.
+latest lane, taken as in Data path and pipeline, to the edge that samples
+res_tvalid with the record's first beat. Counted this way, once no backlog is
+left from the start of the active set, the front end is 12 or 13 edges, and the
+count less 12, the least front end, is the verdict latency or one more, never
+less.
 
 .. list-table:: Workload figures
    :header-rows: 1
@@ -1733,7 +1742,8 @@ least front end, is the verdict latency or one more, never less.
        deskew output held a slice
      - 1.0 or more
    * - verdict_latency
-     - largest count over the run, with res_tready high, less 12
+     - largest count over the windows released without a backlog, with
+       res_tready high, less 12
      - 24 or less
    * - aborted_windows
      - windows, from the twelfth of the run on (when every lane has
