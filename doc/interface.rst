@@ -292,9 +292,9 @@ it, and 1 otherwise. A beat whose tdest is N or above is accepted and dropped.
 Result stream
 -------------
 
-One record per window of the active set leaves on the result stream, with 1 + N
-beats in the format of the specification (result records) and res_tlast on the
-last. res_tvalid and res_tdata come from flops. A record reaches the port at
+One record per window of the active set leaves on the result stream, also for
+a window that the active set leaves unfinished, with 1 + N beats in the format
+of the specification (result records) and res_tlast on the last. res_tvalid and res_tdata come from flops. A record reaches the port at
 the latency given in the specification when the stream is free. Records leave
 in window order. res_tready may be held low for any time.
 The queue then holds 8 records, and later records are dropped and counted.
@@ -483,7 +483,8 @@ either order.
        behind the beat.
    * - X-list ring full because the sender runs too far ahead
      - as above. A ring drains as the lane's windows pass, whether or not
-       the lane is active.
+       the lane is active. While no lane is active, a window is taken to
+       pass every 34 core cycles.
    * - X-list record for a window that has already passed
      - discarded when the sequencer reaches it. That window was aborted for
        the lane.

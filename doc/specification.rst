@@ -488,8 +488,11 @@ of the active set is the one that it will start next, and a window a is later
 than b when (a - b) modulo 256 is between 1 and 127. For an active lane, T is
 the next window of the active set. For a waiting lane, T is the later of the
 window at its head and the next window of the active set, or the next window
-of the active set when nothing is at its head. With no active set and nothing
-at its head, a lane has no target and reads no record.
+of the active set when nothing is at its head. With no active set, the next
+window of the last set moves on by one every 34 core cycles (a frame at
+50 MHz), and a lane with nothing at its head takes it as T, so its ring drains
+while every lane is down. Before the first active set after a core reset, a
+lane with nothing at its head has no target and reads no record.
 
 The record at the head of the ring, with tag t, is handled in one of three
 ways:
@@ -521,8 +524,11 @@ the same cycle keeps the slot valid, and the read counts as a missing word.
 Result records
 ~~~~~~~~~~~~~~
 
-A record is sent for every window whose first slice the active set released. It
-has 1 + NUM_LANES beats of 64 bits, and the last one carries res_tlast.
+A record is sent for every window whose first slice the active set released.
+When the active set empties before the last slice of a window, the record of
+that window has verdict 2 for every lane and zero lane fields, and follows the
+record of the window before it. A record has 1 + NUM_LANES beats of 64 bits,
+and the last one carries res_tlast.
 
 .. list-table:: Result beat 0
    :header-rows: 1

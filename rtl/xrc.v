@@ -100,6 +100,9 @@ module xrc #(
     wire [7:0]              active_window;
     wire                    window_first;
     wire                    window_last;
+    wire                    window_abort;
+    wire [7:0]              passing_window;
+    wire                    passing_valid;
     wire                    any_active;
     wire [NUM_LANES-1:0]    beat_valid;
     wire [63:0]             beat_data;
@@ -345,6 +348,8 @@ module xrc #(
                 .window_last       (window_last),
                 .active_window     (active_window),
                 .any_active        (any_active),
+                .passing_window    (passing_window),
+                .passing_valid     (passing_valid),
                 .beat_valid        (beat_valid[lane]),
                 .beat_data         (beat_data),
                 .beat_last         (beat_last),
@@ -368,29 +373,32 @@ module xrc #(
     xrc_deskew_control #(
         .NUM_LANES (NUM_LANES)
     ) u_deskew_control (
-        .clk           (core_clk_root),
-        .rst_n         (center_reset_n),
-        .config_valid  (config_valid),
-        .lane_enable   (lane_enable),
-        .lane_active   (lane_active),
-        .head_valid    (head_valid),
-        .head_first    (head_first),
-        .head_fresh    (head_fresh),
-        .head_renewed  (head_renewed),
-        .head_window   (head_window),
-        .lane_full     (lane_full),
-        .frame_open    (frame_open),
-        .frame_window  (frame_window),
-        .advance       (advance),
-        .advance_first (advance_first),
-        .advance_last  (advance_last),
-        .admit         (admit),
-        .leave         (leave),
-        .discard       (discard),
-        .active_window (active_window),
-        .window_first  (window_first),
-        .window_last   (window_last),
-        .any_active    (any_active)
+        .clk            (core_clk_root),
+        .rst_n          (center_reset_n),
+        .config_valid   (config_valid),
+        .lane_enable    (lane_enable),
+        .lane_active    (lane_active),
+        .head_valid     (head_valid),
+        .head_first     (head_first),
+        .head_fresh     (head_fresh),
+        .head_renewed   (head_renewed),
+        .head_window    (head_window),
+        .lane_full      (lane_full),
+        .frame_open     (frame_open),
+        .frame_window   (frame_window),
+        .advance        (advance),
+        .advance_first  (advance_first),
+        .advance_last   (advance_last),
+        .admit          (admit),
+        .leave          (leave),
+        .discard        (discard),
+        .active_window  (active_window),
+        .window_first   (window_first),
+        .window_last    (window_last),
+        .window_abort   (window_abort),
+        .passing_window (passing_window),
+        .passing_valid  (passing_valid),
+        .any_active     (any_active)
     );
 
     // X lists and expected signatures
@@ -438,6 +446,7 @@ module xrc #(
         .clk               (core_clk_root),
         .rst_n             (east_reset_n),
         .window_last       (window_last),
+        .window_abort      (window_abort),
         .active_window     (active_window),
         .record_valid      (record_valid),
         .record_verdicts   (verdicts),

@@ -23,16 +23,21 @@ module xrc_deskew_control #(
     output reg  [7:0]             active_window,
     output reg                    window_first,
     output reg                    window_last,
+    output reg                    window_abort,
+    output reg  [7:0]             passing_window,
+    output reg                    passing_valid,
     output wire                   any_active
 );
 
     localparam [4:0] SETTLE_LAST = 5'd31;
+    localparam [5:0] FRAME_LAST = 6'd33;
 
     reg  [4:0]           position;
     reg  [7:0]           target;
     reg                  target_changed;
     reg                  settling;
     reg  [4:0]           settle_count;
+    reg  [5:0]           passing_count;
     reg  [NUM_LANES-1:0] head_equal;
     reg  [NUM_LANES-1:0] head_older;
     reg  [NUM_LANES-1:0] head_later;
@@ -169,9 +174,11 @@ module xrc_deskew_control #(
             active_window <= 8'd0;
             window_first <= 1'b0;
             window_last <= 1'b0;
+            window_abort <= 1'b0;
         end else begin
             window_first <= start_advance;
             window_last <= advance_last;
+            window_abort <= !any_active & (position != 5'd0);
             target_changed <= start_advance | opening | moving;
             if (start_advance) begin
                 position <= 5'd1;
@@ -197,6 +204,27 @@ module xrc_deskew_control #(
             end else if (!settled) begin
                 settle_count <= settle_count + 5'd1;
             end
+        end
+    end
+
+    // windows that pass while no set runs
+    // The lanes go on sending frames while every one of them is down, so the count moves on at
+    // the frame time at 50 MHz (17 words, 34 core cycles), and the rings drain the records of
+    // the windows that pass. Before the first set after a core reset there is no count.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            passing_valid <= 1'b0;
+            passing_window <= 8'd0;
+            passing_count <= 6'd0;
+        end else if (any_active) begin
+            passing_valid <= 1'b1;
+            passing_window <= active_window + 8'd1;
+            passing_count <= 6'd0;
+        end else if (passing_count == FRAME_LAST) begin
+            passing_window <= passing_window + 8'd1;
+            passing_count <= 6'd0;
+        end else begin
+            passing_count <= passing_count + 6'd1;
         end
     end
 

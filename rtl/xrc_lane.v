@@ -19,6 +19,8 @@ module xrc_lane (
     input  wire        window_last,
     input  wire [7:0]  active_window,
     input  wire        any_active,
+    input  wire [7:0]  passing_window,
+    input  wire        passing_valid,
     input  wire        beat_valid,
     input  wire [63:0] beat_data,
     input  wire        beat_last,
@@ -63,6 +65,7 @@ module xrc_lane (
 
     wire [4:0]   slice_index;
     wire [7:0]   set_next;
+    wire         set_known;
     wire [7:0]   head_distance;
     wire         head_newer;
     wire         window_start;
@@ -109,8 +112,10 @@ module xrc_lane (
     // An active lane needs the next window. A waiting lane can join no earlier than the active
     // set's next window, so it asks for that one when its own head holds an older frame; else
     // a map for a frame it will discard keeps the sequencer busy when it joins. A lane held in
-    // reset asks for it too, so that records of the windows it misses leave its ring.
-    assign set_next = active_window + 8'd1;
+    // reset asks for it too, so that records of the windows it misses leave its ring. With no
+    // set it follows the count of windows passing since the last one.
+    assign set_next = any_active ? active_window + 8'd1 : passing_window;
+    assign set_known = any_active | passing_valid;
     assign head_distance = wait_window - set_next;
     assign head_newer = wait_valid & (~any_active | (head_distance < 8'd128));
 
@@ -119,13 +124,13 @@ module xrc_lane (
             target_valid <= 1'b0;
             target_window <= 8'd0;
         end else if (lane_clear) begin
-            target_valid <= any_active;
+            target_valid <= set_known;
             target_window <= set_next;
         end else if (window_start) begin
             target_valid <= 1'b1;
             target_window <= rel_window + 8'd1;
         end else if (!lane_active) begin
-            target_valid <= wait_valid | any_active;
+            target_valid <= wait_valid | set_known;
             target_window <= head_newer ? wait_window : set_next;
         end
     end

@@ -4,6 +4,7 @@ module xrc_result_formatter #(
     input  wire                      clk,
     input  wire                      rst_n,
     input  wire                      window_last,
+    input  wire                      window_abort,
     input  wire [7:0]                active_window,
     input  wire                      record_valid,
     input  wire [2*NUM_LANES-1:0]    record_verdicts,
@@ -28,6 +29,9 @@ module xrc_result_formatter #(
 
     reg  [RECORD_BITS-1:0] slot [0:7];
     reg  [7:0]             window_held;
+    reg                    verdicts_due;
+    reg                    abort_due;
+    reg  [7:0]             abort_window;
     reg  [7:0]             sequence_number;
     reg  [3:0]             write_pointer;
     reg  [3:0]             read_pointer;
@@ -41,6 +45,10 @@ module xrc_result_formatter #(
     wire [LANE_BITS*NUM_LANES-1:0] incoming_lanes;
     wire [RECORD_BITS-1:0]         incoming;
     wire [RECORD_BITS-1:0]         head;
+    wire                           abort_taken;
+    wire                           arriving;
+    wire [7:0]                     incoming_window;
+    wire [2*NUM_LANES-1:0]         arriving_verdicts;
     wire [13:0]                    incoming_verdicts;
     wire [13:0]                    head_verdicts;
     wire [63:0]                    incoming_beat;
@@ -65,30 +73,6 @@ module xrc_result_formatter #(
     integer lane_index;
     genvar lane;
 
-    // incoming record
-    generate
-        for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : gen_incoming
-            assign incoming_lanes[LANE_BITS*lane +: LANE_BITS] = {record_masked[8*lane +: 8], record_xfree[24*lane +: 24], record_signatures[24*lane +: 24]};
-        end
-    endgenerate
-
-    assign incoming = {incoming_lanes, record_verdicts, sequence_number, window_held};
-
-    // verdict fields of beat 0, absent lanes read 3
-    generate
-        for (lane = 0; lane < 7; lane = lane + 1) begin : gen_verdict_field
-            if (lane < NUM_LANES) begin : gen_present
-                assign incoming_verdicts[2*lane +: 2] = record_verdicts[2*lane +: 2];
-                assign head_verdicts[2*lane +: 2] = head[16+2*lane +: 2];
-            end else begin : gen_absent
-                assign incoming_verdicts[2*lane +: 2] = 2'b11;
-                assign head_verdicts[2*lane +: 2] = 2'b11;
-            end
-        end
-    endgenerate
-
-    assign incoming_beat = {32'd0, sequence_number, 2'b00, incoming_verdicts, window_held};
-
     // window of the record in flight
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -97,13 +81,67 @@ module xrc_result_formatter #(
             window_held <= active_window;
     end
 
+    // record of a window that the active set left unfinished
+    // Every lane is aborted in it, so it takes no verdict stage. It waits for the verdicts of
+    // the window before it, which can still be on their way, and follows them.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            verdicts_due <= 1'b0;
+        else if (window_last)
+            verdicts_due <= 1'b1;
+        else if (record_valid)
+            verdicts_due <= 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abort_due <= 1'b0;
+            abort_window <= 8'd0;
+        end else if (window_abort) begin
+            abort_due <= 1'b1;
+            abort_window <= active_window;
+        end else if (abort_taken) begin
+            abort_due <= 1'b0;
+        end
+    end
+
+    assign abort_taken = abort_due & ~verdicts_due;
+    assign arriving = record_valid | abort_taken;
+    assign arriving_verdicts = abort_taken ? {NUM_LANES{2'd2}} : record_verdicts;
+    assign incoming_window = abort_taken ? abort_window : window_held;
+
+    // incoming record
+    generate
+        for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : gen_incoming
+            assign incoming_lanes[LANE_BITS*lane +: LANE_BITS] = abort_taken ? {LANE_BITS{1'b0}}
+                : {record_masked[8*lane +: 8], record_xfree[24*lane +: 24], record_signatures[24*lane +: 24]};
+        end
+    endgenerate
+
+    assign incoming = {incoming_lanes, arriving_verdicts, sequence_number, incoming_window};
+
+    // verdict fields of beat 0, absent lanes read 3
+    generate
+        for (lane = 0; lane < 7; lane = lane + 1) begin : gen_verdict_field
+            if (lane < NUM_LANES) begin : gen_present
+                assign incoming_verdicts[2*lane +: 2] = arriving_verdicts[2*lane +: 2];
+                assign head_verdicts[2*lane +: 2] = head[16+2*lane +: 2];
+            end else begin : gen_absent
+                assign incoming_verdicts[2*lane +: 2] = 2'b11;
+                assign head_verdicts[2*lane +: 2] = 2'b11;
+            end
+        end
+    endgenerate
+
+    assign incoming_beat = {32'd0, sequence_number, 2'b00, incoming_verdicts, incoming_window};
+
     assign record_window = window_held;
     assign record_sequence = sequence_number;
 
     // queue state
     assign full = held[3];
-    assign accept = record_valid & ~full;
-    assign record_dropped = record_valid & full;
+    assign accept = arriving & ~full;
+    assign record_dropped = arriving & full;
     assign pending = write_pointer != read_pointer;
     assign bypass = accept & (held == 4'd0);
     assign ending = res_tvalid & res_tlast;
