@@ -221,6 +221,18 @@ proc buffer_sram_pins {findings} {
 # the rounds below then repair timing with the buffers in place
 set written 0
 set findings [antenna_findings $report_dir/sram_antenna_route.rpt]
+
+# The read clock of every X-list SRAM gets its pin buffer whatever its antenna reading. The
+# read address is made beside the macro and runs round it to port 1's pins, and the buffer's
+# delay on clk1 gives those paths about 0.2 ns, which the read data has to spare. Left to the
+# antenna rule, which clk1 pins had one changed from build to build.
+foreach inst [$block getInsts] {
+    set pin "[$inst getName]/clk1"
+    if {[string match *u_ring.u_macro [$inst getName]] && [lsearch -exact -index 0 $findings $pin] < 0} {
+        lappend findings [list $pin]
+    }
+}
+
 if {$pin_buffers && [llength $findings] > 0} {
     buffer_sram_pins $findings
     write_stage eco
@@ -257,7 +269,11 @@ while {([misses] > 0 || ($round == 0 && $scan_clock_changed > 0)) && $round < $e
     # repair
     global_route -start_incremental
     set_placement_padding -masters $tie_master -left 1 -right 1
-    repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
+    # Slew and capacitance are repaired to the limits themselves, since the rounds read
+    # extracted wires. With the route stage's margins the first round of an xrc build rebuilt
+    # 79 nets that were within the limits, and their new wires, routed round the old ones, cost
+    # X-list port paths that had 1.1 ns of slack up to 1.7 ns.
+    repair_nets -slew_margin 0 -cap_margin 0
     repair_timing -setup -setup_margin $setup_floor
     repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_scope]
     buffer_port_nets 1
@@ -311,6 +327,54 @@ while {([misses] > 0 || ($round == 0 && $scan_clock_changed > 0)) && $round < $e
     check_placement -verbose
 
     # the database is written before extraction, which drops the router's patches
+    write_stage eco
+    extract_corners $report_dir
+    set written 1
+}
+
+# nets over the slew limit after the rounds
+# A buffer that repair puts in the channel between two SRAMs can find the channel full and its
+# net routed round a macro, in one xrc build 2.0 mm for 150 um, and every round's buffer on it
+# went the same way. Such a net is routed again on met3 and met4, whose resistance per length
+# is a fifth of met2's and a twentieth of met1's.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slow_nets {}
+foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [sta::redirect_string_end]] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL"} {
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && $net ni $slow_nets} {
+            lappend slow_nets $net
+        }
+    }
+}
+if {[llength $slow_nets] > 0} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $decap_masters} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    global_route -start_incremental
+    foreach net $slow_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_routing_layers -signal met3-met4 -clock met3-met4
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1 -bottom_routing_layer met3
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    clear_violations $report_dir $route_cleanup_passes
+    clear_wiring_faults $report_dir $route_cleanup_passes
+    fill_rows
+    check_placement -verbose
+    puts "slew: [llength $slow_nets] nets routed again on met3 and met4"
     write_stage eco
     extract_corners $report_dir
     set written 1

@@ -351,7 +351,9 @@ set scan_clock_stage_spacing 500.0
 set hold_margin 0.15
 # routed wires come out slower than their estimates, so repairs on the routes keep a margin
 set slew_margin 30
-set eco_rounds 3
+# the ECO's rounds end when extraction shows nothing to repair; a round's own buffers can leave
+# a slew violation that only the next round sees
+set eco_rounds 5
 # scan_clk at the routed trees: delay cells in front of the early multiplexers, largest first,
 # until every tree's total is within the aim of the latest one. The smallest cell, clkbuf_1, adds
 # about 0.14 ns at ss, so a tree can stay up to that far behind; the bound is 0.15 ns.
