@@ -29,15 +29,14 @@ stamps := $(BUILD)/stamps
 # layout stages in order, kept in step with the layout scripts
 # each stage runs flow/STAGE.tcl on the result of the stage before and leaves BUILD/STAGE/xrc.odb and
 # xrc.def, a stage whose script is not written yet is left out, and CI runs the flow up to placement.
-# change is the metal-only engineering change on the finished layout, driven by the edit list
-layout_order := floorplan scan_insert pdn place cts route eco finish change
+layout_order := floorplan scan_insert pdn place cts route eco finish
 ci_order := floorplan scan_insert pdn place cts route
 floorplan_check := scripts/check_floorplan.tcl
 
 layout_stages := $(foreach stage,$(layout_order),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 ci_stage := $(lastword $(foreach stage,$(ci_order),$(if $(wildcard flow/$(stage).tcl),$(stage))))
 last_stage := $(lastword $(layout_stages))
-# the layout that the project checks read; CI stops at finish and runs only the change's refusals
+# the layout that the project checks read
 CHECK_STAGE ?= $(last_stage)
 check_stage := $(CHECK_STAGE)
 
@@ -72,18 +71,13 @@ synth: $(BUILD)/synth/xrc.v
 flow_common = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(layout_stages))) $(floorplan_check) $(filter-out flow/handoff_abstract.tcl,$(wildcard flow/handoff*)),$(wildcard flow/*.tcl flow/*.py) tools/pnr_hooks.tcl)
 layout_env = XRC_BUILD_DIR=$(abspath $(BUILD)) XRC_NETLIST=$(abspath $(BUILD))/synth/xrc.v
 
-# the engineering change's edit list
-EDITS ?= eco/$(CONFIG).edits
-stage_inputs.change = $(EDITS)
-stage_env.change = XRC_EDITS=$(abspath $(EDITS))
-
 define layout_stage
-$(stamps)/$(1).md5: $(2) flow/$(1).tcl $$(flow_common) $(constraints) $$(stage_inputs.$(1)) FORCE | $(stamps)
-	@$$(call stamp,$$@,$(2) flow/$(1).tcl $$(flow_common) $(constraints) $$(stage_inputs.$(1)),$$(call place_and_route,flow/$(1).tcl,$(1).log))
+$(stamps)/$(1).md5: $(2) flow/$(1).tcl $$(flow_common) $(constraints) FORCE | $(stamps)
+	@$$(call stamp,$$@,$(2) flow/$(1).tcl $$(flow_common) $(constraints),$$(call place_and_route,flow/$(1).tcl,$(1).log))
 
 $(BUILD)/$(1)/xrc.odb: $(stamps)/$(1).md5
 	mkdir -p $(BUILD)/$(1)
-	$$(layout_env) $$(stage_env.$(1)) $$(call place_and_route,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > $(BUILD)/$(1)/$(1).out 2>&1 || \
+	$$(layout_env) $$(call place_and_route,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > $(BUILD)/$(1)/$(1).out 2>&1 || \
 		{ tail -30 $(BUILD)/$(1)/$(1).out; exit 1; }
 
 $(BUILD)/$(1)/xrc.def: $(BUILD)/$(1)/xrc.odb
@@ -288,7 +282,7 @@ spares-near-bad: $(SPARES_DEF)
 	! $(PYTHON) scripts/spares_near.py --def tests/cases/floorplan_bad.def --lef $(cell_lef) --at 100 100 > $(checks_dir)/spares_none.log
 	grep -q 'has no instance named spare_' $(checks_dir)/spares_none.log
 
-# free spares of each kind left in each region after the engineering change
+# free spares of each kind left in each region
 spares-left: $(SPARES_DEF)
 	$(PYTHON) scripts/spares_near.py --def $(SPARES_DEF) --lef $(cell_lef) --regions
 
@@ -306,21 +300,8 @@ spares-kept-bad: $(BUILD)/place/xrc.def $(BUILD)/finish/xrc.def
 		> $(checks_dir)/spares_moved.log
 	grep -q '^  spare_shared_buf_1: ' $(checks_dir)/spares_moved.log
 
-# the engineering change must refuse an edit list that moves or adds a cell, or that takes a cell
-# that is not a free spare; each list is refused before anything is written
-change_bad_lists := $(sort $(wildcard tests/cases/change_bad_*.edits))
-change-bad: $(BUILD)/finish/xrc.odb
-	mkdir -p $(checks_dir)
-	@for list in $(change_bad_lists); do \
-		name=$$(basename $$list .edits); \
-		if $(layout_env) XRC_EDITS=$(abspath .)/$$list $(call place_and_route,flow/change.tcl,$(checks_dir)/$$name.log) \
-			> $(checks_dir)/$$name.out 2>&1; then echo "change-bad: $$list was taken"; exit 1; fi; \
-		grep -q '^change: REFUSED' $(checks_dir)/$$name.out || { echo "change-bad: $$list failed without a refusal"; exit 1; }; \
-		grep '^change: REFUSED' $(checks_dir)/$$name.out; \
-	done
-
 # distance from every port's pin to the farthest cell on its net, on the last layout, within the
-# bound of the hand-off; release 1.3's finished layout must fail it
+# bound of the hand-off; a copy of the finished layout with core_rst_n's pin moved 500 um must fail it
 PORT_REACH_BOUND ?= 200
 port_reach = $(PYTHON) scripts/port_reach.py --lef $(cell_lef) --rows 12 --detail $(PORT_REACH_BOUND) --bound $(PORT_REACH_BOUND)
 port-reach: $(BUILD)/$(check_stage)/xrc.def
@@ -330,8 +311,11 @@ port-reach: $(BUILD)/$(check_stage)/xrc.def
 
 port-reach-bad: $(BUILD)/finish/xrc.def
 	mkdir -p $(checks_dir)
-	! $(port_reach) --def $< > $(checks_dir)/port_reach_bad.txt
-	grep -q '^port_reach: FAIL' $(checks_dir)/port_reach_bad.txt
+	awk '$$2 == "core_rst_n" && $$3 == "+" { moving = 1 } moving && $$1 == "+" && $$2 == "FIXED" { $$4 += 500000; $$0 = "        " $$0; moving = 0 } \
+		{ print }' $< > $(checks_dir)/port_moved.def
+	! cmp -s $< $(checks_dir)/port_moved.def
+	! $(port_reach) --def $(checks_dir)/port_moved.def > $(checks_dir)/port_reach_bad.txt
+	grep -q '^port_reach: FAIL.*core_rst_n' $(checks_dir)/port_reach_bad.txt
 
 # the router must leave no violation
 route-clean: $(BUILD)/route/xrc.def
@@ -350,14 +334,14 @@ sram-antennas-bad: $(BUILD)/route/xrc.odb
 		> $(checks_dir)/sram_antennas_bad.out
 	grep -q '^sram_antennas: FAIL' $(checks_dir)/sram_antennas_bad.out
 
-# the layout's netlist against the RTL
-equiv-change: $(BUILD)/$(check_stage)/xrc.def
+# the final layout's netlist against the RTL
+equiv-final: $(BUILD)/$(check_stage)/xrc.def
 	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_DEF=$<
 
 checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept \
-	equiv-change
+	equiv-final
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad change-bad port-reach port-reach-bad equiv-change model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
+.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad port-reach port-reach-bad equiv-final model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
 
 # sign-off
 design-check:
@@ -380,11 +364,11 @@ release: $(BUILD)/synth/xrc.v $(BUILD)/$(last_stage)/xrc.def
 ci-clock-report:
 	$(MAKE) --no-print-directory clock-report clock-report-bad CLOCK_LAYOUT=$(BUILD)/route
 
-# CI: xrc through detailed routing and its checks, the finished layout for the Gray buses and the
-# scan flush, and the change stage's refusal of bad edit lists on it, and xrc6 beside it through
-# its lock, design and bench checks, synthesis, placement, the early check and the floorplan check
+# CI: xrc through detailed routing and its checks, and the finished layout for the Gray buses, the
+# scan flush and the bad inputs of the port-reach and spare checks, and xrc6 beside it through its
+# lock, design and bench checks, synthesis, placement, the early check and the floorplan check
 ci_goals.xrc := model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early \
-	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush change-bad port-reach-bad spares-kept-bad ci-clock-report
+	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush port-reach-bad spares-kept-bad ci-clock-report
 ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate
 
 ci-goals:
@@ -400,8 +384,8 @@ ci-goals:
 
 ci:
 	@mkdir -p build/xrc6
-	@$(MAKE) --no-print-directory CONFIG=xrc6 CHECK_STAGE=finish ci-goals > build/xrc6/ci.log 2>&1 & six=$$!; \
-	$(MAKE) --no-print-directory CONFIG=xrc CHECK_STAGE=finish ci-goals; four=$$?; \
+	@$(MAKE) --no-print-directory CONFIG=xrc6 ci-goals > build/xrc6/ci.log 2>&1 & six=$$!; \
+	$(MAKE) --no-print-directory CONFIG=xrc ci-goals; four=$$?; \
 	wait $$six; six=$$?; \
 	echo "ci: xrc6 log follows"; cat build/xrc6/ci.log; \
 	test $$four -eq 0 && test $$six -eq 0

@@ -1473,12 +1473,15 @@ Engineering changes
 
 A fault found after release is fixed by a change on the released layout that
 touches the metal layers alone. The base stages are rebuilt by make from the
-release's scripts, unchanged, and the change is the stage ``change`` after
-``finish``. It reads the finished database, makes the edits of a committed list
-(``eco/xrc.edits``, ``eco/xrc6.edits``), routes only the nets that the edits
-touch, and writes the changed database, DEF, GDS, netlist and parasitics to
-``build/change``. The hand-off, the checks and sign-off read that folder. An
-empty list leaves the finished layout as it is.
+release's scripts, unchanged, and the change runs after ``finish`` from
+``eco/change.tcl``. It reads the finished database, makes the edits of a
+committed list (``eco/xrc.edits``, ``eco/xrc6.edits``), routes only the nets
+that the edits touch, and writes the changed database, DEF, GDS, netlist and
+parasitics to ``build/change``. The hand-off, the checks and sign-off then read
+that folder. An empty list leaves the finished layout as it is. The present
+layouts are a base-layer build that needs no change, so the script and its
+lists stand outside the build and CI, and the README names the commit at which
+``make change`` runs them.
 
 The pins of the sky130_fd_sc_hd cells are on li1 and are reached through mcon,
 so even a change that only moves a spare's input off its tie net changes mcon
@@ -1509,8 +1512,8 @@ signal, so a change leaves it and via4 as they are.
 The stage refuses a list that names any other edit, a cell that is not a free
 spare or a cell of the listed net's buffer chain, a spare taken twice, or a
 layer range that differs from the list's. It judges the list on the database
-before anything is read or written, and ``make change-bad`` must see four bad
-lists refused (``tests/cases/change_bad_*.edits``). A free spare is one whose
+before anything is read or written, and four bad lists must be refused
+(``tests/cases/change_bad_*.edits``, ``make change-bad`` at that commit). A free spare is one whose
 outputs are open and whose inputs are on a tie net of its group. The stage
 lifts dont_touch on the spares that it takes and on nothing else, and the tie
 nets stay dont_touch.
@@ -1562,8 +1565,8 @@ change after release does not run it.
      - ``make clock-report``
    * - ports
      - every port's pin within 200 um of each cell on its net
-     - ``make port-reach`` (``port-reach-bad`` must fail on release 1.3's
-       finished layout)
+     - ``make port-reach`` (``port-reach-bad`` must fail on a copy of the
+       finished layout with one pin moved 500 um)
    * - sign-off
      - every check of the configuration in both modes at every corner
      - the sign-off command
@@ -1576,11 +1579,11 @@ of each kind in each region of the changed layout and names those in use, and
 spare flop also records its clock and reset nets and the register whose
 function and scan coverage it took over.
 
-Release 1.4 is the first change. It puts spares at the three X-list stream
-ports of xrc6 whose pins drove a long wire to their first cell, and routes
-xrc's five such port nets again on met3 and met4, with the antenna-load gates
-of two of them moved past their buffers. The run record "Engineering change of
-release 1.4" gives the edits, the spares used and the free spares left.
+Release 1.4 was the first change. It put spares at the three X-list stream
+ports of xrc6 whose pins drove a long wire to their first cell, and routed
+xrc's five such port nets again on met3 and met4. The run record "Engineering
+change of release 1.4" gives the edits, the spares used and the free spares
+left.
 
 Port budgets
 ~~~~~~~~~~~~

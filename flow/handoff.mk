@@ -1,7 +1,7 @@
-# hand-off views of the hard block, from the database of the engineering change stage
+# hand-off views of the hard block, from the finish stage's database
 # this file is read ahead of the main Makefile's own settings, so it names the build folder itself
 BUILD ?= build
-HANDOFF_SOURCE ?= $(BUILD)/change
+HANDOFF_SOURCE ?= $(BUILD)/finish
 handoff_dir := $(BUILD)/handoff
 handoff_work := $(BUILD)/handoff_work
 # the layout extracts the slow and fast corners, and the hand-off extracts the typical one itself

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [setting_from_env XRC_HANDOFF_HOOKS $root_dir/tools/handoff_hooks.tcl]
 
-set source_dir [setting_from_env XRC_HANDOFF_SOURCE $build_dir/change]
+set source_dir [setting_from_env XRC_HANDOFF_SOURCE $build_dir/finish]
 set handoff_dir [setting_from_env XRC_HANDOFF_DIR $build_dir/handoff]
 set work_dir [setting_from_env XRC_HANDOFF_WORK $build_dir/handoff_work]
 set kit_copy_dir $work_dir/kit

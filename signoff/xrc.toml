@@ -3,32 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/xrc.v"
-def = "build/change/xrc.def"
-gds = "build/change/xrc.gds"
-
-# engineering change
-# the layout is release 1.3's finished database with a metal-only change made from eco/xrc.edits
-[frozen]
-start = "build/finish/xrc.def"
-keep = ["base_layers", "placement", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only change on the released base layers, in which only the nets of the edits are routed again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# the five port nets of the edits, routed again on met3 and met4
-[[goal]]
-figure = "nets_rerouted"
-max = 5
+def = "build/finish/xrc.def"
+gds = "build/finish/xrc.gds"
 
 # modes
 [[mode]]

@@ -4,32 +4,8 @@ design = "designs/xrc6.json"
 
 [files]
 synth = "build/xrc6/synth/xrc.v"
-def = "build/xrc6/change/xrc.def"
-gds = "build/xrc6/change/xrc.gds"
-
-# engineering change
-# the layout is release 1.3's finished database with a metal-only change made from eco/xrc6.edits
-[frozen]
-start = "build/xrc6/finish/xrc.def"
-keep = ["base_layers", "placement", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only change on the released base layers: spares in their places take over port nets, and only the nets of the edits are routed again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# the three port nets of the edits, their four new nets and the three tie nets of the spares taken
-[[goal]]
-figure = "nets_rerouted"
-max = 10
+def = "build/xrc6/finish/xrc.def"
+gds = "build/xrc6/finish/xrc.gds"
 
 # modes
 [[mode]]

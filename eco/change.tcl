@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set report_dir $build_dir/change
 set edits_file [setting_from_env XRC_EDITS $root_dir/eco/$configuration.edits]
