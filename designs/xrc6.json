@@ -44,7 +44,7 @@
       "+test=workload",
       "+test=xdensity,skipburst",
       "+test=latency,expectrace",
-      "+test=firstlist,lateahb,coreburst",
+      "+test=firstlist,lateahb,coreburst,emptyset",
       "+test=lanelag,lag14,rejoin,leadreset",
       "+test=resets,configfirst",
       "+test=backpressure,latestart",
@@ -52,7 +52,7 @@
       "+test=latejoin,registers,testmode",
       "+test=faillog",
       "+test=errors",
-      "+test=heldout,closerace"
+      "+test=heldout,closerace,alldown"
     ]
   },
   "spec": "doc/specification.rst",

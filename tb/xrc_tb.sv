@@ -186,6 +186,13 @@ module xrc_tb;
   logic [1:0] win_seen_verdict [MAX_WINDOWS][LANES];
   int window_base;
 
+  // records seen, unfinished windows
+  real win_first_ns [MAX_WINDOWS];
+  logic [7:0] win_sequence [MAX_WINDOWS];
+  longint win_beat0_cycle [MAX_WINDOWS];
+  logic [55:0] win_fields [MAX_WINDOWS][LANES];
+  bit win_emptied [MAX_WINDOWS];
+
   // lane senders
   int lane_window [LANES];
   int lane_next [LANES];
@@ -253,6 +260,19 @@ module xrc_tb;
   longint x_stall_cycles;
   int x_wait_cycles;
   int x_wait_longest;
+  int x_low_cycles;
+  int x_low_longest;
+  int x_words_now;
+  bit x_pace_records;
+  real x_taken_ns [MAX_WINDOWS][LANES];
+
+  // model of the X-list rings
+  xlist_ring ring_model [LANES];
+  bit ring_model_on;
+  int ring_model_used [MAX_WINDOWS][LANES];
+  int ring_model_peak;
+  longint set_empty_cycle;
+  int set_empty_next;
   logic [31:0] status_seen;
   int e_next [LANES];
   int e_twin [MAX_WINDOWS][LANES];
@@ -510,6 +530,8 @@ module xrc_tb;
     end else begin
       window = lane_window[lane];
       word = win_slices[window][lane][16*(lane_position[lane] - 1) +: 16];
+      if (lane_position[lane] == 1 && sample_ns > win_first_ns[window])
+        win_first_ns[window] = sample_ns;
       if (lane_position[lane] == 16) begin
         lane_position[lane] = 0;
         if (sample_ns > win_last_ns[window])
@@ -594,6 +616,7 @@ module xrc_tb;
   int record_beat;
   bit beat0_seen;
   longint beat0_cycle;
+  logic [7:0] beat0_number;
   real beat0_ns;
   bit stalled;
   logic [63:0] stalled_data;
@@ -618,6 +641,7 @@ module xrc_tb;
       if (res_tvalid && record_beat == 0 && !beat0_seen) begin
         beat0_seen = 1'b1;
         beat0_cycle = core_cycle;
+        beat0_number = res_tdata[7:0];
         beat0_ns = $realtime;
       end
       if (res_tvalid && res_tready) begin
@@ -636,6 +660,29 @@ module xrc_tb;
       ready_low_ns = $realtime;
     res_tready <= !ready_forced_low && random_below(100) < ready_percent;
   end
+
+  // judged with the record of the window 256 back
+  function automatic void check_other_list(int window, int lane, logic [63:0] beat);
+    logic [23:0] signature;
+    logic [23:0] free;
+    logic [7:0] mask;
+    logic overflow;
+    int other;
+    other = window - 256;
+    if (other < 0 || !win_made[other])
+      return;
+    window_result(win_slices[window][lane], win_x_map[other][lane], signature, free, mask, overflow);
+    if (beat[47:24] == free && beat[55:48] == mask && (beat[23:0] & free) == (signature & free))
+      report_error($sformatf("window %0d lane %0d: judged with the X list of window %0d", window, lane, other));
+  endfunction
+
+  // judged when the model used the window's own record, taken before the window ahead of it started
+  function automatic int ring_class(int window, int lane);
+    if (window > 0 && ring_model_used[window][lane] == window && x_taken_ns[window][lane] > 0.0 &&
+        x_taken_ns[window][lane] < win_first_ns[window - 1])
+      return EXACT;
+    return MAY_ABORT;
+  endfunction
 
   function automatic void check_record();
     int window;
@@ -667,8 +714,12 @@ module xrc_tb;
       report_error($sformatf("record for window %0d after window %0d", window, last_record_window));
     win_seen[window] = 1'b1;
     win_beat0_ns[window] = beat0_ns;
-    for (int l = 0; l < LANES; l++)
+    win_beat0_cycle[window] = beat0_cycle;
+    win_sequence[window] = sequence_number;
+    for (int l = 0; l < LANES; l++) begin
       win_seen_verdict[window][l] = record_beats[0][8 + 2*l +: 2];
+      win_fields[window][l] = record_beats[1 + l][55:0];
+    end
     last_record_window = window;
 
     if (sequence_restart) begin
@@ -695,6 +746,11 @@ module xrc_tb;
       expected = win_verdict[window][l];
       window_class = win_class[window][l];
       beat = record_beats[1 + l];
+      if (ring_model_on && window_class < ring_class(window, l))
+        window_class = ring_class(window, l);
+      if (win_emptied[window] && beat[55:0] != 0)
+        report_error($sformatf("window %0d lane %0d: beat %h in the record of a window that the active set left unfinished",
+                        window, l, beat));
       if (verdict == VERDICT_ABORTED) begin
         any_abort = 1'b1;
         lane_aborts[l]++;
@@ -714,6 +770,9 @@ module xrc_tb;
       if (beat[58:56] != 3'(l) || beat[63:59] != 0)
         report_error($sformatf("window %0d: beat %0d carries lane %0d", window, 1 + l, beat[58:56]));
       if (verdict == VERDICT_PASS || verdict == VERDICT_FAIL) begin
+        if (beat[47:24] != win_free[window][l] || beat[55:48] != win_mask[window][l] ||
+            (beat[23:0] & win_free[window][l]) != (win_signature[window][l] & win_free[window][l]))
+          check_other_list(window, l, beat);
         if (beat[47:24] != win_free[window][l])
           report_error($sformatf("window %0d lane %0d: X-free rows %h, expected %h", window, l, beat[47:24], win_free[window][l]));
         if ((beat[23:0] & win_free[window][l]) != (win_signature[window][l] & win_free[window][l]))
@@ -770,7 +829,12 @@ module xrc_tb;
       x_map_now = x_extra_map.pop_front();
     end else begin
       best = -1;
-      limit = lane_frontier_low();
+      limit = (x_pace_records && last_record_window >= 0) ? last_record_window : lane_frontier_low();
+      // Windows that have passed are skipped. A record sent 128 windows or more late reads as a later
+      // window and stays at the head of its ring.
+      for (int l = 0; l < LANES; l++)
+        if (x_pace_records && last_record_window >= 0 && x_next[l] <= last_record_window)
+          x_next[l] = last_record_window + 2;
       for (int l = 0; l < LANES; l++) begin
         if (x_next[l] < MAX_WINDOWS && x_next[l] <= limit + x_lead[l] && (x_next[l] < x_gate_window || core_cycle >= x_gate_cycle))
           if (best < 0 || x_next[l] < x_next[best])
@@ -801,6 +865,7 @@ module xrc_tb;
       end
     end
     words_count = xlist_words(wire_number(x_window), x_map_now, words);
+    x_words_now = words_count;
     filler = $urandom;
     x_beat_count = (words_count + 1) / 2;
     for (int b = 0; b < x_beat_count; b++)
@@ -822,6 +887,12 @@ module xrc_tb;
       x_wait_cycles = 0;
     if (x_wait_cycles > x_wait_longest)
       x_wait_longest = x_wait_cycles;
+    if (core_rst_n === 1'b1 && core_cycle > core_release_cycle + 40 && xpos_tready !== 1'b1)
+      x_low_cycles++;
+    else
+      x_low_cycles = 0;
+    if (x_low_cycles > x_low_longest)
+      x_low_longest = x_low_cycles;
     // outputs are judged from the fourth cycle on, once the reset has acted on a random start
     if (core_cycle > 4 && xpos_tready === 1'b1 && (core_rst_n !== 1'b1 || core_cycle <= core_release_cycle + 2))
       report_error("xpos_tready high during core reset or in the first cycle after it");
@@ -834,6 +905,8 @@ module xrc_tb;
       // the rings are emptied by the reset, so the sender starts again after the lanes' frontier
       core_reset_seen = 1'b1;
       x_busy = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        ring_model[l].clear();
       x_extra_dest.delete();
       x_extra_window.delete();
       x_extra_map.delete();
@@ -849,8 +922,14 @@ module xrc_tb;
         core_reset_seen = 1'b0;
       if (xpos_tvalid && xpos_tready) begin
         x_beat++;
-        if (x_beat == x_beat_count)
+        if (x_busy && x_beat == x_beat_count) begin
           x_busy = 1'b0;
+          if (x_lane < LANES && x_window < MAX_WINDOWS) begin
+            x_taken_ns[x_window][x_lane] = $realtime;
+            if (ring_model_on)
+              ring_model[x_lane].push(x_window, wire_number(x_window), x_words_now);
+          end
+        end
       end
       if (!(xpos_tvalid && !xpos_tready)) begin
         if (!x_busy)
@@ -938,6 +1017,34 @@ module xrc_tb;
         end else begin
           esig_tvalid <= 1'b0;
         end
+      end
+    end
+  end
+
+  // ring model
+  // The target follows the active set at the pins, and while no set runs it is the count of windows
+  // passing since the set emptied. There is none before the first set.
+  function automatic int ring_target();
+    if (set_empty_cycle >= 0)
+      return passing_target(set_empty_next, core_cycle - set_empty_cycle);
+    if (last_record_window < 0)
+      return -1;
+    return lane_frontier_low() + 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int target;
+    int used;
+    if (ring_model_on && core_rst_n === 1'b1) begin
+      target = ring_target();
+      for (int l = 0; l < LANES && target >= 0 && target < MAX_WINDOWS; l++) begin
+        used = ring_model[l].settle(wire_number(target));
+        if (used >= 0)
+          ring_model_used[target][l] = used;
+        if (used >= 0 && used != target)
+          report_error($sformatf("model: lane %0d uses the record of window %0d for window %0d", l, used, target));
+        if (ring_model[l].occupancy() > ring_model_peak)
+          ring_model_peak = ring_model[l].occupancy();
       end
     end
   end
@@ -1287,6 +1394,10 @@ module xrc_tb;
     last_record_window = -1;
     fail_optional_until = -1;
     core_release_cycle = 0;
+    x_pace_records = 1'b0;
+    ring_model_on = 1'b0;
+    ring_model_peak = 0;
+    set_empty_cycle = -1;
     for (int a = 0; a < MAX_WINDOWS; a++) begin
       win_made[a] = 1'b0;
       win_seen[a] = 1'b0;
@@ -1294,10 +1405,14 @@ module xrc_tb;
       win_no_fail[a] = 1'b0;
       win_no_x[a] = 1'b0;
       win_last_ns[a] = 0.0;
+      win_first_ns[a] = 0.0;
+      win_emptied[a] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         win_class[a][l] = EXACT;
         x_twin[a][l] = TWIN_NONE;
         e_twin[a][l] = TWIN_NONE;
+        x_taken_ns[a][l] = 0.0;
+        ring_model_used[a][l] = -1;
       end
     end
   endtask
@@ -1467,6 +1582,11 @@ module xrc_tb;
     x_extra_dest.delete();
     x_extra_window.delete();
     x_extra_map.delete();
+    for (int l = 0; l < LANES; l++) begin
+      if (ring_model[l] == null)
+        ring_model[l] = new();
+      ring_model[l].clear();
+    end
     forget_fail_records();
   endtask
 
@@ -1530,6 +1650,8 @@ module xrc_tb;
       "leadreset": run_leadreset();
       "coreburst": run_coreburst();
       "closerace": run_closerace();
+      "emptyset": run_emptyset();
+      "alldown": run_alldown();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2844,6 +2966,251 @@ module xrc_tb;
     end
     if (first_judged <= 0 || order_broken)
       report_error($sformatf("the trials did not go from aborted to judged once (first judged %0d)", first_judged));
+  endtask
+
+  // every lane reset at once
+
+  // Window that the active set has started and not finished when every lane is reset at reset_ns,
+  // or -1 when the reset falls too near a release to tell. A word's slices leave the deskew buffers
+  // 10 to 13 core cycles after the edge that samples it at the latest lane's pins, and a lane reset
+  // takes the lane out of the set within 3 cycles. The last word of the window itself has not been
+  // sent yet, so its time is taken from the first.
+  function automatic int window_emptied(int window, real reset_ns);
+    real first_ns;
+    real last_ns;
+    for (int a = window; a >= window - 1 && a >= 0; a--) begin
+      first_ns = win_first_ns[a] + 12.0 * core_period;
+      last_ns = ((a == window) ? win_first_ns[a] + 15.0 * WORD_NS : win_last_ns[a]) + 11.0 * core_period;
+      if (reset_ns - core_period > first_ns && reset_ns + 4.0 * core_period < last_ns)
+        return a;
+    end
+    return -1;
+  endfunction
+
+  // Waits until every lane has put its first data word of the window on its pins, then until the
+  // given time after the edge that samples the latest of them. A word is driven half a lane cycle
+  // before it is sampled, so the core edge that sees it comes no later than that edge.
+  task automatic wait_first_word(int window, real after_ns);
+    bit sent;
+    do begin
+      @(posedge core_clk);
+      sent = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (lane_window[l] < window || (lane_window[l] == window && lane_position[l] == 1))
+          sent = 1'b0;
+    end while (!sent);
+    if (win_first_ns[window] + after_ns > $realtime)
+      #(win_first_ns[window] + after_ns - $realtime);
+  endtask
+
+  // the latest window whose first data word every lane has sent
+  function automatic int first_word_window();
+    int low;
+    int window;
+    low = MAX_WINDOWS;
+    for (int l = 0; l < LANES; l++) begin
+      window = (lane_position[l] == 1) ? lane_window[l] - 1 : lane_window[l];
+      if (window < low)
+        low = window;
+    end
+    return low;
+  endfunction
+
+  // every lane reset at once, giving the window left unfinished
+  task automatic reset_every_lane(input int window, output int emptied, output longint reset_cycle);
+    away_from_edges();
+    emptied = window_emptied(window, $realtime);
+    if (emptied < 0) begin
+      report_error($sformatf("reset %.1f ns after the first word of window %0d is too near a release to predict",
+                      $realtime - win_first_ns[window], window));
+      emptied = window;
+    end
+    win_emptied[emptied] = 1'b1;
+    mark(ALL_LANES, emptied, emptied, MUST_ABORT);
+    rx_rst_n = '0;
+    reset_cycle = core_cycle;
+  endtask
+
+  // The record of the unfinished window takes the next sequence number after eight records in a
+  // row, and leaves a few cycles after the set empties, or right after the record of the window
+  // before it when that one is still on its way. Returns whether it was.
+  function automatic bit check_emptied(int emptied, longint reset_cycle);
+    longint latest;
+    bit behind;
+    string note;
+    if (!win_seen[emptied]) begin
+      report_error($sformatf("window %0d: no record, although the active set released its first slice and emptied before its last",
+                      emptied));
+      return 1'b0;
+    end
+    for (int k = 1; k <= 8; k++)
+      if (!win_seen[emptied - k] || win_sequence[emptied - k] != win_sequence[emptied] - 8'(k))
+        report_error($sformatf("window %0d: record %0d before the unfinished window %0d missing or out of sequence",
+                        emptied - k, k, emptied));
+    behind = win_seen[emptied - 1] && win_beat0_cycle[emptied - 1] > reset_cycle + 3;
+    latest = behind ? win_beat0_cycle[emptied - 1] + RECORD_BEATS + 3 : reset_cycle + 10;
+    if (win_beat0_cycle[emptied] > latest)
+      report_error($sformatf("window %0d: record of the unfinished window %0d cycles after the lanes were reset",
+                      emptied, win_beat0_cycle[emptied] - reset_cycle));
+    note = behind ? ", which was still on its way" : "";
+    $display("window %0d left unfinished: sequence number %0d after %0d, record %0d cycles after the reset, %0d after the record before it%s",
+             emptied, win_sequence[emptied], win_sequence[emptied - 1], win_beat0_cycle[emptied] - reset_cycle,
+             win_beat0_cycle[emptied] - win_beat0_cycle[emptied - 1], note);
+    return behind;
+  endfunction
+
+  // Every lane is reset while a window is in progress, at points from a few ns to 350 ns after the
+  // latest lane's first data word, held 3 us and released. The unfinished window gets a record in
+  // which every lane is aborted, and the lanes form a new active set.
+  localparam int EMPTY_TRIALS = 6;
+  localparam int EMPTY_SPACING = 24;
+
+  task automatic run_emptyset();
+    int offsets [EMPTY_TRIALS] = '{318, 150, 5, 200, 250, 350};
+    int window;
+    int emptied;
+    int released;
+    int behind;
+    longint reset_cycle;
+    run_windows = EMPTY_SPACING * (EMPTY_TRIALS + 1) + 4;
+    spread_lanes(3);
+    // the new sets start with a backlog, so no latency is taken from the lane pins
+    latency_from = MAX_WINDOWS;
+    start('1);
+    behind = 0;
+    for (int trial = 0; trial < EMPTY_TRIALS; trial++) begin
+      window = EMPTY_SPACING * (trial + 1);
+      wait_first_word(window, offsets[trial]);
+      reset_every_lane(window, emptied, reset_cycle);
+      if (emptied == window - 1)
+        mark_gap(window, window);
+      #3000;
+      away_from_edges();
+      rx_rst_n = '1;
+      released = lane_frontier_high();
+      mark(ALL_LANES, emptied + 1, released + REJOIN_WINDOWS, MAY_ABORT);
+      mark_gap(emptied + 1, released + REJOIN_WINDOWS);
+      wait_lane_window(released + REJOIN_WINDOWS + 2);
+      $display("lanes reset %0d ns after the first word of window %0d", offsets[trial], window);
+      behind += check_emptied(emptied, reset_cycle);
+      if (emptied == window - 1 && win_seen[window])
+        report_error($sformatf("record for window %0d, whose first slice was never released", window));
+    end
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    if (behind == 0)
+      report_error("no trial emptied the set while the record of the window before was on its way");
+    expect_register(STATUS, 32'h0100_0000, 32'h0, "no record dropped");
+    expect_register(DROPPED, 32'hFFFF, 32'h0, "no record dropped");
+  endtask
+
+  // Every lane is held in reset for 150 windows while the X lists, paced on the result records,
+  // stand 24 windows ahead in the rings, and the lanes go on sending frames. The rings drain while
+  // no set runs, so the lists sent after the lanes return go in at once and each lane is judged
+  // with its own list.
+  localparam int DOWN_LAST_KEPT = 40;
+  localparam int DOWN_WINDOWS = 150;
+  localparam int DOWN_CATCH_UP = 6;
+  // a beat waits only for its lane's staging buffer while every ring has room
+  localparam int DOWN_READY_LOW = 8;
+
+  // Dense records take 5 beats a lane, 30 of the 34 beats of a frame with six lanes, so the sender
+  // gains little on the lanes. The first windows carry no X, which lets it reach 24 windows ahead
+  // before the lanes go down, and the windows made after that carry few, which lets it catch up
+  // within a few windows of the new set.
+  localparam int DOWN_DENSE_FROM = 30;
+
+  task automatic run_alldown();
+    int window;
+    int emptied;
+    int at;
+    int released;
+    int first_new;
+    int judged_from;
+    int last;
+    int own;
+    longint reset_cycle;
+    run_windows = DOWN_LAST_KEPT + 256 + 14;
+    spread_lanes(4);
+    latency_from = MAX_WINDOWS;
+    x_density = 2;
+    gap_percent = 0;
+    fail_percent = 0;
+    x_pace_records = 1'b1;
+    ring_model_on = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      x_lead[l] = 24;
+    for (int a = 0; a < DOWN_DENSE_FROM; a++)
+      win_no_x[a] = 1'b1;
+    start('1);
+
+    // the lanes go down as the record of the last window kept leaves
+    while (!(beat0_seen && beat0_number == wire_number(DOWN_LAST_KEPT)))
+      @(posedge core_clk);
+    #1;
+    window = first_word_window();
+    at = lane_frontier_low();
+    reset_every_lane(window, emptied, reset_cycle);
+    set_empty_cycle = reset_cycle + 3;
+    set_empty_next = emptied + 1;
+    x_low_longest = 0;
+    x_density = 1;
+    $display("every lane reset at window %0d with X lists up to window %0d sent", emptied, x_next[0] - 1);
+    wait_lane_window(at + DOWN_WINDOWS);
+    away_from_edges();
+    rx_rst_n = '1;
+    released = lane_frontier_high();
+    mark(ALL_LANES, emptied + 1, released + REJOIN_WINDOWS, MAY_ABORT);
+    mark_gap(emptied + 1, released + REJOIN_WINDOWS);
+
+    while (last_record_window <= emptied)
+      @(posedge core_clk);
+    first_new = last_record_window;
+    set_empty_cycle = -1;
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+    void'(check_emptied(emptied, reset_cycle));
+
+    // xpos_tready
+    $display("xpos_tready low for at most %0d cycles in a row after the lanes went down, model ring peak %0d words",
+             x_low_longest, ring_model_peak);
+    if (ring_model_peak > RING_WORDS - 9)
+      report_error($sformatf("model: a ring holds %0d words, too many for the next record", ring_model_peak));
+    if (x_low_longest > DOWN_READY_LOW)
+      report_error($sformatf("xpos_tready low for %0d cycles in a row after every lane was down", x_low_longest));
+
+    // verdicts and X lists of the new set
+    last = last_record_window;
+    judged_from = last + 1;
+    own = 0;
+    for (int a = last; a >= first_new; a--) begin
+      bit judged;
+      judged = win_seen[a];
+      for (int l = 0; l < LANES && judged; l++)
+        if (win_seen_verdict[a][l] != VERDICT_PASS)
+          judged = 1'b0;
+      if (!judged)
+        break;
+      judged_from = a;
+    end
+    for (int a = first_new; a <= last; a++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!win_seen[a] || win_seen_verdict[a][l] == VERDICT_ABORTED)
+          continue;
+        if (win_seen_verdict[a][l] != VERDICT_PASS)
+          report_error($sformatf("window %0d lane %0d: verdict %0d on data that match", a, l, win_seen_verdict[a][l]));
+        if (win_fields[a][l][47:24] == win_free[a][l] && win_fields[a][l][55:48] == win_mask[a][l] &&
+            (win_fields[a][l][23:0] & win_free[a][l]) == (win_signature[a][l] & win_free[a][l]))
+          own++;
+        else
+          report_error($sformatf("window %0d lane %0d: judged with an X list other than its own", a, l));
+      end
+    end
+    $display("new set from window %0d (%0d after the reset), every lane judged from window %0d, %0d lane windows with their own lists",
+             first_new, first_new - emptied, judged_from, own);
+    if (judged_from > first_new + DOWN_CATCH_UP)
+      report_error($sformatf("lanes judged again from window %0d only, %0d windows into the new set", judged_from,
+                      judged_from - first_new));
   endtask
 
 endmodule

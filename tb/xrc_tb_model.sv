@@ -13,6 +13,14 @@ package xrc_tb_model;
   localparam logic [1:0] VERDICT_ABORTED = 2'd2;
   localparam logic [1:0] VERDICT_ABSENT = 2'd3;
 
+  // a frame of 17 words at 50 MHz, in core cycles
+  localparam int FRAME_CYCLES = 34;
+  localparam int RING_WORDS = 256;
+
+  localparam int RECORD_USED = 0;
+  localparam int RECORD_KEPT = 1;
+  localparam int RECORD_DISCARDED = 2;
+
   // loop bounds are variables so that Verilator keeps the loops instead of unrolling them
   int shift_count = SHIFTS;
   int chain_count = CHAINS;
@@ -146,5 +154,78 @@ package xrc_tb_model;
     end
     return count;
   endfunction
+
+  // window a is later than b when (a - b) modulo 256 is 1 to 127
+  function automatic bit window_later(logic [7:0] a, logic [7:0] b);
+    logic [7:0] distance;
+    distance = a - b;
+    return distance != 8'd0 && distance < 8'd128;
+  endfunction
+
+  // what the sequencer does with the record at the head of the ring for target window T
+  function automatic int record_action(logic [7:0] tag, logic [7:0] target);
+    if (tag == target)
+      return RECORD_USED;
+    if (window_later(tag, target))
+      return RECORD_KEPT;
+    return RECORD_DISCARDED;
+  endfunction
+
+  // target of a lane with nothing at its head while no active set exists: the next window of the
+  // last set, moved on by one every frame since the set emptied
+  function automatic int passing_target(int set_next, longint cycles_without_set);
+    return set_next + int'(cycles_without_set / FRAME_CYCLES);
+  endfunction
+
+  // X-list ring of one lane, record by record, with the window each record was sent for
+  class xlist_ring;
+    int window [$];
+    logic [7:0] tag [$];
+    int words [$];
+
+    function void push(int record_window, logic [7:0] record_tag, int record_words);
+      window.push_back(record_window);
+      tag.push_back(record_tag);
+      words.push_back(record_words);
+    endfunction
+
+    function int occupancy();
+      int total;
+      total = 0;
+      foreach (words[i])
+        total += words[i];
+      return total;
+    endfunction
+
+    function void clear();
+      window.delete();
+      tag.delete();
+      words.delete();
+    endfunction
+
+    // handles the head for target T and returns the window of the record used for T, else -1
+    function int settle(logic [7:0] target);
+      int used;
+      while (tag.size() > 0) begin
+        case (record_action(tag[0], target))
+          RECORD_USED: begin
+            used = window[0];
+            void'(window.pop_front());
+            void'(tag.pop_front());
+            void'(words.pop_front());
+            return used;
+          end
+          RECORD_KEPT:
+            return -1;
+          default: begin
+            void'(window.pop_front());
+            void'(tag.pop_front());
+            void'(words.pop_front());
+          end
+        endcase
+      end
+      return -1;
+    endfunction
+  endclass
 
 endpackage
