@@ -48,7 +48,7 @@ hand-offs can be compared.
 Outline and keep-out
 --------------------
 
-The die is 2242.5 x 1868.6 um (4.19 mm2), 1.2 to 1, with its origin at the
+The die of xrc is 2248.9 x 1874.1 um (4.215 mm2), 1.2 to 1, with its origin at the
 south-west corner. The south-west corner holds a keep-out of 350 x 350 um for
 the channel PLL. It carries no cell, wire or supply strap of the block on any
 layer, and the abstract has no obstruction there. The block's own placement
@@ -366,13 +366,14 @@ limits apply:
 - A view holds a port's net as a pin capacitance, so a driver at the chip sees
   the whole net at once, and the hold tables are read between their slew
   points. A port whose pin drives a long wire to its first cell therefore
-  reads looser in the view than in the block. In the views of release 1.4,
-  across all ports and both modes, xrc6 reads from 0.008 ns tighter to
-  0.009 ns looser than the block at ss, and within 0.005 ns at tt and 0.003 ns
-  at ff. xrc reads from 0.010 ns tighter to 0.011 ns looser at ss, and within
-  0.008 ns at tt and 0.006 ns at ff. Its hold of xpos_tdata[59] and [63] at ss
-  reads 0.0100 and 0.0108 ns looser, just over the read-back's 0.010 ns (see
-  Release 1.4 below).
+  reads looser in the view than in the block. In the views of release 1.5,
+  across all ports and both modes, xrc6 reads from 0.009 ns tighter to
+  0.007 ns looser than the block at ss, and within 0.005 ns at tt and 0.003 ns
+  at ff. xrc reads from 0.023 ns tighter to 0.020 ns looser at ss, from
+  0.018 ns tighter to 0.010 ns looser at tt and within 0.013 ns at ff. The
+  looser end is the hold of xpos_tdata[32], whose pin drives 539 um of wire to
+  its first cell, a slew buffer (pin capacitance 0.088 pF at ss), over the
+  read-back's 0.010 ns at ss.
 - The clock-to-output arcs carry no OCV derate of their own, so the chip's
   timing run must derate them as it derates its own paths.
 - The SRAM arcs rest on the typical-only models. The constraints derate them
@@ -387,28 +388,28 @@ limits apply:
      - Hold
      - Read-back session
    * - xrc, func
-     - +2.614
-     - +0.278
-     - +2.611, +0.229
+     - +2.455
+     - +0.254
+     - +2.455, +0.218
    * - xrc, shift
-     - +16.449
-     - +0.265
-     - +16.447, +0.226
+     - +16.537
+     - +0.254
+     - +16.536, +0.203
    * - xrc6, func
-     - +2.399
-     - +0.252
-     - +2.398, +0.251
+     - +2.655
+     - +0.235
+     - +2.627, +0.235
    * - xrc6, shift
-     - +16.121
-     - +0.255
-     - +16.121, +0.253
+     - +16.334
+     - +0.235
+     - +16.332, +0.235
 
 The setup and hold columns are the block's reference timing at tt, from the
 flow's constraints on the routed block. The last column is the read-back's
-session on the hand-off netlist, SPEF and constraints. Its worst hold in xrc
-func is the output res_tdata[44], which the reference credits with the clock
-path that the output's register shares with the register nearest the mean
-arrival.
+session on the hand-off netlist, SPEF and constraints. Where its hold is
+lower, the worst path is an output, which the reference credits with the
+clock path that the output's register shares with the register nearest the
+mean arrival.
 
 In func mode the timing session reports six inputs without an input delay:
 core_rst_n and rx_rst_n[0] to [3], bounded as above, and scan_clk, which test
@@ -417,50 +418,16 @@ multiplexers hold off. Unused AHB-Lite bits (haddr[1:0], hburst, hprot, hsize,
 htrans[0] and the write-data bits of no register) reach no register and have
 no check.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a metal-only change on the base layers of release 1.3: every
-cell, its place and the fill are those of release 1.3, and so are the pins,
-the outline, the clock trees and the logic. What changed for the chip is the
-net behind a few X-list stream pins on the north edge:
-
-.. list-table:: Ports changed in release 1.4
-   :header-rows: 1
-   :widths: 22 40 19 19
-
-   * - Port
-     - Change
-     - Pin capacitance at ss, 1.3
-     - Pin capacitance at ss, 1.4
-   * - xrc6 xpos_tlast
-     - a pair of spare inverters 171 um from the pin, where a buffer stood
-       349 um inland
-     - 0.0531 pF
-     - 0.0311 pF
-   * - xrc6 xpos_tdata[59]
-     - a spare clkbuf_4 87 um from the pin, where a buffer stood 282 um inland
-     - 0.0637 pF
-     - 0.0217 pF
-   * - xrc6 xpos_tdata[60]
-     - a spare buf_4 131 um from the pin, where a buffer stood 289 um inland
-     - 0.0734 pF
-     - 0.0344 pF
-   * - xrc xpos_tdata[59] to [63]
-     - the net routed again on met3 and met4 to the same buffers, 561 to
-       636 um inland
-     - 0.0701 to 0.1003 pF
-     - 0.0957 to 0.1223 pF
-
-The xrc6 views, SPEF, GDS, abstract and netlists change with these nets, and
-the pins' antenna areas in the abstract change with them. xrc's netlists and
-constraints are those of release 1.3. In xrc6 the scan_clk early arrival at ss
-that the shift constraints give moves by 0.1 ps. The pin capacitance of xrc's
-five ports rose because met3 and met4 run longer round the SRAMs than met2 did,
-while the resistance of the nets that had run on met2 fell to about a quarter
-(by the platform's sheet resistances), which is what brought the read-back
-from 0.040 to 0.011 ns. A driver at the chip for those ports sees up
-to 0.122 pF at ss.
+Release 1.5 changes the RTL (specification, Result records and X-list
+records), and both configurations are laid out anew. The port list, pin sides
+and pin order are those of release 1.4, but the outlines follow the
+synthesized area and grew (xrc 2248.9 x 1874.1 um, xrc6 2585.2 x 2154.2 um),
+so the pins' places, the abstract, the netlists, the parasitics, the Liberty
+views and the clock figures of the constraints all change, and the chip must
+take every view again.
 
 Lane count
 ----------

@@ -817,7 +817,8 @@ Floorplan
 The die coordinates start at the south-west corner, x east and y north. The
 floorplan script sizes the outline, the lane tiles and the lane bands from the
 cell area of the synthesized netlist at 55% utilization, so the figures below,
-which are those of the four-lane placement, move a little with each synthesis.
+which are those of release 1.4's four-lane placement, move a little with each
+synthesis.
 
 Outline
 ~~~~~~~
@@ -829,7 +830,7 @@ halos, the keep-out and the channels that are kept clear of cells come on top,
 so that the core needs about 4.09 mm2. At 1.2 to 1, with the core in whole rows
 and every macro's top edge 0.8 um above a multiple of the 6.9 um routing grid,
 the outline is 2242.5 x 1868.6 um (4.19 mm2), under the specification's
-4.25 mm2.
+4.25 mm2. Release 1.5's netlist gives 2248.9 x 1874.1 um (4.215 mm2).
 
 An east column that stacks the two expected-signature macros over the two
 fail-log macros needs four macros and five channels, about 1930 um of height,
@@ -1933,9 +1934,11 @@ shared logic and the store need 0.51 mm2 of rows at 55%, of which the stack's
 rows give 0.40 mm2, so the shared column is about 50 um wide. The die grows at
 1.2 to 1 until each tile column holds three tiles and the gap in the stack
 holds the store, which gives 2582.0 x 2151.5 um (5.555 mm2), 54.0% for the
-whole core at placement.
+whole core at placement, with release 1.4's netlist, and 2585.2 x 2154.2 um
+(5.569 mm2) with release 1.5's. The regions below are those of release 1.4's
+netlist.
 
-.. list-table:: Regions of xrc6 (floorplan of this synthesis)
+.. list-table:: Regions of xrc6 (floorplan of release 1.4's netlist)
    :header-rows: 1
    :widths: 18 52 30
 

@@ -423,3 +423,18 @@ met4 bring the read-back from 18 items to 2, the hold of xpos_tdata[59] and
 (``make handoff-check`` on the release 1.4 checkout of e37a14b). The run
 record "Engineering change of release 1.4" gives the attempts and the fix for
 the next base-layer build.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new base-layer build, and its views come from the finish
+stage again. In xrc6 every item passes, and the views read from 0.007 ns
+tighter to 0.005 ns looser than the block at ss in func (0.009 and 0.007 ns in
+shift), within 0.005 ns at tt and 0.003 ns at ff. In xrc 4 items fail. The pin
+of xpos_tdata[32] drives 539 um of wire to a slew buffer that repair placed
+inland, and the view reads its hold 0.020 ns looser than the block at ss in
+func, 0.019 ns in shift and 0.010 ns at tt. The hand-off netlist's func setup
+at ss reads +0.0748 ns against the block's report of +0.073 ns, 0.0018 ns
+above it where the check allows 0.0015 ns (``make handoff-check`` on the
+release checkout of 6e4bdbc). The ports beyond 200 um are xpos_tdata[32] and
+hclk in xrc and hclk in xrc6 (``make port-reach``).
