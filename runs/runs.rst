@@ -351,3 +351,113 @@ decision.
      - 0
      - 136,136 at sign-off, 4 spares taken, no cell added or moved
      - 5.555
+   * - xrc route stage of the mended RTL (runs/release-1.5.rst)
+     - 9eb70f6
+     - 4
+     - route
+     - -0.119
+     - -0.119
+     - +0.129
+     - 0
+     - 0
+     - not counted
+     - 4.215
+   * - xrc ECO of release 1.4's flow on it (runs/release-1.5.rst)
+     - 067e138
+     - 4
+     - eco, 3 rounds
+     - -0.105
+     - -0.220
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.215
+   * - the same with every X-list read clock buffered (runs/release-1.5.rst)
+     - trial
+     - 4
+     - eco, 3 rounds
+     - -0.184
+     - -0.334
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.215
+   * - the same with slew and capacitance repaired to the limits (runs/release-1.5.rst)
+     - trial
+     - 4
+     - eco, 3 rounds, 2 slew violations
+     - +0.068
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.215
+   * - the same with five rounds (runs/release-1.5.rst)
+     - trial
+     - 4
+     - eco, 5 rounds, 2 slew violations
+     - +0.041
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.215
+   * - read clocks buffered, route stage's margins, five rounds (runs/release-1.5.rst)
+     - trial
+     - 4
+     - eco, 4 rounds
+     - +0.001
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.215
+   * - read clocks buffered, limits, five rounds, slow nets on met3 and met4 (runs/release-1.5.rst)
+     - 9eb70f6
+     - 4
+     - finish
+     - +0.073
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.215
+   * - xrc6 with the same ECO (runs/release-1.5.rst)
+     - 9eb70f6
+     - 6
+     - finish
+     - +0.785
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 5.569
+   * - xrc sign-off at release 1.5 (runs/release-1.5.rst)
+     - 6e4bdbc
+     - 4
+     - sign-off, SIGNOFF PASS (29)
+     - +0.075
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 94,817 at sign-off
+     - 4.215
+   * - xrc6 sign-off at release 1.5 (runs/release-1.5.rst)
+     - 6e4bdbc
+     - 6
+     - sign-off, SIGNOFF PASS (29)
+     - +0.781
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 135,657 at sign-off
+     - 5.569
