@@ -237,7 +237,8 @@ netlist's equivalence with the RTL (``make equiv-final``) pass in both
 configurations, except xrc6's equivalence. Its proof ended INCONCLUSIVE twice
 when the search for a register relation used up its share of the 900 s
 budget (775 s beside the sign-off, 708 s on a quiet machine), with 531
-registers left without a partner. xrc's proved EQUIVALENT, and the sign-off's
+registers left without a partner, and a third time with the budget raised to
+2400 s on the command line (1632 s). xrc's proved EQUIVALENT, and the sign-off's
 equiv and rtl checks pass in both configurations. ``signoff/pending`` holds the hand-off and port items and
 the core_clk aim, which xrc now misses too.
 
