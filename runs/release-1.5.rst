@@ -289,7 +289,7 @@ CI
 ``.ci/run`` ran on a clean checkout of 6e4bdbc with an empty HOME, beside the
 xrc6 sign-off, from 23:53 to 00:38: 18 of 18 goals for xrc and 7 of 7 for
 xrc6. It ran again on af24f03, which adds the records of this release, from
-00:57 to 01:41, beside the 2400 s proof, with the same result.
+00:57 to 01:34, beside the 2400 s proof, with the same result.
 
 Not checked
 -----------
