@@ -26,9 +26,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=xdensity,skipburst", "+test=latency,expectrace", "+test=firstlist,lateahb,coreburst,emptyset",
-      "+test=lanelag,lag14,rejoin,leadreset", "+test=resets,configfirst", "+test=backpressure,latestart", "+test=slips,stoppedclk",
-      "+test=latejoin,registers,testmode", "+test=faillog", "+test=errors", "+test=heldout,closerace,alldown"
+      "+test=workload", "+test=xdensity,skipburst", "+test=latency,expectrace,downfast", "+test=firstlist,lateahb,coreburst,emptyset",
+      "+test=lanelag,lag14,rejoin,leadreset", "+test=resets,configfirst", "+test=backpressure,latestart", "+test=slips,stoppedclk,downslow",
+      "+test=latejoin,registers,testmode,downstart", "+test=faillog", "+test=errors", "+test=heldout,closerace,alldown,downcore"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,16 +43,16 @@
     "plusargs": [
       "+test=workload",
       "+test=xdensity,skipburst",
-      "+test=latency,expectrace",
+      "+test=latency,expectrace,downfast",
       "+test=firstlist,lateahb,coreburst,emptyset",
       "+test=lanelag,lag14,rejoin,leadreset",
       "+test=resets,configfirst",
       "+test=backpressure,latestart",
-      "+test=slips,stoppedclk",
-      "+test=latejoin,registers,testmode",
+      "+test=slips,stoppedclk,downslow",
+      "+test=latejoin,registers,testmode,downstart",
       "+test=faillog",
       "+test=errors",
-      "+test=heldout,closerace,alldown"
+      "+test=heldout,closerace,alldown,downcore"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ module xrc_tb;
 
   localparam int LANES = `XRC_NUM_LANES;
   localparam int RECORD_BEATS = LANES + 1;
-  localparam int MAX_WINDOWS = 1536;
+  localparam int MAX_WINDOWS = 32768;
   localparam real WORD_NS = 20.0;
   localparam real HCLK_NS = 20.0;
   localparam real SCAN_NS = 40.0;
@@ -18,6 +18,7 @@ module xrc_tb;
   // frames are due a little slower than the slowest lane clock can send them, so every
   // lane sends a skip word between two frames now and then
   localparam real FRAME_NS = 340.1;
+  real frame_ns;
 
   // the verdict latency counts core edges from the rx_clk edge that samples the last word
   // of the latest lane to the edge that sees res_tvalid with the record's first beat, less
@@ -271,8 +272,9 @@ module xrc_tb;
   bit ring_model_on;
   int ring_model_used [MAX_WINDOWS][LANES];
   int ring_model_peak;
-  longint set_empty_cycle;
-  int set_empty_next;
+  int ring_model_records;
+  bit ring_set_down;
+  int ring_newest [LANES];
   logic [31:0] status_seen;
   int e_next [LANES];
   int e_twin [MAX_WINDOWS][LANES];
@@ -383,6 +385,15 @@ module xrc_tb;
           if (random_below(3) != 0)
             chain = random_below(CHAINS);
           x_map[32*chain + random_below(SHIFTS)] = 1'b1;
+        end
+      end
+      // X on one chain at most, so that every record is one beat
+      3: begin
+        if (random_below(10) >= 4) begin
+          chain = random_below(CHAINS);
+          count = 1 + random_below(8);
+          for (int i = 0; i < count; i++)
+            x_map[32*chain + random_below(SHIFTS)] = 1'b1;
         end
       end
       default: begin
@@ -507,7 +518,7 @@ module xrc_tb;
     sample_ns = $realtime + lane_period[lane] / 2.0;
     if (lane_position[lane] == 0) begin
       window = lane_next[lane];
-      due = lane_start_ns + window * FRAME_NS + lane_skew[lane] * WORD_NS;
+      due = lane_start_ns + window * frame_ns + lane_skew[lane] * WORD_NS;
       // a lane in a burst sends its frames back to back, ahead of the frame rate
       if (($realtime >= due || lane_burst[lane] > 0) && window < MAX_WINDOWS && lane_extra_skips[lane] > 0) begin
         word = SKIP_WORD;
@@ -905,8 +916,10 @@ module xrc_tb;
       // the rings are emptied by the reset, so the sender starts again after the lanes' frontier
       core_reset_seen = 1'b1;
       x_busy = 1'b0;
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
         ring_model[l].clear();
+        ring_newest[l] = -1;
+      end
       x_extra_dest.delete();
       x_extra_window.delete();
       x_extra_map.delete();
@@ -922,6 +935,8 @@ module xrc_tb;
         core_reset_seen = 1'b0;
       if (xpos_tvalid && xpos_tready) begin
         x_beat++;
+        if (x_busy && x_beat == 1 && x_lane < LANES && x_window > ring_newest[x_lane])
+          ring_newest[x_lane] = x_window;
         if (x_busy && x_beat == x_beat_count) begin
           x_busy = 1'b0;
           if (x_lane < LANES && x_window < MAX_WINDOWS) begin
@@ -1022,29 +1037,34 @@ module xrc_tb;
   end
 
   // ring model
-  // The target follows the active set at the pins, and while no set runs it is the count of windows
-  // passing since the set emptied. There is none before the first set.
-  function automatic int ring_target();
-    if (set_empty_cycle >= 0)
-      return passing_target(set_empty_next, core_cycle - set_empty_cycle);
-    if (last_record_window < 0)
+  // The target follows the active set at the pins. While no set runs it stands 24 windows behind the
+  // newest record that the lane's ring took since the core reset, and before the first record there
+  // is none. A target below window 0 keeps every record, as the sequencer does.
+  function automatic int ring_target(int lane);
+    if (!ring_set_down && last_record_window >= 0)
+      return lane_frontier_low() + 1;
+    if (ring_newest[lane] < 0)
       return -1;
-    return lane_frontier_low() + 1;
+    return ring_newest[lane] - RING_BEHIND;
   endfunction
 
   always @(posedge core_clk) begin
     int target;
     int used;
     if (ring_model_on && core_rst_n === 1'b1) begin
-      target = ring_target();
-      for (int l = 0; l < LANES && target >= 0 && target < MAX_WINDOWS; l++) begin
-        used = ring_model[l].settle(wire_number(target));
-        if (used >= 0)
-          ring_model_used[target][l] = used;
-        if (used >= 0 && used != target)
-          report_error($sformatf("model: lane %0d uses the record of window %0d for window %0d", l, used, target));
+      for (int l = 0; l < LANES; l++) begin
+        target = ring_target(l);
+        if (target >= 0 && target < MAX_WINDOWS) begin
+          used = ring_model[l].settle(wire_number(target));
+          if (used >= 0)
+            ring_model_used[target][l] = used;
+          if (used >= 0 && used != target)
+            report_error($sformatf("model: lane %0d uses the record of window %0d for window %0d", l, used, target));
+        end
         if (ring_model[l].occupancy() > ring_model_peak)
           ring_model_peak = ring_model[l].occupancy();
+        if (ring_model[l].tag.size() > ring_model_records)
+          ring_model_records = ring_model[l].tag.size();
       end
     end
   end
@@ -1372,6 +1392,7 @@ module xrc_tb;
       lane_aborts[l] = 0;
       x_next[l] = 0;
       e_next[l] = 0;
+      ring_newest[l] = -1;
     end
     x_density = 1;
     fail_percent = 3;
@@ -1397,7 +1418,9 @@ module xrc_tb;
     x_pace_records = 1'b0;
     ring_model_on = 1'b0;
     ring_model_peak = 0;
-    set_empty_cycle = -1;
+    ring_model_records = 0;
+    ring_set_down = 1'b0;
+    frame_ns = FRAME_NS;
     for (int a = 0; a < MAX_WINDOWS; a++) begin
       win_made[a] = 1'b0;
       win_seen[a] = 1'b0;
@@ -1503,7 +1526,7 @@ module xrc_tb;
 
   initial begin
     #1;
-    while ($realtime < test_begin_ns + 2.0 * (run_windows + 40) * FRAME_NS + 20000.0)
+    while ($realtime < test_begin_ns + 2.0 * (run_windows + 40) * frame_ns + 20000.0)
       #100;
     report_error("watchdog: the run did not finish");
     finish_run();
@@ -1652,6 +1675,10 @@ module xrc_tb;
       "closerace": run_closerace();
       "emptyset": run_emptyset();
       "alldown": run_alldown();
+      "downcore": run_downcore();
+      "downstart": run_downstart();
+      "downslow": run_downslow();
+      "downfast": run_downfast();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3105,9 +3132,9 @@ module xrc_tb;
   endtask
 
   // Every lane is held in reset for 150 windows while the X lists, paced on the result records,
-  // stand 24 windows ahead in the rings, and the lanes go on sending frames. The rings drain while
-  // no set runs, so the lists sent after the lanes return go in at once and each lane is judged
-  // with its own list.
+  // stand 24 windows ahead in the rings, and the lanes go on sending frames. The records stay in
+  // the rings while the sender waits for results, and the lanes' heads pass them when the lanes
+  // return, so the lists sent after that go in at once and each lane is judged with its own list.
   localparam int DOWN_LAST_KEPT = 40;
   localparam int DOWN_WINDOWS = 150;
   localparam int DOWN_CATCH_UP = 6;
@@ -3151,8 +3178,7 @@ module xrc_tb;
     window = first_word_window();
     at = lane_frontier_low();
     reset_every_lane(window, emptied, reset_cycle);
-    set_empty_cycle = reset_cycle + 3;
-    set_empty_next = emptied + 1;
+    ring_set_down = 1'b1;
     x_low_longest = 0;
     x_density = 1;
     $display("every lane reset at window %0d with X lists up to window %0d sent", emptied, x_next[0] - 1);
@@ -3166,7 +3192,7 @@ module xrc_tb;
     while (last_record_window <= emptied)
       @(posedge core_clk);
     first_new = last_record_window;
-    set_empty_cycle = -1;
+    ring_set_down = 1'b0;
     wait_lane_window(run_windows);
     wait_cycles(200);
     void'(check_emptied(emptied, reset_cycle));
@@ -3211,6 +3237,274 @@ module xrc_tb;
     if (judged_from > first_new + DOWN_CATCH_UP)
       report_error($sformatf("lanes judged again from window %0d only, %0d windows into the new set", judged_from,
                       judged_from - first_new));
+  endtask
+
+  // long outages of every lane
+
+  // The X lists go on with the lanes' frames while every lane is down, so the rings must let go of
+  // the records of the windows that pass. A new set is then judged from its first window, each lane
+  // with its own list.
+  localparam int OUTAGE_JUDGED = 35;
+
+  // every lane of the first windows of a new set judged, with the verdict, X-free rows and mask of
+  // its own window
+  function automatic void check_new_set(int first, string what);
+    int aborted;
+    int aborted_first;
+    int other;
+    int judged;
+    aborted = 0;
+    aborted_first = 0;
+    other = 0;
+    judged = 0;
+    for (int a = first; a < first + OUTAGE_JUDGED; a++) begin
+      if (!win_seen[a]) begin
+        report_error($sformatf("%s: no record for window %0d of the new set", what, a));
+        continue;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (win_seen_verdict[a][l] == VERDICT_ABORTED) begin
+          aborted++;
+          if (a == first)
+            aborted_first++;
+          report_error($sformatf("%s: window %0d lane %0d aborted, %0d windows into the new set", what, a, l, a - first));
+        end else if (win_fields[a][l][47:24] != win_free[a][l] || win_fields[a][l][55:48] != win_mask[a][l] ||
+                     (win_fields[a][l][23:0] & win_free[a][l]) != (win_signature[a][l] & win_free[a][l])) begin
+          other++;
+          report_error($sformatf("%s: window %0d lane %0d judged with an X list other than its own", what, a, l));
+        end else if (win_seen_verdict[a][l] != win_verdict[a][l]) begin
+          report_error($sformatf("%s: window %0d lane %0d verdict %0d, expected %0d", what, a, l, win_seen_verdict[a][l],
+                          win_verdict[a][l]));
+        end else begin
+          judged++;
+        end
+      end
+    end
+    $display("%s: new set from window %0d, of %0d lane windows %0d judged with their own lists, %0d aborted (%0d in the first window), %0d with another list",
+             what, first, OUTAGE_JUDGED * LANES, judged, aborted, aborted_first, other);
+  endfunction
+
+  // a beat waits only for its lane's staging buffer while every ring has room
+  function automatic void check_ready_while_down(string what);
+    $display("%s: xpos_tready low for at most %0d cycles in a row while every lane was down, model rings up to %0d records",
+             what, x_low_longest, ring_model_records);
+    if (x_low_longest > DOWN_READY_LOW)
+      report_error($sformatf("%s: xpos_tready low for %0d cycles in a row while every lane was down", what, x_low_longest));
+  endfunction
+
+  // the lanes come back, and the new set's first window once it has a record
+  task automatic release_every_lane(input int emptied, output int first_new);
+    int released;
+    away_from_edges();
+    rx_rst_n = '1;
+    released = lane_frontier_high();
+    mark(ALL_LANES, emptied + 1, released + REJOIN_WINDOWS, MAY_ABORT);
+    mark_gap(emptied + 1, released + REJOIN_WINDOWS);
+    while (last_record_window <= emptied)
+      @(posedge core_clk);
+    first_new = last_record_window;
+    ring_set_down = 1'b0;
+  endtask
+
+  // core reset of 150 to 450 ns while the lanes are down, and the configuration sent again
+  task automatic short_core_reset(real length_ns);
+    away_from_edges();
+    core_rst_n = 1'b0;
+    forget_fail_records();
+    sequence_restart = 1'b1;
+    toggles = 0;
+    #(length_ns);
+    away_from_edges();
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    write_register(CONTROL, CONTROL_RESET);
+  endtask
+
+  // Steady traffic with the X lists 20 to 24 windows ahead of the lanes. Every lane is reset at once,
+  // the core 2 to 6 windows later, and the lanes stay in reset for 150 to 250 windows more while
+  // both stream senders go on with the windows after the one being delivered.
+  localparam int CORE_TRIALS = 3;
+
+  task automatic run_downcore();
+    int outage [CORE_TRIALS] = '{157, 226, 249};
+    int offsets [3] = '{150, 200, 250};
+    int window;
+    int emptied;
+    int first_new;
+    int lead;
+    int at;
+    longint reset_cycle;
+    run_windows = 40;
+    for (int trial = 0; trial < CORE_TRIALS; trial++)
+      run_windows += outage[trial] + 80;
+    spread_lanes(5);
+    latency_from = MAX_WINDOWS;
+    ring_model_on = 1'b1;
+    start('1);
+    window = first_exact + 12;
+    for (int trial = 0; trial < CORE_TRIALS; trial++) begin
+      lead = 20 + random_below(5);
+      for (int l = 0; l < LANES; l++)
+        x_lead[l] = lead;
+      wait_first_word(window, offsets[random_below(3)]);
+      reset_every_lane(window, emptied, reset_cycle);
+      ring_set_down = 1'b1;
+      x_low_longest = 0;
+      at = lane_frontier_low();
+
+      wait_lane_window(at + 2 + random_below(5));
+      short_core_reset(150.0 + random_below(301));
+      wait_lane_window(lane_frontier_low() + outage[trial]);
+      check_ready_while_down($sformatf("outage of %0d windows across a core reset", outage[trial]));
+      release_every_lane(emptied, first_new);
+      wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+      wait_cycles(200);
+      void'(check_emptied(emptied, reset_cycle));
+      check_new_set(first_new, $sformatf("lists %0d ahead, core reset, %0d windows down", lead, outage[trial]));
+      window = first_new + OUTAGE_JUDGED + 12;
+    end
+    wait_lane_window(run_windows);
+    wait_cycles(200);
+  endtask
+
+  // From power-up every lane stays in reset for 150 to 250 windows while the X lists go on up to 24
+  // windows ahead of the lanes' frames, each trial from its own power-up.
+  localparam int START_TRIALS = 3;
+
+  task automatic run_downstart();
+    int outage [START_TRIALS] = '{152, 221, 246};
+    int first_new;
+    int first_seed;
+    first_seed = seed;
+    for (int trial = 0; trial < START_TRIALS; trial++) begin
+      if (trial > 0) begin
+        finish_test();
+        restart_bench();
+        configure();
+        void'($urandom(first_seed + trial));
+        window_base = 200 + random_below(56);
+        for (int l = 0; l < LANES; l++)
+          lane_offset[l] = random_below(16);
+      end
+      run_windows = outage[trial] + OUTAGE_JUDGED + 30;
+      spread_lanes(5);
+      latency_from = MAX_WINDOWS;
+      ring_model_on = 1'b1;
+      ring_set_down = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        x_lead[l] = 24;
+      start('0);
+      x_low_longest = 0;
+      wait_lane_window(outage[trial]);
+      check_ready_while_down($sformatf("outage of %0d windows from power-up", outage[trial]));
+      release_every_lane(-1, first_new);
+      wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+      wait_cycles(200);
+      check_new_set(first_new, $sformatf("%0d windows down from power-up", outage[trial]));
+    end
+  endtask
+
+  // every lane's clock at one rate, frames back to back, and skew under 3 words
+  task automatic even_lanes(real ppm);
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l] = WORD_NS / (1.0 + ppm * 1.0e-6);
+      lane_skew[l] = random_below(3);
+    end
+    frame_ns = 17.0 * lane_period[0] - 0.05;
+  endtask
+
+  // outage of the slow and fast lane runs, in windows
+  localparam int LONG_OUTAGE = 6000;
+
+  // Every lane 200 ppm slow, the X-list records of a window sent as the latest lane starts the window
+  // before it, and expected words 2 to 20 windows ahead. Records of one beat let all lanes' records
+  // meet that deadline. Every lane is reset 140 ns after the latest lane's first data word of window
+  // 14, held for the long outage and released.
+  task automatic run_downslow();
+    int outage;
+    int emptied;
+    int first_new;
+    int late;
+    real margin;
+    real least;
+    longint reset_cycle;
+    outage = LONG_OUTAGE;
+    void'($value$plusargs("down_windows=%d", outage));
+    run_windows = 14 + outage + OUTAGE_JUDGED + 30;
+    even_lanes(-200.0);
+    latency_from = MAX_WINDOWS;
+    x_density = 3;
+    gap_percent = 0;
+    ring_model_on = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      x_lead[l] = 1;
+      e_lead[l] = 2 + random_below(19);
+    end
+    start('1);
+    wait_first_word(14, 140.0);
+    reset_every_lane(14, emptied, reset_cycle);
+    ring_set_down = 1'b1;
+    x_low_longest = 0;
+    wait_lane_window(14 + outage);
+    check_ready_while_down($sformatf("%0d windows down, lanes 200 ppm slow", outage));
+    release_every_lane(emptied, first_new);
+    wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+    wait_cycles(200);
+    void'(check_emptied(emptied, reset_cycle));
+
+    // the sender's own rule, each record accepted before the window ahead of it starts, which is
+    // taken as the tenth core edge after the latest lane's first data word
+    late = 0;
+    least = 1.0e9;
+    for (int a = first_new; a < first_new + OUTAGE_JUDGED; a++) begin
+      for (int l = 0; l < LANES; l++) begin
+        margin = win_first_ns[a - 1] + 10.0 * core_period - x_taken_ns[a][l];
+        if (x_taken_ns[a][l] == 0.0 || margin <= 0.0) begin
+          late++;
+          report_error($sformatf("window %0d lane %0d: X-list record taken %.1f ns after the window before it started", a, l, -margin));
+        end else if (margin < least) begin
+          least = margin;
+        end
+      end
+    end
+    $display("X-list records of the new set taken at least %.1f ns before the window ahead of them started, %0d late", least, late);
+    check_new_set(first_new, $sformatf("%0d windows down, lanes 200 ppm slow", outage));
+  endtask
+
+  // Every lane 200 ppm fast, with records of 9 words sent 24 windows ahead, so that 25 records take
+  // 225 of a ring's 256 words and a few more fill it. The first windows carry no X, which lets the
+  // sender reach 24 windows ahead before the lanes go down.
+  task automatic run_downfast();
+    int outage;
+    int window;
+    int emptied;
+    int first_new;
+    longint reset_cycle;
+    outage = LONG_OUTAGE;
+    void'($value$plusargs("down_windows=%d", outage));
+    window = DOWN_DENSE_FROM + 10;
+    run_windows = window + outage + OUTAGE_JUDGED + 30;
+    even_lanes(200.0);
+    latency_from = MAX_WINDOWS;
+    x_density = 2;
+    gap_percent = 0;
+    ring_model_on = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      x_lead[l] = 24;
+    for (int a = 0; a < DOWN_DENSE_FROM; a++)
+      win_no_x[a] = 1'b1;
+    start('1);
+    wait_first_word(window, 200.0);
+    reset_every_lane(window, emptied, reset_cycle);
+    ring_set_down = 1'b1;
+    x_low_longest = 0;
+    wait_lane_window(window + outage);
+    check_ready_while_down($sformatf("%0d windows down, lanes 200 ppm fast", outage));
+    release_every_lane(emptied, first_new);
+    wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+    wait_cycles(200);
+    void'(check_emptied(emptied, reset_cycle));
+    check_new_set(first_new, $sformatf("%0d windows down, lanes 200 ppm fast", outage));
   endtask
 
 endmodule

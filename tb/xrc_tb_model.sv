@@ -13,9 +13,11 @@ package xrc_tb_model;
   localparam logic [1:0] VERDICT_ABORTED = 2'd2;
   localparam logic [1:0] VERDICT_ABSENT = 2'd3;
 
-  // a frame of 17 words at 50 MHz, in core cycles
-  localparam int FRAME_CYCLES = 34;
   localparam int RING_WORDS = 256;
+  // with no active set a lane targets the window this far behind the newest record its ring took
+  localparam int RING_BEHIND = 24;
+  // a record is kept for a later target when its tag is this far ahead at most
+  localparam int RING_AHEAD = 31;
 
   localparam int RECORD_USED = 0;
   localparam int RECORD_KEPT = 1;
@@ -155,26 +157,15 @@ package xrc_tb_model;
     return count;
   endfunction
 
-  // window a is later than b when (a - b) modulo 256 is 1 to 127
-  function automatic bit window_later(logic [7:0] a, logic [7:0] b);
-    logic [7:0] distance;
-    distance = a - b;
-    return distance != 8'd0 && distance < 8'd128;
-  endfunction
-
   // what the sequencer does with the record at the head of the ring for target window T
   function automatic int record_action(logic [7:0] tag, logic [7:0] target);
-    if (tag == target)
+    logic [7:0] distance;
+    distance = tag - target;
+    if (distance == 8'd0)
       return RECORD_USED;
-    if (window_later(tag, target))
+    if (int'(distance) <= RING_AHEAD)
       return RECORD_KEPT;
     return RECORD_DISCARDED;
-  endfunction
-
-  // target of a lane with nothing at its head while no active set exists: the next window of the
-  // last set, moved on by one every frame since the set emptied
-  function automatic int passing_target(int set_next, longint cycles_without_set);
-    return set_next + int'(cycles_without_set / FRAME_CYCLES);
   endfunction
 
   // X-list ring of one lane, record by record, with the window each record was sent for
