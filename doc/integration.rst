@@ -293,9 +293,12 @@ X-list sender:
 - The record of a window must have been accepted before the window before it
   starts, and no record may be sent more than 24 windows ahead of the window
   that the lanes are delivering. The ring of a lane that is held in reset or
-  has lost its link drains the records of the windows that it misses, also
-  while every lane is down, when the block counts a window every 34 core
-  cycles, so xpos_tready does not stay low for it.
+  has lost its link drains the records of the windows that it misses, so
+  xpos_tready does not stay low for it. This holds while every lane is down,
+  from power-up, after a running set or across a core reset, for an outage
+  of any length, and the new set's lanes are judged with their own records.
+  After an outage of more than about 14,000 windows with lanes that run fast,
+  the first windows of the new set may be aborted.
 
 Expected-signature sender:
 

@@ -484,12 +484,16 @@ either order.
    * - X-list ring full because the sender runs too far ahead
      - as above. A ring drains as the lane's windows pass, whether or not
        the lane is active. While no lane is active, a window is taken to
-       pass every 34 core cycles.
+       pass every 34 core cycles, never ahead of the lanes and never more
+       than 24 windows behind the newest record, from power-up or a core
+       reset on and for an outage of any length.
    * - X-list record for a window that has already passed
      - discarded when the sequencer reaches it. That window was aborted for
        the lane.
    * - X-list record for a future window while the target has none
-     - kept for its window. The target window is aborted for the lane.
+     - kept for its window when it is 1 to 31 windows after the target, and
+       the target window is aborted for the lane. A record further ahead is
+       discarded.
    * - two X-list records for one window of a lane
      - the first is used and the second is discarded
    * - X-list or expected beat with tdest N or above

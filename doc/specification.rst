@@ -286,7 +286,8 @@ set that exists, never to its start.
 - The active set starts 32 core cycles after that cycle, and every enabled
   waiting lane that presents the frame start of W by then joins it. The start
   comes earlier, in the cycle in which every enabled lane presents the frame
-  start of W, or in which a lane that presents it has a full buffer. With a
+  start of W with the X map of W loaded (X-list records), or in which a lane
+  that presents it has a full buffer. With a
   slice in every cycle that lane is full 31 cycles after its frame start
   reached the head.
 - An aligned lane whose frame start of W comes after the settle time does not
@@ -488,21 +489,35 @@ of the active set is the one that it will start next, and a window a is later
 than b when (a - b) modulo 256 is between 1 and 127. For an active lane, T is
 the next window of the active set. For a waiting lane, T is the later of the
 window at its head and the next window of the active set, or the next window
-of the active set when nothing is at its head. With no active set, the next
-window of the last set moves on by one every 34 core cycles (a frame at
-50 MHz), and a lane with nothing at its head takes it as T, so its ring drains
-while every lane is down. Before the first active set after a core reset, a
-lane with nothing at its head has no target and reads no record.
+of the active set when nothing is at its head. With no active set, a lane
+with nothing at its head takes the window W of a settle time (Deskew) as T
+while one is open, and else the count of passing windows. The count starts at
+the next window of the last set, or after a core reset at the window 24 before
+the first record that a lane takes. It moves on by one every 34 core cycles (a
+frame at 50 MHz), with one cycle more every 128 windows, so it never runs
+ahead of lanes 200 ppm slow. It is held no earlier than 24 windows before the
+newest record that a lane has taken, since no record is sent further ahead, so
+it falls at most that far behind lanes that run fast. The ring therefore
+drains while every lane is down, from power-up, after a set and across a core
+reset, for an outage of any length, and it holds at most 25 records. Before
+the first record after a core reset the rings are empty and have no target.
 
 The record at the head of the ring, with tag t, is handled in one of three
 ways:
 
 - It is used for window T when t equals T.
-- It is kept when t is later than T. Window T then has no X map and is
-  aborted.
+- It is kept when (t - T) modulo 256 is 1 to 31. Window T then has no X map
+  and is aborted. The margin over the senders' 24 windows covers the windows
+  that the elastic and deskew buffers hold.
 - It is discarded in every other case, and the next record is read.
 
-Each discarded record takes the sequencer two core cycles.
+Each discarded record takes the sequencer two core cycles. The record of W is
+loaded during the settle time, which ends early only once every enabled lane
+has it. The settle time leaves room for about six discarded records ahead of
+it, so the first window of a set after an outage is judged while the count is
+no more than six windows behind W. With lanes 200 ppm fast the count falls one
+window behind per 2,300 windows of outage, so after about 14,000 windows
+(4.8 ms) a lane may be aborted in the first window of the new set.
 
 The record is expanded into a 256-bit X map (32 shifts by 8 chains), which is
 double buffered, and the mask is selected from it. During the window the map

@@ -101,9 +101,14 @@ module xrc #(
     wire                    window_first;
     wire                    window_last;
     wire                    window_abort;
+    wire                    any_active;
     wire [7:0]              passing_window;
     wire                    passing_valid;
-    wire                    any_active;
+    wire [7:0]              newest_tag;
+    wire                    newest_valid;
+    wire                    settle_valid;
+    wire [7:0]              settle_window;
+    wire [NUM_LANES-1:0]    map_ready;
     wire [NUM_LANES-1:0]    beat_valid;
     wire [63:0]             beat_data;
     wire                    beat_last;
@@ -350,6 +355,9 @@ module xrc #(
                 .any_active        (any_active),
                 .passing_window    (passing_window),
                 .passing_valid     (passing_valid),
+                .settle_valid      (settle_valid),
+                .settle_window     (settle_window),
+                .map_ready         (map_ready[lane]),
                 .beat_valid        (beat_valid[lane]),
                 .beat_data         (beat_data),
                 .beat_last         (beat_last),
@@ -386,6 +394,9 @@ module xrc #(
         .lane_full      (lane_full),
         .frame_open     (frame_open),
         .frame_window   (frame_window),
+        .map_ready      (map_ready),
+        .newest_tag     (newest_tag),
+        .newest_valid   (newest_valid),
         .advance        (advance),
         .advance_first  (advance_first),
         .advance_last   (advance_last),
@@ -398,6 +409,8 @@ module xrc #(
         .window_abort   (window_abort),
         .passing_window (passing_window),
         .passing_valid  (passing_valid),
+        .settle_valid   (settle_valid),
+        .settle_window  (settle_window),
         .any_active     (any_active)
     );
 
@@ -416,7 +429,9 @@ module xrc #(
         .beat_valid   (beat_valid),
         .beat_data    (beat_data),
         .beat_last    (beat_last),
-        .lane_ready   (beat_ready)
+        .lane_ready   (beat_ready),
+        .newest_tag   (newest_tag),
+        .newest_valid (newest_valid)
     );
 
     xrc_expected_store #(

@@ -14,6 +14,9 @@ module xrc_deskew_control #(
     input  wire [NUM_LANES-1:0]   lane_full,
     input  wire [NUM_LANES-1:0]   frame_open,
     input  wire [8*NUM_LANES-1:0] frame_window,
+    input  wire [NUM_LANES-1:0]   map_ready,
+    input  wire [7:0]             newest_tag,
+    input  wire                   newest_valid,
     output wire                   advance,
     output wire                   advance_first,
     output wire                   advance_last,
@@ -26,11 +29,12 @@ module xrc_deskew_control #(
     output reg                    window_abort,
     output reg  [7:0]             passing_window,
     output reg                    passing_valid,
+    output wire                   settle_valid,
+    output wire [7:0]             settle_window,
     output wire                   any_active
 );
 
     localparam [4:0] SETTLE_LAST = 5'd31;
-    localparam [5:0] FRAME_LAST = 6'd33;
 
     reg  [4:0]           position;
     reg  [7:0]           target;
@@ -111,6 +115,8 @@ module xrc_deskew_control #(
     wire                 middle_advance;
 
     assign any_active = |lane_active;
+    assign settle_valid = settling;
+    assign settle_window = target;
     assign allowed = lane_enable & {NUM_LANES{config_valid}};
     assign waiting = allowed & ~lane_active;
     assign staying = lane_active & head_match;
@@ -121,7 +127,7 @@ module xrc_deskew_control #(
 
     assign frame_start = (position == 5'd0);
     assign ready = &(~lane_active | head_valid);
-    assign settled = settling & ((settle_count == SETTLE_LAST) | |(joining & lane_full) | &(~allowed | head_match));
+    assign settled = settling & ((settle_count == SETTLE_LAST) | |(joining & lane_full) | &(~allowed | (head_match & map_ready)));
     assign deciding = any_active ? (frame_start & ready) : settled;
     assign members_full = |(lane_active & lane_full);
 
@@ -143,8 +149,10 @@ module xrc_deskew_control #(
     // Only a frame start that has just arrived opens the settle, and a newer one held by another
     // waiting lane restarts it. A set started from an older frame would carry a backlog that keeps
     // the leading lanes out for several windows. For the same reason the settle ends early once
-    // a lane that holds the window is full, or once every enabled lane holds it. A backlog from
-    // the start costs latency until it drains at two slices a frame.
+    // a lane that holds the window is full, or once every enabled lane holds it with its X map
+    // ready. The wait for the maps matters after an outage, when the rings hold records from
+    // 24 windows back. A backlog from the start costs latency until it drains at two slices a
+    // frame.
     wire [NUM_LANES-1:0] proposing;
     wire                 opening;
     wire                 moving;
@@ -208,9 +216,17 @@ module xrc_deskew_control #(
     end
 
     // windows that pass while no set runs
-    // The lanes go on sending frames while every one of them is down, so the count moves on at
-    // the frame time at 50 MHz (17 words, 34 core cycles), and the rings drain the records of
-    // the windows that pass. Before the first set after a core reset there is no count.
+    // The lanes go on sending frames while every one of them is down. The count moves on by a
+    // frame at 50 MHz (34 core cycles), with one cycle more every 128 windows, so that it never
+    // runs ahead of lanes 200 ppm slow and a ring never drops a record that a new set needs. It is
+    // held no earlier than 24 windows before the newest X-list record, because no record is sent
+    // further ahead, so lanes that run fast leave it behind by at most that much. After a core
+    // reset it starts from the first record.
+    wire [7:0] passing_floor = newest_tag - 8'd24;
+    wire [7:0] floor_lead = passing_floor - passing_window;
+    wire       floor_later = (floor_lead != 8'd0) & (floor_lead < 8'd128);
+    wire [5:0] passing_last = (passing_window[6:0] == 7'd0) ? 6'd34 : 6'd33;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             passing_valid <= 1'b0;
@@ -220,7 +236,11 @@ module xrc_deskew_control #(
             passing_valid <= 1'b1;
             passing_window <= active_window + 8'd1;
             passing_count <= 6'd0;
-        end else if (passing_count == FRAME_LAST) begin
+        end else if (newest_valid & (!passing_valid | floor_later)) begin
+            passing_valid <= 1'b1;
+            passing_window <= passing_floor;
+            passing_count <= 6'd0;
+        end else if (passing_count == passing_last) begin
             passing_window <= passing_window + 8'd1;
             passing_count <= 6'd0;
         end else begin

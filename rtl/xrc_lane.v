@@ -21,6 +21,9 @@ module xrc_lane (
     input  wire        any_active,
     input  wire [7:0]  passing_window,
     input  wire        passing_valid,
+    input  wire        settle_valid,
+    input  wire [7:0]  settle_window,
+    output reg         map_ready,
     input  wire        beat_valid,
     input  wire [63:0] beat_data,
     input  wire        beat_last,
@@ -66,6 +69,8 @@ module xrc_lane (
     wire [4:0]   slice_index;
     wire [7:0]   set_next;
     wire         set_known;
+    wire         map_held;
+    wire [7:0]   map_window;
     wire [7:0]   head_distance;
     wire         head_newer;
     wire         window_start;
@@ -113,9 +118,10 @@ module xrc_lane (
     // set's next window, so it asks for that one when its own head holds an older frame; else
     // a map for a frame it will discard keeps the sequencer busy when it joins. A lane held in
     // reset asks for it too, so that records of the windows it misses leave its ring. With no
-    // set it follows the count of windows passing since the last one.
-    assign set_next = any_active ? active_window + 8'd1 : passing_window;
-    assign set_known = any_active | passing_valid;
+    // set it asks for the window that a new set is settling on, and else for the count of
+    // windows passing while every lane is down.
+    assign set_next = any_active ? active_window + 8'd1 : settle_valid ? settle_window : passing_window;
+    assign set_known = any_active | settle_valid | passing_valid;
     assign head_distance = wait_window - set_next;
     assign head_newer = wait_valid & (~any_active | (head_distance < 8'd128));
 
@@ -135,6 +141,14 @@ module xrc_lane (
         end
     end
 
+    // X map of the window a new set settles on
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            map_ready <= 1'b0;
+        else
+            map_ready <= map_held & (map_window == settle_window);
+    end
+
     // mask stage, X map and X list ring
     xrc_xmap_lane u_xmap (
         .clk           (clk),
@@ -145,6 +159,8 @@ module xrc_lane (
         .beat_data     (beat_data),
         .beat_last     (beat_last),
         .ready         (beat_ready),
+        .map_held      (map_held),
+        .map_window    (map_window),
         .target_valid  (target_valid),
         .target_window (target_window),
         .window_start  (window_start),

@@ -14,6 +14,8 @@ module xrc_x_sequencer (
     input  wire [7:0]  window_number,
     input  wire [4:0]  slice_index,
     output wire        next_ready,
+    output wire        next_held,
+    output wire [7:0]  next_window,
     output wire [7:0]  next_mask,
     output wire        next_overflow,
     output wire [7:0]  x_vector
@@ -46,12 +48,16 @@ module xrc_x_sequencer (
         end
     endfunction
 
-    // bit 7 of tag - window, that is 128 to 255 windows behind
-    function older;
+    // tag behind the target or more than 31 windows after it
+    // No record is sent more than 24 windows ahead of the lanes, so one that reads as further
+    // ahead is left from an earlier turn of the tag.
+    function stale;
         input [7:0] tag;
         input [7:0] window;
+        reg   [7:0] distance;
         begin
-            older = tag[7] ^ window[7] ^ (tag[6:0] < window[6:0]);
+            distance = tag - window;
+            stale = (distance[7:5] != 3'd0);
         end
     endfunction
 
@@ -59,9 +65,9 @@ module xrc_x_sequencer (
     wire [7:0]  header_tag = read_q[7:0];
     wire [7:0]  header_chains = read_q[15:8];
     wire [3:0]  header_words = ones(header_chains);
-    wire        header_stale = target_valid & older(header_tag, target_window);
+    wire        header_stale = target_valid & stale(header_tag, target_window);
     wire        header_keep = (state == HEADER) & ~header_stale;
-    wire        next_stale = target_valid & older(next_tag, target_window);
+    wire        next_stale = target_valid & stale(next_tag, target_window);
 
     // word issue and arrival
     wire        ring_pending = (commit_pointer != free_pointer);
@@ -101,6 +107,8 @@ module xrc_x_sequencer (
     wire        swap = window_start & next_ready;
 
     assign next_ready = (state == READY) & (next_tag == window_number);
+    assign next_held = (state == READY);
+    assign next_window = next_tag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -12,7 +12,9 @@ module xrc_xlist_ingest #(
     output wire [NUM_LANES-1:0] beat_valid,
     output wire [63:0]          beat_data,
     output wire                 beat_last,
-    input  wire [NUM_LANES-1:0] lane_ready
+    input  wire [NUM_LANES-1:0] lane_ready,
+    output reg  [7:0]           newest_tag,
+    output reg                  newest_valid
 );
 
     reg  [1:0]  count;
@@ -81,6 +83,25 @@ module xrc_xlist_ingest #(
             head_data <= spare_data;
         if (spare_open)
             spare_data <= xpos_tdata;
+    end
+
+    // newest record taken by a lane
+    reg         header_due;
+    wire        header_taken = pop & header_due & (head_dest < NUM_LANES);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_due <= 1'b1;
+            newest_tag <= 8'd0;
+            newest_valid <= 1'b0;
+        end else begin
+            if (pop)
+                header_due <= head_last;
+            if (header_taken) begin
+                newest_tag <= head_data[7:0];
+                newest_valid <= 1'b1;
+            end
+        end
     end
 
     // lane routing

@@ -7,6 +7,8 @@ module xrc_xmap_lane (
     input  wire [63:0] beat_data,
     input  wire        beat_last,
     output wire        ready,
+    output wire        map_held,
+    output wire [7:0]  map_window,
     input  wire        target_valid,
     input  wire [7:0]  target_window,
     input  wire        window_start,
@@ -81,6 +83,8 @@ module xrc_xmap_lane (
         .window_number  (window_number),
         .slice_index    (slice_index),
         .next_ready     (next_ready),
+        .next_held      (map_held),
+        .next_window    (map_window),
         .next_mask      (next_mask),
         .next_overflow  (next_overflow),
         .x_vector       (x_vector)
