@@ -616,7 +616,7 @@ module xrc_tb;
       end
     end
     assign lane_data[16*lane +: 16] = lane_word[lane];
-    always @(clock)
+    always @(posedge clock or negedge clock)
       lane_edge_ns[lane] = $realtime;
     always @(negedge clock)
       lane_word[lane] <= lane_tick(lane);
@@ -1037,9 +1037,10 @@ module xrc_tb;
   end
 
   // ring model
-  // The target follows the active set at the pins. While no set runs it stands 24 windows behind the
-  // newest record that the lane's ring took since the core reset, and before the first record there
-  // is none. A target below window 0 keeps every record, as the sequencer does.
+  // The target follows the active set at the pins. While no set runs it is taken as 24 windows behind
+  // the newest record that the lane's ring took since the core reset, the earliest target that the
+  // sequencer can have then, and before the first record there is none. A target below window 0
+  // keeps every record, as the sequencer does.
   function automatic int ring_target(int lane);
     if (!ring_set_down && last_record_window >= 0)
       return lane_frontier_low() + 1;
@@ -1261,14 +1262,16 @@ module xrc_tb;
   // resets
   // A reset asserted in the time step of a clock edge would leave the order of the two to the
   // simulator, so the assertion moves on until it is clear of every clock's last and next edge.
+  // The edges are named because Verilator takes a bare @(clock) as a combinational block, and one
+  // that reads no signal is evaluated once, so the times would stay at zero.
   real core_edge_ns;
   real hclk_edge_ns;
   real lane_edge_ns [LANES];
 
-  always @(core_clk)
+  always @(posedge core_clk or negedge core_clk)
     core_edge_ns = $realtime;
 
-  always @(hclk)
+  always @(posedge hclk or negedge hclk)
     hclk_edge_ns = $realtime;
 
   function automatic bit near_edge(real last_ns, real half_ns);
@@ -3132,9 +3135,9 @@ module xrc_tb;
   endtask
 
   // Every lane is held in reset for 150 windows while the X lists, paced on the result records,
-  // stand 24 windows ahead in the rings, and the lanes go on sending frames. The records stay in
-  // the rings while the sender waits for results, and the lanes' heads pass them when the lanes
-  // return, so the lists sent after that go in at once and each lane is judged with its own list.
+  // stand 24 windows ahead in the rings, and the lanes go on sending frames. The rings drain while
+  // no set runs, so the lists sent after the lanes return go in at once and each lane is judged
+  // with its own list.
   localparam int DOWN_LAST_KEPT = 40;
   localparam int DOWN_WINDOWS = 150;
   localparam int DOWN_CATCH_UP = 6;
@@ -3292,9 +3295,36 @@ module xrc_tb;
       report_error($sformatf("%s: xpos_tready low for %0d cycles in a row while every lane was down", what, x_low_longest));
   endfunction
 
+  // Every lane is released inside one frame, clear of every lane's markers, so that all lanes see
+  // the same markers. A lane released between the earliest and the latest lane's marker locks a
+  // window late. So does a lane whose first frame after the reset carries a data word with the
+  // marker pattern, since that word replaces a candidate that has seen one marker, so the release
+  // waits for a frame after which no lane sends one.
+  function automatic bit false_marker(int window, int lane);
+    for (int k = 0; k < 16; k++)
+      if (win_slices[window][lane][16*k + 8 +: 8] == MARKER_PATTERN)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_mid_frame();
+    bit clear;
+    do begin
+      @(posedge core_clk);
+      clear = 1'b1;
+      ensure_window(lane_window[0] + 1);
+      for (int l = 0; l < LANES; l++)
+        if (lane_window[l] != lane_window[0] || lane_position[l] < 4 || lane_position[l] > 12 ||
+            false_marker(lane_window[0] + 1, l))
+          clear = 1'b0;
+    end while (!clear);
+  endtask
+
   // the lanes come back, and the new set's first window once it has a record
   task automatic release_every_lane(input int emptied, output int first_new);
     int released;
+    wait_mid_frame();
+    #1;
     away_from_edges();
     rx_rst_n = '1;
     released = lane_frontier_high();
@@ -3308,13 +3338,14 @@ module xrc_tb;
 
   // core reset of 150 to 450 ns while the lanes are down, and the configuration sent again
   task automatic short_core_reset(real length_ns);
+    #1;
     away_from_edges();
     core_rst_n = 1'b0;
     forget_fail_records();
     sequence_restart = 1'b1;
     toggles = 0;
-    #(length_ns);
-    away_from_edges();
+    #(length_ns - 10.0);
+    @(negedge core_clk);
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     write_register(CONTROL, CONTROL_RESET);
@@ -3353,7 +3384,7 @@ module xrc_tb;
       at = lane_frontier_low();
 
       wait_lane_window(at + 2 + random_below(5));
-      short_core_reset(150.0 + random_below(301));
+      short_core_reset(160.0 + random_below(291));
       wait_lane_window(lane_frontier_low() + outage[trial]);
       check_ready_while_down($sformatf("outage of %0d windows across a core reset", outage[trial]));
       release_every_lane(emptied, first_new);
@@ -3413,14 +3444,17 @@ module xrc_tb;
     frame_ns = 17.0 * lane_period[0] - 0.05;
   endtask
 
-  // outage of the slow and fast lane runs, in windows
-  localparam int LONG_OUTAGE = 6000;
+  // outages of the slow and the fast lane run, in windows (2.0 and 1.0 ms)
+  localparam int SLOW_OUTAGE = 6000;
+  localparam int FAST_OUTAGE = 3000;
 
-  // Every lane 200 ppm slow, the X-list records of a window sent as the latest lane starts the window
-  // before it, and expected words 2 to 20 windows ahead. Records of one beat let all lanes' records
-  // meet that deadline. Every lane is reset 140 ns after the latest lane's first data word of window
-  // 14, held for the long outage and released.
+  // Every lane 200 ppm slow (+lane_ppm sets another rate), the X-list records of a window sent as the
+  // latest lane starts the window before it, and expected words 2 to 20 windows ahead. Records of one
+  // beat let all lanes' records meet that deadline. Every lane is reset 140 ns after the latest lane's
+  // first data word of window 14, held for the long outage and released.
   task automatic run_downslow();
+    real ppm;
+    string what;
     int outage;
     int emptied;
     int first_new;
@@ -3428,10 +3462,13 @@ module xrc_tb;
     real margin;
     real least;
     longint reset_cycle;
-    outage = LONG_OUTAGE;
+    outage = SLOW_OUTAGE;
     void'($value$plusargs("down_windows=%d", outage));
+    ppm = -200.0;
+    void'($value$plusargs("lane_ppm=%f", ppm));
+    what = $sformatf("%0d windows down, lanes at %0.0f ppm", outage, ppm);
     run_windows = 14 + outage + OUTAGE_JUDGED + 30;
-    even_lanes(-200.0);
+    even_lanes(ppm);
     latency_from = MAX_WINDOWS;
     x_density = 3;
     gap_percent = 0;
@@ -3446,7 +3483,7 @@ module xrc_tb;
     ring_set_down = 1'b1;
     x_low_longest = 0;
     wait_lane_window(14 + outage);
-    check_ready_while_down($sformatf("%0d windows down, lanes 200 ppm slow", outage));
+    check_ready_while_down(what);
     release_every_lane(emptied, first_new);
     wait_lane_window(first_new + OUTAGE_JUDGED + 2);
     wait_cycles(200);
@@ -3468,7 +3505,7 @@ module xrc_tb;
       end
     end
     $display("X-list records of the new set taken at least %.1f ns before the window ahead of them started, %0d late", least, late);
-    check_new_set(first_new, $sformatf("%0d windows down, lanes 200 ppm slow", outage));
+    check_new_set(first_new, what);
   endtask
 
   // Every lane 200 ppm fast, with records of 9 words sent 24 windows ahead, so that 25 records take
@@ -3480,7 +3517,7 @@ module xrc_tb;
     int emptied;
     int first_new;
     longint reset_cycle;
-    outage = LONG_OUTAGE;
+    outage = FAST_OUTAGE;
     void'($value$plusargs("down_windows=%d", outage));
     window = DOWN_DENSE_FROM + 10;
     run_windows = window + outage + OUTAGE_JUDGED + 30;

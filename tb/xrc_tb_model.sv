@@ -14,7 +14,7 @@ package xrc_tb_model;
   localparam logic [1:0] VERDICT_ABSENT = 2'd3;
 
   localparam int RING_WORDS = 256;
-  // with no active set a lane targets the window this far behind the newest record its ring took
+  // with no active set a lane's target is this far behind the newest record taken, or later
   localparam int RING_BEHIND = 24;
   // a record is kept for a later target when its tag is this far ahead at most
   localparam int RING_AHEAD = 31;
