@@ -297,8 +297,9 @@ X-list sender:
   xpos_tready does not stay low for it. This holds while every lane is down,
   from power-up, after a running set or across a core reset, for an outage
   of any length, and the new set's lanes are judged with their own records.
-  After an outage of more than about 14,000 windows with lanes that run fast,
-  the first windows of the new set may be aborted.
+  After an outage of more than about 25,000 windows with lanes that run fast
+  and an X-list sender less than 12 windows ahead, a lane may be aborted in
+  the first window of the new set.
 
 Expected-signature sender:
 

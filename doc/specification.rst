@@ -513,11 +513,14 @@ ways:
 
 Each discarded record takes the sequencer two core cycles. The record of W is
 loaded during the settle time, which ends early only once every enabled lane
-has it. The settle time leaves room for about six discarded records ahead of
-it, so the first window of a set after an outage is judged while the count is
-no more than six windows behind W. With lanes 200 ppm fast the count falls one
-window behind per 2,300 windows of outage, so after about 14,000 windows
-(4.8 ms) a lane may be aborted in the first window of the new set.
+has it, and at the latest when a lane that presents W is full. That leaves
+room for about 12 discarded records ahead of it, so the first window of a set
+after an outage is judged while the count is no more than 12 windows behind W.
+With lanes 200 ppm fast the count falls one window behind per 2,300 windows of
+outage until it reaches the 24 windows before the newest record, so after an
+outage of more than about 25,000 windows (8.5 ms) a lane may be aborted in the
+first window of the new set when the X-list sender runs less than 12 windows
+ahead.
 
 The record is expanded into a 256-bit X map (32 shifts by 8 chains), which is
 double buffered, and the mask is selected from it. During the window the map
