@@ -370,14 +370,15 @@ limits apply:
 - A view holds a port's net as a pin capacitance, so a driver at the chip sees
   the whole net at once, and the hold tables are read between their slew
   points. A port whose pin drives a long wire to its first cell therefore
-  reads looser in the view than in the block. In the views of release 1.5,
-  across all ports and both modes, xrc6 reads from 0.009 ns tighter to
-  0.007 ns looser than the block at ss, and within 0.005 ns at tt and 0.003 ns
-  at ff. xrc reads from 0.023 ns tighter to 0.020 ns looser at ss, from
-  0.018 ns tighter to 0.010 ns looser at tt and within 0.013 ns at ff. The
-  looser end is the hold of xpos_tdata[32], whose pin drives 539 um of wire to
-  its first cell, a slew buffer (pin capacitance 0.088 pF at ss), over the
-  read-back's 0.010 ns at ss.
+  reads looser in the view than in the block. In the views of release 1.6,
+  across all ports and both modes, xrc6 reads from 0.051 ns tighter to
+  0.043 ns looser than the block at ss, from 0.032 ns tighter to 0.026 ns
+  looser at tt and from 0.023 ns tighter to 0.015 ns looser at ff. xrc reads
+  from 0.023 ns tighter to 0.023 ns looser at ss, from 0.018 ns tighter to
+  0.017 ns looser at tt and within 0.012 ns at ff. The looser end is the hold
+  of xpos_tdata[54] and xpos_tdata[58] in xrc6 and of xpos_tdata[62] in xrc,
+  whose pins drive 500 to 570 um of wire to their first cell, a slew buffer,
+  over the read-back's 0.010 ns.
 - The clock-to-output arcs carry no OCV derate of their own, so the chip's
   timing run must derate them as it derates its own paths.
 - The SRAM arcs rest on the typical-only models. The constraints derate them
@@ -392,26 +393,26 @@ limits apply:
      - Hold
      - Read-back session
    * - xrc, func
-     - +2.455
-     - +0.254
-     - +2.455, +0.218
+     - +2.599
+     - +0.272
+     - +2.523, +0.228
    * - xrc, shift
-     - +16.537
-     - +0.254
-     - +16.536, +0.203
+     - +16.283
+     - +0.246
+     - +16.281, +0.217
    * - xrc6, func
-     - +2.655
-     - +0.235
-     - +2.627, +0.235
+     - +2.540
+     - +0.248
+     - +2.540, +0.248
    * - xrc6, shift
-     - +16.334
-     - +0.235
-     - +16.332, +0.235
+     - +16.716
+     - +0.244
+     - +16.715, +0.245
 
 The setup and hold columns are the block's reference timing at tt, from the
 flow's constraints on the routed block. The last column is the read-back's
-session on the hand-off netlist, SPEF and constraints. Where its hold is
-lower, the worst path is an output, which the reference credits with the
+session on the hand-off netlist, SPEF and constraints. Where it reads lower,
+the worst path is an output, which the reference credits with the
 clock path that the output's register shares with the register nearest the
 mean arrival.
 
@@ -422,16 +423,16 @@ multiplexers hold off. Unused AHB-Lite bits (haddr[1:0], hburst, hprot, hsize,
 htrans[0] and the write-data bits of no register) reach no register and have
 no check.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 changes the RTL (specification, Result records and X-list
-records), and both configurations are laid out anew. The port list, pin sides
-and pin order are those of release 1.4, but the outlines follow the
-synthesized area and grew (xrc 2248.9 x 1874.1 um, xrc6 2585.2 x 2154.2 um),
-so the pins' places, the abstract, the netlists, the parasitics, the Liberty
-views and the clock figures of the constraints all change, and the chip must
-take every view again.
+Release 1.6 changes the RTL (specification, Deskew and X-list records), and
+both configurations are laid out anew. The port list, pin sides and pin order
+are those of release 1.4, and the outlines follow the synthesized area (xrc
+2242.5 x 1868.6 um, xrc6 2578.8 x 2148.8 um, as at release 1.4 for xrc), so
+the pins' places, the abstract, the netlists, the parasitics, the Liberty views
+and the clock figures of the constraints all change against release 1.5, and
+the chip must take every view again.
 
 Lane count
 ----------

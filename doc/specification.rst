@@ -494,8 +494,9 @@ with nothing at its head takes the window W of a settle time (Deskew) as T
 while one is open, and else the count of passing windows. The count starts at
 the next window of the last set, or after a core reset at the window 24 before
 the first record that a lane takes. It moves on by one every 34 core cycles (a
-frame at 50 MHz), with one cycle more every 128 windows, so it never runs
-ahead of lanes 200 ppm slow. It is held no earlier than 24 windows before the
+frame at 50 MHz), with one cycle more every 128 windows (340.08 ns a window),
+so it never runs ahead of lanes 200 ppm slow (340.07 ns) while core_clk is
+within 20 ppm of 100 MHz. It is held no earlier than 24 windows before the
 newest record that a lane has taken, since no record is sent further ahead, so
 it falls at most that far behind lanes that run fast. The ring therefore
 drains while every lane is down, from power-up, after a set and across a core
@@ -848,7 +849,8 @@ halos, the keep-out and the channels that are kept clear of cells come on top,
 so that the core needs about 4.09 mm2. At 1.2 to 1, with the core in whole rows
 and every macro's top edge 0.8 um above a multiple of the 6.9 um routing grid,
 the outline is 2242.5 x 1868.6 um (4.19 mm2), under the specification's
-4.25 mm2. Release 1.5's netlist gives 2248.9 x 1874.1 um (4.215 mm2).
+4.25 mm2. Release 1.5's netlist gave 2248.9 x 1874.1 um (4.215 mm2), and
+release 1.6's gives 2242.5 x 1868.6 um again.
 
 An east column that stacks the two expected-signature macros over the two
 fail-log macros needs four macros and five channels, about 1930 um of height,
@@ -1952,9 +1954,9 @@ shared logic and the store need 0.51 mm2 of rows at 55%, of which the stack's
 rows give 0.40 mm2, so the shared column is about 50 um wide. The die grows at
 1.2 to 1 until each tile column holds three tiles and the gap in the stack
 holds the store, which gives 2582.0 x 2151.5 um (5.555 mm2), 54.0% for the
-whole core at placement, with release 1.4's netlist, and 2585.2 x 2154.2 um
-(5.569 mm2) with release 1.5's. The regions below are those of release 1.4's
-netlist.
+whole core at placement, with release 1.4's netlist, 2585.2 x 2154.2 um
+(5.569 mm2) with release 1.5's and 2578.8 x 2148.8 um (5.541 mm2) with
+release 1.6's. The regions below are those of release 1.4's netlist.
 
 .. list-table:: Regions of xrc6 (floorplan of release 1.4's netlist)
    :header-rows: 1
