@@ -1732,7 +1732,13 @@ module xrc_tb;
       report_error($sformatf("verdict latency %0d above 24", latency_pin_max - FRONT_LATENCY));
   endtask
 
-  // window 0's X lists arrive in the cycle in which the window is first released
+  // The first window after a core reset gets its X lists only after it has started. A new set waits
+  // for the maps of its first window until its settle time ends, at most 32 cycles after the settle
+  // opens, and the settle opens no later than the start calibrated with the lists on time. The other
+  // 8 cycles of the margin cover, with room, a skip word (2 cycles) and the clock crossing (1 cycle),
+  // which can move the lanes' frame starts between the two resets.
+  localparam int FIRST_LIST_MARGIN = 32 + 8;
+
   task automatic run_firstlist();
     int first_after;
     int target;
@@ -1740,6 +1746,7 @@ module xrc_tb;
     longint start_cycle;
     longint offset_cycles;
     longint seen_start;
+    real start_ns;
     int records_before;
     run_windows = 90;
     spread_lanes(6);
@@ -1758,7 +1765,7 @@ module xrc_tb;
     offset_cycles = start_cycle - release_cycle;
     $display("first window after a core reset: %0d, started about %0d cycles after the reset", first_after, offset_cycles);
 
-    // the same reset 30 frames later; the first window's lists are held until it starts
+    // the same reset 30 frames later, with the first window's lists held past its start
     target = first_after + 30;
     x_gate_window = target;
     x_gate_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1769,7 +1776,7 @@ module xrc_tb;
     wait_lane_window_phase(20 + 30);
     records_before = records;
     core_reset(10, 1'b0);
-    x_gate_cycle = core_release_cycle + offset_cycles;
+    x_gate_cycle = core_release_cycle + offset_cycles + FIRST_LIST_MARGIN;
     mark(-1, target, target, MUST_ABORT);
     mark(-1, target + 1, target + 1, MAY_ABORT);
     while (records == records_before)
@@ -1778,9 +1785,16 @@ module xrc_tb;
     if (last_record_window != target)
       report_error($sformatf("first window after the second reset is %0d, not %0d", last_record_window, target));
     $display("window %0d started about cycle %0d; its lists were sent from cycle %0d", target, seen_start, x_gate_cycle);
+    start_ns = beat0_ns - (23 + 31) * core_period;
     wait_lane_window(run_windows);
     wait_cycles(200);
-    for (int a = target + 2; a < run_windows - 4; a++)
+
+    // lists taken after the start
+    for (int l = 0; l < LANES; l++)
+      if (x_taken_ns[target][l] <= start_ns)
+        report_error($sformatf("window %0d lane %0d: X list taken at %0.1f ns, not after the window started at about %0.1f ns",
+                        target, l, x_taken_ns[target][l], start_ns));
+    for (int a = target + 1; a < run_windows - 4; a++)
       if (!win_seen[a])
         report_error($sformatf("window %0d lost after the late first list", a));
     $display("windows aborted on lane 0: %0d", lane_aborts[0]);
