@@ -50,8 +50,8 @@ First review
        expected word is aborted, and aborted_windows is printed and held
        to 0 in the workload.
      - aborted_windows in test=workload, and test=firstlist, in which the
-       first window after a core reset gets its X lists only in the cycle
-       in which it starts
+       first window after a core reset gets its X lists only after it has
+       started, beyond its settle time
    * - R4
      - With one marker value and 17-word frames, a skew of 5 to 12 words
        matches two frame starts. Lane 3, lagging by 10 words and reset alone,
