@@ -1,6 +1,9 @@
 # Vitreous-XRC, six-lane configuration xrc6: the same RTL with XRC_NUM_LANES=6 (designs/xrc6.json), built in build/xrc6 by make CONFIG=xrc6
 include = "signoff/xrc6.limits.toml"
 design = "designs/xrc6.json"
+# the six-lane bench line with the 6,000-window outage runs five to ten times slower on the final
+# netlist than on the synthesized one, over the 20 minutes that a netlist run is given by default
+patience = 3
 
 [files]
 synth = "build/xrc6/synth/xrc.v"
