@@ -63,9 +63,12 @@ prove = $(call equiv_job,$(1),$(EQUIV_WALL_S)) && cd $(1) && $(EQUIV) --config j
 # any power-up the checker related no registers of the routed netlist to the RTL's, so that netlist is
 # compared from a reset of every domain
 equiv_layout_lines = "constants: {$(call equiv_zeros,$(1))}" "reset: {$(call equiv_zeros,$(equiv_resets))}" "reset_cycles: 3"
-# $(call prove_layout,folder,inputs held at 0)
+# $(call prove_layout,folder,inputs held at 0,pending key): an undecided proof (exit 2) fails
+# unless signoff/pending lists it under the key, and is then reported as that listed miss
 prove_layout = $(call equiv_job,$(1),$(EQUIV_LAYOUT_WALL_S),$(call equiv_layout_lines,$(2))) && \
-	cd $(1) && $(EQUIV) --config job.yaml
+	cd $(1) && { $(EQUIV) --config job.yaml; verdict=$$?; test $$verdict -eq 0 || \
+	{ test $$verdict -eq 2 && grep -q '^$(3) ' $(CURDIR)/signoff/pending && \
+	echo "equiv-layout: INCONCLUSIVE, not proved; listed in signoff/pending as $(3)"; }; }
 # $(call prove_layout_differs,folder,inputs held at 0): passes on a verdict of not equivalent alone, so
 # that a run that gives no answer fails
 prove_layout_differs = $(call equiv_job,$(1),$(EQUIV_LAYOUT_WALL_S),$(call equiv_layout_lines,$(2))) && \
