@@ -132,6 +132,8 @@ equiv: $(BUILD)/synth/xrc.v
 # controls are held off. Fill, decap and tap cells and antenna diodes stay in the netlist, because
 # the check leaves out cells that drive nothing.
 EQUIV_LAYOUT_DEF ?= $(BUILD)/$(ci_stage)/xrc.def
+# the signoff/pending row under which an undecided proof of this netlist stands as a listed miss
+EQUIV_PENDING_KEY ?= $(CONFIG)-equiv-layout
 equiv_layout_dir := $(BUILD)/equiv_layout
 scan_controls := scan_en test_mode
 scan_outputs := scan_out
@@ -156,7 +158,7 @@ endef
 equiv-layout: $(equiv_layout_dir)/xrc.v $(BUILD)/synth/xrc.v
 	$(call equiv_layout_inputs,$(equiv_layout_dir)/pass)
 	cp $< $(equiv_layout_dir)/pass/in/xrc.v
-	$(call prove_layout,"$$(readlink -f $(equiv_layout_dir)/pass)",$(scan_controls))
+	$(call prove_layout,"$$(readlink -f $(equiv_layout_dir)/pass)",$(scan_controls),$(EQUIV_PENDING_KEY))
 
 # the proof must fail on the same netlist with one gate's function changed
 equiv-layout-bad: $(equiv_layout_dir)/xrc.v $(BUILD)/synth/xrc.v
@@ -336,7 +338,7 @@ sram-antennas-bad: $(BUILD)/route/xrc.odb
 
 # the final layout's netlist against the RTL
 equiv-final: $(BUILD)/$(check_stage)/xrc.def
-	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_DEF=$<
+	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_DEF=$< EQUIV_PENDING_KEY=$(CONFIG)-equiv-final
 
 checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept \
 	equiv-final
