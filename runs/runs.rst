@@ -461,3 +461,58 @@ decision.
      - 0
      - 135,657 at sign-off
      - 5.569
+   * - xrc with a header table in every lane's staging buffer, floorplan only (runs/release-1.6.rst)
+     - trial
+     - 4
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 71,435 synthesized
+     - 4.350
+   * - xrc, mended RTL with release 1.5's flow (runs/release-1.6.rst)
+     - 9d9403a
+     - 4
+     - finish
+     - +0.698
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.190
+   * - xrc6, mended RTL with release 1.5's flow (runs/release-1.6.rst)
+     - 9d9403a
+     - 6
+     - finish
+     - +0.183
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 5.541
+   * - xrc sign-off at release 1.6 (runs/release-1.6.rst)
+     - 647506a
+     - 4
+     - sign-off, SIGNOFF PASS (29)
+     - +0.698
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 92,441 at sign-off
+     - 4.190
+   * - xrc6 sign-off at release 1.6 (runs/release-1.6.rst)
+     - 647506a
+     - 6
+     - sign-off, SIGNOFF PASS (29)
+     - +0.183
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 136,942 at sign-off
+     - 5.541
