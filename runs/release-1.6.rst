@@ -71,7 +71,7 @@ Tests
 -----
 
 Four tests were added to the testbench (85d855a, 0d7b9a4), written from the
-issue's inputs by a writer of no RTL, and run with the other tests:
+failing inputs by a writer of no RTL, and run with the other tests:
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,10 @@ issue's inputs by a writer of no RTL, and run with the other tests:
 Each test also checks that xpos_tready is never low for long while the lanes
 are down and that no lane-window carries another window's masks, X-free rows
 or verdict. They fail on release 1.5's RTL and pass on the mended at four and
-six lanes, in the simulator and in Verilator. downslow keeps the issue's
-shortest outage (6,000 windows) and downfast runs 3,000, so that the six-lane
-bench stays within its 40 s a line in Verilator; ``+down_windows=N`` sets
+six lanes, in the simulator and in Verilator. downslow keeps the reported
+shortest outage (6,000 windows) and downfast runs 3,000, to keep the bench near
+the 40 s beyond which the sign-off's gate-level and mutant runs slow down (the
+six-lane lines took 48 s in all in the release sign-off); ``+down_windows=N`` sets
 another length. The twelve bench lines now take about 21 s (4 lanes) and 39 s
 (6 lanes) in Verilator, against 8 to 9 s before.
 
