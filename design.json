@@ -28,7 +28,7 @@
     "plusargs": [
       "+test=workload", "+test=xdensity,skipburst", "+test=latency,expectrace,downfast", "+test=firstlist,lateahb,coreburst,emptyset",
       "+test=lanelag,lag14,rejoin,leadreset", "+test=resets,configfirst", "+test=backpressure,latestart", "+test=slips,stoppedclk,downslow",
-      "+test=latejoin,registers,testmode,downstart", "+test=faillog", "+test=errors", "+test=heldout,closerace,alldown,downcore"
+      "+test=latejoin,registers,testmode,downstart,leadstart", "+test=faillog", "+test=errors", "+test=heldout,closerace,alldown,downcore,leadcore"
     ]
   },
   "spec": "doc/specification.rst",

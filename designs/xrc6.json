@@ -49,10 +49,10 @@
       "+test=resets,configfirst",
       "+test=backpressure,latestart",
       "+test=slips,stoppedclk,downslow",
-      "+test=latejoin,registers,testmode,downstart",
+      "+test=latejoin,registers,testmode,downstart,leadstart",
       "+test=faillog",
       "+test=errors",
-      "+test=heldout,closerace,alldown,downcore"
+      "+test=heldout,closerace,alldown,downcore,leadcore"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,6 +180,7 @@ module xrc_tb;
   bit win_gap_ok [MAX_WINDOWS];
   bit win_no_fail [MAX_WINDOWS];
   bit win_no_x [MAX_WINDOWS];
+  bit win_many_x [MAX_WINDOWS];
   int last_made;
   int win_class [MAX_WINDOWS][LANES];
   real win_last_ns [MAX_WINDOWS];
@@ -371,7 +372,7 @@ module xrc_tb;
     x_map = '0;
     if (win_no_x[window])
       return x_map;
-    case (x_density)
+    case (win_many_x[window] ? 2 : x_density)
       0: begin
       end
       1: begin
@@ -1430,6 +1431,7 @@ module xrc_tb;
       win_gap_ok[a] = 1'b0;
       win_no_fail[a] = 1'b0;
       win_no_x[a] = 1'b0;
+      win_many_x[a] = 1'b0;
       win_last_ns[a] = 0.0;
       win_first_ns[a] = 0.0;
       win_emptied[a] = 1'b0;
@@ -1682,6 +1684,9 @@ module xrc_tb;
       "downstart": run_downstart();
       "downslow": run_downslow();
       "downfast": run_downfast();
+      "leadcore": run_leadcore();
+      "leadstart": run_leadstart();
+      "longfast": run_longfast();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3301,6 +3306,34 @@ module xrc_tb;
              what, first, OUTAGE_JUDGED * LANES, judged, aborted, aborted_first, other);
   endfunction
 
+  // The sender's own rule, each record of the new set accepted before the window ahead of it starts,
+  // which is taken as the tenth core edge after the latest lane's first data word. A record sent late
+  // would excuse an aborted window. The windows before ruled are held to the latest lane's first data
+  // word of their own, because the window before them never starts.
+  function automatic void check_list_deadline(int first, int ruled);
+    int late;
+    real margin;
+    real least;
+    late = 0;
+    least = 1.0e9;
+    for (int a = first; a < first + OUTAGE_JUDGED; a++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (a < ruled)
+          margin = win_first_ns[a] - x_taken_ns[a][l];
+        else
+          margin = win_first_ns[a - 1] + 10.0 * core_period - x_taken_ns[a][l];
+        if (x_taken_ns[a][l] == 0.0 || margin <= 0.0) begin
+          late++;
+          report_error($sformatf("window %0d lane %0d: X-list record taken %.1f ns after %s", a, l, -margin,
+                          (a < ruled) ? "the window's own first data word" : "the window before it started"));
+        end else if (margin < least) begin
+          least = margin;
+        end
+      end
+    end
+    $display("X-list records of the new set taken at least %.1f ns before the window ahead of them started, %0d late", least, late);
+  endfunction
+
   // a beat waits only for its lane's staging buffer while every ring has room
   function automatic void check_ready_while_down(string what);
     $display("%s: xpos_tready low for at most %0d cycles in a row while every lane was down, model rings up to %0d records",
@@ -3412,6 +3445,17 @@ module xrc_tb;
     wait_cycles(200);
   endtask
 
+  // a trial of a test from a reset of every domain, with its own seed, window numbers and bit offsets
+  task automatic restart_trial(int trial_seed);
+    finish_test();
+    restart_bench();
+    configure();
+    void'($urandom(trial_seed));
+    window_base = 200 + random_below(56);
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = random_below(16);
+  endtask
+
   // From power-up every lane stays in reset for 150 to 250 windows while the X lists go on up to 24
   // windows ahead of the lanes' frames, each trial from its own power-up.
   localparam int START_TRIALS = 3;
@@ -3422,15 +3466,8 @@ module xrc_tb;
     int first_seed;
     first_seed = seed;
     for (int trial = 0; trial < START_TRIALS; trial++) begin
-      if (trial > 0) begin
-        finish_test();
-        restart_bench();
-        configure();
-        void'($urandom(first_seed + trial));
-        window_base = 200 + random_below(56);
-        for (int l = 0; l < LANES; l++)
-          lane_offset[l] = random_below(16);
-      end
+      if (trial > 0)
+        restart_trial(first_seed + trial);
       run_windows = outage[trial] + OUTAGE_JUDGED + 30;
       spread_lanes(5);
       latency_from = MAX_WINDOWS;
@@ -3472,9 +3509,6 @@ module xrc_tb;
     int outage;
     int emptied;
     int first_new;
-    int late;
-    real margin;
-    real least;
     longint reset_cycle;
     outage = SLOW_OUTAGE;
     void'($value$plusargs("down_windows=%d", outage));
@@ -3502,23 +3536,7 @@ module xrc_tb;
     wait_lane_window(first_new + OUTAGE_JUDGED + 2);
     wait_cycles(200);
     void'(check_emptied(emptied, reset_cycle));
-
-    // the sender's own rule, each record accepted before the window ahead of it starts, which is
-    // taken as the tenth core edge after the latest lane's first data word
-    late = 0;
-    least = 1.0e9;
-    for (int a = first_new; a < first_new + OUTAGE_JUDGED; a++) begin
-      for (int l = 0; l < LANES; l++) begin
-        margin = win_first_ns[a - 1] + 10.0 * core_period - x_taken_ns[a][l];
-        if (x_taken_ns[a][l] == 0.0 || margin <= 0.0) begin
-          late++;
-          report_error($sformatf("window %0d lane %0d: X-list record taken %.1f ns after the window before it started", a, l, -margin));
-        end else if (margin < least) begin
-          least = margin;
-        end
-      end
-    end
-    $display("X-list records of the new set taken at least %.1f ns before the window ahead of them started, %0d late", least, late);
+    check_list_deadline(first_new, first_new);
     check_new_set(first_new, what);
   endtask
 
@@ -3556,6 +3574,235 @@ module xrc_tb;
     wait_cycles(200);
     void'(check_emptied(emptied, reset_cycle));
     check_new_set(first_new, $sformatf("%0d windows down, lanes 200 ppm fast", outage));
+  endtask
+
+  // X-list sender a fixed few windows ahead
+
+  // The X-list sender keeps one lead of 1 to 11 windows for a whole trial, well inside its 24, so
+  // while every lane is down each ring holds records of windows that the lanes have already passed.
+  // At a lead of one window only records of one beat meet the deadline; the other trials carry X on
+  // many chains. The new set's first window has X on every chain of every lane, since its record
+  // must be read and expanded within the settle time.
+  localparam int LEAD_TRIALS = 3;
+  localparam int LEAD_DOWN_AT = 14;
+
+  // lanes, X lists and expected words of a trial; a rate of 0 ppm gives each lane its own
+  task automatic lead_trial(int lead, real ppm, int density);
+    if (ppm == 0.0)
+      spread_lanes(2);
+    else
+      even_lanes(ppm);
+    latency_from = MAX_WINDOWS;
+    x_density = density;
+    gap_percent = 0;
+    ring_model_on = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      x_lead[l] = lead;
+      e_lead[l] = 2 + random_below(19);
+    end
+  endtask
+
+  // The window in which the lanes will be released, from the earliest one on, such that no lane's
+  // next frame carries a word with the marker pattern. The lanes then lock three windows on, and
+  // that window gets X on every chain. It must not be made yet.
+  function automatic int plan_release(int earliest);
+    int window;
+    bit clear;
+    window = earliest;
+    do begin
+      ensure_window(window + 1);
+      clear = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (false_marker(window + 1, l))
+          clear = 1'b0;
+      if (!clear)
+        window++;
+    end while (!clear);
+    if (win_made[window + 3])
+      report_error($sformatf("bench: window %0d made before it could be given X on every chain", window + 3));
+    win_many_x[window + 3] = 1'b1;
+    return window;
+  endfunction
+
+  // Every lane reset at once 20 cycles after the record of the window two before leaves, which puts
+  // the reset about ten slices into the window. The start of the first set can leave a backlog of
+  // up to a frame in the deskew buffers, which frames back to back drain by two slices a frame
+  // only, so the time of the reset is taken from the records rather than from the lanes' words.
+  task automatic reset_every_lane_in(input int window, output int emptied, output longint reset_cycle);
+    while (!(beat0_seen && beat0_number == wire_number(window - 2)))
+      @(posedge core_clk);
+    while (core_cycle < beat0_cycle + 20)
+      @(posedge core_clk);
+    #1;
+    away_from_edges();
+    emptied = window;
+    win_emptied[emptied] = 1'b1;
+    mark(ALL_LANES, emptied, emptied, MUST_ABORT);
+    rx_rst_n = '0;
+    reset_cycle = core_cycle;
+  endtask
+
+  // Every lane released mid-frame of the planned window, one by one in a random order within 40 ns,
+  // and the new set's first window once it has a record.
+  task automatic release_lanes_apart(input int emptied, input int planned, output int first_new);
+    int order [LANES];
+    int pick;
+    int held;
+    int released;
+    int fewest;
+    int most;
+    logic [31:0] words [9];
+    real first_ns;
+    real spread_ns;
+    wait_mid_frame();
+    if (lane_window[0] != planned)
+      report_error($sformatf("bench: lanes released in window %0d, not in window %0d as planned", lane_window[0], planned));
+    for (int l = 0; l < LANES; l++)
+      order[l] = l;
+    for (int l = LANES - 1; l > 0; l--) begin
+      pick = random_below(l + 1);
+      held = order[l];
+      order[l] = order[pick];
+      order[pick] = held;
+    end
+    #1;
+    first_ns = $realtime;
+    for (int l = 0; l < LANES; l++) begin
+      if (l > 0)
+        #(0.5 + random_below(30000 / LANES) * 0.001);
+      away_from_edges();
+      rx_rst_n[order[l]] = 1'b1;
+    end
+    spread_ns = $realtime - first_ns;
+    if (spread_ns >= 40.0)
+      report_error($sformatf("bench: lanes released over %.2f ns", spread_ns));
+    released = lane_frontier_high();
+    mark(ALL_LANES, emptied + 1, released + REJOIN_WINDOWS, MAY_ABORT);
+    mark_gap(emptied + 1, released + REJOIN_WINDOWS);
+    while (last_record_window <= emptied)
+      @(posedge core_clk);
+    first_new = last_record_window;
+    ring_set_down = 1'b0;
+
+    fewest = 9;
+    most = 0;
+    for (int l = 0; l < LANES; l++) begin
+      held = xlist_words(wire_number(first_new), win_x_map[first_new][l], words);
+      fewest = (held < fewest) ? held : fewest;
+      most = (held > most) ? held : most;
+    end
+    $display("lanes released over %.2f ns in window %0d, new set from window %0d, whose records have %0d to %0d words",
+             spread_ns, planned, first_new, fewest, most);
+  endtask
+
+  // Steady traffic with the X lists 1, 6 and 11 windows ahead. Every lane is reset at window 14, the
+  // core 2 to 6 windows later for 150 to 450 ns, and the lanes stay in reset for 30 to 250 windows
+  // more while both stream senders go on with the windows after the one being delivered.
+  task automatic run_leadcore();
+    int leads [LEAD_TRIALS] = '{1, 6, 11};
+    real rates [LEAD_TRIALS] = '{0.0, -200.0, 200.0};
+    int densities [LEAD_TRIALS] = '{3, 1, 2};
+    int outage [LEAD_TRIALS] = '{41, 133, 242};
+    string what;
+    int first_seed;
+    int emptied;
+    int planned;
+    int first_new;
+    longint reset_cycle;
+    first_seed = seed;
+    for (int trial = 0; trial < LEAD_TRIALS; trial++) begin
+      if (trial > 0)
+        restart_trial(first_seed + trial);
+      what = $sformatf("lists %0d ahead, core reset, %0d windows down", leads[trial], outage[trial]);
+      run_windows = LEAD_DOWN_AT + 6 + outage[trial] + OUTAGE_JUDGED + 40;
+      lead_trial(leads[trial], rates[trial], densities[trial]);
+      start('1);
+      reset_every_lane_in(LEAD_DOWN_AT, emptied, reset_cycle);
+      ring_set_down = 1'b1;
+      x_low_longest = 0;
+
+      wait_lane_window(lane_frontier_low() + 2 + random_below(5));
+      planned = plan_release(lane_frontier_low() + outage[trial]);
+      short_core_reset(160.0 + random_below(291));
+      wait_lane_window(planned);
+      check_ready_while_down(what);
+      release_lanes_apart(emptied, planned, first_new);
+      wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+      wait_cycles(200);
+      void'(check_emptied(emptied, reset_cycle));
+      check_list_deadline(first_new, first_new + 1);
+      check_new_set(first_new, what);
+    end
+  endtask
+
+  // From power-up every lane stays in reset for 30 to 250 windows while the X lists go on 1, 4 and
+  // 11 windows ahead of the lanes' frames, each trial from its own power-up.
+  task automatic run_leadstart();
+    int leads [LEAD_TRIALS] = '{1, 4, 11};
+    real rates [LEAD_TRIALS] = '{200.0, 0.0, -200.0};
+    int densities [LEAD_TRIALS] = '{3, 1, 2};
+    int outage [LEAD_TRIALS] = '{34, 118, 247};
+    string what;
+    int first_seed;
+    int planned;
+    int first_new;
+    first_seed = seed;
+    for (int trial = 0; trial < LEAD_TRIALS; trial++) begin
+      if (trial > 0)
+        restart_trial(first_seed + trial);
+      what = $sformatf("lists %0d ahead, %0d windows down from power-up", leads[trial], outage[trial]);
+      run_windows = outage[trial] + OUTAGE_JUDGED + 40;
+      lead_trial(leads[trial], rates[trial], densities[trial]);
+      ring_set_down = 1'b1;
+      planned = plan_release(outage[trial]);
+      start('0);
+      x_low_longest = 0;
+      wait_lane_window(planned);
+      check_ready_while_down(what);
+      release_lanes_apart(-1, planned, first_new);
+      wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+      wait_cycles(200);
+      check_list_deadline(first_new, first_new + 1);
+      check_new_set(first_new, what);
+    end
+  endtask
+
+  // Every lane 200 ppm fast with the X lists 1 and 8 windows ahead. Every lane is reset at window 14,
+  // without a core reset, and held for 30,000 windows or more (over 10 ms) while the lanes go on with
+  // their frames, so that a count of passing windows on the core clock falls behind them.
+  localparam int LONG_TRIALS = 2;
+
+  task automatic run_longfast();
+    int leads [LONG_TRIALS] = '{1, 8};
+    int densities [LONG_TRIALS] = '{3, 2};
+    int outage [LONG_TRIALS] = '{30211, 31406};
+    string what;
+    int first_seed;
+    int emptied;
+    int planned;
+    int first_new;
+    longint reset_cycle;
+    first_seed = seed;
+    for (int trial = 0; trial < LONG_TRIALS; trial++) begin
+      if (trial > 0)
+        restart_trial(first_seed + trial);
+      what = $sformatf("lists %0d ahead, %0d windows down, lanes 200 ppm fast", leads[trial], outage[trial]);
+      run_windows = LEAD_DOWN_AT + outage[trial] + OUTAGE_JUDGED + 40;
+      lead_trial(leads[trial], 200.0, densities[trial]);
+      start('1);
+      reset_every_lane_in(LEAD_DOWN_AT, emptied, reset_cycle);
+      ring_set_down = 1'b1;
+      x_low_longest = 0;
+      planned = plan_release(lane_frontier_low() + outage[trial]);
+      wait_lane_window(planned);
+      check_ready_while_down(what);
+      release_lanes_apart(emptied, planned, first_new);
+      wait_lane_window(first_new + OUTAGE_JUDGED + 2);
+      wait_cycles(200);
+      void'(check_emptied(emptied, reset_cycle));
+      check_list_deadline(first_new, first_new + 1);
+      check_new_set(first_new, what);
+    end
   endtask
 
 endmodule
