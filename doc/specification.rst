@@ -477,12 +477,14 @@ of its map.
      - 0
 
 A window with no X still needs a record, which is then a header with a zero
-chain mask. Each lane's macro holds a ring of records. Records of 9 words for
-24 windows ahead take 216 of its 256 words. The staging buffer of the
-lane takes three beats and writes one word per cycle. A record becomes visible
-to the sequencer when its last word has been written, and a ring word is free
-for writing again from the cycle after its read data has been registered. When
-the ring is full, xpos_tready is held low until there is room.
+chain mask. Each lane's macro holds a ring of 28 slots of 9 words (words 0 to
+251). A record takes the next slot whatever its length, with its header in the
+slot's first word, so the 25 records of a sender 24 windows ahead take 25
+slots. The staging buffer of the lane takes three beats and writes one word
+per cycle. A record becomes visible to the sequencer when its last word has
+been written, and its slot is free for writing again from the cycle after the
+read of its last word. When every slot is taken, xpos_tready is held low until
+there is room.
 
 The sequencer works one window ahead, on a target window T. The next window
 of the active set is the one that it will start next, and a window a is later
@@ -502,6 +504,8 @@ it falls at most that far behind lanes that run fast. The ring therefore
 drains while every lane is down, from power-up, after a set and across a core
 reset, for an outage of any length, and it holds at most 25 records. Before
 the first record after a core reset the rings are empty and have no target.
+With a sender less than 24 windows ahead the count may stay up to 23 windows
+behind the lanes for the whole outage.
 
 The record at the head of the ring, with tag t, is handled in one of three
 ways:
@@ -512,16 +516,17 @@ ways:
   that the elastic and deskew buffers hold.
 - It is discarded in every other case, and the next record is read.
 
-Each discarded record takes the sequencer two core cycles. The record of W is
-loaded during the settle time, which ends early only once every enabled lane
-has it, and at the latest when a lane that presents W is full. That leaves
-room for about 12 discarded records ahead of it, so the first window of a set
-after an outage is judged while the count is no more than 12 windows behind W.
-With lanes 200 ppm fast the count falls one window behind per 2,300 windows of
-outage until it reaches the 24 windows before the newest record, so after an
-outage of more than about 25,000 windows (8.5 ms) a lane may be aborted in the
-first window of the new set when the X-list sender runs less than 12 windows
-ahead.
+A discarded record takes the sequencer two core cycles. When t is d = (T - t)
+modulo 256 windows behind T, with d from 2 to 27, and the ring holds more than
+d records, the sequencer first reads the header d slots on, where the record
+of T lies when the sender keeps its rules (one record a window, in window
+order). When that tag is T or behind T, every record before it is discarded
+at once, and the record is used or discarded in turn. Otherwise only the head
+record is discarded. The jump takes three core cycles whatever d is. The
+record of W is therefore loaded during the settle time for any count of
+passing windows that the ring holds, after an outage of any length, with or
+without a core reset. The settle time ends early only once every enabled lane
+has it, and at the latest when a lane that presents W is full.
 
 The record is expanded into a 256-bit X map (32 shifts by 8 chains), which is
 double buffered, and the mask is selected from it. During the window the map

@@ -3,8 +3,8 @@ module xrc_x_sequencer (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        lane_clear,
-    input  wire [8:0]  commit_pointer,
-    output reg  [8:0]  free_pointer,
+    input  wire [5:0]  commit_slot,
+    output reg  [5:0]  free_slot,
     output wire        read_enable,
     output wire [7:0]  read_address,
     input  wire [31:0] read_data,
@@ -27,9 +27,14 @@ module xrc_x_sequencer (
     localparam WORDS = 3'd3;
     localparam SELECT = 3'd4;
     localparam READY = 3'd5;
+    localparam JUMP = 3'd6;
 
     reg  [2:0]  state;
-    reg  [8:0]  fetch_pointer;
+    reg  [7:0]  free_base;
+    reg  [5:0]  look_slot;
+    reg  [7:0]  look_base;
+    reg         jumping;
+    reg  [7:0]  fetch_pointer;
     reg  [3:0]  issue_left;
     reg  [7:0]  chains_left;
     reg         word_issued;
@@ -61,30 +66,71 @@ module xrc_x_sequencer (
         end
     endfunction
 
+    // slots of the ring, 9 words each
+    function [5:0] slot_after;
+        input [5:0] slot;
+        begin
+            slot_after = (slot[4:0] == 5'd27) ? {~slot[5], 5'd0} : slot + 6'd1;
+        end
+    endfunction
+
+    function [7:0] base_after;
+        input [5:0] slot;
+        input [7:0] base;
+        begin
+            base_after = (slot[4:0] == 5'd27) ? 8'd0 : base + 8'd9;
+        end
+    endfunction
+
+    wire [4:0]  slot_span = commit_slot[4:0] - free_slot[4:0];
+    wire [4:0]  records = (commit_slot[5] == free_slot[5]) ? slot_span : slot_span + 5'd28;
+    wire [5:0]  free_next = slot_after(free_slot);
+    wire [7:0]  free_base_next = base_after(free_slot, free_base);
+    wire [5:0]  look_next = slot_after(look_slot);
+    wire [7:0]  look_base_next = base_after(look_slot, look_base);
+
     // header decode
     wire [7:0]  header_tag = read_q[7:0];
     wire [7:0]  header_chains = read_q[15:8];
     wire [3:0]  header_words = ones(header_chains);
+    wire [7:0]  header_behind = target_window - header_tag;
+    wire        header_equal = target_valid & (header_tag == target_window);
     wire        header_stale = target_valid & stale(header_tag, target_window);
-    wire        header_keep = (state == HEADER) & ~header_stale;
     wire        next_stale = target_valid & stale(next_tag, target_window);
 
+    // jump over records behind the target
+    // Records come in window order, one a window, so the record of the target should lie as many
+    // slots on as the head's tag is behind it. Its header is read, and when its tag is the target
+    // or behind it, every record before it goes at once. Else only the head goes, since a window
+    // without a record, or a second record for one, leaves the later slots out of step.
+    wire [5:0]  jump_sum = {1'b0, free_slot[4:0]} + {1'b0, header_behind[4:0]};
+    wire        jump_wraps = (jump_sum >= 6'd28);
+    wire [4:0]  jump_index = jump_wraps ? jump_sum[4:0] - 5'd28 : jump_sum[4:0];
+    wire [5:0]  jump_slot = {free_slot[5] ^ jump_wraps, jump_index};
+    wire [7:0]  jump_base = {jump_index, 3'd0} + {3'd0, jump_index};
+    wire        jump = (state == HEADER) & ~jumping & header_stale & (header_behind[7:5] == 3'd0) &
+                       (header_behind[4:1] != 4'd0) & (header_behind[4:0] < records);
+    wire        header_older = header_stale & ~header_behind[7];
+    wire        head_stale = target_valid & stale(next_tag, target_window);
+    wire        header_keep = (state == HEADER) & (jumping ? header_equal : ~header_stale);
+
     // word issue and arrival
-    wire        ring_pending = (commit_pointer != free_pointer);
+    wire        ring_pending = (commit_slot != free_slot);
     wire        issue_header = (state == IDLE) & ring_pending;
-    wire [8:0]  skip_pointer = free_pointer + 9'd1 + {5'd0, header_words};
-    wire        issue_skip = (state == HEADER) & header_stale & (commit_pointer != skip_pointer);
+    wire        issue_jump = (state == JUMP);
+    wire        issue_skip = (state == HEADER) & ~jumping & header_stale & ~jump & (records != 5'd1);
     wire        issue_first = header_keep & (header_words != 4'd0);
     wire        issue_more = (state == WORDS) & (issue_left != 4'd0) & ~next_stale;
     wire [7:0]  arrival_chain = chains_left & (~chains_left + 8'd1);
     wire        word_taken = word_arrived & (state == WORDS);
     wire        last_arrival = word_taken & (chains_left == arrival_chain);
 
-    assign read_enable = issue_header | issue_skip | issue_first | issue_more;
-    assign read_address = issue_header ? free_pointer[7:0]
-                        : issue_skip ? skip_pointer[7:0]
-                        : issue_first ? free_pointer[7:0] + 8'd1
-                        : fetch_pointer[7:0];
+    assign read_enable = issue_header | issue_jump | issue_skip | issue_first | issue_more;
+    assign read_address = issue_header ? free_base
+                        : issue_jump ? look_base
+                        : issue_skip ? free_base_next
+                        : issue_first ? look_base + 8'd1
+                        : fetch_pointer;
 
     // mask selection
     wire        select_done;
@@ -113,49 +159,83 @@ module xrc_x_sequencer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            free_pointer <= 9'd0;
-            fetch_pointer <= 9'd0;
+            free_slot <= 6'd0;
+            free_base <= 8'd0;
+            look_slot <= 6'd0;
+            look_base <= 8'd0;
+            jumping <= 1'b0;
+            fetch_pointer <= 8'd0;
             issue_left <= 4'd0;
             chains_left <= 8'd0;
             next_tag <= 8'd0;
         end else begin
             case (state)
                 IDLE: begin
+                    look_slot <= free_slot;
+                    look_base <= free_base;
                     if (ring_pending)
                         state <= HEADER_WAIT;
                 end
                 HEADER_WAIT: begin
                     state <= HEADER;
                 end
+                JUMP: begin
+                    state <= HEADER_WAIT;
+                end
                 HEADER: begin
-                    if (header_stale) begin
-                        free_pointer <= skip_pointer;
-                        state <= issue_skip ? HEADER_WAIT : IDLE;
-                    end else begin
+                    jumping <= 1'b0;
+                    if (header_keep) begin
                         next_tag <= header_tag;
                         chains_left <= header_chains;
-                        fetch_pointer <= free_pointer + 9'd2;
+                        fetch_pointer <= look_base + 8'd2;
                         issue_left <= (header_words == 4'd0) ? 4'd0 : header_words - 4'd1;
-                        if (header_words == 4'd0) begin
-                            free_pointer <= free_pointer + 9'd1;
-                            state <= SELECT;
+                        if (header_words <= 4'd1) begin
+                            free_slot <= look_next;
+                            free_base <= look_base_next;
                         end else begin
-                            if (header_words == 4'd1)
-                                free_pointer <= free_pointer + 9'd2;
-                            state <= WORDS;
+                            free_slot <= look_slot;
+                            free_base <= look_base;
                         end
+                        state <= (header_words == 4'd0) ? SELECT : WORDS;
+                    end else if (jump) begin
+                        look_slot <= jump_slot;
+                        look_base <= jump_base;
+                        next_tag <= header_tag;
+                        jumping <= 1'b1;
+                        state <= JUMP;
+                    end else if (!jumping) begin
+                        free_slot <= free_next;
+                        free_base <= free_base_next;
+                        look_slot <= free_next;
+                        look_base <= free_base_next;
+                        state <= issue_skip ? HEADER_WAIT : IDLE;
+                    end else if (header_older) begin
+                        free_slot <= look_next;
+                        free_base <= look_base_next;
+                        state <= IDLE;
+                    end else begin
+                        if (head_stale) begin
+                            free_slot <= free_next;
+                            free_base <= free_base_next;
+                        end
+                        state <= IDLE;
                     end
                 end
                 WORDS: begin
                     if (next_stale) begin
-                        free_pointer <= fetch_pointer + {5'd0, issue_left};
+                        if (issue_left != 4'd0) begin
+                            free_slot <= free_next;
+                            free_base <= free_base_next;
+                        end
                         state <= IDLE;
                     end else begin
                         if (issue_more) begin
-                            fetch_pointer <= fetch_pointer + 9'd1;
+                            fetch_pointer <= fetch_pointer + 8'd1;
                             issue_left <= issue_left - 4'd1;
-                            if (issue_left == 4'd1)
-                                free_pointer <= fetch_pointer + 9'd1;
+                            if (issue_left == 4'd1) begin
+                                free_slot <= free_next;
+                                free_base <= free_base_next;
+                            end
                         end
                         if (word_taken)
                             chains_left <= chains_left & ~arrival_chain;

@@ -8,8 +8,8 @@ module xrc_xlist_stage (
     output wire        ring_write,
     output wire [7:0]  ring_address,
     output wire [31:0] ring_data,
-    output reg  [8:0]  commit_pointer,
-    input  wire [8:0]  free_pointer
+    output reg  [5:0]  commit_slot,
+    input  wire [5:0]  free_slot
 );
 
     localparam PHASE_LOW = 2'd0;
@@ -26,7 +26,8 @@ module xrc_xlist_stage (
     reg  [1:0]  count;
     reg  [1:0]  phase;
     reg  [3:0]  pad_left;
-    reg  [8:0]  write_pointer;
+    reg  [7:0]  slot_base;
+    reg  [3:0]  word_offset;
     reg         expect_header;
     reg  [3:0]  owed;
 
@@ -42,7 +43,7 @@ module xrc_xlist_stage (
 
     // parse on arrival
     // A record is stored with exactly the length its chain mask gives: words past it are dropped and a
-    // short record is padded with zero words, so the sequencer never loses its place in the ring.
+    // short record is padded with zero words, so the sequencer never reads a map left in the slot.
     wire        accept = beat_valid & ready;
     wire [3:0]  header_words = ones(beat_data[15:8]);
     wire [3:0]  owed_start = expect_header ? header_words : owed;
@@ -64,6 +65,9 @@ module xrc_xlist_stage (
     end
 
     // ring writer
+    // Every record takes a slot of 9 words, whatever its length, so the sequencer can find the
+    // record of a later window without reading the headers in between. A slot is written only
+    // once the sequencer has freed it.
     wire        head_at_1 = (head == 2'd1);
     wire        head_at_2 = (head == 2'd2);
     wire [63:0] head_data = head_at_2 ? entry_data[2] : head_at_1 ? entry_data[1] : entry_data[0];
@@ -72,7 +76,8 @@ module xrc_xlist_stage (
     wire        head_last = head_at_2 ? entry_last[2] : head_at_1 ? entry_last[1] : entry_last[0];
     wire [3:0]  head_pad = head_at_2 ? entry_pad[2] : head_at_1 ? entry_pad[1] : entry_pad[0];
     wire        head_valid = (count != 2'd0);
-    wire        ring_full = (write_pointer[8] != free_pointer[8]) & (write_pointer[7:0] == free_pointer[7:0]);
+    wire        ring_full = (commit_slot[5] != free_slot[5]) & (commit_slot[4:0] == free_slot[4:0]);
+    wire        slot_wraps = (commit_slot[4:0] == 5'd27);
     wire        wants_write = (phase != PHASE_LOW) | head_use_low;
     wire        step = head_valid & ~(wants_write & ring_full);
     wire        entry_done = (phase == PHASE_LOW) ? (~head_use_high & (head_pad == 4'd0))
@@ -84,7 +89,7 @@ module xrc_xlist_stage (
 
     assign ready = (count != 2'd3) | pop;
     assign ring_write = step & wants_write;
-    assign ring_address = write_pointer[7:0];
+    assign ring_address = slot_base + {4'd0, word_offset};
     assign ring_data = (phase == PHASE_PAD) ? 32'd0
                      : (phase == PHASE_HIGH) ? head_data[63:32]
                      : head_data[31:0];
@@ -96,18 +101,22 @@ module xrc_xlist_stage (
             count <= 2'd0;
             phase <= PHASE_LOW;
             pad_left <= 4'd0;
-            write_pointer <= 9'd0;
-            commit_pointer <= 9'd0;
+            slot_base <= 8'd0;
+            word_offset <= 4'd0;
+            commit_slot <= 6'd0;
         end else begin
             if (accept)
                 tail <= tail_next;
             if (pop)
                 head <= head_next;
             count <= count + {1'b0, accept} - {1'b0, pop};
-            if (ring_write)
-                write_pointer <= write_pointer + 9'd1;
-            if (pop & head_last)
-                commit_pointer <= write_pointer + {8'd0, ring_write};
+            if (pop & head_last) begin
+                word_offset <= 4'd0;
+                slot_base <= slot_wraps ? 8'd0 : slot_base + 8'd9;
+                commit_slot <= slot_wraps ? {~commit_slot[5], 5'd0} : commit_slot + 6'd1;
+            end else if (ring_write) begin
+                word_offset <= word_offset + 4'd1;
+            end
             if (pop) begin
                 phase <= PHASE_LOW;
             end else if (step & (phase == PHASE_PAD)) begin

@@ -33,8 +33,8 @@ module xrc_xmap_lane (
     wire        ring_read;
     wire [7:0]  ring_read_address;
     wire [31:0] ring_read_data;
-    wire [8:0]  commit_pointer;
-    wire [8:0]  free_pointer;
+    wire [5:0]  commit_slot;
+    wire [5:0]  free_slot;
     wire        next_ready;
     wire [7:0]  next_mask;
     wire        next_overflow;
@@ -50,8 +50,8 @@ module xrc_xmap_lane (
         .ring_write     (ring_write),
         .ring_address   (ring_write_address),
         .ring_data      (ring_write_data),
-        .commit_pointer (commit_pointer),
-        .free_pointer   (free_pointer)
+        .commit_slot    (commit_slot),
+        .free_slot      (free_slot)
     );
 
     xrc_sram_256x32 u_ring (
@@ -72,8 +72,8 @@ module xrc_xmap_lane (
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .lane_clear     (lane_clear),
-        .commit_pointer (commit_pointer),
-        .free_pointer   (free_pointer),
+        .commit_slot    (commit_slot),
+        .free_slot      (free_slot),
         .read_enable    (ring_read),
         .read_address   (ring_read_address),
         .read_data      (ring_read_data),
