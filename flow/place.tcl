@@ -93,7 +93,8 @@ dict for {bus stages} $gray_buses {
     set stages [lmap pair [lsort -dictionary -index 0 [lmap stage $stages {list [plain_name $stage] $stage}]] {lindex $pair 1}]
     set launches {}
     foreach stage $stages {
-        # timing-driven placement can put buffers on the bit, which are passed through
+        # timing-driven placement can put buffers on the bit, clock buffers among them, which are
+        # passed through
         set net [[$stage findITerm D] getNet]
         set driver NULL
         while {$net ne "NULL"} {
@@ -103,7 +104,7 @@ dict for {bus stages} $gray_buses {
                     set driver [$iterm getInst]
                 }
             }
-            if {$driver eq "NULL" || ![regexp {__(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+            if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
                 break
             }
             set net [[$driver findITerm A] getNet]
