@@ -264,7 +264,6 @@ module xrc_tb;
   int x_wait_longest;
   int x_low_cycles;
   int x_low_longest;
-  int x_words_now;
   bit x_pace_records;
   real x_taken_ns [MAX_WINDOWS][LANES];
 
@@ -272,7 +271,6 @@ module xrc_tb;
   xlist_ring ring_model [LANES];
   bit ring_model_on;
   int ring_model_used [MAX_WINDOWS][LANES];
-  int ring_model_peak;
   int ring_model_records;
   bit ring_set_down;
   int ring_newest [LANES];
@@ -877,7 +875,6 @@ module xrc_tb;
       end
     end
     words_count = xlist_words(wire_number(x_window), x_map_now, words);
-    x_words_now = words_count;
     filler = $urandom;
     x_beat_count = (words_count + 1) / 2;
     for (int b = 0; b < x_beat_count; b++)
@@ -943,7 +940,7 @@ module xrc_tb;
           if (x_lane < LANES && x_window < MAX_WINDOWS) begin
             x_taken_ns[x_window][x_lane] = $realtime;
             if (ring_model_on)
-              ring_model[x_lane].push(x_window, wire_number(x_window), x_words_now);
+              ring_model[x_lane].push(x_window, wire_number(x_window));
           end
         end
       end
@@ -1063,10 +1060,8 @@ module xrc_tb;
           if (used >= 0 && used != target)
             report_error($sformatf("model: lane %0d uses the record of window %0d for window %0d", l, used, target));
         end
-        if (ring_model[l].occupancy() > ring_model_peak)
-          ring_model_peak = ring_model[l].occupancy();
-        if (ring_model[l].tag.size() > ring_model_records)
-          ring_model_records = ring_model[l].tag.size();
+        if (ring_model[l].occupancy() > ring_model_records)
+          ring_model_records = ring_model[l].occupancy();
       end
     end
   end
@@ -1421,7 +1416,6 @@ module xrc_tb;
     core_release_cycle = 0;
     x_pace_records = 1'b0;
     ring_model_on = 1'b0;
-    ring_model_peak = 0;
     ring_model_records = 0;
     ring_set_down = 1'b0;
     frame_ns = FRAME_NS;
@@ -2360,7 +2354,7 @@ module xrc_tb;
     int at;
     run_windows = 80;
     spread_lanes(4);
-    // records of nine words, so that a ring that is never read fills within 28 windows
+    // records of nine words, so that a ring that is never read fills its 28 slots within 28 windows
     x_density = 2;
     gap_percent = 0;
     for (int l = 0; l < LANES; l++)
@@ -3220,10 +3214,10 @@ module xrc_tb;
     void'(check_emptied(emptied, reset_cycle));
 
     // xpos_tready
-    $display("xpos_tready low for at most %0d cycles in a row after the lanes went down, model ring peak %0d words",
-             x_low_longest, ring_model_peak);
-    if (ring_model_peak > RING_WORDS - 9)
-      report_error($sformatf("model: a ring holds %0d words, too many for the next record", ring_model_peak));
+    $display("xpos_tready low for at most %0d cycles in a row after the lanes went down, model rings up to %0d records",
+             x_low_longest, ring_model_records);
+    if (ring_model_records > RING_SLOTS - 1)
+      report_error($sformatf("model: a ring holds %0d records, which leaves no slot for the next", ring_model_records));
     if (x_low_longest > DOWN_READY_LOW)
       report_error($sformatf("xpos_tready low for %0d cycles in a row after every lane was down", x_low_longest));
 
@@ -3540,8 +3534,8 @@ module xrc_tb;
     check_new_set(first_new, what);
   endtask
 
-  // Every lane 200 ppm fast, with records of 9 words sent 24 windows ahead, so that 25 records take
-  // 225 of a ring's 256 words and a few more fill it. The first windows carry no X, which lets the
+  // Every lane 200 ppm fast, with records of 9 words sent 24 windows ahead, so that 25 of a ring's 28
+  // slots are taken and each record is the longest to read. The first windows carry no X, which lets the
   // sender reach 24 windows ahead before the lanes go down.
   task automatic run_downfast();
     int outage;

@@ -13,11 +13,14 @@ package xrc_tb_model;
   localparam logic [1:0] VERDICT_ABORTED = 2'd2;
   localparam logic [1:0] VERDICT_ABSENT = 2'd3;
 
-  localparam int RING_WORDS = 256;
+  // a ring of slots of 9 words, one record to a slot
+  localparam int RING_SLOTS = 28;
   // with no active set a lane's target is this far behind the newest record taken, or later
   localparam int RING_BEHIND = 24;
   // a record is kept for a later target when its tag is this far ahead at most
   localparam int RING_AHEAD = 31;
+  // the sequencer looks this many slots on at most for the record of its target
+  localparam int RING_JUMP = 27;
 
   localparam int RECORD_USED = 0;
   localparam int RECORD_KEPT = 1;
@@ -168,50 +171,61 @@ package xrc_tb_model;
     return RECORD_DISCARDED;
   endfunction
 
-  // X-list ring of one lane, record by record, with the window each record was sent for
+  // X-list ring of one lane, a record to a slot, with the window each record was sent for
   class xlist_ring;
     int window [$];
     logic [7:0] tag [$];
-    int words [$];
 
-    function void push(int record_window, logic [7:0] record_tag, int record_words);
+    function void push(int record_window, logic [7:0] record_tag);
       window.push_back(record_window);
       tag.push_back(record_tag);
-      words.push_back(record_words);
     endfunction
 
     function int occupancy();
-      int total;
-      total = 0;
-      foreach (words[i])
-        total += words[i];
-      return total;
+      return tag.size();
     endfunction
 
     function void clear();
       window.delete();
       tag.delete();
-      words.delete();
     endfunction
 
-    // handles the head for target T and returns the window of the record used for T, else -1
+    function void drop(int count);
+      for (int i = 0; i < count; i++) begin
+        void'(window.pop_front());
+        void'(tag.pop_front());
+      end
+    endfunction
+
+    // Handles the head for target T and returns the window of the record used for T, else -1. A
+    // head d windows behind T, with d from 2 to RING_JUMP and more than d records in the ring, has
+    // the record d slots on looked at first: at T or behind it, every record before it goes at once.
     function int settle(logic [7:0] target);
+      logic [7:0] behind;
+      logic [7:0] looked;
       int used;
       while (tag.size() > 0) begin
         case (record_action(tag[0], target))
           RECORD_USED: begin
             used = window[0];
-            void'(window.pop_front());
-            void'(tag.pop_front());
-            void'(words.pop_front());
+            drop(1);
             return used;
           end
           RECORD_KEPT:
             return -1;
           default: begin
-            void'(window.pop_front());
-            void'(tag.pop_front());
-            void'(words.pop_front());
+            behind = target - tag[0];
+            if (behind >= 2 && behind <= RING_JUMP && tag.size() > behind) begin
+              looked = target - tag[behind];
+              if (looked == 8'd0)
+                drop(behind);
+              else if (looked < 8'd128)
+                drop(behind + 1);
+              else
+                drop(1);
+            end else begin
+              drop(1);
+            end
           end
         endcase
       end

@@ -15,7 +15,8 @@ module lane_rate_tb;
   localparam real WORD_NS = 20.0;
   localparam int ELASTIC_WORDS = 16;
   localparam int DESKEW_SLICES = 32;
-  localparam int RING_WORDS = 256;
+  localparam int RING_SLOTS = 28;
+  localparam int SLOT_WORDS = 9;
   localparam int MAX_SKEW = 12;
   localparam int X_LEAD = 24;
   localparam int EXPECTED_LEAD = 120;
@@ -197,9 +198,9 @@ module lane_rate_tb;
   wire [5:0] deskew_count [LANES];
   wire deskew_slice [LANES];
   wire deskew_release [LANES];
-  wire [8:0] ring_write_pointer [LANES];
-  wire [8:0] ring_commit_pointer [LANES];
-  wire [8:0] ring_free_pointer [LANES];
+  wire [5:0] ring_commit_slot [LANES];
+  wire [5:0] ring_free_slot [LANES];
+  wire [7:0] ring_write_address [LANES];
   wire ring_write [LANES];
   wire ring_read [LANES];
   wire [7:0] ring_read_address [LANES];
@@ -216,6 +217,9 @@ module lane_rate_tb;
   int elastic_last [LANES];
   int deskew_last [LANES];
   int ring_last [LANES];
+  int committed_last [LANES];
+  logic [5:0] commit_slot_last [LANES];
+  bit ring_filling [LANES];
   logic toggle_last [LANES];
   logic slice_last [LANES];
   logic active_last [LANES];
@@ -229,9 +233,9 @@ module lane_rate_tb;
     assign deskew_count[lane] = dut.gen_lane[lane].u_deskew_lane.count;
     assign deskew_slice[lane] = dut.gen_lane[lane].slice_valid;
     assign deskew_release[lane] = dut.gen_lane[lane].rel_valid;
-    assign ring_write_pointer[lane] = dut.gen_lane[lane].u_lane.u_xmap.u_stage.write_pointer;
-    assign ring_commit_pointer[lane] = dut.gen_lane[lane].u_lane.u_xmap.commit_pointer;
-    assign ring_free_pointer[lane] = dut.gen_lane[lane].u_lane.u_xmap.free_pointer;
+    assign ring_commit_slot[lane] = dut.gen_lane[lane].u_lane.u_xmap.commit_slot;
+    assign ring_free_slot[lane] = dut.gen_lane[lane].u_lane.u_xmap.free_slot;
+    assign ring_write_address[lane] = dut.gen_lane[lane].u_lane.u_xmap.ring_write_address;
     assign ring_write[lane] = dut.gen_lane[lane].u_lane.u_xmap.ring_write;
     assign ring_read[lane] = dut.gen_lane[lane].u_lane.u_xmap.ring_read;
     assign ring_read_address[lane] = dut.gen_lane[lane].u_lane.u_xmap.ring_read_address;
@@ -449,12 +453,18 @@ module lane_rate_tb;
     return last + step;
   endfunction
 
+  // a slot counter is a wrap bit over a slot index, so it counts 0 to 55
+  function automatic int slot_number(logic [5:0] slot);
+    return (slot[5] ? RING_SLOTS : 0) + int'(slot[4:0]);
+  endfunction
+
   always @(posedge core_clk) begin
     int elastic;
     int deskew;
     int ring;
     int committed;
     int offset;
+    int free_index;
     if (watching) begin
       if (!steady && dut.lane_active === {LANES{1'b1}} && x_at_lead()) begin
         steady = 1'b1;
@@ -464,17 +474,26 @@ module lane_rate_tb;
 
       for (int l = 0; l < LANES; l++) begin
         if ($isunknown({elastic_write_gray[l], elastic_read_gray[l], elastic_toggle[l], deskew_count[l], deskew_slice[l],
-                        deskew_release[l], dut.lane_active[l], ring_write_pointer[l], ring_commit_pointer[l],
-                        ring_free_pointer[l], ring_write[l], ring_read[l]}) ||
+                        deskew_release[l], dut.lane_active[l], ring_commit_slot[l], ring_free_slot[l], ring_write[l],
+                        ring_read[l]}) ||
+            (ring_write[l] === 1'b1 && $isunknown(ring_write_address[l])) ||
             (ring_read[l] === 1'b1 && $isunknown(ring_read_address[l]))) begin
           report_error($sformatf("lane %0d: a buffer pointer or control is unknown", l));
           continue;
         end
         elastic = follow(elastic_last[l], gray_to_binary(elastic_write_gray[l]) - gray_to_binary(elastic_read_gray[l]), 32);
         deskew = int'(deskew_count[l]);
-        ring = follow(ring_last[l], int'(ring_write_pointer[l]) - int'(ring_free_pointer[l]), 512);
-        committed = int'((ring_commit_pointer[l] - ring_free_pointer[l]) & 9'h1FF);
-        offset = int'((ring_read_address[l] - ring_free_pointer[l][7:0]) & 8'hFF);
+        // A record takes its slot from its first word on and is counted with the slot counters once
+        // its last word is written.
+        committed = follow(committed_last[l], slot_number(ring_commit_slot[l]) - slot_number(ring_free_slot[l]),
+                           2 * RING_SLOTS);
+        if (ring_commit_slot[l] !== commit_slot_last[l])
+          ring_filling[l] = 1'b0;
+        if (ring_write[l] === 1'b1)
+          ring_filling[l] = 1'b1;
+        ring = committed + int'(ring_filling[l]);
+        free_index = int'(ring_free_slot[l][4:0]);
+        offset = (int'(ring_read_address[l]) / SLOT_WORDS - free_index + RING_SLOTS) % RING_SLOTS;
 
         // elastic buffer
         if (elastic > ELASTIC_WORDS && elastic_last[l] <= ELASTIC_WORDS) begin
@@ -517,22 +536,31 @@ module lane_rate_tb;
           report_error($sformatf("lane %0d left the active set", l));
 
         // x-list ring
-        if (ring > RING_WORDS && ring_last[l] <= RING_WORDS) begin
+        if (ring_commit_slot[l][4:0] >= RING_SLOTS || ring_free_slot[l][4:0] >= RING_SLOTS)
+          report_error($sformatf("x-list ring lane %0d: slot counters %h and %h out of range", l, ring_commit_slot[l], ring_free_slot[l]));
+        if (ring > RING_SLOTS && ring_last[l] <= RING_SLOTS) begin
           overflow_events++;
-          report_error($sformatf("x-list ring lane %0d holds %0d words", l, ring));
+          report_error($sformatf("x-list ring lane %0d holds %0d records", l, ring));
         end
-        if (ring < 0 && ring_last[l] >= 0) begin
+        if (committed < 0 && committed_last[l] >= 0) begin
           underflow_events++;
-          report_error($sformatf("x-list ring lane %0d freed past its write pointer (%0d words)", l, ring));
+          report_error($sformatf("x-list ring lane %0d freed past its commit slot (%0d records)", l, committed));
         end
-        if (ring_write[l] === 1'b1 && ring >= RING_WORDS) begin
+        if (ring_write[l] === 1'b1 && committed >= RING_SLOTS) begin
           overflow_events++;
-          report_error($sformatf("x-list ring lane %0d written when full", l));
+          report_error($sformatf("x-list ring lane %0d written with every slot taken", l));
         end
-        if (ring_read[l] === 1'b1 && offset >= committed) begin
+        if (ring_write[l] === 1'b1 && (ring_write_address[l] >= RING_SLOTS * SLOT_WORDS ||
+                                       int'(ring_write_address[l]) / SLOT_WORDS != int'(ring_commit_slot[l][4:0])))
+          report_error($sformatf("x-list ring lane %0d written at word %0d, outside slot %0d", l, ring_write_address[l],
+                          ring_commit_slot[l][4:0]));
+        if (ring_read[l] === 1'b1 && (ring_read_address[l] >= RING_SLOTS * SLOT_WORDS || offset >= committed)) begin
           underflow_events++;
-          report_error($sformatf("x-list ring lane %0d read %0d words past its free pointer with %0d committed", l, offset, committed));
+          report_error($sformatf("x-list ring lane %0d read word %0d, %0d slots past its free slot with %0d records committed",
+                          l, ring_read_address[l], offset, committed));
         end
+        if (ring_read[l] === 1'b1 && ring_write[l] === 1'b1 && ring_read_address[l] == ring_write_address[l])
+          report_error($sformatf("x-list ring lane %0d read and written at word %0d in one cycle", l, ring_read_address[l]));
 
         if (steady) begin
           if (elastic < elastic_min[l]) elastic_min[l] = elastic;
@@ -550,6 +578,8 @@ module lane_rate_tb;
         elastic_last[l] = elastic;
         deskew_last[l] = deskew;
         ring_last[l] = ring;
+        committed_last[l] = committed;
+        commit_slot_last[l] = ring_commit_slot[l];
         toggle_last[l] = elastic_toggle[l];
         slice_last[l] = (deskew_slice[l] === 1'b1);
         active_last[l] = (dut.lane_active[l] === 1'b1);
@@ -802,7 +832,7 @@ module lane_rate_tb;
     for (int l = 0; l < LANES; l++)
       $display("OCCUPANCY deskew lane %0d min %0d max %0d of %0d", l, deskew_min[l], deskew_max[l], DESKEW_SLICES);
     for (int l = 0; l < LANES; l++)
-      $display("OCCUPANCY xlist lane %0d min %0d max %0d of %0d", l, ring_min[l], ring_max[l], RING_WORDS);
+      $display("OCCUPANCY xlist lane %0d min %0d max %0d of %0d", l, ring_min[l], ring_max[l], RING_SLOTS);
     for (int l = 0; l < LANES; l++)
       $display("STARTUP lane %0d before the sustained run: elastic max %0d, deskew max %0d, xlist max %0d, frames discarded while waiting %0d",
                l, startup_elastic_max[l], startup_deskew_max[l], startup_ring_max[l], startup_discards[l]);
@@ -895,7 +925,7 @@ module lane_rate_tb;
       elastic_max[l] = -1;
       deskew_min[l] = DESKEW_SLICES + 1;
       deskew_max[l] = -1;
-      ring_min[l] = RING_WORDS + 1;
+      ring_min[l] = RING_SLOTS + 1;
       ring_max[l] = -1;
       startup_elastic_max[l] = 0;
       startup_deskew_max[l] = 0;
@@ -904,6 +934,9 @@ module lane_rate_tb;
       elastic_last[l] = 0;
       deskew_last[l] = 0;
       ring_last[l] = 0;
+      committed_last[l] = 0;
+      commit_slot_last[l] = '0;
+      ring_filling[l] = 1'b0;
       toggle_last[l] = 1'b0;
       slice_last[l] = 1'b0;
       active_last[l] = 1'b0;
