@@ -2354,7 +2354,7 @@ module xrc_tb;
     int at;
     run_windows = 80;
     spread_lanes(4);
-    // records of nine words, so that a ring that is never read fills its 28 slots within 28 windows
+    // records of nine words, the longest, and a ring that is never read fills its 28 slots within 28 windows
     x_density = 2;
     gap_percent = 0;
     for (int l = 0; l < LANES; l++)
