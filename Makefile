@@ -120,6 +120,17 @@ sim: $(rtl)
 	done < $(BUILD)/sim/runs.txt; \
 	echo "sim: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
 
+# the outage of every lane of 30,000 windows and more, too long for the bench lines that the sign-off
+# also runs on gate-level netlists, in the simulator on the RTL alone
+long-outage: $(rtl)
+	mkdir -p $(BUILD)/sim
+	$(bench_files) > $(BUILD)/sim/long_bench.txt
+	{ printf '%s\n' $(rtl) tb/models/*.v; tail -n +2 $(BUILD)/sim/long_bench.txt; } > $(BUILD)/sim/long_files.f
+	@top=$$(head -1 $(BUILD)/sim/long_bench.txt); period=$$($(bench_runs) | head -1 | grep -o '+period_ns=[^ ]*'); \
+	$(call simulate,$(BUILD)/sim/long_files.f,$$top,+test=longfast $$period) > $(BUILD)/sim/long_outage.log 2>&1; \
+	grep -E 'windows down|^BENCH' $(BUILD)/sim/long_outage.log; \
+	grep -q '^BENCH PASS' $(BUILD)/sim/long_outage.log && ! grep -q '^BENCH FAIL' $(BUILD)/sim/long_outage.log
+
 # equivalence of the synthesized netlist and the RTL
 equiv: $(BUILD)/synth/xrc.v
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
@@ -340,10 +351,10 @@ sram-antennas-bad: $(BUILD)/route/xrc.odb
 equiv-final: $(BUILD)/$(check_stage)/xrc.def
 	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_DEF=$< EQUIV_PENDING_KEY=$(CONFIG)-equiv-final
 
-checks: gray-bus xprop scan-flush lane-rate clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept \
+checks: gray-bus xprop scan-flush lane-rate long-outage clock-report floorplan-check handoff-check sram-antennas port-reach spares-kept \
 	equiv-final
 
-.PHONY: gray-bus xprop scan-flush lane-rate floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad port-reach port-reach-bad equiv-final model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
+.PHONY: gray-bus xprop scan-flush lane-rate long-outage floorplan-check-bad spares-near spares-near-bad spares-left spares-kept spares-kept-bad port-reach port-reach-bad equiv-final model-test checks clock-report clock-report-bad clock-variation route-clean layout-picture ci-clock-report floorplan-paths sram-antennas sram-antennas-bad
 
 # sign-off
 design-check:
@@ -370,8 +381,8 @@ ci-clock-report:
 # scan flush and the bad inputs of the port-reach and spare checks, and xrc6 beside it through its
 # lock, design and bench checks, synthesis, placement, the early check and the floorplan check
 ci_goals.xrc := model-test design-check synth equiv $(ci_stage) route-clean equiv-layout equiv-layout-bad early \
-	floorplan-check floorplan-check-bad xprop lane-rate gray-bus scan-flush port-reach-bad spares-kept-bad ci-clock-report
-ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate
+	floorplan-check floorplan-check-bad xprop lane-rate long-outage gray-bus scan-flush port-reach-bad spares-kept-bad ci-clock-report
+ci_goals.xrc6 := design-check synth place early floorplan-check xprop lane-rate long-outage
 
 ci-goals:
 	@passed=0; failed=0; \
