@@ -296,10 +296,8 @@ X-list sender:
   has lost its link drains the records of the windows that it misses, so
   xpos_tready does not stay low for it. This holds while every lane is down,
   from power-up, after a running set or across a core reset, for an outage
-  of any length, and the new set's lanes are judged with their own records.
-  After an outage of more than about 25,000 windows with lanes that run fast
-  and an X-list sender less than 12 windows ahead, a lane may be aborted in
-  the first window of the new set.
+  of any length, and the new set's lanes are judged with their own records
+  from its first window, for any lead that these rules allow.
 
 Expected-signature sender:
 

@@ -482,11 +482,13 @@ either order.
      - xpos_tready is low until that lane has room. Every lane's beats wait
        behind the beat.
    * - X-list ring full because the sender runs too far ahead
-     - as above. A ring drains as the lane's windows pass, whether or not
-       the lane is active. While no lane is active, a window is taken to
-       pass every 34 core cycles, never ahead of the lanes and never more
-       than 24 windows behind the newest record, from power-up or a core
-       reset on and for an outage of any length.
+     - as above. A ring holds 28 records and drains as the lane's windows
+       pass, whether or not the lane is active. While no lane is active, a
+       window is taken to pass every 34 core cycles, never ahead of the lanes
+       and never more than 24 windows behind the newest record, from power-up
+       or a core reset on and for an outage of any length. The record of a
+       new set's first window is reached in one jump over the records before
+       it, so the set is judged from its first window.
    * - X-list record for a window that has already passed
      - discarded when the sequencer reaches it. That window was aborted for
        the lane.
@@ -495,7 +497,10 @@ either order.
        the target window is aborted for the lane. A record further ahead is
        discarded.
    * - two X-list records for one window of a lane
-     - the first is used and the second is discarded
+     - the first is used and the second is discarded. When a record of an
+       earlier window is missing too, the sequencer's jump over records
+       behind its target (specification, X-list records) can land on the
+       second, which is then used and the first discarded.
    * - X-list or expected beat with tdest N or above
      - accepted and dropped
    * - X-list and expected beats in the same cycle

@@ -32,12 +32,12 @@ lists were sent 24 windows ahead and res_tready stayed high.
      - 0 to 3
      - 22 to 27
      - 32
-   * - X-list ring (words)
-     - 207 to 216
-     - 206 to 216
-     - 201 to 216
-     - 198 to 213
-     - 256
+   * - X-list ring (records, from the run at c2437b4 below)
+     - 23 to 24
+     - 23 to 24
+     - 23 to 24
+     - 22 to 24
+     - 28
 
 No buffer overflowed or was read empty, STATUS showed no sticky error and
 DROPPED stayed 0. Of 6,004 verdicts, 6,002 passed and 2 were aborted: window 3
@@ -97,14 +97,14 @@ were as dense as at four lanes, 9 words for every lane and window.
      - 22 to 27
      - 0 to 3
      - 32
-   * - X-list ring (words)
-     - 207 to 216
-     - 207 to 216
-     - 207 to 216
-     - 202 to 213
-     - 198 to 208
-     - 198 to 207
-     - 256
+   * - X-list ring (records, from the run at c2437b4 below)
+     - 23 to 24
+     - 23 to 24
+     - 23 to 24
+     - 23 to 24
+     - 22 to 24
+     - 22 to 23
+     - 28
 
 No buffer overflowed or was read empty, STATUS read 0x3F with no sticky error
 and DROPPED stayed 0. The early lanes' deskew buffers peaked at 27 of 32 slices,
@@ -128,3 +128,17 @@ printed LANE RATE FAIL. With ``--fast-lane 5`` the same happened to lane 5 at
 The four-lane run at the same commit gave the figures of the table above
 unchanged. Both configurations ran in the simulator of ``make`` only, not in
 Verilator.
+
+Rings of 28 slots
+-----------------
+
+From commit e0ac322 each X-list ring holds 28 slots of 9 words, one record a
+slot, and the test follows the stage's and the sequencer's slot counters
+(b719d23). It also fails on a write outside the slot being filled, on a read
+of a slot that holds no committed record, and on a read and a write of one
+ring word in one cycle; holding the sequencer's ring_pending high made it fail
+at once. Both configurations ran at c2437b4 in ``make -k checks``. The elastic
+and deskew figures of the tables above were unchanged, and the rings held 22
+to 24 records. At four lanes 6,002 verdicts passed and 2 were aborted, as
+before; at six lanes 9,849 passed and 27 were aborted, all in the start-up
+windows, against 9,846 and 30.
