@@ -180,7 +180,7 @@ module xrc_tb;
   bit win_gap_ok [MAX_WINDOWS];
   bit win_no_fail [MAX_WINDOWS];
   bit win_no_x [MAX_WINDOWS];
-  bit win_many_x [MAX_WINDOWS];
+  int win_density [MAX_WINDOWS];
   int last_made;
   int win_class [MAX_WINDOWS][LANES];
   real win_last_ns [MAX_WINDOWS];
@@ -370,7 +370,7 @@ module xrc_tb;
     x_map = '0;
     if (win_no_x[window])
       return x_map;
-    case (win_many_x[window] ? 2 : x_density)
+    case ((win_density[window] >= 0) ? win_density[window] : x_density)
       0: begin
       end
       1: begin
@@ -395,6 +395,16 @@ module xrc_tb;
             x_map[32*chain + random_below(SHIFTS)] = 1'b1;
         end
       end
+      // X in 17 to 32 shifts of every chain, so that the mask selection takes a step for each chain
+      4: begin
+        for (int c = 0; c < CHAINS; c++) begin
+          x_map[32*c +: 32] = '1;
+          count = 17 + random_below(16);
+          while ($countones(x_map[32*c +: 32]) > count)
+            x_map[32*c + random_below(SHIFTS)] = 1'b0;
+        end
+      end
+      5: x_map = '1;
       default: begin
         // Sixteen shifts with X, two a chain, and in every other window an all-X chain, which
         // takes every chain in turn. The sixteen X then lie on the other seven chains, so that the
@@ -1425,7 +1435,7 @@ module xrc_tb;
       win_gap_ok[a] = 1'b0;
       win_no_fail[a] = 1'b0;
       win_no_x[a] = 1'b0;
-      win_many_x[a] = 1'b0;
+      win_density[a] = -1;
       win_last_ns[a] = 0.0;
       win_first_ns[a] = 0.0;
       win_emptied[a] = 1'b0;
@@ -3598,8 +3608,8 @@ module xrc_tb;
 
   // The window in which the lanes will be released, from the earliest one on, such that no lane's
   // next frame carries a word with the marker pattern. The lanes then lock three windows on, and
-  // that window gets X on every chain. It must not be made yet.
-  function automatic int plan_release(int earliest);
+  // that window gets the X density given. It must not be made yet.
+  function automatic int plan_release(int earliest, int density);
     int window;
     bit clear;
     window = earliest;
@@ -3613,8 +3623,8 @@ module xrc_tb;
         window++;
     end while (!clear);
     if (win_made[window + 3])
-      report_error($sformatf("bench: window %0d made before it could be given X on every chain", window + 3));
-    win_many_x[window + 3] = 1'b1;
+      report_error($sformatf("bench: window %0d made before its X density could be set", window + 3));
+    win_density[window + 3] = density;
     return window;
   endfunction
 
@@ -3645,6 +3655,8 @@ module xrc_tb;
     int released;
     int fewest;
     int most;
+    int least_masked;
+    int most_masked;
     logic [31:0] words [9];
     real first_ns;
     real spread_ns;
@@ -3677,16 +3689,23 @@ module xrc_tb;
       @(posedge core_clk);
     first_new = last_record_window;
     ring_set_down = 1'b0;
+    if (first_new != planned + 3)
+      report_error($sformatf("bench: new set from window %0d, not from window %0d as planned", first_new, planned + 3));
 
     fewest = 9;
     most = 0;
+    least_masked = CHAINS;
+    most_masked = 0;
     for (int l = 0; l < LANES; l++) begin
       held = xlist_words(wire_number(first_new), win_x_map[first_new][l], words);
       fewest = (held < fewest) ? held : fewest;
       most = (held > most) ? held : most;
+      held = $countones(win_mask[first_new][l]);
+      least_masked = (held < least_masked) ? held : least_masked;
+      most_masked = (held > most_masked) ? held : most_masked;
     end
-    $display("lanes released over %.2f ns in window %0d, new set from window %0d, whose records have %0d to %0d words",
-             spread_ns, planned, first_new, fewest, most);
+    $display("lanes released over %.2f ns in window %0d, new set from window %0d, whose records have %0d to %0d words and mask %0d to %0d chains",
+             spread_ns, planned, first_new, fewest, most, least_masked, most_masked);
   endtask
 
   // Steady traffic with the X lists 1, 6 and 11 windows ahead. Every lane is reset at window 14, the
@@ -3696,6 +3715,7 @@ module xrc_tb;
     int leads [LEAD_TRIALS] = '{1, 6, 11};
     real rates [LEAD_TRIALS] = '{0.0, -200.0, 200.0};
     int densities [LEAD_TRIALS] = '{3, 1, 2};
+    int first_densities [LEAD_TRIALS] = '{5, 4, 4};
     int outage [LEAD_TRIALS] = '{41, 133, 242};
     string what;
     int first_seed;
@@ -3716,7 +3736,7 @@ module xrc_tb;
       x_low_longest = 0;
 
       wait_lane_window(lane_frontier_low() + 2 + random_below(5));
-      planned = plan_release(lane_frontier_low() + outage[trial]);
+      planned = plan_release(lane_frontier_low() + outage[trial], first_densities[trial]);
       short_core_reset(160.0 + random_below(291));
       wait_lane_window(planned);
       check_ready_while_down(what);
@@ -3735,6 +3755,7 @@ module xrc_tb;
     int leads [LEAD_TRIALS] = '{1, 4, 11};
     real rates [LEAD_TRIALS] = '{200.0, 0.0, -200.0};
     int densities [LEAD_TRIALS] = '{3, 1, 2};
+    int first_densities [LEAD_TRIALS] = '{4, 5, 4};
     int outage [LEAD_TRIALS] = '{34, 118, 247};
     string what;
     int first_seed;
@@ -3748,7 +3769,7 @@ module xrc_tb;
       run_windows = outage[trial] + OUTAGE_JUDGED + 40;
       lead_trial(leads[trial], rates[trial], densities[trial]);
       ring_set_down = 1'b1;
-      planned = plan_release(outage[trial]);
+      planned = plan_release(outage[trial], first_densities[trial]);
       start('0);
       x_low_longest = 0;
       wait_lane_window(planned);
@@ -3769,6 +3790,7 @@ module xrc_tb;
   task automatic run_longfast();
     int leads [LONG_TRIALS] = '{1, 8};
     int densities [LONG_TRIALS] = '{3, 2};
+    int first_densities [LONG_TRIALS] = '{4, 5};
     int outage [LONG_TRIALS] = '{30211, 31406};
     string what;
     int first_seed;
@@ -3787,7 +3809,7 @@ module xrc_tb;
       reset_every_lane_in(LEAD_DOWN_AT, emptied, reset_cycle);
       ring_set_down = 1'b1;
       x_low_longest = 0;
-      planned = plan_release(lane_frontier_low() + outage[trial]);
+      planned = plan_release(lane_frontier_low() + outage[trial], first_densities[trial]);
       wait_lane_window(planned);
       check_ready_while_down(what);
       release_lanes_apart(emptied, planned, first_new);
