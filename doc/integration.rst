@@ -114,10 +114,10 @@ signals, so the chip routes over it only on met5.
 
 The specification's static drop of 2.5% of 1.80 V (45 mV) is shared between
 the block and the chip grid. The block takes 0.5% (9 mV) from its met5 pins to
-its cells, and the chip grid has 2.0% (36 mV) up to those pins. The sign-off
-run gives 0.249% (4.49 mV) on VDD and 0.243% on VSS, with every strap fed.
-The block takes 179.2 mW in the testbench's workload, 76.3 mW of it in the
-SRAMs as their typical-only views give it. The drop analysis takes the SRAMs
+its cells, and the chip grid has 2.0% (36 mV) up to those pins. Release 1.7's sign-off
+run of xrc gives 0.253% (4.55 mV) on VDD and 0.235% on VSS, with every strap
+fed. The block takes 180.5 mW in the testbench's workload, 76.3 mW of it in
+the SRAMs as their typical-only views give it. The drop analysis takes the SRAMs
 at 5 mW for each 256x32 macro and 7 mW for each 512x32 macro. Both SRAM figures
 are estimates. The chip grid's own drop was not modelled.
 
@@ -368,15 +368,14 @@ limits apply:
 - A view holds a port's net as a pin capacitance, so a driver at the chip sees
   the whole net at once, and the hold tables are read between their slew
   points. A port whose pin drives a long wire to its first cell therefore
-  reads looser in the view than in the block. In the views of release 1.6,
-  across all ports and both modes, xrc6 reads from 0.051 ns tighter to
-  0.043 ns looser than the block at ss, from 0.032 ns tighter to 0.026 ns
-  looser at tt and from 0.023 ns tighter to 0.015 ns looser at ff. xrc reads
-  from 0.023 ns tighter to 0.023 ns looser at ss, from 0.018 ns tighter to
-  0.017 ns looser at tt and within 0.012 ns at ff. The looser end is the hold
-  of xpos_tdata[54] and xpos_tdata[58] in xrc6 and of xpos_tdata[62] in xrc,
-  whose pins drive 500 to 570 um of wire to their first cell, a slew buffer,
-  over the read-back's 0.010 ns.
+  reads looser in the view than in the block. In the views of release 1.7,
+  across all ports and both modes, xrc6 reads from 0.009 ns tighter to
+  0.008 ns looser than the block at ss, from 0.005 ns tighter to 0.003 ns
+  looser at tt and within 0.003 ns at ff. xrc reads from 0.012 ns tighter to
+  0.013 ns looser at ss, from 0.009 ns tighter to 0.009 ns looser at tt and
+  within 0.007 ns at ff. The looser end is the hold of xpos_tdata[49] in xrc,
+  whose pin drives 549 um of wire to its first cell, a slew buffer, over the
+  read-back's 0.010 ns at ss.
 - The clock-to-output arcs carry no OCV derate of their own, so the chip's
   timing run must derate them as it derates its own paths.
 - The SRAM arcs rest on the typical-only models. The constraints derate them
@@ -391,21 +390,21 @@ limits apply:
      - Hold
      - Read-back session
    * - xrc, func
-     - +2.599
-     - +0.272
-     - +2.523, +0.228
+     - +2.490
+     - +0.230
+     - +2.413, +0.227
    * - xrc, shift
-     - +16.283
-     - +0.246
-     - +16.281, +0.217
+     - +16.584
+     - +0.230
+     - +16.584, +0.217
    * - xrc6, func
-     - +2.540
-     - +0.248
-     - +2.540, +0.248
+     - +2.691
+     - +0.249
+     - +2.690, +0.249
    * - xrc6, shift
-     - +16.716
+     - +16.426
      - +0.244
-     - +16.715, +0.245
+     - +16.424, +0.244
 
 The setup and hold columns are the block's reference timing at tt, from the
 flow's constraints on the routed block. The last column is the read-back's
@@ -421,16 +420,17 @@ multiplexers hold off. Unused AHB-Lite bits (haddr[1:0], hburst, hprot, hsize,
 htrans[0] and the write-data bits of no register) reach no register and have
 no check.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 changes the RTL (specification, Deskew and X-list records), and
-both configurations are laid out anew. The port list, pin sides and pin order
-are those of release 1.4, and the outlines follow the synthesized area (xrc
-2242.5 x 1868.6 um, xrc6 2578.8 x 2148.8 um, as at release 1.4 for xrc), so
-the pins' places, the abstract, the netlists, the parasitics, the Liberty views
-and the clock figures of the constraints all change against release 1.5, and
-the chip must take every view again.
+Release 1.7 changes the RTL (specification, X-list records), and both
+configurations are laid out anew. The port list, pin sides and pin order are
+those of release 1.4, and the outlines follow the synthesized area (xrc
+2252.2 x 1876.8 um, xrc6 2585.2 x 2154.2 um), so the pins' places, the
+abstract, the netlists, the parasitics, the Liberty views and the clock figures
+of the constraints all change against release 1.6, and the chip must take
+every view again. The stream formats, registers and sender rules are
+unchanged.
 
 Lane count
 ----------
@@ -441,8 +441,8 @@ The chip's six-lane channel takes the derivative xrc6, built from the same RTL
 with XRC_NUM_LANES=6 (specification, Six-lane derivative xrc6). It has the
 same ports with N = 6, so the west edge carries 96 lane data bits, six rx_clk
 and six rx_rst_n in six bands of 288.5 um, lane 0 south, and the other edges
-carry the pins of xrc in the same order. Its outline is 2578.8 x 2148.8 um
-(5.54 mm2), with the same 350 x 350 um keep-out in the south-west corner, the
+carry the pins of xrc in the same order. Its outline is 2585.2 x 2154.2 um
+(5.57 mm2), with the same 350 x 350 um keep-out in the south-west corner, the
 same met5 straps every 180 um from the block origin, and ten SRAMs whose
 typical views take 54 mW in the drop analysis. ``make CONFIG=xrc6 handoff``
 builds its views as for xrc. The state of its sign-off is given in the

@@ -854,8 +854,9 @@ halos, the keep-out and the channels that are kept clear of cells come on top,
 so that the core needs about 4.09 mm2. At 1.2 to 1, with the core in whole rows
 and every macro's top edge 0.8 um above a multiple of the 6.9 um routing grid,
 the outline is 2242.5 x 1868.6 um (4.19 mm2), under the specification's
-4.25 mm2. Release 1.5's netlist gave 2248.9 x 1874.1 um (4.215 mm2), and
-release 1.6's gives 2242.5 x 1868.6 um again.
+4.25 mm2. Release 1.5's netlist gave 2248.9 x 1874.1 um (4.215 mm2),
+release 1.6's 2242.5 x 1868.6 um again, and release 1.7's gives
+2252.2 x 1876.8 um (4.227 mm2).
 
 An east column that stacks the two expected-signature macros over the two
 fail-log macros needs four macros and five channels, about 1930 um of height,
@@ -1960,8 +1961,9 @@ rows give 0.40 mm2, so the shared column is about 50 um wide. The die grows at
 1.2 to 1 until each tile column holds three tiles and the gap in the stack
 holds the store, which gives 2582.0 x 2151.5 um (5.555 mm2), 54.0% for the
 whole core at placement, with release 1.4's netlist, 2585.2 x 2154.2 um
-(5.569 mm2) with release 1.5's and 2578.8 x 2148.8 um (5.541 mm2) with
-release 1.6's. The regions below are those of release 1.4's netlist.
+(5.569 mm2) with release 1.5's, 2578.8 x 2148.8 um (5.541 mm2) with
+release 1.6's and 2585.2 x 2154.2 um (5.569 mm2) with release 1.7's. The
+regions below are those of release 1.4's netlist.
 
 .. list-table:: Regions of xrc6 (floorplan of release 1.4's netlist)
    :header-rows: 1

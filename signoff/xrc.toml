@@ -85,7 +85,7 @@ reason = "core and lane reset pins, asserted at any time and released through th
 [[coverage.exclude]]
 module = "xrc_x_sequencer"
 text = ["default: begin"]
-reason = "the state register takes only the six codes of its case items, so no input reaches the default"
+reason = "the state register takes only the seven codes of its case items, so no input reaches the default"
 
 [[coverage.exclude]]
 module = "xrc_misr"
