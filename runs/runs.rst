@@ -516,3 +516,47 @@ decision.
      - 0
      - 136,942 at sign-off
      - 5.541
+   * - xrc, X-list rings of 28 slots, release 1.6's flow (runs/release-1.7.rst)
+     - e0ac322
+     - 4
+     - finish
+     - +0.732
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 4.227
+   * - xrc6, X-list rings of 28 slots, with the Gray bus close-up fix (runs/release-1.7.rst)
+     - ceb6a73
+     - 6
+     - finish
+     - +0.777
+     - 0
+     - +0.150
+     - not read
+     - 0
+     - not counted
+     - 5.569
+   * - xrc sign-off at release 1.7 (runs/release-1.7.rst)
+     - 1150c6a
+     - 4
+     - sign-off, SIGNOFF PASS (29)
+     - +0.732
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 92,514 at sign-off
+     - 4.227
+   * - xrc6 sign-off at release 1.7 (runs/release-1.7.rst)
+     - 1150c6a
+     - 6
+     - sign-off, SIGNOFF PASS (29)
+     - +0.778
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 139,275 at sign-off
+     - 5.569
